@@ -1,0 +1,147 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before any design
+work, by engineers who had no part in it. Each row below is a failing case
+that the review showed, with its severity, the fix that the specification now
+carries, and the test or run that covers it. A second reading of the plan
+added the cases R2-1 to R2-4.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A list that ends inside a burst leaves foreign words in the list
+       buffer, and the next frame runs them first. A plane disabled at that
+       frame keeps them behind its stopped clock.
+     - high
+     - List fetching stops at END. At each frame event and before a plane's
+       clock stops, its beats in flight are discarded and its buffers
+       cleared. The clock stops only with nothing outstanding.
+     - Bench run ``restart`` (garbage words after END, plane 1 off for one
+       frame and on again, frames compared with the model).
+   * - DR-2
+     - A large CLUT load cuts the list off for about ten slots, and resuming
+       at the same address shifts every later line.
+     - high
+     - WAIT carries its display line. A list processor that is behind skips
+       the passed lines' pixel fetch and applies their state until it
+       catches up.
+     - Bench run ``cutoff`` (lines after the catch-up compared with the
+       model).
+   * - DR-3
+     - ``rst_pix_n`` alone at active pixel 600 leaves stale pixels at the
+       FIFO head, and every later line is shifted.
+     - high
+     - A FIFO flush makes the mixer abandon its line. The output side starts
+       a line only on a line-start entry and searches for a frame start after
+       any fault, so lines never shift.
+     - Bench runs ``reset_pix`` and ``crossings`` (every line from the next
+       frame compared).
+   * - DR-4
+     - Line s+1's CLUT, alpha or format change shows on line s, because the
+       mixer runs ahead of the pixel output.
+     - high
+     - Per-line state is taken by the mixer at the line event. CLUT writes go
+       through a queue and take effect between the mixer's lines.
+     - Bench run ``ramp`` (per-line palette and alpha ramps on both planes).
+   * - DR-5
+     - Line 0 of every frame is never prepared.
+     - high
+     - The frame event starts the slot before line 0, and line events run
+       through vertical blanking.
+     - Every multi-frame bench run compares lines 0 and 1 of each frame.
+   * - DR-6
+     - 110 north pins at two-track spacing do not fit a 60 um channel.
+     - high
+     - A 90 um channel with pins at one-track pitch on met2 and met4. Fixed
+       AXI fields are not ports.
+     - Floorplan check in CI on both revisions; global-route overflow of
+       revision B at the channel.
+   * - DR-7
+     - The AXI channel opened onto the CLUT block, about twice the strip's
+       track capacity.
+     - high
+     - The channel lies between the first and second north macro and opens
+       onto the fetch arbiter, west of the CLUTs.
+     - Global route of placed revision B, overflow at the channel mouth and
+       above the CLUTs.
+   * - DR-8
+     - 0.374 mm2 of cells fill the middle band to about 75% after scan, tree
+       and repair.
+     - high
+     - Area budgeted by region: read registers in the edge channels, soft
+       blockages at the gap mouths, return buffers sized from latency, and
+       revision B placed first.
+     - Per-region cell area and placement density report of both
+       revisions, with the global-route overflow.
+   * - DR-9
+     - ``rst_core_n`` alone reset the timing registers mid-line and produced
+       one wrong line length.
+     - medium
+     - The timing registers and RUN live in the pixel domain and only
+       ``rst_pix_n`` resets them.
+     - Bench run ``reset_core`` (TG_HTOTAL 1980, core reset at count 1700,
+       hsync period and data-enable count checked at the pins).
+   * - DR-10
+     - An APB access in the first cycle after ``rst_apb_n`` is lost or hangs.
+     - medium
+     - ``apb_pready`` is low during reset, and the bridge starts an access on
+       PSEL in either phase.
+     - Bench run ``reset_apb`` (accesses 1, 2 and 3 cycles after release,
+       read back, PREADY watchdog).
+   * - DR-11
+     - A stock tree misses the 3.5 ns insertion cap from the north edge to
+       the farthest capture registers.
+     - medium
+     - A drawn trunk on upper metal, plane gates at its first branch and no
+       other gate before capture registers or SRAM clock pins.
+     - The project's insertion and skew script on placed and routed
+       revision B, and sign-off's port-register skew.
+   * - DR-12
+     - The flow's and sign-off's utilization figures count the macros, and
+       neither matches the owner's 42% to 47% step.
+     - medium
+     - The core size is set explicitly. The specification defines
+       utilization as cell area over core area less macro area.
+     - Floorplan check in CI, which prints both figures for both revisions.
+   * - R2-1
+     - A list cut off with words in flight lost commands 17 to 25 when the
+       beats were discarded and fetching resumed "at the same address".
+     - high
+     - List beats are discarded only at a frame event or before the plane's
+       clock stops. After a cut-off every fetched command is kept and
+       fetching continues at the next unfetched address.
+     - Bench run ``cutoff``.
+   * - R2-2
+     - CLUT writes held until the mixer's last read either block the line's
+       own pixel fetch or need 256 held entries per plane.
+     - high
+     - A 16-entry write queue per plane lets the list processor run on. The
+       specification limits a load during an active line to 16 entries.
+     - Bench run ``ramp`` (16 entries per line on both planes).
+   * - R2-3
+     - The return buffers were sized from a fabric latency that nothing
+       states.
+     - medium
+     - The specification states the fabric's latency bound (96 core cycles)
+       and sizes the buffers from it. The owner's confirmation of the bound
+       is still open.
+     - Bench run ``workload`` at 96 cycles of latency and the 400-beat grant.
+   * - R2-4
+     - After ``rst_pix_n`` alone, the first active line of the new timing
+       shows a stale line's pixels.
+     - high
+     - Events carry the display line from the pixel domain, and the output
+       side searches for a frame-start entry after any reset or restart,
+       discarding everything else.
+     - Bench runs ``reset_pix`` and ``crossings``.
