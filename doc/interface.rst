@@ -377,9 +377,9 @@ Four requesters share the AXI read port. Each uses its own ARID.
 ==== ======================= =========================
 ARID Requester               Return buffer (64-bit words)
 ==== ======================= =========================
-0    plane 0 display list    16
+0    plane 0 display list    8
 1    plane 0 pixels          32
-2    plane 1 display list    16
+2    plane 1 display list    8
 3    plane 1 pixels          32
 ==== ======================= =========================
 
@@ -397,7 +397,7 @@ Grant
 ^^^^^
 
 A requester has a burst ready when it has work left. The burst length is the
-smallest of 16 beats, the beats left of its line (pixel requesters), the
+smallest of 16 beats (8 for a list requester), the beats left of its line (pixel requesters), the
 beats to the next 4 KB boundary and its budget left. The arbiter issues one
 burst at a time. It walks the table from a pointer, which the line event sets
 to entry 0, and grants the first entry whose requester has a burst ready and

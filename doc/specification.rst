@@ -1,0 +1,303 @@
+Misty-DC specification
+======================
+
+Misty-DC is the display controller of an HD set-top SoC. It reads two
+graphics planes from memory under the control of per-line display lists,
+decodes them into line buffers, blends them over a background color and sends
+24-bit YCbCr with syncs to the video encoder at 720p60. It is built flat, as
+one hardened block of about 37,000 placed cells and eight SRAMs, on sky130hd
+with OpenROAD-flow-scripts, in two outlines: the base revision and revision B,
+which is 67 um narrower on the east side.
+
+What the block does at its ports and registers is given in the interface
+specification. This document is the plan behind it: the units and their
+clocks, the sizes and margins, the floorplan, the clock tree, the power grid,
+scan and the targets.
+
+Clocks and modes
+----------------
+
+=========== ========= ========== ===========================================
+Clock       Frequency Period     Domain
+=========== ========= ========== ===========================================
+clk_core    80 MHz    12.5 ns    fetch, list processors, decoders, mixer
+clk_apb     50 MHz    20.0 ns    APB bridge and interrupt register
+clk_pix     74.25 MHz 13.468 ns  timing generator and output registers
+=========== ========= ========== ===========================================
+
+The clocks are mutually asynchronous. The block has two modes. In ``func``
+the three clocks run at their own rates. In ``shift`` every clock is driven
+from the tester at 25 MHz (40 ns), the three are timed as one synchronous
+group, and ``scan_mode`` and ``scan_en`` are 1.
+
+Timing is signed off at ss_100C_1v60 with 5% on-chip variation on cells and
+nets (10% on the SRAMs, whose only timing view is typical) and at
+ff_n40C_1v95 for hold. Setup uncertainty is 0.4 ns on clk_core and clk_pix
+and 0.6 ns on clk_apb. Hold uncertainty is 50 ps.
+
+Units
+-----
+
+================== ========== ===============================================
+Unit               Clock      Function
+================== ========== ===============================================
+mdc_apb_bridge     apb        APB3 slave, one access at a time to the core
+                              by a request and acknowledge handshake
+mdc_regs           core       registers, slot table, interrupts, line-event
+                              receiver, timing-register handshake, plane
+                              enable sequencing
+mdc_fetch_arbiter  core       AXI4 read master, budgets, burst issue, drain
+mdc_sync_fifo      plane      return buffers, two per plane
+mdc_dlp            plane      display-list processor, one per plane
+mdc_decoder        plane      format decoder, one per plane
+mdc_line_buffer    plane      three 512x32 SRAMs per plane
+mdc_clut           plane      one 256x32 SRAM per plane with its write queue
+mdc_mixer          core       line control, background and blend stages
+mdc_mixer_plane    plane      per-plane read, CLUT and alpha stages
+mdc_async_fifo     core, pix  output FIFO with Gray pointers
+mdc_timing_gen     pix        timing registers, counters, syncs, output side
+================== ========== ===============================================
+
+"plane" is the plane's gated core clock. The wrappers ``mdc_sram_512x32``,
+``mdc_sram_256x32``, ``mdc_clock_gate``, ``mdc_sync`` and ``mdc_reset_sync``
+hold every SRAM, clock gate and synchronizer.
+
+Line budget
+-----------
+
+A 720p60 line lasts 1,650 pixel clocks, which is 22.22 us or 1,778 core
+cycles. The mixer needs 1,280 of them for a line, at one pixel per cycle, and
+fills the output FIFO while the pixel side is in its 370-clock horizontal
+blanking (398 core cycles).
+
+The memory controller grants 400 beats per line. A plane of 1,280 pixels at
+8 bits needs 160 beats, so full load is 320 beats. The reset slot table gives
+each pixel requester 7 entries (175 beats, 9% above full load) and each list
+requester 1 entry (25 beats, enough for a WAIT and up to 24 other commands per
+line). Loads larger than a line's list budget belong in vertical blanking. A
+full 256-entry CLUT load is 129 words and needs six blanking slots.
+
+Return buffers
+^^^^^^^^^^^^^^
+
+The fabric must return a burst's first beat within 96 core cycles of the
+address handshake. The interface specification states this as an assumption,
+because the block owner has not given the fabric's loaded latency.
+
+A pixel return buffer holds 32 words, which is two 16-beat bursts. A burst
+issued when 16 words of room appear returns after up to 96 + 16 + 6 = 118
+cycles (latency, transfer and arbitration). At full load the decoder takes
+one 8-bit word every 8 cycles at ``DECODE_WIDTH`` 1, so 16 words last 128
+cycles and the next burst arrives before they run out. A full line then
+decodes in 1,280 cycles after its first burst, about 1,400 cycles after the
+WAIT. With up to about 150 cycles of list words before the WAIT, the line is
+ready about 230 cycles (13%) before its event. At ``DECODE_WIDTH`` 2 the same
+buffer makes the decoder wait about 54 cycles a burst, and the line is ready
+about 450 cycles early. A 48-word buffer would add 1,024 flip-flops per
+plane, which the area does not allow.
+
+A list buffer holds 8 words, and a list burst is at most 8 beats, so that a
+burst always fits. A typical line needs a few list words, and the requester
+fetches ahead while its list processor waits at a WAIT, so most lines find
+their commands already buffered at the line event. A line with a 16-entry
+CLUT load (about 12 words) needs one more burst after the event, about 110
+cycles.
+
+Output FIFO
+^^^^^^^^^^^
+
+The output FIFO has 32 entries of 26 bits. The mixer writes faster than the
+pixel side reads (80 against 74.25 MHz), so the FIFO runs nearly full during
+a line and its depth only has to cover the pixels in flight. The mixer issues
+a read only while the FIFO has room for every pixel in its pipeline plus the
+pointer synchronizer's delay. That is 6 pipeline stages, one cycle of
+lag in the level and the pointer synchronizer, so the mixer stops issuing at
+24 entries. The remaining entries let the mixer finish its line about 24 pixel
+clocks before the end of the line, and the next line's CLUT writes are
+applied in the following blanking interval.
+
+Decoder and decode width
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``DECODE_WIDTH`` sets the pixels that each decoder writes per cycle and
+most of the decoder's area. A line decodes in 1,280 / ``DECODE_WIDTH`` cycles
+when data is there. The delta-YUV step of a pixel pair starts from the
+previous pair, so the additions of one cycle form one chain: one pair at
+widths 1 and 2, two pairs at width 4.
+
+The width was set after the first synthesis of the full design, to the value
+whose cell count comes nearest the planned 37,000. The first synthesis, with
+64-entry output FIFO and 16-word list buffers, gave 53,034 cells at width 2.
+Those two buffers were then sized from the pipeline and the list budget
+(above), and the synthesized counts became:
+
+============= ================ ===================== =========================
+DECODE_WIDTH  Cells            Standard-cell area    Delta-YUV chain (slow)
+============= ================ ===================== =========================
+1             46,249           0.398 mm2             one pair, about 5 ns
+2             47,222           0.404 mm2             one pair, about 5 ns
+4             50,626           0.422 mm2             two pairs, 7.7 to 12.6 ns
+============= ================ ===================== =========================
+
+Every width is above the plan, so ``DECODE_WIDTH`` is 1. The line budget
+above holds at that width, with 13% of margin at full load. The design
+remains about 25% above the planned 37,000 cells, because the return
+buffers, the output FIFO and the CLUT write queues are flip-flops (about
+55% of the cell area). The chain figures come from a synthesis of the
+decoder alone with ideal clocks and no wires, so they are estimates. Width 4
+misses 12.5 ns with a plain mapping and fits only with the flow's adder
+mapping.
+
+Line buffer and CLUT
+^^^^^^^^^^^^^^^^^^^^
+
+A plane's line holds 640 words of two 16-bit pixels. Word w is stored in SRAM
+(w mod 3) at address (w div 3), and address bit 8 selects the line half, so
+each half uses 214 of 256 addresses in each SRAM. The decoder and the mixer
+always use different halves. At widths 3 and 4 the decoder writes two
+consecutive words, which lie in different SRAMs.
+
+Every SRAM gives its read data after the falling edge of the cycle in which
+it samples the address. Its output is therefore captured by registers next to
+its pins at the next rising edge, and nothing else follows it in that half
+cycle. The capture registers have no enable, so synthesis puts no clock gate
+in front of them.
+
+Clock gating and the clock tree
+-------------------------------
+
+Each plane has one clock gate (``sky130_fd_sc_hd__sdlclkp``) at the first
+branch of the core clock trunk. It stops the plane's list processor, return
+buffers, decoder, line-buffer and CLUT ports and the mixer's per-plane stages
+while the plane is off. The gate opens at the frame event at which the plane
+is switched on, and closes after the plane's beats in flight have been
+drained once it is switched off. Synthesis infers finer gates for register
+banks with a common enable, but never in front of the capture registers or the
+SRAM clock pins. In idle (both planes off), the core clock reaches only the
+arbiter's control, the registers, the mixer's background stage and the FIFO's
+write side.
+
+The core clock enters on the north edge beside the AXI pins. The path from
+that pin to the farthest capture registers in the south channel is about
+960 um to the centre of the middle band and 1,620 um to the sink. With
+clkbuf_16 stages of 300 um, the plane gate and a leaf buffer, the insertion
+delay comes to about 3.4 ns at the slow corner, against a cap of 3.5 ns, so
+the trunk is drawn by the project: long stages on upper metal from the channel
+mouth to the centre of the band, then out to the rows and the edge channels.
+The AXI boundary registers hang on one ungated leaf at the channel mouth, and
+skew is held to 0.6 ns over every core-clock sink, SRAM clock pins included.
+
+Resets
+------
+
+Each reset port drives reset synchronizers that assert asynchronously and
+release after two edges of their clock. Where a reset must also clear the far
+side of a crossing, the two reset ports are combined into one more
+synchronizer in that domain, so both sides of the crossing are in reset
+together.
+
+================ ============== =============================================
+Synchronized     Clock          Cleared by
+================ ============== =============================================
+core             clk_core       rst_core_n
+core APB link    clk_core       rst_core_n or rst_apb_n
+core pixel link  clk_core       rst_core_n or rst_pix_n
+APB              clk_apb        rst_apb_n
+APB core link    clk_apb        rst_apb_n or rst_core_n
+pixel            clk_pix        rst_pix_n
+pixel core link  clk_pix        rst_pix_n or rst_core_n
+================ ============== =============================================
+
+A reset must be held for 4 periods of the slowest clock (80 ns in ``func``,
+160 ns in ``shift``). Assertion reaches every flip-flop at once, so the length
+matters only for the release. Four periods let each two-stage synchronizer of
+the far domain sample the low level at two edges, so that its release never
+comes from a glitch, and let a handshake that was in flight see both of its
+ends cleared.
+
+In ``scan_mode`` each synchronizer is bypassed and its reset comes straight
+from its port, so the tester controls it.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop on one of eight chains of nearly equal
+length, from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched by
+location after placement. A chain that passes from one clock to another does
+so through a lockup latch, and no chain ends on a synchronizer's first stage.
+``scan_mode`` forces every clock gate on through its SCE pin.
+
+Floorplan
+---------
+
+The die is a rectangle of about 1.7:1, wider than tall. The SRAMs take most
+of it.
+
+====================== =============== ====================================
+Region (north first)   Height          Content
+====================== =============== ====================================
+north channel          25 um           plane 0 line-buffer capture registers
+north row              416.54 um       plane 0 line buffers, R0
+middle band            447 um          registers, arbiter, list processors,
+                                       decoders, CLUTs, mixer, FIFO, timing
+south row              416.54 um       plane 1 line buffers, MX
+south channel          25 um           plane 1 line-buffer capture registers
+====================== =============== ====================================
+
+The north macros face their read port (``dout1``) north into the north
+channel, and the south macros, mirrored, face it south. The north row has a
+90 um channel between its first and second macro for the 110 AXI, clock and
+reset pins, which sit on the north edge over it at one-track pitch on met2 and
+met4, and about 11 um gaps elsewhere. The channel's mouth opens onto the fetch
+arbiter, west of the two CLUTs, which sit side by side in the east centre of
+the band (R0). APB, interrupt and scan pins are on the west edge, and the pixel
+outputs with ``clk_pix`` and ``rst_pix_n`` on the east edge, both within the
+middle band's height. The south edge has no pins.
+
+Every macro lies west of revision B's east edge, so both revisions share the
+macro positions and the north and west pins. Revision B moves only the east
+column of logic and the east pins, which keep their order. North pins stay
+clear of the eastmost 5% of the north edge.
+
+Utilization is the synthesized standard-cell area divided by the core area
+less the macro area. The eight macros cover 2.089 mm2 (six of 683.10 x
+416.54 um and two of 479.78 x 397.50 um). The target is 42% for the base
+revision and 47% for revision B. Sign-off's utilisation_pct counts cells,
+taps and macros over the core area, so it reads about 83% for the same
+floorplan. The floorplan check prints both figures.
+
+The logic fills the middle band to about 60% at synthesis and about 75% after
+scan, the clock tree and repair, which is near what routes on sky130hd. The
+area is therefore budgeted by region: the capture registers go into the edge
+channels, soft blockages cover the mouths of the row gaps, and revision B,
+the tighter outline, is the first check of each floorplan at global placement
+and global route.
+
+Power grid
+----------
+
+The grid has met1 rails, met4 vertical straps and met5 horizontal straps. The
+macros' own met4 supply pins are joined by met5 straps that cross them. The
+block is fed from a ring at its boundary, where the SoC's grid joins it, and
+those joints are the sources of the static IR-drop analysis. The drop limit is
+3% of the supply per rail, with 6 mW taken for each active SRAM. In a
+hierarchy that 3% is the block's share, and the SoC grid's drop comes on top.
+
+Targets
+-------
+
+=============================== ============================ =================
+Target                          Limit                        Measured by
+=============================== ============================ =================
+Setup and hold, every mode      no negative slack            sign-off
+Core clock insertion delay      3.5 ns at most               own script
+Core clock skew                 0.6 ns at most               own script
+Standard-cell idle power        15% of full load at most     own script
+Static IR drop                  3% per rail                  sign-off
+Starting utilization            42% base, 47% revision B     floorplan check
+Lost pixels at full load        0                            testbench
+=============================== ============================ =================
+
+Idle means both planes off, with the background and the timing running. Full
+load means both planes blending 1,280 pixels at 8 bits per pixel. The
+testbench's ``idle`` and ``workload`` runs give the activity for each.
