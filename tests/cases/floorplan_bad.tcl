@@ -1,0 +1,23 @@
+# Floorplan check, bad input
+# Breaks a good placed database in three ways that the floorplan check must catch: clk_core moved to the south
+# edge, a south-row macro turned to R0, and the read-register region of plane 0, macro 0, removed.
+
+read_db $::env(GOOD_ODB)
+set block [ord::get_db_block]
+
+# move clk_core to the south edge
+place_pin -pin_name clk_core -layer met2 -location {1000.23 0} -pin_size {0.14 1.0} -force_to_die_boundary
+
+# turn a south-row macro to R0
+set macro [$block findInst u_line_buffer1/u_ram0/u_macro]
+set x [[$macro getBBox] xMin]
+set y [[$macro getBBox] yMin]
+$macro setPlacementStatus PLACED
+$macro setOrient R0
+$macro setLocation $x $y
+$macro setPlacementStatus FIRM
+
+# remove a read-register region
+odb::dbRegion_destroy [$block findRegion read_registers_plane0_ram0]
+
+write_db $::env(BAD_ODB)
