@@ -426,6 +426,7 @@ module mdc_decoder #(
     reg [7:0]  cb_running;
     reg [7:0]  cr_running;
     reg [15:0] pixel_out [0:DECODE_WIDTH-1];
+    reg [7:0]  pair_cr [0:DECODE_WIDTH-1];
     reg [1:0]  pair_position;
 
     always @* begin : delta_chain
@@ -450,6 +451,7 @@ module mdc_decoder #(
         for (k = 0; k < DECODE_WIDTH; k = k + 1) begin
             pair_position = decode_phase + k;
             pixel_out[k][15:8] = luma[k] & {8{is_dyuv}};
+            pair_cr[k] = cr[pair_position[1]];
             if (!is_dyuv)
                 pixel_out[k][7:0] = decode_value[8*k +: 8];
             else if (pair_position[0])
@@ -474,6 +476,7 @@ module mdc_decoder #(
     // output registers
     reg [DECODE_WIDTH-1:0]    output_valid;
     reg [16*DECODE_WIDTH-1:0] output_pixels;
+    reg [8*DECODE_WIDTH-1:0]  output_cr;
     reg [10:0]                output_base;
     reg [2:0]                 valid_pixels;
 
@@ -505,8 +508,10 @@ module mdc_decoder #(
 
     always @(posedge clk) begin : output_load
         integer k;
-        for (k = 0; k < DECODE_WIDTH; k = k + 1)
+        for (k = 0; k < DECODE_WIDTH; k = k + 1) begin
             output_pixels[16*k +: 16] <= pixel_out[k];
+            output_cr[8*k +: 8] <= pair_cr[k];
+        end
     end
 
     // line buffer lanes
@@ -525,6 +530,18 @@ module mdc_decoder #(
                 slot = k + output_base[0];
             lane_data[16*slot +: 16] = output_pixels[16*k +: 16];
             lane_mask[2*slot +: 2] = {2{output_valid[k]}};
+        end
+
+        // write the pair's Cr with an even delta-YUV pixel whose odd pixel is not in this write
+        // The odd pixel of the last pair of an odd WIDTH is never decoded, but the mixer reads its Cr.
+        for (k = 0; k < DECODE_WIDTH; k = k + 1) begin
+            slot = k;
+            if (ODD_WIDTH)
+                slot = k + output_base[0];
+            if (is_dyuv && !slot[0] && output_valid[k] && !lane_mask[2*slot+2]) begin
+                lane_data[16*slot+16 +: 8] = output_cr[8*k +: 8];
+                lane_mask[2*slot+2] = 1'b1;
+            end
         end
     end
 

@@ -1,0 +1,186 @@
+Misty-DC verification
+=====================
+
+The self-checking top-level testbench is ``tb/misty_dc_tb.sv``, module
+``misty_dc_tb``. It holds one instance ``dut`` of ``misty_dc`` at the default
+``DECODE_WIDTH`` and drives it only through its ports. It is written from the
+interface specification, and it judges the output against frames that the
+reference model computes for each test case.
+
+Structure
+---------
+
+The bench runs one test case per run, chosen with ``+test=NAME``. It reads
+``tests/cases/NAME/`` (``+cases=FOLDER`` points it at another folder) and
+contains the following parts.
+
+================== ================================================================
+Part               Function
+================== ================================================================
+Clocks and resets  ``clk_core`` at ``+period_ns`` (12.5 ns by default), ``clk_apb``
+                   at 20 ns and ``clk_pix`` at 13.468 ns, each started at a random
+                   phase. All three resets are asserted at start and released at
+                   unrelated times.
+APB master         One access at a time, SETUP placed 1 ns after a ``clk_apb``
+                   edge. A master in reset starts no access and abandons the one in
+                   progress when ``rst_apb_n`` falls. PREADY has a watchdog of 200
+                   cycles.
+AXI fabric         A memory of 65,536 words from ``memory.hex``. Addresses are
+                   accepted with ``axi_arready`` low at random. The first beat of a
+                   burst arrives between seven eighths of the programmed latency
+                   and the latency itself (96 cycles by default). The beats of one
+                   ARID stay in order, the ARIDs are interleaved at random and
+                   later beats have random gaps. At most the granted number of
+                   beats (400 by default) is returned in each 720p line period.
+                   The fabric is reset with ``rst_core_n``.
+Program            The operations of ``program.hex``, run in order (table below).
+Video monitor      Detects frame starts, locks a reference of the programmed
+                   timing at each frame start, and compares active pixels with
+                   ``expected.hex``.
+================== ================================================================
+
+A frame start is the first rising edge of ``pix_de`` after a ``pix_vsync``
+pulse of the running timing, so a reset of the pixel domain or a write of
+TG_CTRL clears a pulse seen before it. At a frame start the monitor takes the
+timing registers that the bench wrote and predicts ``pix_de``, ``pix_hsync``
+and ``pix_vsync`` for every following pixel clock. A reset of the pixel
+domain or a write that can restart the timing drops the reference until the
+next frame start. A reset of the core domain does not.
+
+A compared frame uses TG_VACTIVE x 1,280 words of ``expected.hex``. A checked
+pixel that differs is a lost pixel. A frame that a reset of the pixel domain
+or a timing write of the program cuts short is compared again, from the start
+of the expected frame, at the next frame start. The run prints each compared
+frame with its lost pixels as it goes, and the ``workload`` run prints
+``FIGURE lost_pixels N``.
+
+Program operations
+------------------
+
+Operations 0 to 9 belong to the test case format of the reference model's
+generator. Note that RESET returns at once. Its pulse starts after the delay
+and runs beside the following operations, so that they can meet it in
+progress. The bench adds the operations from 16 on, which the model skips.
+Each of them leaves the design as the program configured it: after its
+resets, the bench writes back every register that the program set (timing
+registers with RUN cleared, then the core registers, CTRL last) and waits
+past the next frame event. A bench operation first waits for the frame
+comparisons in progress to finish.
+
+=== ================== =============================================================
+Op  Name               Fields and action
+=== ================== =============================================================
+16  RESET_RESTORE      a[2:0] reset mask, b length in ns (at least 80), c delay in
+                       ps. Pulses the resets, then restores the configuration.
+17  RESET_AT           a[2:0] mask, a[31:8] offset in ps; b[3:0] anchor, b[31:16]
+                       length in ns (0 for 80); c anchor position. Anchor 0 is the
+                       pixel position at the pins, c[15:0] h and c[31:16] v. Anchor
+                       1 is an APB write of the register at c[11:0] with its current
+                       value, and the offset counts from its SETUP. Anchor 2 is the
+                       same write to a timing register with RUN cleared first.
+                       Restores the configuration afterwards.
+18  RESET_SWEEP        As RESET_AT with the minimum length, repeated b[15:8] times
+                       from an offset of b[31:16] ns in steps of a[31:8] ps. After
+                       each step the next frame is compared with the next expected
+                       frame, which stays in place for the following CHECK_FRAMES.
+19  RESET_RANDOM       a[2:0] mask, b count. Each pulse, at the minimum length,
+                       starts at a random time within one frame, and the next frame
+                       is compared as in RESET_SWEEP.
+20  ACCESS_AFTER_RESET a[2:0] mask, b cycle N (1 to 3), c register offset. Pulses
+                       the resets at the minimum length and places the SETUP of a
+                       write N ``clk_apb`` cycles after they end, then reads it back.
+                       A second pulse is followed by a read in cycle N. A core or
+                       timing register in the mask may refuse with PSLVERR while its
+                       domain leaves reset, and the access is then repeated.
+21  REGISTER_CHECK     a[0] every register against its reset or written value, a[1]
+                       write and read back of every read-write register, a[2] the
+                       PSLVERR cases, a[3] IRQ_STATUS write-one-to-clear and
+                       ``irq``, a[4] clears of the FRAME bit swept across the frame
+                       event.
+22  ACCESS_IN_RESET    a[2:0] mask of core and pixel resets, held while ID,
+                       BACKGROUND and TG_CTRL are accessed, then released.
+23  BUS_ERROR          Beats from byte addresses in [a, b) return RRESP SLVERR.
+                       a = b turns this off.
+=== ================== =============================================================
+
+Runs
+----
+
+Every run is listed in ``design.json`` and built by sign-off with
+``--binary --timing``. Sign-off adds ``+period_ns=12.5``.
+
+============ =======================================================================
+Run          Content
+============ =======================================================================
+workload     Both planes at full load, three frames, ``FIGURE lost_pixels``
+idle         Both planes off, background and timing running
+formats      Every pixel format, windows and plane alpha
+ramp         Per-line palette and plane-alpha ramps on both planes
+cutoff       Planes that overrun their slot budgets
+restart      Plane 1 switched off for a frame and on again
+reset_core   ``rst_core_n`` alone in mid-traffic, then an access after it
+reset_apb    ``rst_apb_n`` alone, accesses in the cycles after it ends
+reset_pix    ``rst_pix_n`` alone, also at active pixel 600
+reset_all    The three resets together in mid-traffic
+registers    Reset values, read and write, PSLVERR cases, W1C and ``irq``
+crossings    Resets at the minimum length swept over the cycles of a transfer
+============ =======================================================================
+
+To build and run the bench without sign-off, compile the RTL of
+``design.json`` with the kit's SRAM models, with ``VERBOSE`` set to 0 in a
+copy outside the repository, and the kit's cell models for the clock gate:
+
+.. code-block:: text
+
+   verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+     -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique --top-module misty_dc_tb \
+     -o bench SRAM_MODELS -v $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+     -v $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v RTL tb/misty_dc_tb.sv
+   obj_dir/bench +test=workload +period_ns=12.5
+
+Checks
+------
+
+Every check is an assertion in the bench. A failed one prints ``ERROR`` with
+the time, the bench stops after 20 of them, and the run ends with
+``BENCH FAIL``. A run also fails on lost pixels, on a missing case file, on an
+expected frame that was never compared and on its global watchdog (10 ms of
+simulated time, ``+watchdog_us`` to change it). Every wait of the program has
+its own watchdog.
+
+=================== ================================================================
+Port                Rule
+=================== ================================================================
+AXI                 ``axi_arvalid`` is held until ``axi_arready``, with ARID,
+                    address and length stable. No burst crosses 4 KB, and a list
+                    burst has at most 8 beats. The beats in flight of one ARID that
+                    were issued since the last line event fit its return buffer,
+                    and all its beats in flight fit twice the buffer.
+                    ``axi_arvalid`` and ``axi_rready`` are low in reset, and
+                    ``axi_rready`` is high from the sixth cycle after it.
+APB                 ``apb_pready`` is low in reset, and ``apb_pslverr`` is high only
+                    with ``apb_pready``. An access takes at least three ACCESS
+                    cycles unless it is refused while the core is in reset. A read
+                    with PSLVERR returns 0. Away from resets, PSLVERR is exactly as
+                    the register map, the run bit and the resets give it.
+Registers           Values read as the program expects, and reset values and field
+                    masks as the interface specification gives them.
+``irq``             Low in reset and from the seventh cycle after IRQ_ENABLE is
+                    written 0 or reset. High within six cycles of a read of
+                    IRQ_STATUS that shows an enabled bit.
+Video               Reset levels during ``rst_pix_n``, and ``pix_data`` blank while
+                    ``pix_de`` is 0. ``pix_de`` is high for 1,280 clocks per line.
+                    ``pix_de``, ``pix_hsync`` and ``pix_vsync`` follow the
+                    programmed timing from each frame start, and the pixels match
+                    the expected frames.
+STATUS              A plane whose clock is shown stopped has no beat in flight.
+Every output        Known once reset has acted.
+=================== ================================================================
+
+The bench sees only the ports. The internal checks that the design review
+asks for (the CLUT write window of DR-4 and empty return buffers at each
+restart for DR-1) are therefore covered by the frames that follow, not by
+assertions. The clear of IRQ_STATUS in the same core cycle as the frame event
+is not visible at the ports either. The sweep of a[4] in REGISTER_CHECK only
+checks that the FRAME bit reads set for every clear before the event and
+clear after it, with a single change between.
