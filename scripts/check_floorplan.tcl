@@ -1,0 +1,339 @@
+# Misty-DC floorplan check
+# Usage: CHECK_ODB=PLACED.odb CHECK_REVISION=base|b openroad -exit scripts/check_floorplan.tcl
+# The synthesized netlist is read from 1_synth.odb beside PLACED.odb, or from CHECK_SYNTH_ODB.
+
+set placed_odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : ""}]
+set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : ""}]
+set failures 0
+
+proc check {ok message} {
+    upvar #0 failures failures
+    if {$ok} {
+        puts "  pass  $message"
+    } else {
+        puts "  FAIL  $message"
+        incr failures
+    }
+}
+
+proc um {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc box_um {box} {
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc edge_of {inst side} {
+    return [um [[$inst getBBox] $side]]
+}
+
+proc master_area {master} {
+    return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+if {![file exists $placed_odb] || $revision ni {base b}} {
+    puts "check_floorplan: set CHECK_ODB to a placed database and CHECK_REVISION to base or b"
+    exit 1
+}
+set synth_odb [expr {[info exists ::env(CHECK_SYNTH_ODB)] ? $::env(CHECK_SYNTH_ODB) : [file join [file dirname $placed_odb] 1_synth.odb]}]
+if {![file exists $synth_odb]} {
+    puts "check_floorplan: $synth_odb is missing"
+    exit 1
+}
+read_db $placed_odb
+set block [ord::get_db_block]
+lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+puts "check_floorplan: $placed_odb, revision $revision"
+puts "  core ${core_x0},${core_y0} to ${core_x1},${core_y1} um"
+
+# macros by row
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set macros [$inst getName] $inst
+    }
+}
+set north {}
+set south {}
+set cluts {}
+dict for {name inst} $macros {
+    if {[string match u_line_buffer0/* $name]} {
+        lappend north $inst
+    } elseif {[string match u_line_buffer1/* $name]} {
+        lappend south $inst
+    } elseif {[string match u_clut* $name]} {
+        lappend cluts $inst
+    }
+}
+proc by_x {insts} {
+    return [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $insts]
+}
+set north [by_x $north]
+set south [by_x $south]
+set cluts [by_x $cluts]
+
+# utilization, by the specification and by sign-off
+puts "utilization"
+set macro_area 0.0
+dict for {name inst} $macros {
+    set macro_area [expr {$macro_area + [master_area [$inst getMaster]]}]
+}
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set synth_db [odb::dbDatabase_create]
+odb::read_db $synth_db $synth_odb
+set synth_area 0.0
+foreach inst [[[$synth_db getChip] getBlock] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        set synth_area [expr {$synth_area + [master_area [$inst getMaster]]}]
+    }
+}
+set cell_area 0.0
+set tap_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+        set tap_area [expr {$tap_area + [master_area $master]}]
+    } else {
+        set cell_area [expr {$cell_area + [master_area $master]}]
+    }
+}
+set starting [expr {100.0 * $synth_area / ($core_area - $macro_area)}]
+set target [dict get {base 42.0 b 47.0} $revision]
+puts [format "  synthesized cells %.0f um2, core %.0f um2, macros %.0f um2" $synth_area $core_area $macro_area]
+puts [format "  placed cells %.0f um2 (%.1f%% of core less macros), taps %.0f um2" $cell_area [expr {100.0 * $cell_area / ($core_area - $macro_area)}] $tap_area]
+puts [format "  sign-off utilisation (cells, taps and macros over core) %.1f%%" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+check [expr {abs($starting - $target) <= 0.5}] [format "starting utilization %.2f%% (synthesized cells over core less macros), target %.0f%%" $starting $target]
+
+# macros: count, orientation, status, outline, grid
+puts "macros"
+check [expr {[llength $north] == 3 && [llength $south] == 3 && [llength $cluts] == 2}] "3 north, 3 south and 2 CLUT macros"
+set revision_b_x1 [expr {$core_x0 + 2173.04}]
+dict for {name inst} $macros {
+    set orient [$inst getOrient]
+    set want [expr {[lsearch $south $inst] >= 0 ? "MX" : "R0"}]
+    check [expr {$orient eq $want}] "$name orientation $orient, wanted $want"
+    check [$inst isFixed] "$name is fixed"
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    check [expr {$x0 >= $core_x0 && $y0 >= $core_y0 && $x1 <= $core_x1 && $y1 <= $core_y1 && $x1 <= $revision_b_x1}] \
+        "$name inside the core and west of the revision-B edge ([format %.2f $x1] um)"
+    set above [expr {fmod($y1, 6.9)}]
+    check [expr {abs($above - 0.8) <= 0.5}] [format "%s top edge %.2f um, %.2f um above a multiple of 6.9 um" $name $y1 $above]
+    check [expr {[[$inst getBBox] xMin] % 5 == 0 && [[$inst getBBox] yMin] % 5 == 0}] "$name on the 5 nm manufacturing grid"
+}
+set overlaps 0
+dict for {name inst} $macros {
+    lassign [box_um [$inst getBBox]] ax0 ay0 ax1 ay1
+    dict for {other inst2} $macros {
+        lassign [box_um [$inst2 getBBox]] bx0 by0 bx1 by1
+        if {$name < $other && $ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
+            puts "    $name overlaps $other"
+            incr overlaps
+        }
+    }
+}
+check [expr {$overlaps == 0}] "no macro overlaps another"
+check [expr {[llength $north] && abs([edge_of [lindex $north 0] xMin] - $core_x0) < 0.01 && abs([edge_of [lindex $south 0] xMin] - $core_x0) < 0.01}] \
+    "west macros of both rows flush with the core's west edge"
+
+# keep-outs: no row within the macros' halo, soft blockages over the row gaps' mouths, read-register regions
+puts "keep-outs"
+set row_overlaps 0
+foreach row [$block getRows] {
+    lassign [box_um [$row getBBox]] rx0 ry0 rx1 ry1
+    dict for {name inst} $macros {
+        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        if {$rx0 < $x1 + 5.9 && $rx1 > $x0 - 5.9 && $ry0 < $y1 + 1.9 && $ry1 > $y0 - 1.9} {
+            incr row_overlaps
+        }
+    }
+}
+check [expr {$row_overlaps == 0}] "no row within 6 um (x) or 2 um (y) of a macro ($row_overlaps found)"
+set soft {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        lappend soft [box_um [$blockage getBBox]]
+    }
+}
+foreach row [list $north $south $cluts] {
+    foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+        lassign [box_um [$left getBBox]] lx0 ly0 lx1 ly1
+        lassign [box_um [$right getBBox]] rx0 ry0 rx1 ry1
+        set gap [expr {$rx0 - $lx1}]
+        if {$gap > 20.0} {
+            continue
+        }
+        set mouths 0
+        foreach box $soft {
+            lassign $box bx0 by0 bx1 by1
+            if {$bx0 <= $lx1 && $bx1 >= $rx0 && ($by1 <= $ly0 + 0.01 || $by0 >= $ly1 - 0.01)} {
+                incr mouths
+            }
+        }
+        check [expr {$mouths >= 2}] [format "gap of %.2f um between %s and %s has soft blockages over both mouths" $gap [$left getName] [$right getName]]
+    }
+}
+foreach plane {0 1} {
+    set row [expr {$plane ? $south : $north}]
+    set edge [expr {$plane ? "south" : "north"}]
+    for {set index 0} {$index < 3} {incr index} {
+        set name read_registers_plane${plane}_ram$index
+        set region [$block findRegion $name]
+        if {$region eq "NULL"} {
+            check 0 "region $name exists"
+            continue
+        }
+        lassign [box_um [lindex [$region getBoundaries] 0]] bx0 by0 bx1 by1
+        set macro [$block findInst u_line_buffer$plane/u_ram$index/u_macro]
+        lassign [box_um [$macro getBBox]] mx0 my0 mx1 my1
+        set members 0
+        set outside 0
+        foreach group [$region getGroups] {
+            foreach inst [$group getInsts] {
+                incr members
+                lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+                set cx [expr {($x0 + $x1) / 2}]
+                set cy [expr {($y0 + $y1) / 2}]
+                if {$cx < $bx0 - 1 || $cx > $bx1 + 1 || $cy < $by0 - 1 || $cy > $by1 + 1} {
+                    puts [format "    %s at %.1f, %.1f um" [$inst getName] $cx $cy]
+                    incr outside
+                }
+            }
+        }
+        set in_channel [expr {$bx0 >= $mx0 - 0.01 && $bx1 <= $mx1 + 0.01 && ($plane ? $by1 <= $my0 : $by0 >= $my1)}]
+        check [expr {$members > 0 && $in_channel}] "region $name lies in the $edge channel beside its macro and holds $members cells"
+        check [expr {$outside == 0}] "cells of $name placed inside it ($outside outside)"
+    }
+}
+
+# pins: sides, windows, layers, order
+puts "pins"
+set band_y0 [edge_of [lindex $south 0] yMax]
+set band_y1 [edge_of [lindex $north 0] yMin]
+set window_x0 [edge_of [lindex $north 0] xMax]
+set window_x1 [edge_of [lindex $north 1] xMin]
+puts [format "  AXI window %.2f to %.2f um, middle band %.2f to %.2f um" $window_x0 $window_x1 $band_y0 $band_y1]
+set north_limit [expr {$die_x1 - 0.05 * ($die_x1 - $die_x0)}]
+set sides {}
+set bad_side 0
+set bad_layer 0
+set outside_window 0
+set outside_band 0
+set unplaced 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set bpins [$bterm getBPins]
+    if {![llength $bpins] || [[lindex $bpins 0] getPlacementStatus] ni {FIRM LOCKED COVER PLACED}} {
+        incr unplaced
+        continue
+    }
+    set shape [lindex [[lindex $bpins 0] getBoxes] 0]
+    lassign [box_um $shape] x0 y0 x1 y1
+    set layer [[$shape getTechLayer] getName]
+    if {abs($y1 - $die_y1) < 0.01} {
+        set side north
+    } elseif {abs($y0 - $die_y0) < 0.01} {
+        set side south
+    } elseif {abs($x0 - $die_x0) < 0.01} {
+        set side west
+    } elseif {abs($x1 - $die_x1) < 0.01} {
+        set side east
+    } else {
+        set side inside
+    }
+    if {[regexp {^(axi_|clk_core$|rst_core_n$)} $name]} {
+        set want north
+    } elseif {[regexp {^(apb_|irq$|scan_|clk_apb$|rst_apb_n$)} $name]} {
+        set want west
+    } elseif {[regexp {^(pix_|clk_pix$|rst_pix_n$)} $name]} {
+        set want east
+    } else {
+        set want none
+    }
+    dict lappend sides $side $name
+    if {$side ne $want} {
+        puts "    $name on $side, wanted $want"
+        incr bad_side
+    }
+    if {$side eq "north"} {
+        if {$x0 < $window_x0 || $x1 > $window_x1 || $x1 > $north_limit} {
+            puts "    $name outside the AXI window"
+            incr outside_window
+        }
+        if {$layer ni {met2 met4}} {
+            incr bad_layer
+        }
+    } elseif {$side in {west east}} {
+        if {$y0 < $band_y0 || $y1 > $band_y1} {
+            puts "    $name outside the middle band"
+            incr outside_band
+        }
+        if {$layer ne "met3"} {
+            incr bad_layer
+        }
+    }
+}
+foreach side {north west east south} {
+    puts "  $side: [llength [expr {[dict exists $sides $side] ? [dict get $sides $side] : {}}]] pins"
+}
+check [expr {$unplaced == 0}] "every signal pin placed ($unplaced unplaced)"
+check [expr {$bad_side == 0}] "every pin on its side, none south ($bad_side misplaced)"
+check [expr {$outside_window == 0}] "AXI, clk_core and rst_core_n inside the AXI window and clear of the eastmost 5% of the north edge"
+check [expr {$outside_band == 0}] "west and east pins within the middle band's height"
+check [expr {$bad_layer == 0}] "north pins on met2 and met4, west and east pins on met3"
+set east_order {}
+foreach name [expr {[dict exists $sides east] ? [dict get $sides east] : {}}] {
+    lappend east_order [list [um [[lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0] yMin]] $name]
+}
+set east_order [lmap entry [lsort -real -index 0 $east_order] {lindex $entry 1}]
+set wanted_order [list pix_de pix_hsync pix_vsync]
+for {set bit 0} {$bit < 24} {incr bit} {
+    lappend wanted_order "pix_data\[$bit\]"
+}
+lappend wanted_order clk_pix rst_pix_n
+check [expr {$east_order eq $wanted_order}] "east pins in their fixed order, south to north"
+
+# routing layers: flow settings, supply straps and pins
+puts "routing layers"
+set config [open [file join [file dirname [info script]] .. flow config.mk]]
+set settings [read $config]
+close $config
+check [regexp {(?n)^export MIN_ROUTING_LAYER = met1$} $settings] "flow MIN_ROUTING_LAYER is met1"
+check [regexp {(?n)^export MAX_ROUTING_LAYER = met5$} $settings] "flow MAX_ROUTING_LAYER is met5"
+set strap_layers {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getWireShapeType] ne "DRCFILL"} {
+                dict incr strap_layers [[$box getTechLayer] getName]
+            }
+        }
+    }
+}
+check [expr {[lsort [dict keys $strap_layers]] eq {met1 met4 met5}}] "supply shapes on met1 rails and met4 and met5 straps ([lsort [dict keys $strap_layers]])"
+set signal_high 0
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+            if {[[$shape getTechLayer] getName] ni {met1 met2 met3 met4 met5}} {
+                incr signal_high
+            }
+        }
+    }
+}
+check [expr {$signal_high == 0}] "signal pins on met1 to met5 only"
+
+if {$failures} {
+    puts "check_floorplan: FAIL, $failures problems"
+    exit 1
+}
+puts "check_floorplan: pass"
