@@ -24,6 +24,18 @@ OP_LATENCY = 6
 OP_RESET = 7
 OP_WAIT_IRQ = 8
 OP_GRANT = 9
+OP_RESET_RESTORE = 16
+OP_RESET_AT = 17
+OP_RESET_SWEEP = 18
+OP_RESET_RANDOM = 19
+OP_ACCESS_AFTER_RESET = 20
+OP_REGISTER_CHECK = 21
+OP_ACCESS_IN_RESET = 22
+OP_BUS_ERROR = 23
+
+ANCHOR_PIXEL = 0
+ANCHOR_ACCESS = 1
+ANCHOR_TIMING_ACCESS = 2
 
 ID = 0x00
 CTRL = 0x04
@@ -44,12 +56,15 @@ TG_VACTIVE = 0x54
 RESET_CORE = 1
 RESET_APB = 2
 RESET_PIX = 4
+RESET_ALL = RESET_CORE | RESET_APB | RESET_PIX
 
 LIST0 = 0x02000
 LIST1 = 0x03000
 PIXELS0 = 0x10000
 PIXELS1 = 0x40000
 LIST_PADDING = 48
+LIST1_FULL = 0x04000
+PIXELS1_FULL = 0x48000
 
 
 # program with a timeline of the pixel output
@@ -72,6 +87,8 @@ class Program:
         self.run_start = 0.0
         self.epoch = 0
         self.checked = []
+        self.synced = True
+        self.peeks = 0
 
     def op(self, code, a=0, b=0, c=0):
         self.ops.append("%08x%08x%08x%08x" % (code, a & 0xFFFFFFFF, b & 0xFFFFFFFF, c & 0xFFFFFFFF))
@@ -80,6 +97,8 @@ class Program:
         return self.htotal * self.vtotal
 
     def position(self):
+        if not self.synced:
+            raise m.ModelError("the timeline is unknown after a bench operation")
         elapsed = self.time - self.run_start
         frame = int(elapsed // self.frame_length())
         line = (elapsed - frame * self.frame_length()) / self.htotal
@@ -182,6 +201,53 @@ class Program:
     def finish(self):
         self.op(OP_END)
 
+    # bench operations, whose duration only the bench knows
+
+    def bench(self, code, a, b, c, frames):
+        self.op(code, a, b, c)
+        self.synced = False
+        self.time += frames * self.frame_length()
+
+    def reset_at(self, mask, anchor, position, offset_ps=0, length_ns=0):
+        restart = mask & RESET_PIX or anchor == ANCHOR_TIMING_ACCESS
+        self.bench(OP_RESET_AT, mask | (offset_ps << 8), anchor | (length_ns << 16), position, 3 if restart else 2)
+
+    def reset_sweep(self, mask, anchor, position, steps, step_ps, start_ns=0):
+        restart = mask & RESET_PIX or anchor == ANCHOR_TIMING_ACCESS
+        self.bench(OP_RESET_SWEEP, mask | (step_ps << 8), anchor | (steps << 8) | (start_ns << 16), position,
+                   steps * (4 if restart else 3))
+        self.peeks += steps
+
+    def reset_random(self, mask, count):
+        self.bench(OP_RESET_RANDOM, mask, count, 0, count * 4)
+        self.peeks += count
+
+    def access_after_reset(self, mask, cycles, address):
+        restart = mask & RESET_PIX or address == TG_CTRL
+        self.bench(OP_ACCESS_AFTER_RESET, mask, cycles, address, 2 if restart else 1)
+
+    def register_check(self, parts):
+        self.bench(OP_REGISTER_CHECK, parts, 0, 0, 22)
+
+    def access_in_reset(self, mask):
+        self.bench(OP_ACCESS_IN_RESET, mask, 0, 0, 2 if mask & RESET_PIX else 1)
+
+    def bus_error(self, start, end):
+        self.op(OP_BUS_ERROR, start, end)
+
+    def check_after_bench(self, count):
+        """Compare the next frames after a bench operation and take up the
+        timeline again at the start of the last of them."""
+        if self.synced:
+            raise m.ModelError("frame check after a bench operation placed without one")
+        self.op(OP_CHECK_FRAMES, count)
+        self.op(OP_WAIT_FRAMES, count)
+        self.epoch += 1
+        self.time += count * self.frame_length()
+        self.run_start = self.time - self.frame_length()
+        self.synced = True
+        self.checked.extend((self.epoch, 2 - count + k) for k in range(count))
+
 
 # pixel data packing
 
@@ -202,6 +268,10 @@ def random_clut(rng, count, alphas=(0x00, 0x40, 0x80, 0xC0, 0xFF, 0xFF)):
         alpha = rng.choice(alphas + (rng.randrange(256),))
         entries.append(m.clut_entry(alpha, rng.randrange(16, 236), rng.randrange(16, 241), rng.randrange(16, 241)))
     return entries
+
+
+def slot_table(entries):
+    return sum(arid << (2 * index) for index, arid in enumerate(entries))
 
 
 def padded(words, filler=None):
@@ -442,14 +512,32 @@ def case_ramp():
 
 # run 5: list cut-off and catch-up
 
+def long_commands():
+    """Commands that the list processor runs faster than its 25 beats per slot arrive, so the list requester
+    is cut off with beats in flight. The last window and source among them stay in force, so a lost
+    command shows on the later lines."""
+    words = []
+    for index in range(64):
+        if index == 5:
+            words.append(m.window(100, 300))
+        elif index == 22:
+            words.append(m.window(200, 400))
+        elif index == 30:
+            words.append(m.source(PIXELS0 + 256 * 20, stride=32))
+        else:
+            words.append(m.alpha_command(0x40 + 2 * index))
+    return words
+
+
 def case_cutoff():
     rng = random.Random(505)
     vactive, vtotal = 22, 26
     load_line = 3
+    long_line = 16
     memory = m.Memory()
     background = 0x405070
 
-    # plane 0: PAL4 rows of their own, alpha per line, a 160-entry load on line 3
+    # plane 0: PAL4 rows of their own, alpha per line, a 160-entry load on line 3 and a long line 16
     rows = [pack([rng.randrange(16) for _ in range(512)], 4) for _ in range(vtotal)]
     for row, data in enumerate(rows):
         memory.write(PIXELS0 + 256 * row, data)
@@ -459,6 +547,8 @@ def case_cutoff():
         words.append(m.alpha_command(0xFF - 9 * line))
         if line == load_line:
             words += m.clut_load(0, random_clut(rng, 160, alphas=(0xFF, 0xE0)))
+        if line == long_line:
+            words += long_commands()
         words.append(m.wait(line))
     words.append(m.end())
     memory.write(LIST0, padded(words))
@@ -470,15 +560,36 @@ def case_cutoff():
     words += [m.wait(line) for line in range(vactive)] + [m.end()]
     memory.write(LIST1, padded(words))
 
+    # plane 1 later: a full PAL8 line, of which the pixel requester gets two entries (50 beats of 160)
+    for line in range(vactive):
+        memory.write(PIXELS1_FULL + 1280 * line, pack([rng.randrange(8) for _ in range(1280)], 8))
+    words = [m.source(PIXELS1_FULL, stride=160), m.format_command(m.PAL8), m.window(0, 1280),
+             m.alpha_command(0xC0)]
+    words += m.clut_load(0, random_clut(rng, 8, alphas=(0xFF, 0x80)))
+    words += [m.wait(line) for line in range(vactive)] + [m.end()]
+    memory.write(LIST1_FULL, padded(words))
+    short_table = slot_table((1, 3, 1, 3, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 0, 2))
+    if m.requester_budget(short_table, 3) != 50:
+        raise m.ModelError("cutoff: plane 1 pixel budget is not 50 beats")
+
     # lines during the catch-up are open: the plane is transparent or shown
     model = m.Model(memory, vactive, vtotal)
     frames = [model.frame(background=background, list_bases=(LIST0, LIST1)) for _ in range(2)]
+    frames.append(model.frame(background=background, slot_table=short_table, list_bases=(LIST0, LIST1_FULL)))
 
     program = Program()
     setup(program, vactive, vtotal, 0x3, background)
     program.wait_line(vactive + 1)
     program.check_frames(2, first=1)
     program.settle_checks()
+
+    # switch plane 1 to the full line and the short budget in the blanking before the frame event
+    program.wait_line(vactive + 1)
+    program.write(SLOT_TABLE, short_table)
+    program.write(P1_LIST, LIST1_FULL)
+    program.check_frames(1, first=3)
+    program.settle_checks()
+    program.read(IRQ_STATUS, 0x18, 0x18)
     program.finish()
     return write_case("cutoff", memory, program, frames, vactive, describe_open_lines(frames),
                       open_allowed=True)
@@ -553,11 +664,11 @@ def case_restart():
 STEADY_BACKGROUND = 0x5A3C8C
 
 
-def steady_memory(seed):
+def steady_memory(seed, list_bases=(LIST0, LIST1), pixel_bases=(PIXELS0, PIXELS1)):
     rng = random.Random(seed)
     memory = m.Memory()
-    planes = ((LIST0, PIXELS0, m.PAL4, 101, 300, 0xFF, 16), (LIST1, PIXELS1, m.PAL8, 251, 200, 0xC0, 16))
-    for list_base, pixel_base, fmt, x_start, width, alpha, entries in planes:
+    planes = ((m.PAL4, 101, 300, 0xFF, 16), (m.PAL8, 251, 200, 0xC0, 16))
+    for list_base, pixel_base, (fmt, x_start, width, alpha, entries) in zip(list_bases, pixel_bases, planes):
         bits = m.bits_per_pixel(fmt)
         for line in range(8):
             memory.write(pixel_base + 512 * line, pack([rng.randrange(entries) for _ in range(width)], bits))
@@ -569,13 +680,13 @@ def steady_memory(seed):
     return memory
 
 
-def steady_frames(memory, vactive, vtotal, count, core_resets=()):
+def steady_frames(memory, vactive, vtotal, count, core_resets=(), list_bases=(LIST0, LIST1)):
     model = m.Model(memory, vactive, vtotal)
     frames = []
     for index in range(count):
         if index in core_resets:
             model.core_reset()
-        frames.append(model.frame(background=STEADY_BACKGROUND, list_bases=(LIST0, LIST1)))
+        frames.append(model.frame(background=STEADY_BACKGROUND, list_bases=list_bases))
     check_steady(frames, "steady picture")
     return frames
 
@@ -594,43 +705,62 @@ def restart_timing(program, vactive, vtotal):
     program.run()
 
 
+def pixel_position(h, v):
+    return (v << 16) | h
+
+
 def case_reset_core():
-    vactive, vtotal, htotal = 6, 10, 1980
+    vactive, vtotal, htotal = 2, 4, 1980
     memory = steady_memory(707)
     program = Program()
     setup(program, vactive, vtotal, 0x3, STEADY_BACKGROUND, htotal=htotal)
     program.wait_frames(1)
 
-    # reset the core alone while line 4 is fetched, then at horizontal count 1700
-    for frame, position in ((1, 1280 + 60), (3, 1700)):
-        program.wait_line(2, position)
-        program.reset(RESET_CORE, 80, 0)
-        after_reset(program, CTRL)
-        program.read(TG_HTOTAL, htotal)
-        program.read(TG_VTOTAL, vtotal)
-        program.read(CTRL, 0x0)
-        program.read(BACKGROUND, m.RESET_BACKGROUND)
-        program.core_registers(0x3, STEADY_BACKGROUND)
-        program.wait_line(vactive + 1)
-        program.check_frames(1, first=frame + 1)
-        if frame == 1:
-            program.wait_frames(2)
+    # reset the core alone while line 1 is blended, with the register values after it
+    program.wait_line(0, 1280 + 60)
+    program.reset(RESET_CORE, 80, 0)
+    after_reset(program, CTRL)
+    program.read(TG_HTOTAL, htotal)
+    program.read(TG_VTOTAL, vtotal)
+    program.read(CTRL, 0x0)
+    program.read(BACKGROUND, m.RESET_BACKGROUND)
+    program.core_registers(0x3, STEADY_BACKGROUND)
+    program.wait_line(vactive + 1)
+    program.check_frames(1, first=2)
+
+    # reset the core at horizontal count 1700 in mid-traffic and in the frame event's line
+    program.reset_at(RESET_CORE, ANCHOR_PIXEL, pixel_position(1700, 0))
+    program.check_after_bench(2)
+    program.read(TG_HTOTAL, htotal)
+    program.read(TG_VTOTAL, vtotal)
+    program.reset_at(RESET_CORE, ANCHOR_PIXEL, pixel_position(1700, vtotal - 2))
+    program.check_after_bench(1)
+
+    # access in the first clk_apb cycle after the reset
+    program.access_after_reset(RESET_CORE, 1, BACKGROUND)
+
+    # reset the core every other core cycle of a timing-register write
+    program.reset_sweep(RESET_CORE, ANCHOR_TIMING_ACCESS, TG_HTOTAL, steps=10, step_ps=25000)
+
+    # reset from a random start state
+    program.reset_random(RESET_CORE, 1)
+    program.check_after_bench(1)
     program.settle_checks()
     program.read(TG_HTOTAL, htotal)
     program.finish()
-    frames = steady_frames(memory, vactive, vtotal, 2, core_resets=(0, 1))
-    return write_case("reset_core", memory, program, frames, vactive, "")
+    frames = steady_frames(memory, vactive, vtotal, 5, core_resets=(0, 1, 3, 4))
+    return write_case("reset_core", memory, program, frames, vactive, describe_bench(program))
 
 
 def case_reset_pix():
-    vactive, vtotal = 6, 10
+    vactive, vtotal = 4, 6
     memory = steady_memory(808)
     program = Program()
     setup(program, vactive, vtotal, 0x3, STEADY_BACKGROUND)
     program.wait_line(vactive + 1)
     program.check_frames(1, first=1)
 
-    # reset the pixel domain alone at active pixel 600 of line 3
+    # reset the pixel domain alone at active pixel 600 of line 3, then compare the first frame of the new timing
     program.wait_frames(2)
     program.wait_line(3, 600)
     program.reset(RESET_PIX, 80, 0)
@@ -648,14 +778,26 @@ def case_reset_pix():
     program.wait_line(vactive + 1)
     program.check_frames(1, first=1)
     program.settle_checks()
+
+    # again at pixel 600 of line 1 at the pins, restored by the bench
+    program.reset_at(RESET_PIX, ANCHOR_PIXEL, pixel_position(600, 1))
+    program.check_after_bench(1)
+
+    # access in the first clk_apb cycle after the reset
+    program.access_after_reset(RESET_PIX, 1, TG_CTRL)
+
+    # reset from random start states
+    program.reset_random(RESET_PIX, 2)
+    program.check_after_bench(1)
+    program.settle_checks()
     program.read(CTRL, 0x3)
     program.finish()
-    frames = steady_frames(memory, vactive, vtotal, 3)
-    return write_case("reset_pix", memory, program, frames, vactive, "")
+    frames = steady_frames(memory, vactive, vtotal, 5)
+    return write_case("reset_pix", memory, program, frames, vactive, describe_bench(program))
 
 
 def case_reset_apb():
-    vactive, vtotal = 6, 10
+    vactive, vtotal = 4, 6
     memory = steady_memory(909)
     program = Program()
     setup(program, vactive, vtotal, 0x3, STEADY_BACKGROUND)
@@ -675,13 +817,23 @@ def case_reset_apb():
     program.read(CTRL, 0x3)
     program.write(IRQ_ENABLE, 0x0)
     program.settle_checks()
+
+    # write and read a core and a timing register 1, 2 and 3 cycles after the reset
+    for address in (BACKGROUND, TG_CTRL):
+        for cycles in (1, 2, 3):
+            program.access_after_reset(RESET_APB, cycles, address)
+
+    # reset from random start states
+    program.reset_random(RESET_APB, 2)
+    program.check_after_bench(1)
+    program.settle_checks()
     program.finish()
-    frames = steady_frames(memory, vactive, vtotal, 3)
-    return write_case("reset_apb", memory, program, frames, vactive, "")
+    frames = steady_frames(memory, vactive, vtotal, 4)
+    return write_case("reset_apb", memory, program, frames, vactive, describe_bench(program))
 
 
 def case_reset_all():
-    vactive, vtotal = 6, 10
+    vactive, vtotal = 4, 6
     memory = steady_memory(1010)
     program = Program()
     setup(program, vactive, vtotal, 0x3, STEADY_BACKGROUND)
@@ -691,7 +843,7 @@ def case_reset_all():
     # all three resets at the minimum length in line 2
     program.wait_frames(2)
     program.wait_line(2, 900)
-    program.reset(RESET_CORE | RESET_APB | RESET_PIX, 80, 0)
+    program.reset(RESET_ALL, 80, 0)
     after_reset(program, ID)
     program.read(ID, 0x4D444301)
     program.read(CTRL, 0x0)
@@ -700,14 +852,26 @@ def case_reset_all():
     program.wait_line(vactive + 1)
     program.check_frames(2, first=1)
     program.settle_checks()
+
+    # access in the first clk_apb cycle after all three resets
+    program.access_after_reset(RESET_ALL, 1, BACKGROUND)
+
+    # all three resets from random start states
+    program.reset_random(RESET_ALL, 3)
+    program.check_after_bench(1)
+    program.settle_checks()
     program.finish()
-    frames = steady_frames(memory, vactive, vtotal, 3, core_resets=(1,))
-    return write_case("reset_all", memory, program, frames, vactive, "")
+    frames = steady_frames(memory, vactive, vtotal, 4, core_resets=(1, 3))
+    return write_case("reset_all", memory, program, frames, vactive, describe_bench(program))
 
 
 def case_registers():
-    vactive, vtotal = 6, 10
-    memory = steady_memory(1111)
+    vactive, vtotal = 2, 4
+
+    # start plane 0 pixels and plane 1 list and pixels a few words below a 4 KB boundary
+    list_bases = (LIST0, LIST1 + 0xFE8)
+    pixel_bases = (PIXELS0 + 0xFE8, PIXELS1 + 0xFF0)
+    memory = steady_memory(1111, list_bases, pixel_bases)
     program = Program()
 
     # reset values
@@ -748,7 +912,10 @@ def case_registers():
 
     # picture, frame interrupt and status
     program.write(TG_HSYNC, 0x0596056E)
-    setup(program, vactive, vtotal, 0x3, STEADY_BACKGROUND)
+    program.latency(96)
+    program.timing(vactive, vtotal)
+    program.core_registers(0x3, STEADY_BACKGROUND, lists=list_bases)
+    program.run()
     program.wait_line(vactive + 1)
     program.check_frames(2, first=1)
     program.write(IRQ_ENABLE, 0x1)
@@ -762,15 +929,60 @@ def case_registers():
     program.write(IRQ_STATUS, 0x1)
     program.read(IRQ_STATUS, 0x0, 0x1)
     program.settle_checks()
+    program.wait_line(vtotal - 1)
     program.read(IRQ_STATUS, 0x1, 0xC7)
+
+    # every part of the bench's register test, then the picture again
+    program.register_check(0x1F)
+    program.check_after_bench(1)
+    program.settle_checks()
+
+    # accesses while the core, the pixel domain and both are held in reset
+    for mask in (RESET_CORE, RESET_PIX, RESET_CORE | RESET_PIX):
+        program.access_in_reset(mask)
+    program.check_after_bench(1)
+
+    # error responses on plane 0's first line: the data is used as it is, and BUS_ERROR is set
+    program.wait_line(vactive + 1)
+    program.write(IRQ_STATUS, 0xFF)
+    program.bus_error(pixel_bases[0], pixel_bases[0] + 512 * 8)
+    program.check_frames(1, first=2)
+    program.wait_frames(1)
+    program.wait_line(1)
+    program.read(IRQ_STATUS, 0x20, 0x20)
+    program.bus_error(0, 0)
+    program.settle_checks()
+    program.wait_line(vactive + 1)
+    program.write(IRQ_STATUS, 0x20)
+    program.check_frames(1, first=3)
+    program.settle_checks()
+    program.read(IRQ_STATUS, 0x0, 0x20)
     program.finish()
-    frames = steady_frames(memory, vactive, vtotal, 2)
-    return write_case("registers", memory, program, frames, vactive, "")
+    frames = steady_frames(memory, vactive, vtotal, 6, list_bases=list_bases)
+    return write_case("registers", memory, program, frames, vactive, describe_bench(program))
+
+
+# Sweeps of mask, anchor, position, steps and step in ps. In a frame of two active lines the event at v 0
+# starts line 1 and the one at v 2 is the frame event. The pins show h one clock after the counter.
+CROSSING_SWEEPS = (
+    (RESET_CORE, ANCHOR_ACCESS, BACKGROUND, 6, 20000),
+    (RESET_APB, ANCHOR_ACCESS, BACKGROUND, 4, 25000),
+    (RESET_PIX, ANCHOR_ACCESS, TG_CTRL, 3, 60000),
+    (RESET_CORE, ANCHOR_TIMING_ACCESS, TG_VSYNC, 2, 100000),
+    (RESET_APB, ANCHOR_TIMING_ACCESS, TG_VSYNC, 2, 100000),
+    (RESET_PIX, ANCHOR_TIMING_ACCESS, TG_VSYNC, 3, 60000),
+    (RESET_CORE, ANCHOR_PIXEL, pixel_position(1278, 0), 3, 20000),
+    (RESET_PIX, ANCHOR_PIXEL, pixel_position(1278, 0), 3, 20000),
+    (RESET_CORE, ANCHOR_PIXEL, pixel_position(1648, 0), 3, 20000),
+    (RESET_PIX, ANCHOR_PIXEL, pixel_position(1648, 0), 3, 20000),
+    (RESET_CORE, ANCHOR_PIXEL, pixel_position(1278, 2), 2, 24000),
+    (RESET_PIX, ANCHOR_PIXEL, pixel_position(1278, 2), 1, 0),
+)
 
 
 def case_crossings():
     rng = random.Random(1212)
-    vactive, vtotal = 6, 10
+    vactive, vtotal = 2, 4
     memory = steady_memory(1212)
     program = Program()
     setup(program, vactive, vtotal, 0x3, STEADY_BACKGROUND)
@@ -802,11 +1014,17 @@ def case_crossings():
     restart_timing(program, vactive, vtotal)
     program.core_registers(0x3, STEADY_BACKGROUND)
     program.wait_line(vactive + 1)
-    program.check_frames(2, first=1)
+    program.check_frames(1, first=1)
+
+    # each reset at the minimum length swept over the cycles of one transfer, a frame compared after each step
+    for mask, anchor, position, steps, step_ps in CROSSING_SWEEPS:
+        program.reset_sweep(mask, anchor, position, steps, step_ps)
+    program.check_after_bench(1)
     program.settle_checks()
+    program.read(CTRL, 0x3)
     program.finish()
     frames = steady_frames(memory, vactive, vtotal, 2, core_resets=(0,))
-    return write_case("crossings", memory, program, frames, vactive, "")
+    return write_case("crossings", memory, program, frames, vactive, describe_bench(program))
 
 
 # consistency checks
@@ -815,6 +1033,12 @@ def check_steady(frames, name):
     for frame in frames[1:]:
         if frame != frames[0]:
             raise m.ModelError("%s: frames differ" % name)
+
+
+def describe_bench(program):
+    if not program.peeks:
+        return ""
+    return ", %d frames compared after bench resets" % program.peeks
 
 
 def describe_open_lines(frames):
