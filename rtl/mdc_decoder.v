@@ -520,27 +520,35 @@ module mdc_decoder #(
     reg [2:0]          slot;
 
     // place pixel k at half-word slot base[0] + k of the two-word window
+    // The slots are matched by constant indices: a part-select at a computed offset becomes a signed shift.
     always @* begin : lane_placement
         integer k;
+        integer position;
         lane_data = {32*LANES{1'b0}};
         lane_mask = {4*LANES{1'b0}};
-        for (k = 0; k < DECODE_WIDTH; k = k + 1) begin
-            slot = k;
-            if (ODD_WIDTH)
-                slot = k + output_base[0];
-            lane_data[16*slot +: 16] = output_pixels[16*k +: 16];
-            lane_mask[2*slot +: 2] = {2{output_valid[k]}};
+        for (position = 0; position < 2 * LANES; position = position + 1) begin
+            for (k = 0; k < DECODE_WIDTH; k = k + 1) begin
+                slot = k;
+                if (ODD_WIDTH)
+                    slot = k + output_base[0];
+                if (slot == position) begin
+                    lane_data[16*position +: 16] = output_pixels[16*k +: 16];
+                    lane_mask[2*position +: 2] = {2{output_valid[k]}};
+                end
+            end
         end
 
         // write the pair's Cr with an even delta-YUV pixel whose odd pixel is not in this write
         // The odd pixel of the last pair of an odd WIDTH is never decoded, but the mixer reads its Cr.
-        for (k = 0; k < DECODE_WIDTH; k = k + 1) begin
-            slot = k;
-            if (ODD_WIDTH)
-                slot = k + output_base[0];
-            if (is_dyuv && !slot[0] && output_valid[k] && !lane_mask[2*slot+2]) begin
-                lane_data[16*slot+16 +: 8] = output_cr[8*k +: 8];
-                lane_mask[2*slot+2] = 1'b1;
+        for (position = 0; position < 2 * LANES; position = position + 2) begin
+            for (k = 0; k < DECODE_WIDTH; k = k + 1) begin
+                slot = k;
+                if (ODD_WIDTH)
+                    slot = k + output_base[0];
+                if (is_dyuv && (slot == position) && output_valid[k] && !lane_mask[2*position+2]) begin
+                    lane_data[16*position+16 +: 8] = output_cr[8*k +: 8];
+                    lane_mask[2*position+2] = 1'b1;
+                end
             end
         end
     end

@@ -14,6 +14,7 @@ module mdc_dlp (
   input      [63:0] list_read_data,
   output            list_read_ready,
   output reg        list_stop,
+  output            list_hungry,
 
   output reg        pixel_start,
   output     [31:3] pixel_address,
@@ -110,6 +111,9 @@ module mdc_dlp (
   wire        stopped = (state == STATE_PARK) | (state == STATE_ENDED) | ((state == STATE_RUN) & head_valid & wait_ahead);
   wire        address_step = (command & is_wait & wait_passed) | ((state == STATE_PARK) & line_event);
   wire        list_open = (state == STATE_RUN) | (state == STATE_PARK);
+
+  // ask for list words only while a command is missing
+  assign list_hungry = (state == STATE_RUN) & ~head_valid;
   wire        incoming = list_read_valid & list_open & ~next_valid;
 
   assign list_read_ready = list_open & ~next_valid;

@@ -23,6 +23,7 @@ module mdc_fetch_arbiter (
   input      [31:3] list_base1,
 
   input      [1:0]  list_stop,
+  input      [1:0]  list_hungry,
   input      [1:0]  pixel_start,
   input      [31:3] pixel_address0,
   input      [31:3] pixel_address1,
@@ -228,7 +229,8 @@ module mdc_fetch_arbiter (
       end
 
       // cut-off once per slot
-      cutoff_now[r] = budget_valid & ~line_event & work[r] & (budget[9*r +: 9] == 9'd0) & ~cutoff_seen[r];
+      // A list requester that has prefetched its budget is cut off only once its processor waits for words.
+      cutoff_now[r] = budget_valid & ~line_event & work[r] & (r[0] | list_hungry[r/2]) & (budget[9*r +: 9] == 9'd0) & ~cutoff_seen[r];
       cutoff_seen_next[r] = ~line_event & (cutoff_seen[r] | cutoff_now[r]);
 
       // next burst address

@@ -238,6 +238,7 @@ module misty_dc #(
 
   // fetch arbiter
   wire [1:0]  list_stop;
+  wire [1:0]  list_hungry;
   wire [1:0]  pixel_start;
   wire [31:3] pixel_address0;
   wire [31:3] pixel_address1;
@@ -271,6 +272,7 @@ module misty_dc #(
     .list_base0         (list_base0),
     .list_base1         (list_base1),
     .list_stop          (list_stop),
+    .list_hungry        (list_hungry),
     .pixel_start        (pixel_start),
     .pixel_address0     (pixel_address0),
     .pixel_address1     (pixel_address1),
@@ -367,6 +369,7 @@ module misty_dc #(
     .list_read_data   (list_read_data0),
     .list_read_ready  (list_read_ready0),
     .list_stop        (list_stop[0]),
+    .list_hungry      (list_hungry[0]),
     .pixel_start      (pixel_start[0]),
     .pixel_address    (pixel_address0),
     .pixel_beats      (pixel_beats0),
@@ -511,6 +514,7 @@ module misty_dc #(
     .list_read_data   (list_read_data1),
     .list_read_ready  (list_read_ready1),
     .list_stop        (list_stop[1]),
+    .list_hungry      (list_hungry[1]),
     .pixel_start      (pixel_start[1]),
     .pixel_address    (pixel_address1),
     .pixel_beats      (pixel_beats1),

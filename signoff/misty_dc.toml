@@ -1,12 +1,18 @@
-# Misty-DC base revision
+# Misty-DC, both revisions
+# Revision B: signoff run signoff/misty_dc.toml -D level=misty_dc_b -D revision=b
 include = "signoff/misty_dc.limits.toml"
 design = "design.json"
+name = "$level"
 patience = 4
+
+[vars]
+level = "misty_dc"
+revision = "base"
 
 [files]
 synth = "build/flow/base/results/sky130hd/misty_dc/base/1_2_yosys.v"
-odb = "build/flow/base/results/sky130hd/misty_dc/base/6_final.odb"
-gds = "build/flow/base/results/sky130hd/misty_dc/base/6_final.gds"
+odb = "build/flow/$revision/results/sky130hd/$level/$revision/6_final.odb"
+gds = "build/flow/$revision/results/sky130hd/$level/$revision/6_final.gds"
 
 [[mode]]
 name = "func"
