@@ -33,10 +33,21 @@ early: flow-ci
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff-early
 
 # what CI runs on every landing
-ci: model-check mutants
+ci: model-check xcheck mutants
 	$(MAKE) early REVISION=base
 	$(MAKE) flow-ci REVISION=b
 	$(MAKE) flow-check-bad REVISION=b
 
 clean:
 	rm -rf build/*
+
+# own checks
+.PHONY: xcheck idle-power
+
+# four-state reset simulation of the RTL
+xcheck:
+	scripts/reset_xcheck.sh
+
+# standard-cell idle power against full load; POWER_ODB and POWER_SPEF select the database
+idle-power:
+	scripts/idle_power.sh

@@ -91,7 +91,9 @@ module mdc_fetch_arbiter (
   end
 
   always @(posedge clk) begin
-    beat_data <= axi_rdata;
+    if (axi_rvalid) begin
+      beat_data <= axi_rdata;
+    end
   end
 
   // budget reload values from the table in force
@@ -127,7 +129,7 @@ module mdc_fetch_arbiter (
       group_count <= {48{1'b0}};
       entry_count <= {20{1'b0}};
       reload_budget <= {36{1'b0}};
-    end else begin
+    end else if (line_event | (reload_count != 2'd0)) begin
       group_count <= group_sum;
       entry_count <= entry_sum;
       reload_budget <= reload_next;
@@ -267,6 +269,10 @@ module mdc_fetch_arbiter (
     end
   end
 
+  // hold the requester registers while both planes are off and drained
+  // This keeps their clock gated in idle, where only the background runs.
+  wire fetch_idle = (plane_on == 2'b00) & (plane_idle == 2'b11) & ~beat_valid & ~line_event & ~frame_event;
+
   // requester registers
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -282,13 +288,15 @@ module mdc_fetch_arbiter (
       cutoff <= 2'b00;
       bus_error <= 1'b0;
     end else begin
-      address <= address_next;
-      budget <= budget_next;
-      reserved <= reserved_next;
-      bursts <= bursts_next;
-      discard <= discard_next;
-      cutoff_seen <= cutoff_seen_next;
-      beats_left <= beats_left_next;
+      if (!fetch_idle) begin
+        address <= address_next;
+        budget <= budget_next;
+        reserved <= reserved_next;
+        bursts <= bursts_next;
+        discard <= discard_next;
+        cutoff_seen <= cutoff_seen_next;
+        beats_left <= beats_left_next;
+      end
       if (frame_event) begin
         list_active <= plane_on;
       end
@@ -402,7 +410,7 @@ module mdc_fetch_arbiter (
 
       case (state)
         STATE_HOLD: begin
-          if (budget_valid & ~line_event) begin
+          if (budget_valid & ~line_event & ~fetch_idle) begin
             state <= STATE_LENGTH;
           end
         end
@@ -418,7 +426,7 @@ module mdc_fetch_arbiter (
           end else if (found_any) begin
             state <= STATE_ISSUE;
           end else begin
-            state <= STATE_LENGTH;
+            state <= STATE_HOLD;
           end
         end
         STATE_ISSUE: begin

@@ -246,9 +246,9 @@ module misty_dc #(
   wire [11:0] pixel_beats1;
   wire [3:0]  buffer_write_valid;
   wire [63:0] buffer_write_data;
-  wire [4:0]  list_level0;
+  wire [3:0]  list_level0;
   wire [5:0]  pixel_level0;
-  wire [4:0]  list_level1;
+  wire [3:0]  list_level1;
   wire [5:0]  pixel_level1;
 
   mdc_fetch_arbiter u_fetch_arbiter (
@@ -280,7 +280,7 @@ module misty_dc #(
     .pixel_beats1       (pixel_beats1),
     .buffer_write_valid (buffer_write_valid),
     .buffer_write_data  (buffer_write_data),
-    .buffer_level       ({pixel_level1, 1'b0, list_level1, pixel_level0, 1'b0, list_level0}),
+    .buffer_level       ({pixel_level1, 2'b00, list_level1, pixel_level0, 2'b00, list_level0}),
     .plane_idle         (plane_idle),
     .cutoff             (cutoff),
     .bus_error          (bus_error)
