@@ -184,3 +184,37 @@ assertions. The clear of IRQ_STATUS in the same core cycle as the frame event
 is not visible at the ports either. The sweep of a[4] in REGISTER_CHECK only
 checks that the FRAME bit reads set for every clear before the event and
 clear after it, with a single change between.
+
+Mutant survivors
+----------------
+
+Sign-off draws mutants over the RTL and the bench must fail on each. The
+first draw left seven survivors. Three now fail the bench: a core-side APB
+handshake that ``rst_apb_n`` no longer resets (``reset_apb`` writes and reads
+across an APB reset), a plane 0 LATE bit that the list processor never sets
+(``cutoff`` and ``ramp`` read IRQ_STATUS after a line that is certainly late),
+and a plane 1 CLUT write queue that ignores the slot order (``ramp`` switches
+plane 0 to long CLUT loads so that plane 1's writes queue behind them).
+
+Four remain, and no test at the ports can show them:
+
+================================ ==============================================
+Survivor                         Reason
+================================ ==============================================
+``u_decoder1.active`` stuck at 1 Equivalent. ``active`` is low only after a
+                                 reset or a line event, which also clear the
+                                 pixels left, so the decoder is idle either
+                                 way. An SBY k-induction proof (smtbmc, z3)
+                                 of that invariant passed at widths 1 and 2.
+``u_dlp1.list_open`` stuck at 1  Equivalent. It differs only while the list
+                                 processor is idle or ended, when its list
+                                 buffer is empty or no longer read.
+``u_dlp0.list_open`` inverted    Not decided by the specification. While the
+                                 processor waits at a WAIT it leaves one more
+                                 word in the buffer, which shifts a list burst
+                                 only when one beat of budget is left.
+APB link synchronizer bypassed   Not decided by the specification. The first
+                                 access after ``rst_apb_n`` is sent one cycle
+                                 earlier, or sent twice when it repeats the
+                                 same idempotent access.
+================================ ==============================================

@@ -64,6 +64,7 @@ PIXELS0 = 0x10000
 PIXELS1 = 0x40000
 LIST_PADDING = 48
 LIST1_FULL = 0x04000
+LIST0_STALL = 0x05000
 PIXELS1_FULL = 0x48000
 
 
@@ -494,9 +495,25 @@ def case_ramp():
     words.append(m.end())
     memory.write(LIST1, padded(words))
 
+    # plane 0 later: an empty window and loads of 96 entries that outlast their slots
+    stall_lines = (2, 6)
+    words = [m.source(PIXELS0), m.format_command(m.PAL8), m.window(0, 0), m.alpha_command(0xFF)]
+    for line in range(vactive):
+        if line in stall_lines:
+            words += m.clut_load(0, random_clut(rng, 96))
+        words.append(m.wait(line))
+    words.append(m.end())
+    memory.write(LIST0_STALL, padded(words))
+    late = late_lines(memory, LIST0_STALL, vactive, vtotal)
+    if any(line not in late for line in stall_lines):
+        raise m.ModelError("ramp: plane 0 lines %s are not certainly late" % (stall_lines,))
+
+    steady = m.Model(memory, vactive, vtotal)
+    check_steady([steady.frame(background=background, list_bases=(LIST0, LIST1)) for _ in range(3)][1:], "ramp")
     model = m.Model(memory, vactive, vtotal)
-    frames = [model.frame(background=background, list_bases=(LIST0, LIST1)) for _ in range(3)]
-    check_steady(frames[1:], "ramp")
+    frames = [model.frame(background=background, list_bases=(LIST0, LIST1)) for _ in range(2)]
+    frames += [model.frame(background=background, list_bases=(LIST0_STALL, LIST1)) for _ in range(2)]
+    check_steady(frames[2:], "ramp behind a late plane 0")
 
     program = Program()
     setup(program, vactive, vtotal, 0x3, background)
@@ -504,10 +521,19 @@ def case_ramp():
     program.check_frames(2, first=1)
     program.settle_checks()
     program.read(IRQ_STATUS, 0x0, 0x06)
+
+    # Plane 0's late loads leave entries of the slot before in its queue at the event, so the mixer waits for them.
+    # Plane 1's writes for the next line arrive meanwhile and must still wait until the mixer's line is done.
+    # The short latency lets plane 0's list words follow at once, so its queue stays nearly full up to the event.
+    program.latency(2)
+    program.write(P0_LIST, LIST0_STALL)
+    program.check_frames(2, first=3)
+    program.settle_checks()
+    program.read(IRQ_STATUS, 0x2, 0x06)
     program.finish()
 
     # the second frame starts from the last line's palette, so it is compared too
-    return write_case("ramp", memory, program, frames[:2], vactive, "")
+    return write_case("ramp", memory, program, frames, vactive, "")
 
 
 # run 5: list cut-off and catch-up
@@ -589,7 +615,11 @@ def case_cutoff():
     program.write(P1_LIST, LIST1_FULL)
     program.check_frames(1, first=3)
     program.settle_checks()
-    program.read(IRQ_STATUS, 0x18, 0x18)
+
+    # check P0_LATE from plane 0's list, which is still in the commands of line 16 at its event
+    if long_line not in late_lines(memory, LIST0, vactive, vtotal):
+        raise m.ModelError("cutoff: plane 0 line %d is not certainly late" % long_line)
+    program.read(IRQ_STATUS, 0x1A, 0x1A)
     program.finish()
     return write_case("cutoff", memory, program, frames, vactive, describe_open_lines(frames),
                       open_allowed=True)
@@ -816,6 +846,21 @@ def case_reset_apb():
     program.read(BACKGROUND, STEADY_BACKGROUND)
     program.read(CTRL, 0x3)
     program.write(IRQ_ENABLE, 0x0)
+
+    # Reset just after a timing-register read leaves the bridge, whose answer would come back after the reset.
+    # The read in the first cycle after the reset must get its own answer. The read before each step ends on a
+    # clk_apb edge, so a delay of 40 ns falls 1 ns after the request edge of the abandoned read.
+    for delay_ns in (40, 45, 50):
+        program.read(BACKGROUND, STEADY_BACKGROUND)
+        program.reset(RESET_APB, 80, delay_ns * 1000)
+        program.read(TG_VTOTAL, 0, 0)
+        program.read(BACKGROUND, STEADY_BACKGROUND)
+
+    # reset 1 ns into the first ACCESS cycle of a write, before the request can cross to the core
+    program.read(BACKGROUND, STEADY_BACKGROUND)
+    program.reset(RESET_APB, 80, 40000)
+    program.write(BACKGROUND, 0x123456, error=1)
+    program.read(BACKGROUND, STEADY_BACKGROUND)
     program.settle_checks()
 
     # write and read a core and a timing register 1, 2 and 3 cycles after the reset
@@ -1028,6 +1073,13 @@ def case_crossings():
 
 
 # consistency checks
+
+def late_lines(memory, base, vactive, vtotal):
+    """Active lines that plane 0's list leaves late even under the fast bound, so P0_LATE is certain."""
+    run = m.ListRun(memory, base, m.RESET_SHADOW, [None] * 256, (vactive, vtotal),
+                    m.requester_budget(m.RESET_SLOT_TABLE, 0), fast=True)
+    return run.run_frame().late_active_lines
+
 
 def check_steady(frames, name):
     for frame in frames[1:]:
