@@ -221,11 +221,128 @@ from its port, so the tester controls it.
 Scan
 ----
 
-Every flip-flop is a scan flip-flop on one of eight chains of nearly equal
-length, from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched by
-location after placement. A chain that passes from one clock to another does
-so through a lockup latch, and no chain ends on a synchronizer's first stage.
-``scan_mode`` forces every clock gate on through its SCE pin.
+Every flip-flop is a scan flip-flop on one of eight chains, from ``scan_in[i]``
+to ``scan_out[i]``. The RTL and the synthesized netlist have plain flip-flops
+and tie ``scan_out`` low. The flow inserts scan in two steps, so the chains
+follow the placement.
+
+Replacement
+^^^^^^^^^^^
+
+``flow/scripts/scan_replace.tcl`` runs at the end of the floorplan step. It
+replaces each flip-flop by the scan flip-flop of the same function and drive
+strength (``dfxtp`` by ``sdfxtp``, ``dfrtp`` by ``sdfrtp``, ``dfstp`` by
+``sdfstp``), with the same name and connections. It joins the test enable
+(SCE) of every clock gate to ``scan_mode``. The two plane gates have that
+connection in the RTL. The gates that synthesis infers have their SCE tied low,
+and the script removes those tie cells. The SCD and SCE pins of the flip-flops
+stay open through global placement, because a ``scan_en`` net on every
+flip-flop makes the timing-driven placer's repair several minutes slower for
+each pass.
+
+Stitching
+^^^^^^^^^
+
+``flow/scripts/scan_stitch.tcl`` runs after global placement. It orders the
+flip-flops by location and wires them as follows:
+
+- The flip-flops are sorted from south to north and cut into eight strips of
+  equal count. Chain i takes strip i, so ``scan_in[0]`` feeds the southern
+  strip.
+- Each strip is crossed eastwards in its southern half and back westwards in
+  its northern half, so each chain starts and ends near the west edge, where
+  the scan pins are. Within a half, the order cuts the flip-flops into cells
+  about 25 um high, so a column of flip-flops in a channel between macros is
+  crossed once.
+- The clk_core flip-flops carry each chain, with those behind the plane gates
+  and the inferred gates. The clk_apb and clk_pix flip-flops of a strip form
+  one block each, which is inserted where it lengthens the chain least. Every
+  chain therefore starts and ends in the clk_core domain.
+- A lockup latch (``sky130_fd_sc_hd__dlxtn_1``, named ``scan_lockup_C_N``)
+  follows the last flip-flop before each change of domain. It is clocked by
+  that flip-flop's clock and is transparent while the clock is low, so the next
+  flip-flop captures the previous cycle's bit even if its own clock arrives
+  later.
+- The first stage of each synchronizer (the ``stage1`` registers of
+  ``mdc_sync`` and ``mdc_reset_sync``) is followed directly by its second
+  stage. No chain ends on a first stage, and a first stage feeds nothing but
+  its second stage.
+- ``scan_out[i]`` is driven by the last flip-flop through a buffer
+  (``scan_out_buffer_i``), in place of the tie cell.
+- ``scan_en`` drives one buffer (``scan_enable_buffer_N``) for each 50 um
+  square that holds flip-flops, and each buffer drives the SCE pins in its
+  square. The flow's repair then sizes the tree.
+
+The script traces every chain from port to port before it finishes and stops
+the flow if a chain breaks. It writes ``scan_chains.txt`` to the results
+folder, with one line for each chain: its index, flip-flops, lockup latches,
+estimated length in um, clock domains in order, and its first and last
+flip-flop.
+
+================ ====================================== ========
+Setting          Variable in ``flow/config.mk``          Script
+================ ====================================== ========
+Replacement      ``POST_FLOORPLAN_TCL``                  ``flow/scripts/scan_replace.tcl``
+Stitching        ``POST_GLOBAL_PLACE_TCL``               ``flow/scripts/scan_stitch.tcl``
+================ ====================================== ========
+
+The stitch cannot run after the flow's first global placement step
+(``POST_GLOBAL_PLACE_SKIP_IO_TCL``), because that step places nothing when
+every pin is already placed.
+
+Chains
+^^^^^^
+
+The base revision gives these chains after global placement. The length is the
+sum of the distances between consecutive cells, port to port.
+
+===== ============ ============== ========= ======================================
+Chain Flip-flops   Lockup latches Length    Domains in order
+===== ============ ============== ========= ======================================
+0     1,361        2              18.8 mm   clk_core, clk_pix, clk_core
+1     1,361        2              20.1 mm   clk_core, clk_pix, clk_core
+2     1,360        4              19.4 mm   clk_core, clk_apb, clk_core, clk_pix, clk_core
+3     1,361        4              16.1 mm   clk_core, clk_apb, clk_core, clk_pix, clk_core
+4     1,361        4              15.2 mm   clk_core, clk_apb, clk_core, clk_pix, clk_core
+5     1,360        0              15.3 mm   clk_core
+6     1,361        0              15.8 mm   clk_core
+7     1,360        0              27.3 mm   clk_core
+===== ============ ============== ========= ======================================
+
+Chain 7 is the longest, because its strip holds the capture registers in the
+north channel and the flip-flops in the AXI channel and the north row's east
+end.
+
+Shift
+^^^^^
+
+To shift, hold ``scan_mode`` and ``scan_en`` at 1 and the three reset ports
+high, and drive ``clk_core``, ``clk_apb`` and ``clk_pix`` in phase at 25 MHz.
+Set ``scan_in`` while the clocks are low. A bit appears at ``scan_out`` after
+as many rising edges as its chain has flip-flops. The lockup latches add no
+cycle.
+
+Scan flush test
+^^^^^^^^^^^^~~~
+
+``scripts/scan_flush.sh`` simulates the final netlist in Icarus Verilog with
+the PDK's cell models (``-DFUNCTIONAL``, one time unit of delay on each
+flip-flop and latch and none on the clock buffers) and the SRAM models. It
+shifts the pattern 0011 0101 eight times and then 192 random bits through all
+eight chains at once, as described under Shift, and compares every bit at
+``scan_out`` once the chain is full. It takes the chain lengths from
+``scan_chains.txt`` beside the netlist, and fails if they do not add up to the
+netlist's scan flip-flops, if a plain flip-flop is left, if a bit differs, or
+if the simulation cannot run.
+
+.. code-block:: sh
+
+   scripts/scan_flush.sh                  # base revision, 6_final.v
+   scripts/scan_flush.sh NETLIST CHAINS   # another netlist and chain list
+
+A run on the base revision's netlist after placement repair takes about one and
+a half minutes. With the SCD pin of one flip-flop in chain 3 tied to its own Q,
+the test reports 257 mismatches on chain 3 and fails.
 
 Floorplan
 ---------
