@@ -51,3 +51,36 @@ xcheck:
 # standard-cell idle power against full load; POWER_ODB and POWER_SPEF select the database
 idle-power:
 	scripts/idle_power.sh
+
+# hand-off views of one revision: netlist, LEF, SPEF, SDC, pin order, Liberty per corner and GDS
+HANDOFF_DIR = build/handoff/$(REVISION)
+handoff_run = cd $(FLOW_ROOT) && HANDOFF_CORNER=$(1) HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) \
+	TMPDIR=/tmp openroad -no_init -no_splash -threads 4 -exit flow/scripts/handoff.tcl
+
+.PHONY: handoff
+handoff: flow-final
+	$(call handoff_run,views)
+	$(call handoff_run,slow)
+	$(call handoff_run,fast)
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/misty_dc.gds
+
+# the whole sign-off of both revisions, with the project's own checks
+.PHONY: signoff signoff-base signoff-b own-checks
+signoff: signoff-base signoff-b own-checks
+
+signoff-base:
+	$(MAKE) handoff REVISION=base
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/misty_dc
+
+signoff-b:
+	$(MAKE) handoff REVISION=b
+	$(SIGNOFF) run $(CONFIG) -D level=misty_dc_b -D revision=b --out build/signoff/misty_dc_b
+
+own-checks: xcheck
+	$(MAKE) flow-check REVISION=base
+	$(MAKE) flow-check REVISION=b
+	$(MAKE) flow-clock REVISION=base
+	$(MAKE) flow-clock REVISION=b
+	scripts/scan_flush.sh
+	scripts/scan_flush.sh build/flow/b/results/sky130hd/misty_dc_b/b/6_final.v build/flow/b/results/sky130hd/misty_dc_b/b/scan_chains.txt
+	POWER_ODB=build/flow/base/results/sky130hd/misty_dc/base/6_final.odb scripts/idle_power.sh
