@@ -49,19 +49,16 @@ endif
 
 # floorplan, in um
 # The core is set explicitly, because CORE_UTILIZATION counts the macros. Its height follows from the synthesized
-# cell area at 42% of the base core less the macros (flow/scripts/outline.tcl), and revision B is 146 sites
-# (67.16 um) narrower than the base.
+# cell area at 42% of the base core less the macros, and revision B's width from the same area at 47%
+# (flow/scripts/outline.tcl).
 export CORE_LEFT = 14.72
 export CORE_BOTTOM = 13.60
 export RING_MARGIN = 14.72
 export CORE_WIDTH_BASE = 2240.20
-export CORE_WIDTH_B = 2173.04
 ifeq ($(REVISION),b)
   export DESIGN_NICKNAME = misty_dc_b
-  export CORE_WIDTH = $(CORE_WIDTH_B)
 else
   export DESIGN_NICKNAME = misty_dc
-  export CORE_WIDTH = $(CORE_WIDTH_BASE)
 endif
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/outline.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scripts/pins.tcl
@@ -72,17 +69,44 @@ export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/power_pins.tcl
 export PWR_NETS_VOLTAGES = VDD 1.8
 export GND_NETS_VOLTAGES = VSS 0.0
 
+# scan: flops are replaced after the floorplan, before the macro and region scripts read the netlist, and the
+# chains are stitched by location after global placement
+SCAN_REPLACE_TCL ?= $(PROJECT_ROOT)/flow/scripts/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(SCAN_REPLACE_TCL)
+
 # placement
-# At 0.60 the space left between the macros, halos and channel blockages stalls global placement at 19.5%
-# overflow with about 18,000 cells over the macros; at 0.70 it converges.
+# At 0.60 global placement stalls near 19% overflow and legalization fails, because the edge channels, the AXI
+# channel and the halos leave too little free area; at 0.70 it converges.
 export PLACE_DENSITY = 0.70
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_2
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/read_path.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place_hooks.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place_hooks.tcl
-export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/detail_place_hooks.tcl
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/place_hooks.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/place_hooks.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/global_place_hooks.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place_hooks.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/global_route_hooks.tcl
+
+# clock tree
+# Timing is repaired in the hook, after the SDC has been read again against the built tree. CLOCK_TRUNK = 1 draws
+# the core clock's trunk (flow/scripts/clock_trunk.tcl); without balancing of its leaves it still misses the skew
+# limit by more than the stock tree, so the stock tree is the default for now.
+CLOCK_TRUNK ?= 0
+ifeq ($(CLOCK_TRUNK),1)
+  export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/clock_trunk.tcl
+else
+  export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/place_hooks.tcl
+endif
+export SKIP_CTS_REPAIR_TIMING = 1
+# The tree builder's dummy loads for balancing took 11,800 um2 of a 56,000 um2 tree, so none are used.
+export CTS_LEAF_ARGS = -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -root_buf sky130_fd_sc_hd__clkbuf_16 -dont_use_dummy_load
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_LEAF_ARGS)
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_hooks.tcl
+export HOLD_SLACK_MARGIN = 0.15
 
 # routing
+# Antennas are repaired in the hook after global routing, with a margin, in place of the stock repair.
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/global_route_post.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/detail_route_hooks.tcl

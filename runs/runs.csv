@@ -6,3 +6,9 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 004,2026-12-25,b,global placement (failed),,,,,,,partial blockages over channels and CLUT strips; GP stalled at 0.19 overflow; DPL-0036
 004,2026-12-25,base,global placement (failed),,,,,,,same partial blockages in the base; DPL-0036
 020,2026-12-25,base,global placement,,,,,,,idle power 11.4% of full load (was 18.6%) after holding the fetch arbiter's registers in idle
+005,2026-12-25,b,clock tree (stock),-0.792,,-0.004,,,,stock tree on run 003's placement; insertion 7.530 ns and skew 1.963 ns at ss_100C_1v60
+005,2026-12-25,b,clock tree (trunk),0.373,,0.150,,,,drawn trunk with branches to the plane gates; insertion 6.418 ns and skew 4.230 ns
+006,2026-12-25,base,global route (stopped),0.198,0.000,0.150,28001,,495326,trunk tree; WNS and hold after the tree; global route stopped after 27 minutes; overflow from its report at iteration 25 (20000 markers shown)
+007,2026-12-25,b,detailed placement,0.142,0.000,,47629,,432525,AXI channel without rows; overflow 25809 with adjustments 0.15/0.15/0/0/0; most of it on unbuilt clock nets over the macros
+007,2026-12-25,b,clock tree (stock without dummy loads),-0.608,-6.355,0.129,,,494933,insertion 8.173 ns and skew 2.267 ns at ss_100C_1v60; band west of the CLUTs 78.5%
+007,2026-12-25,b,global route estimate after the tree (stopped),,,,,,494933,did not converge in 42 minutes (313 iterations of clock-NDR relaxation); no overflow figure

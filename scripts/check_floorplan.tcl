@@ -111,7 +111,12 @@ check [expr {abs($starting - $target) <= 0.5}] [format "starting utilization %.2
 # macros: count, orientation, status, outline, grid
 puts "macros"
 check [expr {[llength $north] == 3 && [llength $south] == 3 && [llength $cluts] == 2}] "3 north, 3 south and 2 CLUT macros"
-set revision_b_x1 [expr {$core_x0 + 2173.04}]
+set width_b [odb::dbDoubleProperty_find $block misty_core_width_b]
+if {$width_b eq "NULL"} {
+    puts "check_floorplan: the database has no revision-B width from flow/scripts/outline.tcl"
+    exit 1
+}
+set revision_b_x1 [expr {$core_x0 + [$width_b getValue]}]
 dict for {name inst} $macros {
     set orient [$inst getOrient]
     set want [expr {[lsearch $south $inst] >= 0 ? "MX" : "R0"}]
@@ -139,7 +144,7 @@ check [expr {$overlaps == 0}] "no macro overlaps another"
 check [expr {[llength $north] && abs([edge_of [lindex $north 0] xMin] - $core_x0) < 0.01 && abs([edge_of [lindex $south 0] xMin] - $core_x0) < 0.01}] \
     "west macros of both rows flush with the core's west edge"
 
-# keep-outs: no row within the macros' halo, soft blockages over the row gaps' mouths, read-register regions
+# keep-outs: no row within the macros' halo or too short for a tap, soft blockages over the row gaps' mouths
 puts "keep-outs"
 set row_overlaps 0
 foreach row [$block getRows] {
@@ -152,61 +157,105 @@ foreach row [$block getRows] {
     }
 }
 check [expr {$row_overlaps == 0}] "no row within 6 um (x) or 2 um (y) of a macro ($row_overlaps found)"
+set short_rows 0
+foreach row [$block getRows] {
+    lassign [box_um [$row getBBox]] rx0 ry0 rx1 ry1
+    if {$rx1 - $rx0 < 14.0} {
+        incr short_rows
+    }
+}
+check [expr {$short_rows == 0}] "no row shorter than 14 um, which would get no tap ($short_rows found)"
 set soft {}
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
         lappend soft [box_um [$blockage getBBox]]
     }
 }
-foreach row [list $north $south $cluts] {
+# each narrow gap needs a soft blockage over its mouth on the band side, and the CLUTs' gap over both mouths
+foreach row [list $north $south $cluts] sides [list {south} {north} {north south}] {
     foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
         lassign [box_um [$left getBBox]] lx0 ly0 lx1 ly1
         lassign [box_um [$right getBBox]] rx0 ry0 rx1 ry1
         set gap [expr {$rx0 - $lx1}]
-        if {$gap > 20.0} {
+        if {$gap > 30.0} {
             continue
         }
         set mouths 0
         foreach box $soft {
             lassign $box bx0 by0 bx1 by1
-            if {$bx0 <= $lx1 && $bx1 >= $rx0 && ($by1 <= $ly0 + 0.01 || $by0 >= $ly1 - 0.01)} {
+            if {$bx0 <= $lx1 && $bx1 >= $rx0 && (("south" in $sides && $by1 <= $ly0 + 0.01) || ("north" in $sides && $by0 >= $ly1 - 0.01))} {
                 incr mouths
             }
         }
-        check [expr {$mouths >= 2}] [format "gap of %.2f um between %s and %s has soft blockages over both mouths" $gap [$left getName] [$right getName]]
+        check [expr {$mouths >= [llength $sides]}] [format "gap of %.2f um between %s and %s has soft blockages over its %s mouth" \
+            $gap [$left getName] [$right getName] [join $sides " and "]]
     }
 }
+
+# read path: capture registers beside their dout1 pins and the read select in the edge channel
+puts "read path"
 foreach plane {0 1} {
     set row [expr {$plane ? $south : $north}]
     set edge [expr {$plane ? "south" : "north"}]
-    for {set index 0} {$index < 3} {incr index} {
-        set name read_registers_plane${plane}_ram$index
-        set region [$block findRegion $name]
-        if {$region eq "NULL"} {
-            check 0 "region $name exists"
-            continue
-        }
-        lassign [box_um [lindex [$region getBoundaries] 0]] bx0 by0 bx1 by1
-        set macro [$block findInst u_line_buffer$plane/u_ram$index/u_macro]
-        lassign [box_um [$macro getBBox]] mx0 my0 mx1 my1
-        set members 0
-        set outside 0
-        foreach group [$region getGroups] {
-            foreach inst [$group getInsts] {
-                incr members
-                lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-                set cx [expr {($x0 + $x1) / 2}]
-                set cy [expr {($y0 + $y1) / 2}]
-                if {$cx < $bx0 - 1 || $cx > $bx1 + 1 || $cy < $by0 - 1 || $cy > $by1 + 1} {
-                    puts [format "    %s at %.1f, %.1f um" [$inst getName] $cx $cy]
-                    incr outside
+    set channel_y [expr {$plane ? [edge_of [lindex $row 0] yMin] : [edge_of [lindex $row 0] yMax]}]
+    set captures {}
+    set far 0
+    foreach macro $row {
+        foreach iterm [$macro getITerms] {
+            if {![string match {dout1*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            lassign [box_um [$iterm getBBox]] px0 py0 px1 py1
+            foreach load [[$iterm getNet] getITerms] {
+                set cell [$load getInst]
+                if {![$load isInputSignal] || [[$cell getMaster] isBlock] || ![[$cell getMaster] isSequential]} {
+                    continue
+                }
+                lappend captures $cell
+                lassign [box_um [$cell getBBox]] x0 y0 x1 y1
+                set in_channel [expr {$plane ? $y1 <= $channel_y : $y0 >= $channel_y}]
+                if {!$in_channel || abs(($x0 + $x1) / 2 - ($px0 + $px1) / 2) > 20.0} {
+                    puts [format "    %s at %.1f, %.1f um" [$cell getName] $x0 $y0]
+                    incr far
                 }
             }
         }
-        set in_channel [expr {$bx0 >= $mx0 - 0.01 && $bx1 <= $mx1 + 0.01 && ($plane ? $by1 <= $my0 : $by0 >= $my1)}]
-        check [expr {$members > 0 && $in_channel}] "region $name lies in the $edge channel beside its macro and holds $members cells"
-        check [expr {$outside == 0}] "cells of $name placed inside it ($outside outside)"
     }
+    check [expr {[llength $captures] == 96 && $far == 0}] \
+        "plane $plane: [llength $captures] capture registers, [expr {[llength $captures] - $far}] in the $edge channel within 20 um of their dout1 pin"
+
+    # follow the capture outputs through the line buffer's own logic to the select's outputs
+    set known [dict create]
+    set front $captures
+    set select 0
+    set outside 0
+    while {[llength $front]} {
+        set next {}
+        foreach cell $front {
+            foreach output [$cell getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                    continue
+                }
+                foreach load [[$output getNet] getITerms] {
+                    set sink [$load getInst]
+                    set name [$sink getName]
+                    if {![$load isInputSignal] || [dict exists $known $name] || ![string match u_line_buffer$plane/* $name]
+                            || [[$sink getMaster] isBlock] || [[$sink getMaster] isSequential]} {
+                        continue
+                    }
+                    dict set known $name 1
+                    lappend next $sink
+                    incr select
+                    lassign [box_um [$sink getBBox]] x0 y0 x1 y1
+                    if {$plane ? $y1 > $channel_y : $y0 < $channel_y} {
+                        incr outside
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    check [expr {$select > 0 && $outside == 0}] "plane $plane: read select of $select cells in the $edge channel ($outside outside)"
 }
 
 # pins: sides, windows, layers, order

@@ -9,12 +9,13 @@ patience = 4
 level = "misty_dc"
 revision = "base"
 stage = "6_final"
+synthesis = "base"
 
 # In scan shift the tester drives the three clocks from one source. In func the SDC times them apart.
 related_clocks = [["clk_core", "clk_apb", "clk_pix"]]
 
 [files]
-synth = "build/flow/base/results/sky130hd/misty_dc/base/1_2_yosys.v"
+synth = "build/flow/$synthesis/results/sky130hd/misty_dc/$synthesis/1_2_yosys.v"
 odb = "build/flow/$revision/results/sky130hd/$level/$revision/$stage.odb"
 gds = "build/flow/$revision/results/sky130hd/$level/$revision/6_final.gds"
 
@@ -49,6 +50,13 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# scan chain pins outside scan shift: the tester's budget on clk_core
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 

@@ -32,8 +32,13 @@ set met4_strap_offset 13.57
 set met5_strap_pitch 27.2
 set met5_strap_offset 13.6
 
-# revision B keeps everything west of its east edge, 67.16 um (146 sites) inside the base edge
-set revision_b_core_x1 [expr {$core_x0 + $::env(CORE_WIDTH_B)}]
+# revision B keeps everything west of its east edge
+# The outline script keeps B's core width, derived from the synthesized area, in the database.
+set plan_width_b [odb::dbDoubleProperty_find $plan_block misty_core_width_b]
+if {$plan_width_b eq "NULL"} {
+    error "floorplan_plan: the database has no revision-B width; run the floorplan with flow/scripts/outline.tcl"
+}
+set revision_b_core_x1 [expr {$core_x0 + [$plan_width_b getValue]}]
 
 # east column in revision B, east of the CLUTs: mixer, output FIFO and timing generator
 set east_column 210.0
@@ -52,15 +57,18 @@ set band_bottom $south_top
 set band_top $north_bottom
 
 # north row: plane 0, AXI channel between the first and second macro
+# The third macro is flush with revision B's east edge, so the gap in front of it takes all the width that B leaves.
 set north_x [list $core_x0 \
     [expr {$core_x0 + $line_width + $axi_channel}] \
-    [expr {$core_x0 + 2 * $line_width + $axi_channel + $row_gap}]]
+    [expr {$revision_b_core_x1 - $line_width}]]
 set axi_window [list [expr {$core_x0 + $line_width}] [expr {$core_x0 + $line_width + $axi_channel}]]
+set north_gap [list [expr {[lindex $north_x 1] + $line_width}] [lindex $north_x 2]]
 
 # south row: plane 1
 set south_x [list $core_x0 \
     [expr {$core_x0 + $line_width + $row_gap}] \
     [expr {$core_x0 + 2 * ($line_width + $row_gap)}]]
+set south_east_end [list [expr {[lindex $south_x 2] + $line_width}] $revision_b_core_x1]
 
 # CLUTs side by side, centred in the band's height
 set clut_top [sram_top_on_grid [expr {($band_bottom + $band_top + $clut_height) / 2}]]

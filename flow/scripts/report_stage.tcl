@@ -1,5 +1,5 @@
 # Misty-DC stage report: setup slack per clock at ss_100C_1v60 and cell area per floorplan region
-# Usage: STAGE_ODB=DB.odb CORE_WIDTH_B=2173.04 openroad -exit flow/scripts/report_stage.tcl
+# Usage: STAGE_ODB=DB.odb PLATFORM_DIR=DIR openroad -exit flow/scripts/report_stage.tcl
 
 set views [file join [file dirname [info script]] .. .. build flow views]
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -8,8 +8,11 @@ foreach lib [glob [file join $views *.lib]] {
 }
 read_db $::env(STAGE_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
-source [file join [file dirname [info script]] .. .. constraints misty_dc_func.sdc]
 set block [ord::get_db_block]
+
+# propagate the clocks once a tree drives the core clock's sinks
+set ::clock_tree_built [expr {[llength [[[$block findBTerm clk_core] getNet] getITerms]] < 20}]
+source [file join [file dirname [info script]] .. .. constraints misty_dc_func.sdc]
 set movable 0
 set moved 0
 foreach inst [$block getInsts] {
@@ -24,7 +27,7 @@ set placed [expr {$moved > $movable / 2}]
 if {$placed} {
     estimate_parasitics -placement
 }
-puts "report_stage: $::env(STAGE_ODB), parasitics [expr {$placed ? {from placement} : {none}}]"
+puts "report_stage: $::env(STAGE_ODB), parasitics [expr {$placed ? {from placement} : {none}}], clocks [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
 
 # cell count
 set cells 0
@@ -68,17 +71,7 @@ if {!$placed} {
     exit
 }
 source [file join [file dirname [info script]] floorplan_plan.tcl]
-set clut_x1 [expr {[lindex $clut_x 1] + $clut_width}]
-set regions [list \
-    "north channel" [list $core_x0 $north_top $core_x1 $core_y1] \
-    "AXI channel" [list [lindex $axi_window 0] $north_bottom [lindex $axi_window 1] $north_top] \
-    "north row, east end" [list [expr {[lindex $north_x 2] + $line_width}] $north_bottom $core_x1 $north_top] \
-    "band, west of the CLUTs" [list $core_x0 $band_bottom $clut0_x $band_top] \
-    "band, above the CLUTs" [list $clut0_x $clut_top $clut_x1 $band_top] \
-    "band, below the CLUTs" [list $clut0_x $band_bottom $clut_x1 $clut_bottom] \
-    "band, east column" [list $clut_x1 $band_bottom $core_x1 $band_top] \
-    "south row, east end" [list [expr {[lindex $south_x 2] + $line_width}] $south_bottom $core_x1 $south_top] \
-    "south channel" [list $core_x0 $core_y0 $core_x1 $south_bottom]]
+source [file join [file dirname [info script]] floorplan_regions.tcl]
 set usage {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -86,26 +79,23 @@ foreach inst [$block getInsts] {
         continue
     }
     set box [$inst getBBox]
-    set cx [expr {([$box xMin] + [$box xMax]) / 2.0 / $plan_dbu}]
-    set cy [expr {([$box yMin] + [$box yMax]) / 2.0 / $plan_dbu}]
+    set name [region_of [expr {([$box xMin] + [$box xMax]) / 2.0 / $plan_dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $plan_dbu}]]
     set cell_area [expr {[$master getWidth] * [$master getHeight] / $plan_dbu / $plan_dbu}]
     set kind [expr {[$master getType] eq "CORE_WELLTAP" ? "taps" : "cells"}]
-    foreach {name rect} $regions {
-        lassign $rect x0 y0 x1 y1
-        if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
-            dict set usage $name $kind [expr {[dict exists $usage $name $kind] ? [dict get $usage $name $kind] + $cell_area : $cell_area}]
-            break
-        }
-    }
+    dict set usage $name $kind [expr {[dict exists $usage $name $kind] ? [dict get $usage $name $kind] + $cell_area : $cell_area}]
 }
 puts [format "%-26s %12s %10s %10s %8s" region "area um2" "cells um2" "taps um2" density]
 set total_cells 0.0
-foreach {name rect} $regions {
-    lassign $rect x0 y0 x1 y1
-    set region_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+dict for {name boxes} $floorplan_regions {
+    set region_area 0.0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set region_area [expr {$region_area + ($x1 - $x0) * ($y1 - $y0)}]
+    }
     set cells [expr {[dict exists $usage $name cells] ? [dict get $usage $name cells] : 0.0}]
     set taps [expr {[dict exists $usage $name taps] ? [dict get $usage $name taps] : 0.0}]
     set total_cells [expr {$total_cells + $cells}]
-    puts [format "%-26s %12.0f %10.0f %10.0f %7.1f%%" $name $region_area $cells $taps [expr {100.0 * ($cells + $taps) / $region_area}]]
+    set density [expr {$region_area > 0 ? 100.0 * ($cells + $taps) / $region_area : 0.0}]
+    puts [format "%-26s %12.0f %10.0f %10.0f %7.1f%%" $name $region_area $cells $taps $density]
 }
 puts [format "%-26s %12s %10.0f" "all regions" "" $total_cells]

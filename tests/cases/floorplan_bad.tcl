@@ -1,6 +1,6 @@
 # Floorplan check, bad input
 # Breaks a good placed database in three ways that the floorplan check must catch: clk_core moved to the south
-# edge, a south-row macro turned to R0, and the read-register region of plane 0, macro 0, removed.
+# edge, a south-row macro turned to R0, and a capture register of plane 0 moved into the band.
 
 read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
@@ -17,7 +17,14 @@ $macro setOrient R0
 $macro setLocation $x $y
 $macro setPlacementStatus FIRM
 
-# remove a read-register region
-odb::dbRegion_destroy [$block findRegion read_registers_plane0_ram0]
+# move a capture register of plane 0 into the band
+set macro [$block findInst u_line_buffer0/u_ram0/u_macro]
+set net [[$macro findITerm {dout1[0]}] getNet]
+foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    if {![[$cell getMaster] isBlock] && [[$cell getMaster] isSequential]} {
+        $cell setLocation [expr {[[$macro getBBox] xMin] + 100000}] [expr {[[$macro getBBox] yMin] - 100000}]
+    }
+}
 
 write_db $::env(BAD_ODB)

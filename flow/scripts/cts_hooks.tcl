@@ -1,0 +1,16 @@
+# Misty-DC hook after the clock tree
+
+# read the constraints again with the tree built
+# The SDC then propagates the clocks and counts the port delays from the mean clock arrival at the port registers,
+# which exists only now. ORFS has unset SDC_FILE by this stage.
+set ::clock_tree_built 1
+source $::env(MISTY_SDC_FILE)
+estimate_parasitics -placement
+
+# repair setup and hold against the real tree
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3

@@ -1,0 +1,7 @@
+# Misty-DC hook after global routing
+
+# repair antennas with a 30% margin on the ratio
+# The SRAMs' pins carry the gate area that the run-time LEF gives them, so nets into them are repaired too.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -1,0 +1,45 @@
+# Misty-DC global-route estimate on a placed database
+# Usage: ESTIMATE_ODB=DB.odb ESTIMATE_DIR=DIR openroad -threads 4 -exit flow/scripts/route_estimate.tcl
+
+set scripts [file dirname [info script]]
+read_db $::env(ESTIMATE_ODB)
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+source $platform/setRC.tcl
+set ::env(MIN_ROUTING_LAYER) met1
+set ::env(MAX_ROUTING_LAYER) met5
+set_routing_layers -signal met1-met5 -clock met1-met5
+source [file join $scripts route_layers.tcl]
+
+# route, keeping the congestion
+file mkdir $::env(ESTIMATE_DIR)
+set report [file join $::env(ESTIMATE_DIR) congestion.rpt]
+global_route -allow_congestion -verbose -congestion_report_file $report
+
+# sum the overflow of each marker into the region that holds its centre
+source [file join $scripts floorplan_plan.tcl]
+source [file join $scripts floorplan_regions.tcl]
+set overflow [dict create]
+set capacity_zero 0
+set markers 0
+set file [open $report]
+while {[gets $file line] >= 0} {
+    if {[regexp {capacity:(\d+) usage:(\d+) overflow:(\d+)} $line -> capacity usage excess]} {
+        continue
+    }
+    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
+        incr markers
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        set name [region_of $x $y]
+        dict incr overflow $name $excess
+        if {$capacity == 0} {
+            incr capacity_zero $excess
+        }
+    }
+}
+close $file
+puts "route_estimate: $markers congestion markers, overflow on tiles without capacity $capacity_zero"
+puts [format "%-28s %10s" region overflow]
+foreach name [concat [dict keys $floorplan_regions] {elsewhere}] {
+    puts [format "%-28s %10d" $name [expr {[dict exists $overflow $name] ? [dict get $overflow $name] : 0}]]
+}

@@ -1,0 +1,116 @@
+# Misty-DC core clock insertion delay and skew
+# Usage: CLOCK_ODB=DB.odb openroad -exit scripts/clock_insertion.tcl
+# Optional: CLOCK_SPEF_DIR holding CORNER.spef for each corner (else parasitics are estimated from the placement),
+# CLOCK_INSERTION_LIMIT and CLOCK_SKEW_LIMIT in ns (the specification's 3.5 and 0.6).
+# Each corner and mode is measured in a session of its own, which this script starts.
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set corners {ss_100C_1v60 ff_n40C_1v95}
+set modes {func shift}
+set slow_corner ss_100C_1v60
+set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 3.5}]
+set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 0.6}]
+
+# measure one corner and mode
+# Every core-clock sink is a register clock pin or an SRAM clock pin that clk_core reaches, through the plane
+# gates and the inferred gates. Arrivals are rising, from the clk_core port, with the SDC's late derate, and
+# again without any derate.
+proc measure {root corner mode} {
+    read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+    foreach lib [glob [file join $root build flow views *.lib]] {
+        read_liberty $lib
+    }
+    read_db $::env(CLOCK_ODB)
+    set ::clock_tree_built 1
+    source [file join $root constraints misty_dc_$mode.sdc]
+    set spef [expr {[info exists ::env(CLOCK_SPEF_DIR)] ? [file join $::env(CLOCK_SPEF_DIR) $corner.spef] : ""}]
+    if {$spef ne "" && [file exists $spef]} {
+        read_spef $spef
+        set parasitics "extracted ($spef)"
+    } else {
+        source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+        estimate_parasitics -placement
+        set parasitics "estimated from the placement"
+    }
+
+    # collect the sinks
+    set sinks {}
+    foreach pin [concat [all_registers -clock clk_core -clock_pins] [get_pins -hierarchical */u_macro/clk*]] {
+        if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk_core] >= 0} {
+            dict set sinks [get_full_name $pin] $pin
+        }
+    }
+
+    foreach derate {late none} {
+        if {$derate eq "none"} {
+            unset_timing_derate
+        }
+        set latest ""
+        set earliest ""
+        dict for {name pin} $sinks {
+            set arrival [get_property $pin arrival_max_rise]
+            if {$latest eq "" || $arrival > [lindex $latest 0]} {
+                set latest [list $arrival $name]
+            }
+            if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+                set earliest [list $arrival $name]
+            }
+        }
+        puts [format "RESULT %s %s %s %d %d %.3f %.3f %s %s" $mode $corner $derate [dict size $sinks] \
+            [llength [lsearch -all [dict keys $sinks] */u_macro/clk*]] \
+            [lindex $latest 0] [lindex $earliest 0] [lindex $latest 1] [lindex $earliest 1]]
+    }
+    puts "parasitics $parasitics"
+}
+
+if {[info exists ::env(CLOCK_MEASURE)]} {
+    lassign $::env(CLOCK_MEASURE) corner mode
+    measure $root $corner $mode
+    exit
+}
+
+if {![info exists ::env(CLOCK_ODB)] || ![file exists $::env(CLOCK_ODB)]} {
+    puts "clock_insertion: FAIL, set CLOCK_ODB to a placed database"
+    exit 1
+}
+puts "clock_insertion: $::env(CLOCK_ODB), limits $insertion_limit ns insertion and $skew_limit ns skew at $slow_corner"
+set failures 0
+foreach corner $corners {
+    foreach mode $modes {
+        puts "clock_insertion: measuring $mode at $corner"
+        set ::env(CLOCK_MEASURE) [list $corner $mode]
+        if {[catch {exec openroad -no_init -no_splash -threads 4 -exit [info script] 2>@1} log]} {
+            puts $log
+            puts "  FAIL  $mode $corner: the measurement did not run"
+            incr failures
+            continue
+        }
+        set results [regexp -all -inline -line {^RESULT .*$} $log]
+        if {[llength $results] != 2} {
+            puts $log
+            puts "  FAIL  $mode $corner: no result"
+            incr failures
+            continue
+        }
+        regexp -line {^parasitics .*$} $log parasitics
+        puts "  $parasitics"
+        foreach result $results {
+            lassign $result -> - - derate count macro_count latest earliest latest_sink earliest_sink
+            set skew [expr {$latest - $earliest}]
+            set judged [expr {$corner eq $slow_corner && $derate eq "late"}]
+            set ok [expr {!$judged || ($latest <= $insertion_limit && $skew <= $skew_limit)}]
+            set verdict [expr {!$judged ? "info" : $ok ? "pass" : "FAIL"}]
+            puts [format "  %-4s  %-5s %s, %s derate: %d sinks (%d SRAM clock pins), insertion %.3f ns, skew %.3f ns" \
+                $verdict $mode $corner $derate $count $macro_count $latest $skew]
+            puts "        latest $latest_sink, earliest $earliest_sink at [format %.3f $earliest] ns"
+            if {!$ok} {
+                incr failures
+            }
+        }
+    }
+}
+if {$failures} {
+    puts "clock_insertion: FAIL, $failures problems"
+    exit 1
+}
+puts "clock_insertion: pass"
