@@ -84,3 +84,11 @@ own-checks: xcheck
 	scripts/scan_flush.sh
 	scripts/scan_flush.sh build/flow/b/results/sky130hd/misty_dc_b/b/6_final.v build/flow/b/results/sky130hd/misty_dc_b/b/scan_chains.txt
 	POWER_ODB=build/flow/base/results/sky130hd/misty_dc/base/6_final.odb scripts/idle_power.sh
+
+# the README's layout picture of one stage (ImageMagick scales it)
+PICTURE_STAGE ?= 4_cts
+.PHONY: picture
+picture:
+	PICTURE_ODB=$(FLOW_RESULTS)/$(PICTURE_STAGE).odb PICTURE_PNG=$(FLOW_ROOT)/build/layout_full.png PICTURE_RESOLUTION=1.5 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+	convert build/layout_full.png -resize 640x doc/images/layout_$(REVISION).png

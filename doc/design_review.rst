@@ -145,3 +145,33 @@ Findings
        side searches for a frame-start entry after any reset or restart,
        discarding everything else.
      - Bench runs ``reset_pix`` and ``crossings``.
+
+Results
+-------
+
+The covering runs have been run as follows. Figures name the run that made
+them (the runs records in ``runs/``).
+
+======== =====================================================================
+Id       Result
+======== =====================================================================
+DR-1..5  ``restart``, ``cutoff``, ``reset_pix`` and ``ramp`` pass, with no
+         lost pixel, in ``signoff --only bench``.
+DR-6     All 110 north pins lie inside the AXI window in both revisions
+         (floorplan check, runs 002 and 007).
+DR-7     Global route of placed revision B shows 0 to 1 overflow at the AXI
+         channel's mouth and about 450 in each strip above and below the
+         CLUTs before the clock tree (runs 003 and 007). Open, because the
+         route of the whole block does not converge.
+DR-8     Open. After the clock tree and repair the band west of the CLUTs
+         holds 78% in revision B and 68% in the base (runs 006 and 007),
+         and global route does not converge.
+DR-9     ``reset_core`` passes, with the timing checked at the pins.
+DR-10    ``reset_apb`` passes, with accesses 1, 2 and 3 cycles after release.
+DR-11    Open. The drawn trunk gives 6.39 ns of insertion and 4.48 ns of skew
+         at ss_100C_1v60 on the base (run 006), against 3.5 and 0.6 ns.
+DR-12    The floorplan check prints both definitions: 41.90% (base) and
+         46.99% (revision B) by the specification's, 85.8% and 88.6% by
+         sign-off's, on the global placement with scan of the CI flow.
+R2-1..4  ``cutoff``, ``ramp``, ``workload`` and ``reset_pix`` pass.
+======== =====================================================================

@@ -7,7 +7,7 @@ decodes them into line buffers, blends them over a background color and sends
 24-bit YCbCr with syncs to the video encoder at 720p60. It is built flat, as
 one hardened block of about 37,000 placed cells and eight SRAMs, on sky130hd
 with OpenROAD-flow-scripts, in two outlines: the base revision and revision B,
-which is 67 um narrower on the east side.
+which is about 76 um narrower on the east side.
 
 What the block does at its ports and registers is given in the interface
 specification. This document is the plan behind it: the units and their
@@ -187,6 +187,16 @@ mouth to the centre of the band, then out to the rows and the edge channels.
 The AXI boundary registers hang on one ungated leaf at the channel mouth, and
 skew is held to 0.6 ns over every core-clock sink, SRAM clock pins included.
 
+flow/scripts/clock_trunk.tcl draws that trunk (``CLOCK_TRUNK=1``): a
+clkbuf_16 at the pin, one at the channel mouth with the AXI leaf, and stages
+of at most 450 um to each plane gate, which it moves to the centre of its
+plane's sinks, and to the centre of the other ungated sinks. The tree builder
+adds only the leaf trees below those points. Note that a return-buffer word
+sits behind two gates, its plane gate and the gate that synthesis infers for
+the word, and each level of the tree builder's leaf tree costs about 0.6 ns
+at the slow corner. scripts/clock_insertion.tcl measures insertion and skew
+over every core-clock sink at each corner and mode.
+
 Resets
 ------
 
@@ -347,15 +357,19 @@ the test reports 257 mismatches on chain 3 and fails.
 Floorplan
 ---------
 
-The die is a rectangle of about 1.7:1, wider than tall. The SRAMs take most
-of it.
+The core is set from the synthesized cell area. Its height makes the base
+revision's utilization 42% at the base width of 2,240.20 um, and revision
+B's width makes its utilization 47% at the same height. With 398,900 um2 of
+cells this gives a core of 2,240.20 x 1,357.28 um (about 1.65:1) and a
+revision-B core about 2,164 um wide, a strip of about 76 um (3.4%). The SRAMs
+take most of the core.
 
 ====================== =============== ====================================
 Region (north first)   Height          Content
 ====================== =============== ====================================
 north channel          25 um           plane 0 line-buffer capture registers
 north row              416.54 um       plane 0 line buffers, R0
-middle band            447 um          registers, arbiter, list processors,
+middle band            about 474 um         registers, arbiter, list processors,
                                        decoders, CLUTs, mixer, FIFO, timing
 south row              416.54 um       plane 1 line buffers, MX
 south channel          25 um           plane 1 line-buffer capture registers
@@ -365,7 +379,9 @@ The north macros face their read port (``dout1``) north into the north
 channel, and the south macros, mirrored, face it south. The north row has a
 90 um channel between its first and second macro for the 110 AXI, clock and
 reset pins, which sit on the north edge over it at one-track pitch on met2 and
-met4, and about 11 um gaps elsewhere. The channel's mouth opens onto the fetch
+met4, and an 11 um gap between its second and third macro. The third macro
+sits flush with revision B's east edge, and in the base revision a 24 um gap
+opens in front of it. The channel's mouth opens onto the fetch
 arbiter, west of the two CLUTs, which sit side by side in the east centre of
 the band (R0). APB, interrupt and scan pins are on the west edge, and the pixel
 outputs with ``clk_pix`` and ``rst_pix_n`` on the east edge, both within the
@@ -383,12 +399,20 @@ revision and 47% for revision B. Sign-off's utilisation_pct counts cells,
 taps and macros over the core area, so it reads about 83% for the same
 floorplan. The floorplan check prints both figures.
 
-The logic fills the middle band to about 60% at synthesis and about 75% after
-scan, the clock tree and repair, which is near what routes on sky130hd. The
-area is therefore budgeted by region: the capture registers go into the edge
-channels, soft blockages cover the mouths of the row gaps, and revision B,
-the tighter outline, is the first check of each floorplan at global placement
-and global route.
+The SRAMs block met1 to met4, and met5 runs horizontally, so a signal can
+cross a macro row only through its gaps. The read path is therefore placed
+by script before global placement: each capture register on the channel rows
+beside its ``dout1`` pin, and each plane's read-select cells in its channel
+at the gap through which the read data crosses (the north row's 11 um gap
+for plane 0, the south row's east end for plane 1). The AXI channel has no
+placement rows, so that its tracks stay free for the AXI nets, and soft
+blockages cover the mouths of the row gaps.
+
+The logic fills the band west of the CLUTs to about 62% after placement, and
+to 68% (base) and 78% (revision B) after the clock tree and repair, against
+about 68% that routes on sky130hd. Revision B, the tighter outline, is the
+first check of each floorplan at global placement and global route. The
+runs records give the figures.
 
 Power grid
 ----------

@@ -11,6 +11,9 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# tie the supplies of the tree's and the repair's new cells
+global_connect
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
