@@ -13,3 +13,4 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 007,2026-12-25,b,clock tree (stock without dummy loads),-0.608,-6.355,0.129,,,494933,insertion 8.173 ns and skew 2.267 ns at ss_100C_1v60; band west of the CLUTs 78.5%
 007,2026-12-25,b,global route estimate after the tree (stopped),,,,,,494933,did not converge in 42 minutes (313 iterations of clock-NDR relaxation); no overflow figure
 021,2026-12-25,base,clock tree (whole sign-off),0.198,,0.150,,,495326,whole signoff run on run 006's database: 12 checks pass; rtl, structure and grid fail for an older, scan-less database; the rest wait for routing
+022,2026-12-25,base,clock tree (stock),-6.500,-275.458,-0.966,,,604891,committed flow with scan; insertion 9.191 ns and skew 2.916 ns; band west of the CLUTs 81.1%

@@ -26,11 +26,11 @@ buffers in the north row with the AXI channel between the first two, plane
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Lost pixels at full load | 0 | 0 | `signoff --only bench`, commit cb30779 |
-| Setup, clk_core, after the tree, ss_100C_1v60 | no negative slack | +0.198 ns base (run 006), -0.608 ns B (run 007) | flow, estimated parasitics |
-| Setup, clk_apb and clk_pix, after the tree | no negative slack | +6.04 / +2.19 ns base, +5.51 / +2.92 ns B | runs 006 and 007 |
-| Hold after the tree (0.15 ns margin) | no negative slack | +0.150 ns base, +0.129 ns B | runs 006 and 007 |
-| Core clock insertion delay, ss_100C_1v60 | 3.5 ns at most | 6.39 ns base (drawn trunk), 8.17 ns B (stock tree) | runs 006 and 007, open |
-| Core clock skew, ss_100C_1v60 | 0.6 ns at most | 4.48 ns base, 2.27 ns B | runs 006 and 007, open |
+| Setup, clk_core, after the tree, ss_100C_1v60 | no negative slack | -6.50 ns base with scan (run 022); +0.198 ns base without scan (run 006), -0.608 ns B (run 007) | flow, estimated parasitics |
+| Setup, clk_apb and clk_pix, after the tree | no negative slack | +4.85 / +0.81 ns base with scan (run 022) | flow, estimated parasitics |
+| Hold after the tree (0.15 ns margin) | no negative slack | -0.966 ns base with scan (run 022), +0.129 ns B (run 007) | flow, estimated parasitics |
+| Core clock insertion delay, ss_100C_1v60 | 3.5 ns at most | 9.19 ns (stock tree, run 022), 6.39 ns (drawn trunk, run 006) | own check, open |
+| Core clock skew, ss_100C_1v60 | 0.6 ns at most | 2.92 ns (run 022), 4.48 ns (run 006) | own check, open |
 | Standard-cell idle power | 15% of full load at most | 11.4% (placed, no tree, no scan) | run 020, estimate |
 | Static IR drop | 3% per rail | not measured | no routed layout |
 | Starting utilization, base | 42% | 41.90% | CI floorplan check, commit a9da8e4 |
@@ -65,8 +65,10 @@ Closed:
 Open, each with its figure in `signoff/pending`:
 
 - **Density and routing.** After the tree and repair the band west of the
-  CLUTs holds 78% of cells in revision B (68% in the base), against about
-  68% that routes on sky130hd. Global route does not converge on either
+  CLUTs holds 81% of cells in the base with scan (run 022) and 78% in
+  revision B without scan (run 007), against about 68% that routes on
+  sky130hd. Legalization after the tree then moves cells by up to 224 um,
+  which costs 6.5 ns of setup on clk_core. Global route does not converge on either
   revision, so there is no detailed route, GDS, hand-off view, IR-drop or
   DRC/LVS figure. The return buffers, output FIFO and CLUT write queues are
   flip-flops and take about 55% of the cell area.
