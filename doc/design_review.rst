@@ -164,8 +164,9 @@ DR-7     Global route of placed revision B shows 0 to 1 overflow at the AXI
          CLUTs before the clock tree (runs 003 and 007). Open, because the
          route of the whole block does not converge.
 DR-8     Open. After the clock tree and repair the band west of the CLUTs
-         holds 78% in revision B and 68% in the base (runs 006 and 007),
-         and global route does not converge.
+         holds 81% in the base with scan (run 022), 78% in revision B and
+         68% in the base without scan (runs 006 and 007), and global route
+         does not converge.
 DR-9     ``reset_core`` passes, with the timing checked at the pins.
 DR-10    ``reset_apb`` passes, with accesses 1, 2 and 3 cycles after release.
 DR-11    Open. The drawn trunk gives 6.39 ns of insertion and 4.48 ns of skew

@@ -16,8 +16,8 @@ exists. The open items below say why.
 
 ![Base revision after the clock tree](doc/images/layout_base.png)
 
-The base revision after the clock tree and repair (run 006, commit
-a9da8e4's flow without scan), drawn by `make picture`: plane 0's line
+The base revision after the clock tree and repair (run 006, without scan),
+drawn by `make picture`: plane 0's line
 buffers in the north row with the AXI channel between the first two, plane
 1's in the south row, the two CLUTs in the band and the logic around them.
 
