@@ -36,3 +36,16 @@ so the density, not the tree builder alone, is what fails here. The same
 netlist passed sign-off's logic checks: structure (7 of 8, the last being a
 pending row that no longer fails), crossings 6 of 6, equiv 6 of 6 and
 gatesim 24 of 24, on its detailed placement.
+
+Sign-off's ``rtl`` check on that netlist failed after 1,071 s::
+
+   FAIL  rtl          5 of 6 items passed, 1071 s
+           fail registers: 1120 of 10846 registers' next states differ from the RTL: u_mixer.weighted1_c6[10], ...
+           note: 20 registers of the RTL have no partner: u_fetch_arbiter.pointer[3], pixel_start[1], u_mixer.remain1_c6[0], ...
+           note: 40 registers of the final netlist have no partner: u_decoder0._2604_, ...
+
+The bench passes on the RTL and gatesim passes all 24 runs on the same
+netlist, so the difference has not been seen at the ports. The unpartnered
+registers (bits that synthesis merged or removed, and decoder output
+registers that lost their names) are the first suspects. The cause is not
+yet found, and the check stays open.
