@@ -96,6 +96,13 @@ buffer makes the decoder wait about 54 cycles a burst, and the line is ready
 about 450 cycles early. A 48-word buffer would add 1,024 flip-flops per
 plane, which the area does not allow.
 
+Every return buffer behaves as the synchronous FIFO of the tsfpga project
+(tsfpga synchronous FIFO, code coverage report, entity fifo): its write
+ready, read valid, level and almost-full outputs are registered, and a word
+can be read at the earliest two cycles after it is written. The project's
+buffer adds a synchronous clear, which the drain at a line or frame event
+uses.
+
 A list buffer holds 8 words, and a list burst is at most 8 beats, so that a
 burst always fits. A typical line needs a few list words, and the requester
 fetches ahead while its list processor waits at a WAIT, so most lines find
