@@ -46,6 +46,10 @@ Sign-off's ``rtl`` check on that netlist failed after 1,071 s::
 
 The bench passes on the RTL and gatesim passes all 24 runs on the same
 netlist, so the difference has not been seen at the ports. The unpartnered
-registers (bits that synthesis merged or removed, and decoder output
-registers that lost their names) are the first suspects. The cause is not
-yet found, and the check stays open.
+registers are the first suspects. Several hold equal values, which synthesis
+merges: the mixer registers a value and three times that value in pairs
+(``remain1_c6`` and ``remain1_x3_c6``, the plane differences and their
+``_x3`` copies), so bit 0 of each pair is the same register in the netlist.
+An RTL register without a partner is free in the proof, and the registers
+that the differing ones are computed from are of that kind. This has not
+been confirmed, and the check stays open.
