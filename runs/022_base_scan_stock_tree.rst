@@ -50,6 +50,10 @@ registers are the first suspects. Several hold equal values, which synthesis
 merges: the mixer registers a value and three times that value in pairs
 (``remain1_c6`` and ``remain1_x3_c6``, the plane differences and their
 ``_x3`` copies), so bit 0 of each pair is the same register in the netlist.
-An RTL register without a partner is free in the proof, and the registers
-that the differing ones are computed from are of that kind. This has not
-been confirmed, and the check stays open.
+The synthesized netlist shows it: one flip-flop,
+``remain1_x3_c6[0]$_DFF_P_``, drives the net ``remain1_c6[0]``, and the
+check reports ``u_mixer.remain1_c6[0]`` without a partner. An RTL register
+without a partner is free in the proof, and the registers that the differing
+ones are computed from are of that kind. Whether every one of the 1,120
+differences comes from such merges has not been shown, so the check stays
+open.
