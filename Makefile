@@ -74,7 +74,7 @@ signoff-base:
 
 signoff-b:
 	$(MAKE) handoff REVISION=b
-	$(SIGNOFF) run $(CONFIG) -D level=misty_dc_b -D revision=b --record --out build/signoff/misty_dc_b
+	$(SIGNOFF) run $(CONFIG_B) --record --out build/signoff/misty_dc_b
 
 # The clock and power scripts read the parasitics that the whole sign-off run extracted.
 own-checks: xcheck

@@ -142,7 +142,7 @@ Icarus Verilog, Python 3, ImageMagick for the picture, `bc` and GNU make.
 
 The base runs at eight threads and revision B at four; the results repeat
 at those counts. Revision B is signed off with the same configuration:
-`signoff run signoff/misty_dc.toml -D level=misty_dc_b -D revision=b`.
+`signoff run signoff/misty_dc_b.toml`.
 
 The documents are in `doc/`. `runs/` records each run that decided
 something, and `runs/runs.csv` lists them.
