@@ -12,8 +12,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test inputs held in their functional values
-set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+# The flow's constraints (misty_dc_flow.sdc) leave them free, so that repair builds the scan_en tree.
+if {![info exists ::misty_flow]} {
+    set_case_analysis 0 [get_ports scan_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # port electrical environment: a buf_4 drives every input, and every output sees 10 fF
 # The hand-off timing views are written without the driving cell, which would otherwise enter every arc.
@@ -31,11 +34,14 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 
-# slew limit
-# The run-time SRAM Liberty drops its 0.04 ns limit on addr0, addr1 and wmask0, which no cell meets.
-# This design-wide limit, the cells' own limit at the slow corner, bounds those pins instead. At 0.75 ns it cost
-# about 21,000 um2 of buffers in the band that does not route (run 025).
+# slew limits
+# The design-wide limit is the cells' own at the slow corner; at 0.75 ns it cost about 21,000 um2 of buffers
+# (run 025). The flow's run-time SRAM Liberty holds every SRAM input to 0.15 ns in place of the kit's 0.04 ns on
+# addr0, addr1 and wmask0, which no cell meets.
 set_max_transition 1.5 [current_design]
+# Clock paths are held to 0.24 ns at the slow corner, which keeps them near 0.15 ns at the typical corner, where
+# slews are about 1.6 to 2 times smaller.
+set_max_transition 0.24 -clock_path [all_clocks]
 
 # port delays from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl

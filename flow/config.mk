@@ -10,7 +10,7 @@ export DESIGN_NAME = misty_dc
 export PLATFORM = sky130hd
 export FLOW_VARIANT = $(REVISION)
 export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
-export SDC_FILE = $(PROJECT_ROOT)/constraints/misty_dc_func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/misty_dc_flow.sdc
 # the SDC again after the clock tree, where ORFS has already unset SDC_FILE
 export MISTY_SDC_FILE = $(SDC_FILE)
 
@@ -49,9 +49,9 @@ ifeq ($(REVISION),b)
 endif
 
 # floorplan, in um
-# The core is set explicitly, because CORE_UTILIZATION counts the macros. Its height follows from the synthesized
+# The core is set explicitly, because CORE_UTILIZATION counts the macros. Its height follows from the scan-replaced
 # cell area at 42% of the base core less the macros, and revision B's width from the same area at 47%
-# (flow/scripts/outline.tcl).
+# (flow/scripts/outline.tcl). Channels and macro positions are in flow/scripts/floorplan_plan.tcl.
 export CORE_LEFT = 14.72
 export CORE_BOTTOM = 13.60
 export RING_MARGIN = 14.72
@@ -77,13 +77,12 @@ export POST_FLOORPLAN_TCL = $(SCAN_REPLACE_TCL)
 
 # placement
 # Routability-driven placement finds most tiles over the macros congested, inflates cells everywhere and falls back
-# to an early iterate at 19% overflow, which leaves the band west of the CLUTs at 78% after the tree whatever the
-# target. Without it the placer spreads to the target, and 0.62 leaves that band at 75% (runs 023 and 024).
-export PLACE_DENSITY = 0.62
+# to an early iterate (runs 023 and 024), so it is off. The target is a little above the band's mean density before
+# the tree: 57.5% in the base and 61% in revision B, whose band is about 48,000 um2 smaller.
+export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
-# Revision B has about 100,000 um2 less free area, so its cells need at least 0.69.
 ifeq ($(REVISION),b)
-  export PLACE_DENSITY = 0.72
+  export PLACE_DENSITY = 0.65
 endif
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_2
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/read_path.tcl
@@ -93,10 +92,11 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place_hooks.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/global_route_hooks.tcl
 
 # clock tree
-# Timing is repaired in the hook, after the SDC has been read again against the built tree. CLOCK_TRUNK = 1 draws
-# the core clock's trunk (flow/scripts/clock_trunk.tcl); without balancing of its leaves it still misses the skew
-# limit by more than the stock tree, so the stock tree is the default for now.
-CLOCK_TRUNK ?= 0
+# flow/scripts/clock_trunk.tcl draws the core clock's trunk from the pin to four taps along the band, with a clone
+# of each plane gate and an ungated driver at every tap. The tree builder then builds only the leaf trees below them
+# and the trees of clk_apb and clk_pix. CLOCK_TRUNK = 0 gives the stock tree, for comparison.
+# Timing is repaired in the hook, after the SDC has been read again against the built tree.
+CLOCK_TRUNK ?= 1
 ifeq ($(CLOCK_TRUNK),1)
   export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/clock_trunk.tcl
 else
@@ -113,30 +113,12 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_hooks.tcl
 export HOLD_SLACK_MARGIN = 0.15
 
 # routing
-# Global routing may end with overflow, so that the layout goes on to detailed routing and GDS; sign-off's routing and
-# DRC checks judge what is left. Timing is not repaired on global-route parasitics, because that repair moved cells
-# into tiles that were already full.
-# Antennas are repaired in the hook after global routing, with a margin, in place of the stock repair.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
+# Antennas are repaired with diodes in the hook after global routing, with a margin, in place of the stock repair.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/global_route_post.tcl
-ifeq ($(REVISION),b)
-  export MISTY_ANTENNA_DIODES = 0
-else
-  export MISTY_ANTENNA_DIODES = 1
-endif
-# Detailed routing stops after its pass 2 in the base (three passes) and pass 1 in revision B (two). With the
-# overflow that global routing leaves, the passes do not converge (908,825 violations after the first pass and
-# 677,150 after the second, at 15 to 20 minutes a pass on eight threads), and the violations left are sign-off's
-# to count.
-ifeq ($(REVISION),b)
-  export DETAILED_ROUTE_END_ITERATION = 1
-else
-  export DETAILED_ROUTE_END_ITERATION = 2
-endif
 # Antennas are repaired once, after global routing. Each repair after detailed routing would route the whole block
 # again.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -7,6 +7,13 @@ set root_block [ord::get_db_block]
 set root_dbu [$root_block getDbUnitsPerMicron]
 foreach clock_port {clk_core clk_apb clk_pix} {
     set bterm [$root_block findBTerm $clock_port]
+
+    # skip a port whose drawn trunk already starts with a buffer at the pin
+    set loads [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $loads] == 1 && [string match clock_trunk_* [[lindex $loads 0] getName]]} {
+        puts "clock_root: $clock_port starts the drawn trunk"
+        continue
+    }
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]

@@ -3,34 +3,61 @@ source [file join [file dirname [info script]] place_hooks.tcl]
 source [file join [file dirname [info script]] floorplan_plan.tcl]
 set block [ord::get_db_block]
 
-# place an instance with its centre at x, y (um)
-proc place_at {inst x y} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+# place an instance with its centre near x, y (um), on a site of the nearest row that holds it
+# Detailed placement after the tree removes any overlap with the cells already there.
+proc place_near {inst x y} {
+    set block [ord::get_db_block]
+    set plan_dbu [expr {double([$block getDbUnitsPerMicron])}]
     set master [$inst getMaster]
-    $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+    set width [$master getWidth]
+    set best {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] - [$box xMin] < $width} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        set left [expr {round($x * $plan_dbu) - $width / 2}]
+        set left [expr {[$box xMin] + max(0, min(([$box xMax] - $width - [$box xMin]) / $site, round(double($left - [$box xMin]) / $site))) * $site}]
+        set distance [expr {abs($left + $width / 2 - $x * $plan_dbu) + abs([$box yMin] + [$box yMax] - 2 * $y * $plan_dbu) / 2}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance $left [$box yMin] [$row getOrient]]
+        }
+    }
+    lassign $best distance left bottom orient
+    $inst setOrient $orient
+    $inst setLocation $left $bottom
     $inst setPlacementStatus PLACED
 }
 
-# add a trunk buffer at x, y driven by the net named from, and return the net that it drives
-proc add_trunk_buffer {name from x y} {
+# add a clkbuf_16 named name at x, y, driven by the net from, and return the net that it drives
+proc add_buffer {name from x y} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
-    place_at $buffer $x $y
+    place_near $buffer $x $y
     set output [odb::dbNet_create $block ${name}_clk]
     $output setSigType CLOCK
-    [$buffer findITerm A] connect [$block findNet $from]
+    [$buffer findITerm A] connect $from
     [$buffer findITerm X] connect $output
-    return [$output getName]
+    return $output
 }
 
-# find the sinks on the clk_core port net
-set root [[$block findBTerm clk_core] getNet]
-set root_name [$root getName]
-set sinks {}
-foreach iterm [$root getITerms] {
-    if {![$iterm isOutputSignal]} {
-        lappend sinks $iterm
+# centre of an instance, in um
+proc inst_centre {inst} {
+    set plan_dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $plan_dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $plan_dbu}]]
+}
+
+# centre of a sink pin: the pin itself on a macro, the cell's centre otherwise
+proc sink_centre {iterm} {
+    set plan_dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $plan_dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $plan_dbu}]]
     }
+    return [inst_centre $inst]
 }
 
 # find the AXI boundary registers: registers on an axi_ port's net or behind its port buffers
@@ -66,49 +93,79 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# sort the root's sinks into the AXI leaf, the plane gates and the other ungated sinks
+# sort the port net's sinks into plane gates, AXI boundary registers and other ungated sinks
+set root [[$block findBTerm clk_core] getNet]
+set plane_gates {}
 set axi_sinks {}
-set gate_sinks {}
-set band_sinks {}
-foreach iterm $sinks {
-    set name [[$iterm getInst] getName]
-    if {[dict exists $axi_registers $name]} {
+set ungated_sinks {}
+foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^u_plane[01]_gate/} [$inst getName]] && [string match *sdlclkp* [[$inst getMaster] getName]]} {
+        lappend plane_gates $inst
+    } elseif {[dict exists $axi_registers [$inst getName]]} {
         lappend axi_sinks $iterm
-    } elseif {[regexp {^u_plane[01]_gate/} $name]} {
-        lappend gate_sinks $iterm
     } else {
-        lappend band_sinks $iterm
+        lappend ungated_sinks $iterm
     }
 }
-puts "clock_trunk: [llength $axi_sinks] AXI boundary sinks, [llength $gate_sinks] plane gates, [llength $band_sinks] other ungated sinks"
+if {[llength $plane_gates] != 2} {
+    error "clock_trunk: found [llength $plane_gates] plane gates on clk_core, expected 2"
+}
+puts "clock_trunk: [llength $axi_sinks] AXI boundary sinks, [llength $ungated_sinks] other ungated sinks, 2 plane gates"
 
-# trunk points: the pin's x over the AXI channel and the channel's mouth
-set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $plan_dbu}]
-set channel_x [expr {([lindex $axi_window 0] + [lindex $axi_window 1]) / 2}]
-set mouth_y [expr {$north_bottom - 8.0}]
+# slices: the core's width in quarters, each with its own plane-gate clones and ungated driver
+# The spine is drawn from the channel mouth to a buffer in the middle of each half of the band, in the CLUT strip,
+# and each half buffer drives the drivers of its two quarters, placed at the centre of their sinks. Every plane
+# gate is then three clkbuf_16 stages below the pin.
+set taps 4
+set slice_width [expr {($core_x1 - $core_x0) / $taps}]
+set spine_y [expr {($clut_top + $band_top) / 2}]
+set ::trunk_slices [list $core_x0 $slice_width $taps]
+proc slice_of {x} {
+    lassign $::trunk_slices x0 width count
+    return [expr {max(0, min($count - 1, int(($x - $x0) / $width)))}]
+}
+set slice_sinks [lrepeat $taps {}]
+foreach iterm $ungated_sinks {
+    set slice [slice_of [lindex [sink_centre $iterm] 0]]
+    lset slice_sinks $slice [concat [lindex $slice_sinks $slice] [list [list ungated $iterm]]]
+}
+foreach gate $plane_gates {
+    set plane [string index [$gate getName] 7]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] eq $gate} {
+            continue
+        }
+        set slice [slice_of [lindex [sink_centre $iterm] 0]]
+        lset slice_sinks $slice [concat [lindex $slice_sinks $slice] [list [list plane$plane $iterm]]]
+    }
+}
 
-# find the centre of a set of pins, moved out of the macros into the band
-proc pin_centre {iterms} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+# tap position: the centre of its sinks, moved out of any macro to the nearer band edge of it
+proc tap_position {entries} {
+    set block [ord::get_db_block]
+    set plan_dbu [expr {double([$block getDbUnitsPerMicron])}]
     set x 0.0
     set y 0.0
-    foreach iterm $iterms {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    foreach entry $entries {
+        lassign [sink_centre [lindex $entry 1]] sink_x sink_y
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
     }
-    set x [expr {$x / [llength $iterms]}]
-    set y [expr {$y / [llength $iterms]}]
-    foreach inst [[ord::get_db_block] getInsts] {
+    set x [expr {$x / max(1, [llength $entries])}]
+    set y [expr {$y / max(1, [llength $entries])}]
+    foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
             continue
         }
         set box [$inst getBBox]
-        set x0 [expr {[$box xMin] / $dbu - 8.0}]
-        set x1 [expr {[$box xMax] / $dbu + 8.0}]
-        set y0 [expr {[$box yMin] / $dbu - 8.0}]
-        set y1 [expr {[$box yMax] / $dbu + 8.0}]
+        set x0 [expr {[$box xMin] / $plan_dbu - 6.0}]
+        set x1 [expr {[$box xMax] / $plan_dbu + 6.0}]
+        set y0 [expr {[$box yMin] / $plan_dbu - 6.0}]
+        set y1 [expr {[$box yMax] / $plan_dbu + 6.0}]
         if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
             set y [expr {$y - $y0 < $y1 - $y ? $y0 : $y1}]
         }
@@ -116,80 +173,101 @@ proc pin_centre {iterms} {
     return [list $x $y]
 }
 
-# drive a branch from x0, y0 to x1, y1, down first and then across, in stages of at most 450 um
-proc add_branch {name from x0 y0 x1 y1} {
-    set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
-    set stages [expr {max(1, int(ceil($length / 450.0)))}]
-    set net $from
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-        set along [expr {$length * $stage / $stages}]
-        if {$along <= abs($y1 - $y0)} {
-            set x $x0
-            set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
-        } else {
-            set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - abs($y1 - $y0))}]
-            set y $y1
-        }
-        set net [add_trunk_buffer ${name}_$stage $net $x $y]
+# trunk from the pin through the AXI channel to its mouth, and along the strip to the middle of each half
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $plan_dbu}]
+set mouth_x [expr {([lindex $axi_window 0] + [lindex $axi_window 1]) / 2}]
+set mouth_y [expr {$band_top - 6.0}]
+set pin_net [add_buffer clock_trunk_pin $root $pin_x [expr {($north_top + $core_y1) / 2}]]
+set mouth_net [add_buffer clock_trunk_mouth $pin_net $mouth_x $mouth_y]
+set tap_nets {}
+set tap_points {}
+foreach half {0 1} {
+    set half_x [expr {$core_x0 + (2 * $half + 1) * ($core_x1 - $core_x0) / 4}]
+    set half_net [add_buffer clock_trunk_half$half $mouth_net $half_x $spine_y]
+    foreach quarter {0 1} {
+        set slice [expr {2 * $half + $quarter}]
+        lappend tap_nets $half_net
+        lappend tap_points [tap_position [lindex $slice_sinks $slice]]
+        puts [format "clock_trunk: slice %d drivers at %.0f,%.0f um, %d sinks" $slice {*}[lindex $tap_points end] \
+            [llength [lindex $slice_sinks $slice]]]
     }
-    return $net
 }
 
-# trunk down the AXI channel to its mouth, and the AXI leaf there
-# From the mouth the trunk branches to the two plane gates, each placed at the centre of its plane's sinks, and to the
-# centre of the other ungated sinks. The tree builder then adds only the leaf trees below these points.
-set net [add_trunk_buffer clock_trunk_pin $root_name $pin_x [expr {$core_y1 - 6.0}]]
-set mouth_net [add_trunk_buffer clock_trunk_mouth $net $channel_x $mouth_y]
-set axi_net [add_trunk_buffer clock_leaf_axi $mouth_net [expr {$channel_x + 6.0}] [expr {$mouth_y - 6.0}]]
-
-# branches from the mouth: one to each plane gate, placed at the centre of its plane's sinks, and one to the
-# centre of the other ungated sinks
-set band_net [add_branch clock_branch_band $mouth_net $channel_x $mouth_y {*}[pin_centre $band_sinks]]
-foreach iterm $gate_sinks {
-    set gate [$iterm getInst]
-    set plane [string index [$gate getName] 7]
-    set plane_sinks [[[$gate findITerm GCLK] getNet] getITerms]
-    set plane_sinks [lsearch -all -inline -not -exact $plane_sinks [$gate findITerm GCLK]]
-    lassign [pin_centre $plane_sinks] gate_x gate_y
-    set gate_net [add_branch clock_branch_plane$plane $mouth_net $channel_x $mouth_y $gate_x $gate_y]
-    $iterm disconnect
-    $iterm connect [$block findNet $gate_net]
-
-    # hold the gate beside its branch buffer, on a legal site of the nearest row
-    set gate_width [[$gate getMaster] getWidth]
-    set site_x [expr {round(($core_x0 + round(($gate_x - $core_x0) / 0.46) * 0.46) * $plan_dbu)}]
-    set best ""
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        set distance [expr {abs([$box yMin] - $gate_y * $plan_dbu)}]
-        if {[$box xMin] <= $site_x && [$box xMax] >= $site_x + $gate_width && ($best eq "" || $distance < [lindex $best 0])} {
-            set best [list $distance $row]
-        }
-    }
-    set row [lindex $best 1]
-    $gate setLocation $site_x [[$row getBBox] yMin]
-    $gate setOrient [$row getOrient]
-    $gate setPlacementStatus PLACED
-    puts [format "clock_trunk: u_plane%s_gate at %.0f,%.0f um" $plane $gate_x $gate_y]
+# in each slice: a clone of each plane gate and an ungated driver, and the slice's sinks moved onto them
+# Every plane gate then sits at the same depth, and each gated subtree stays within its slice.
+set leaf_nets {}
+set gate_index [dict create]
+foreach gate $plane_gates {
+    dict set gate_index [string index [$gate getName] 7] $gate
 }
-foreach group [list [list $axi_sinks $axi_net] [list $band_sinks $band_net]] {
-    lassign $group iterms net_name
-    foreach iterm $iterms {
+for {set slice 0} {$slice < $taps} {incr slice} {
+    lassign [lindex $tap_points $slice] tap_x tap_y
+    set tap_net [lindex $tap_nets $slice]
+    set drivers [dict create]
+    foreach entry [lindex $slice_sinks $slice] {
+        lassign $entry kind iterm
+        if {![dict exists $drivers $kind]} {
+            if {$kind eq "ungated"} {
+                # two clkbuf_16 stages, whose delay matches a plane gate's
+                set first [add_buffer clock_ungated${slice}_a $tap_net [expr {$tap_x + 12.0}] $tap_y]
+                dict set drivers $kind [add_buffer clock_ungated$slice $first [expr {$tap_x + 24.0}] $tap_y]
+            } else {
+                set plane [string index $kind end]
+                set original [dict get $gate_index $plane]
+                set clone [odb::dbInst_create $block [$original getMaster] u_plane${plane}_gate_tap$slice]
+                place_near $clone [expr {$tap_x - 12.0 * ($plane + 1)}] $tap_y
+                foreach pin {GATE SCE} {
+                    [$clone findITerm $pin] connect [[$original findITerm $pin] getNet]
+                }
+                [$clone findITerm CLK] connect $tap_net
+                set gated [odb::dbNet_create $block u_plane${plane}_gate_tap${slice}_clk]
+                $gated setSigType CLOCK
+                [$clone findITerm GCLK] connect $gated
+                dict set drivers $kind $gated
+            }
+            lappend leaf_nets [[dict get $drivers $kind] getName]
+        }
         $iterm disconnect
-        $iterm connect [$block findNet $net_name]
+        $iterm connect [dict get $drivers $kind]
     }
 }
 
-# build the leaf trees: every clock net below the trunk, the gated ones and the other two clocks
-# A net left off this list would get no tree, and the trunk nets are on it only where they end in a leaf.
-set leaf_nets [list $axi_net $band_net clk_apb clk_pix]
+# the AXI boundary registers on one leaf at the channel mouth, driven from the nearest half buffer
+set nearest 0
+for {set slice 1} {$slice < $taps} {incr slice} {
+    if {abs([lindex $tap_points $slice 0] - $mouth_x) < abs([lindex $tap_points $nearest 0] - $mouth_x)} {
+        set nearest $slice
+    }
+}
+set axi_first [add_buffer clock_leaf_axi_a [lindex $tap_nets $nearest] $mouth_x [expr {$mouth_y - 8.0}]]
+set axi_net [add_buffer clock_leaf_axi $axi_first [expr {$mouth_x + 12.0}] [expr {$mouth_y - 8.0}]]
+foreach iterm $axi_sinks {
+    $iterm disconnect
+    $iterm connect $axi_net
+}
+lappend leaf_nets [$axi_net getName]
+
+# the original plane gates now drive nothing
+foreach gate $plane_gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    foreach pin {CLK GATE SCE GCLK} {
+        [$gate findITerm $pin] disconnect
+    }
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $gated
+}
+
+# build the leaf trees: the drivers' nets, every inferred gate's net and the other two clocks
+# A net left off this list gets no tree, and the trunk's own nets stay as drawn.
 foreach inst [$block getInsts] {
-    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+    if {[string match *sdlclkp* [[$inst getMaster] getName]] && ![string match u_plane*_gate_tap* [$inst getName]]} {
         set gated [[$inst findITerm GCLK] getNet]
         if {$gated ne "NULL"} {
             lappend leaf_nets [$gated getName]
         }
     }
 }
+lappend leaf_nets clk_apb clk_pix
 set ::env(CTS_ARGS) [concat -sink_clustering_enable -repair_clock_nets $::env(CTS_LEAF_ARGS) [list -clk_nets $leaf_nets]]
-puts "clock_trunk: trunk from [format %.0f,%.0f $pin_x $core_y1] um to the mouth at [format %.0f,%.0f $channel_x $mouth_y] um, [llength $leaf_nets] leaf nets"
+puts "clock_trunk: pin at [format %.0f $pin_x] um, mouth at [format %.0f,%.0f $mouth_x $mouth_y] um, spine at [format %.0f $spine_y] um, [llength $leaf_nets] leaf nets"

@@ -1,5 +1,6 @@
 # Misty-DC floorplan geometry
-# Sourced by the pin, macro, tap and region scripts and by the floorplan check. All lengths in um.
+# Sourced by the pin, macro, tap, read-path and region scripts and by the floorplan checks. All lengths in um. The
+# channel widths follow from the wire budgets in the specification (Floorplan, Wire budgets).
 
 set plan_block [ord::get_db_block]
 set plan_dbu [expr {double([$plan_block getDbUnitsPerMicron])}]
@@ -20,10 +21,18 @@ set line_height [expr {[$line_master getHeight] / $plan_dbu}]
 set clut_width [expr {[$clut_master getWidth] / $plan_dbu}]
 set clut_height [expr {[$clut_master getHeight] / $plan_dbu}]
 
-# channels, in whole sites (0.46 um)
-set edge_channel 25.0
-set axi_channel 90.16
-set row_gap 11.04
+# channel widths, in whole sites (0.46 um) across and whole rows (2.72 um) along
+# Each row has, west to east: the write-bus riser with the first macro's port-0 flank, the first macro, the AXI
+# channel (north) or the same width of flank routing (south), the second macro, the gap with both macros' flank
+# pins, the third macro and the east row end. Revision B leaves about 108 um of free width in a row for all of them.
+set edge_channel 19.04
+set riser_gap 30.36
+set axi_channel 57.96
+set row_gap 9.20
+set row_end_min 6.44
+set clut_channel 45.56
+set clut_gap 8.28
+set capture_rows 4
 
 # power straps, measured from the core's lower-left corner
 set strap_width 1.6
@@ -33,7 +42,7 @@ set met5_strap_pitch 27.2
 set met5_strap_offset 13.6
 
 # revision B keeps everything west of its east edge
-# The outline script keeps B's core width, derived from the synthesized area, in the database.
+# The outline script keeps B's core width, derived from the scan-replaced netlist's area, in the database.
 set plan_width_b [odb::dbDoubleProperty_find $plan_block misty_core_width_b]
 if {$plan_width_b eq "NULL"} {
     error "floorplan_plan: the database has no revision-B width; run the floorplan with flow/scripts/outline.tcl"
@@ -44,35 +53,74 @@ set revision_b_core_x1 [expr {$core_x0 + [$plan_width_b getValue]}]
 set east_column 210.0
 
 # snap an SRAM top edge to 0.8 um above a multiple of 6.9 um, where its pins route well
-proc sram_top_on_grid {y} {
-    return [expr {round(($y - 0.8) / 6.9) * 6.9 + 0.8}]
+proc sram_top_below {y} {
+    return [expr {floor(($y - 0.8) / 6.9) * 6.9 + 0.8}]
+}
+proc sram_top_above {y} {
+    return [expr {ceil(($y - 0.8) / 6.9) * 6.9 + 0.8}]
 }
 
-# rows from south to north
-set south_top [sram_top_on_grid [expr {$core_y0 + $edge_channel + $line_height}]]
+# rows from south to north, each edge channel at least its budgeted width
+set south_top [sram_top_above [expr {$core_y0 + $edge_channel + $line_height}]]
 set south_bottom [expr {$south_top - $line_height}]
-set north_top [sram_top_on_grid [expr {$core_y1 - $edge_channel}]]
+set north_top [sram_top_below [expr {$core_y1 - $edge_channel}]]
 set north_bottom [expr {$north_top - $line_height}]
 set band_bottom $south_top
 set band_top $north_bottom
 
-# north row: plane 0, AXI channel between the first and second macro
-# The third macro is flush with revision B's east edge, so the gap in front of it takes all the width that B leaves.
-set north_x [list $core_x0 \
-    [expr {$core_x0 + $line_width + $axi_channel}] \
-    [expr {$revision_b_core_x1 - $line_width}]]
-set axi_window [list [expr {$core_x0 + $line_width}] [expr {$core_x0 + $line_width + $axi_channel}]]
-set north_gap [list [expr {[lindex $north_x 1] + $line_width}] [lindex $north_x 2]]
+# macro columns, shared by both rows and both revisions
+# North, plane 0: the AXI channel lies between the first and second macro. South, plane 1: the same columns, so
+# the write-bus riser and the flank gaps line up with the north row's.
+set column_x [list [expr {$core_x0 + $riser_gap}] \
+    [expr {$core_x0 + $riser_gap + $line_width + $axi_channel}] \
+    [expr {$core_x0 + $riser_gap + 2 * $line_width + $axi_channel + $row_gap}]]
+set north_x $column_x
+set south_x $column_x
+set axi_window [list [expr {[lindex $column_x 0] + $line_width}] [lindex $column_x 1]]
+set north_gap [list [expr {[lindex $column_x 1] + $line_width}] [lindex $column_x 2]]
+set row_east_x0 [expr {[lindex $column_x 2] + $line_width}]
+set south_east_end [list $row_east_x0 $revision_b_core_x1]
+if {$revision_b_core_x1 - $row_east_x0 < $row_end_min} {
+    error [format "floorplan_plan: revision B leaves %.2f um at the rows' east end, under the %.2f um budgeted" \
+        [expr {$revision_b_core_x1 - $row_east_x0}] $row_end_min]
+}
 
-# south row: plane 1
-set south_x [list $core_x0 \
-    [expr {$core_x0 + $line_width + $row_gap}] \
-    [expr {$core_x0 + 2 * ($line_width + $row_gap)}]]
-set south_east_end [list [expr {[lindex $south_x 2] + $line_width}] $revision_b_core_x1]
-
-# CLUTs side by side, centred in the band's height
-set clut_top [sram_top_on_grid [expr {($band_bottom + $band_top + $clut_height) / 2}]]
-set clut_bottom [expr {$clut_top - $clut_height}]
+# CLUTs side by side on the band's south edge, read ports (dout1, top edge) toward the strip above them
+# The channel under them carries the covered south macros' read pins and capture registers and the CLUTs' write pins.
+set clut_bottom [expr {$band_bottom + $clut_channel}]
+set clut_top [expr {$clut_bottom + $clut_height}]
 set clut1_x [expr {$revision_b_core_x1 - $east_column - $clut_width}]
-set clut0_x [expr {$clut1_x - $row_gap - $clut_width}]
+set clut0_x [expr {$clut1_x - $clut_gap - $clut_width}]
 set clut_x [list $clut0_x $clut1_x]
+set clut_x1 [expr {$clut1_x + $clut_width}]
+set strip_height [expr {$band_top - $clut_top}]
+
+# routing-only areas: no rows, a hard placement blockage over each
+# Each is a box {x0 y0 x1 y1}. The capture rows of the covered south macros are left out of the CLUT channel.
+set capture_height [expr {$capture_rows * 2.72}]
+set capture_y1 [expr {$core_y0 + ceil(($band_bottom + $capture_height - $core_y0) / 2.72) * 2.72}]
+set routing_boxes {}
+
+# north edge channel, less a placement hole under the clk_core pin for the trunk's first buffer
+# The pins are placed after this file is first read, so the hole exists from the macro placement on.
+set clock_hole {}
+set clock_bterm [$plan_block findBTerm clk_core]
+if {$clock_bterm ne "NULL" && [llength [$clock_bterm getBPins]] && [[lindex [$clock_bterm getBPins] 0] getPlacementStatus] ne "NONE"} {
+    set clock_pin_box [[lindex [$clock_bterm getBPins] 0] getBBox]
+    set clock_pin_x [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2.0 / $plan_dbu}]
+    set clock_hole [list [expr {$clock_pin_x - 12.0}] $north_top [expr {$clock_pin_x + 12.0}] $core_y1]
+    lappend routing_boxes [list $core_x0 $north_top [lindex $clock_hole 0] $core_y1]
+    lappend routing_boxes [list [lindex $clock_hole 2] $north_top $core_x1 $core_y1]
+} else {
+    lappend routing_boxes [list $core_x0 $north_top $core_x1 $core_y1]
+}
+lappend routing_boxes [list $core_x0 $core_y0 $core_x1 $south_bottom]
+foreach row_box [list [list $north_bottom $north_top] [list $south_bottom $south_top]] {
+    lassign $row_box y0 y1
+    lappend routing_boxes [list $core_x0 $y0 [lindex $column_x 0] $y1]
+    lappend routing_boxes [list [lindex $axi_window 0] $y0 [lindex $axi_window 1] $y1]
+    lappend routing_boxes [list [lindex $north_gap 0] $y0 [lindex $north_gap 1] $y1]
+    lappend routing_boxes [list $row_east_x0 $y0 $core_x1 $y1]
+}
+lappend routing_boxes [list $clut0_x $capture_y1 $clut_x1 $clut_bottom]
+lappend routing_boxes [list [expr {$clut0_x + $clut_width}] $clut_bottom $clut1_x $clut_top]

@@ -1,16 +1,3 @@
 # Misty-DC hook before global routing
 source [file join [file dirname [info script]] place_hooks.tcl]
 source [file join [file dirname [info script]] route_layers.tcl]
-
-# allow overflow in the stock step's incremental routes too
-# GLOBAL_ROUTE_ARGS reaches only its first route. The incremental route after power recovery would otherwise stop
-# the step with GRT-0116 on the same overflow.
-if {[llength [info commands ::misty_stock_global_route]] == 0} {
-    rename ::global_route ::misty_stock_global_route
-    proc ::global_route {args} {
-        if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-            lappend args -allow_congestion
-        }
-        return [::misty_stock_global_route {*}$args]
-    }
-}

@@ -1,18 +1,20 @@
-# Misty-DC macro placement and channel blockages
+# Misty-DC macro placement and routing channels
 source [file join [file dirname [info script]] floorplan_plan.tcl]
 set block [ord::get_db_block]
 
 # place each SRAM by the hierarchy of its instance
-# North row R0 puts plane 0's read port (dout1) on the north edge; south row MX puts plane 1's on the south edge.
+# Every macro turns its read port (dout1, 32 bits, on the top edge at R0) toward the band: MX in the north row, R0
+# in the south row. The write port (din0 and wmask0, bottom edge at R0) then faces the edge channel, where a plane's
+# three macros share one write bus. The CLUTs stand at R0 on the band's south edge, reading toward the strip above.
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     set name [$inst getName]
     if {[regexp {^u_line_buffer0/u_ram([0-2])/u_macro$} $name -> index]} {
-        place_macro -macro_name $name -location [list [lindex $north_x $index] $north_bottom] -orientation R0 -exact
+        place_macro -macro_name $name -location [list [lindex $north_x $index] $north_bottom] -orientation MX -exact
     } elseif {[regexp {^u_line_buffer1/u_ram([0-2])/u_macro$} $name -> index]} {
-        place_macro -macro_name $name -location [list [lindex $south_x $index] $south_bottom] -orientation MX -exact
+        place_macro -macro_name $name -location [list [lindex $south_x $index] $south_bottom] -orientation R0 -exact
     } elseif {[regexp {^u_clut([01])/u_ram/u_macro$} $name -> index]} {
         place_macro -macro_name $name -location [list [lindex $clut_x $index] $clut_bottom] -orientation R0 -exact
     } else {
@@ -21,23 +23,13 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
 }
 
-# soft blockages over the mouths of the row gaps and of the gap between the CLUTs
-# Without them the placer packs the mouths with logic and the nets along the gaps overflow there. The north gap's
-# north mouth is left open for plane 0's read select.
-set mouth_width 15.0
-set mouth_depth 20.0
-set mouths {}
-lassign $north_gap gap_x0 gap_x1
-lappend mouths [list $gap_x0 $gap_x1 [expr {$north_bottom - $mouth_depth}] $north_bottom]
-foreach x [lrange $south_x 1 end] {
-    lappend mouths [list [expr {$x - $row_gap}] $x [expr {$south_bottom - $mouth_depth}] $south_bottom]
-    lappend mouths [list [expr {$x - $row_gap}] $x $south_top [expr {$south_top + $mouth_depth}]]
+# hard placement blockages over the routing channels
+# The tap script also removes their rows, so that no cell, tap or rail takes their tracks.
+foreach box $routing_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x1 - $x0 > 0.01 && $y1 - $y0 > 0.01} {
+        create_blockage -region [list $x0 $y0 $x1 $y1]
+    }
 }
-set clut_gap_x1 [lindex $clut_x 1]
-set clut_gap_x0 [expr {$clut_gap_x1 - $row_gap}]
-lappend mouths [list $clut_gap_x0 $clut_gap_x1 [expr {$clut_bottom - $mouth_depth}] $clut_bottom]
-lappend mouths [list $clut_gap_x0 $clut_gap_x1 $clut_top [expr {$clut_top + $mouth_depth}]]
-foreach mouth $mouths {
-    lassign $mouth x0 x1 y0 y1
-    create_blockage -region [list [expr {$x0 - $mouth_width}] $y0 [expr {$x1 + $mouth_width}] $y1] -soft
-}
+puts [format "macros: band %.2f um high, CLUT strip %.2f um, east row end %.2f um in revision B, %d routing channels" \
+    [expr {$band_top - $band_bottom}] $strip_height [expr {$revision_b_core_x1 - $row_east_x0}] [llength $routing_boxes]]

@@ -1,8 +1,10 @@
-# Misty-DC outline from the synthesized cell area
-# The core height is chosen so that the synthesized standard cells fill 42% of the base core less the macros, and
-# revision B's width so that they fill 47% of B's core at that height. Both widths are kept in the database, where
-# the floorplan scripts of every later stage read them.
+# Misty-DC outline from the scan-replaced cell area
+# The core height is chosen so that the netlist entering placement, with every flip-flop already replaced by its
+# scan twin (flow/scripts/scan_replace.tcl runs after the floorplan), fills 42% of the base core less the macros,
+# and revision B's width so that it fills 47% of B's core at that height. Both widths are kept in the database,
+# where the floorplan scripts of every later stage read them.
 set block [ord::get_db_block]
+set synth_area 0.0
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -10,9 +12,19 @@ foreach inst [$block getInsts] {
     set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
+        continue
     }
+    set synth_area [expr {$synth_area + $area}]
+
+    # count a flip-flop at its scan twin's area
+    if {[regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9]+)$} [$master getName] -> cell]} {
+        set twin [[ord::get_db] findMaster sky130_fd_sc_hd__s$cell]
+        if {$twin eq "NULL"} {
+            error "outline: [$master getName] has no scan twin"
+        }
+        set area [expr {[$twin getWidth] * [$twin getHeight] / 1e6}]
+    }
+    set cell_area [expr {$cell_area + $area}]
 }
 
 # height in whole rows of 2.72 um
@@ -32,6 +44,7 @@ set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $core_x0 $core_y0 $core_x1 $core_y1]
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" [expr {$core_x1 + $::env(RING_MARGIN)}] [expr {$core_y1 + $core_y0}]]
+puts [format "outline: %.0f um2 of synthesized cells, %.0f um2 with scan flip-flops" $synth_area $cell_area]
 puts [format "outline: %.0f um2 of cells, %.0f um2 of macros, core %.2f x %.2f um (%d rows), %.1f%% of the core less macros" \
     $cell_area $macro_area $core_width $core_height $rows \
     [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]]

@@ -1,101 +1,11 @@
-# Misty-DC read path of the line buffers in the edge channels
-# The capture registers and the read select are placed here, before global placement, which handles regions this
-# thin badly. They are held fixed through global placement and released for legalization and repair afterwards
-# (flow/scripts/global_place_hooks.tcl).
+# Misty-DC read path of the SRAMs
+# Every SRAM gives its read data after the falling edge, so each dout1 bit is captured by a register beside its pin.
+# These registers are placed here, before global placement, on the band side of the read port, and held fixed
+# through global placement; legalization and repair may then move them (flow/scripts/global_place_hooks.tcl). The
+# capture rows of the CLUT channel are blocked for the placer, so that the capture registers of the south macros
+# under the CLUTs have them to themselves; legalization may put the drivers of those macros' inputs there later.
 source [file join [file dirname [info script]] floorplan_plan.tcl]
 set block [ord::get_db_block]
-
-# find a line buffer macro's capture registers, the registers loaded from its dout1
-proc capture_registers {macro} {
-    set registers {}
-    foreach iterm [$macro getITerms] {
-        if {![string match {dout1*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        foreach load [[$iterm getNet] getITerms] {
-            set cell [$load getInst]
-            if {[$load isInputSignal] && ![[$cell getMaster] isBlock] && [[$cell getMaster] isSequential]} {
-                lappend registers $cell
-            }
-        }
-    }
-    return $registers
-}
-
-# find the read select of a plane: the logic between its capture registers and the module's output, with the
-# select decode and the select registers that feed it
-proc read_select_cells {plane captures} {
-    set prefix u_line_buffer$plane/
-    set known [dict create]
-    foreach cell $captures {
-        dict set known [$cell getName] capture
-    }
-
-    # follow the capture outputs forward through the module's logic
-    set cone {}
-    set front $captures
-    while {[llength $front]} {
-        set next {}
-        foreach cell $front {
-            foreach output [$cell getITerms] {
-                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-                    continue
-                }
-                foreach load [[$output getNet] getITerms] {
-                    set sink [$load getInst]
-                    set name [$sink getName]
-                    if {![$load isInputSignal] || [dict exists $known $name] || ![string match $prefix* $name]
-                            || [[$sink getMaster] isBlock] || [[$sink getMaster] isSequential]} {
-                        continue
-                    }
-                    dict set known $name cone
-                    lappend cone $sink
-                    lappend next $sink
-                }
-            }
-        }
-        set front $next
-    }
-
-    # follow the cone's other inputs back to the select registers
-    set select {}
-    set front $cone
-    for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
-        set next {}
-        foreach cell $front {
-            foreach input [$cell getITerms] {
-                if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
-                    continue
-                }
-                foreach driver [[$input getNet] getITerms] {
-                    set source [$driver getInst]
-                    set name [$source getName]
-                    if {![$driver isOutputSignal] || [dict exists $known $name] || ![string match $prefix* $name]
-                            || [[$source getMaster] isBlock]} {
-                        continue
-                    }
-                    dict set known $name select
-                    lappend select $source
-                    if {![[$source getMaster] isSequential]} {
-                        lappend next $source
-                    }
-                }
-            }
-        }
-        set front $next
-    }
-    return [concat $cone $select]
-}
-
-proc cell_area {cells} {
-    set area 0.0
-    foreach cell $cells {
-        set master [$cell getMaster]
-        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
-    }
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    return [expr {$area / $dbu / $dbu}]
-}
 
 # place a cell with its centre near x (um) in the row whose bottom is y (um), on the first free sites, and hold it
 proc place_read_cell {inst x y} {
@@ -111,7 +21,7 @@ proc place_read_cell {inst x y} {
         set site [[$row getSite] getWidth]
         set wanted [expr {round((round($x * $dbu) - $width / 2 - [$box xMin]) / double($site))}]
         set last [expr {([$box xMax] - [$box xMin] - $width) / $site}]
-        foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12 13 -13 14 -14 15 -15 16 -16} {
+        foreach step $::read_path_steps {
             set index [expr {$wanted + $step}]
             if {$index < 0 || $index > $last} {
                 continue
@@ -137,80 +47,58 @@ proc place_read_cell {inst x y} {
     error "read_path: no free sites at $y um for [$inst getName] near $x um"
 }
 
-# note the sites that taps and other placed cells hold in the channel rows
+# try sites outward from the wanted one, up to 48 sites each way
+set ::read_path_steps 0
+for {set offset 1} {$offset <= 48} {incr offset} {
+    lappend ::read_path_steps $offset -$offset
+}
+
+# note the sites that taps and other placed cells hold
 set ::read_path_occupied [dict create]
 foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {![[$inst getMaster] isBlock] && [$inst isPlaced] && ([$box yMin] > round($north_top * $plan_dbu) || [$box yMax] < round($south_bottom * $plan_dbu))} {
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+        set box [$inst getBBox]
         dict lappend ::read_path_occupied [$box yMin] [list [$box xMin] [$box xMax]]
     }
 }
 
-# rows of the edge channels, clear of the macros' 2 um halo
-set north_rows_y0 [expr {$core_y0 + ceil(($north_top + 2.0 - $core_y0) / 2.72) * 2.72}]
-set north_rows [expr {int(($core_y1 - $north_rows_y0) / 2.72 + 1e-6)}]
-set south_rows_y1 [expr {$core_y0 + floor(($south_bottom - 2.0 - $core_y0) / 2.72) * 2.72}]
-set south_rows [expr {int(($south_rows_y1 - $core_y0) / 2.72 + 1e-6)}]
-
-foreach plane {0 1} {
-    # capture registers on the two channel rows next to their dout1 pins, even and odd bits on alternate rows
-    # The SRAM drives dout1 after the falling edge, so the capture path has half a cycle and no room for a long wire.
-    if {$plane == 0} {
-        set capture_y [list $north_rows_y0 [expr {$north_rows_y0 + 2.72}]]
-    } else {
-        set capture_y [list [expr {$south_rows_y1 - 2.72}] [expr {$south_rows_y1 - 5.44}]]
+# capture registers of every SRAM on the three rows beyond its read edge, bits taking the rows in turn
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
     }
-    set captures {}
-    for {set index 0} {$index < 3} {incr index} {
-        set macro [$block findInst u_line_buffer$plane/u_ram$index/u_macro]
-        foreach iterm [$macro getITerms] {
-            if {![regexp {^dout1\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> bit] || [$iterm getNet] eq "NULL"} {
+    set macro_box [$macro getBBox]
+    set macro_y [expr {([$macro_box yMin] + [$macro_box yMax]) / 2.0 / $plan_dbu}]
+    set placed 0
+    set fenced 0
+    foreach iterm [$macro getITerms] {
+        if {![regexp {^dout1\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> bit] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $plan_dbu}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $plan_dbu}]
+        if {$y > $macro_y} {
+            set row_y [expr {$core_y0 + ceil(([$macro_box yMax] / $plan_dbu + 2.0 - $core_y0) / 2.72) * 2.72 + ($bit % 3) * 2.72}]
+        } else {
+            set row_y [expr {$core_y0 + floor(([$macro_box yMin] / $plan_dbu - 2.0 - $core_y0) / 2.72) * 2.72 - (1 + $bit % 3) * 2.72}]
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set cell [$load getInst]
+            if {![$load isInputSignal] || [[$cell getMaster] isBlock] || ![[$cell getMaster] isSequential]} {
                 continue
             }
-            set pin [$iterm getBBox]
-            set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $plan_dbu}]
-            foreach load [[$iterm getNet] getITerms] {
-                set cell [$load getInst]
-                if {[$load isInputSignal] && ![[$cell getMaster] isBlock] && [[$cell getMaster] isSequential]} {
-                    place_read_cell $cell $x [lindex $capture_y [expr {$bit % 2}]]
-                    lappend captures $cell
-                }
+            place_read_cell $cell $x $row_y
+            incr placed
+            if {$row_y < $capture_y1 && $x > $clut0_x && $x < $clut_x1} {
+                incr fenced
             }
         }
     }
-    puts "read_path: plane $plane, [llength $captures] capture registers beside their dout1 pins"
-
-    # read select in the channel where its 32 outputs leave: plane 0 over the north row's gap, plane 1 at the
-    # south row's east end
-    # The select sits beside the capture registers, so that 32 nets cross the row instead of 96. Its cells are
-    # spread over a block of twice their area.
-    set select [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [read_select_cells $plane $captures]]
-    if {$plane == 0} {
-        set centre [expr {([lindex $north_gap 0] + [lindex $north_gap 1]) / 2}]
-        set first_row_y $north_rows_y0
-        set rows $north_rows
-    } else {
-        set centre [expr {([lindex $south_east_end 0] + [lindex $south_east_end 1]) / 2}]
-        set first_row_y $core_y0
-        set rows $south_rows
-    }
-    set rows_y {}
-    for {set row 0} {$row < $rows} {incr row} {
-        lappend rows_y [expr {$first_row_y + $row * 2.72}]
-    }
-    set width [expr {2.0 * [cell_area $select] / ($rows * 2.72)}]
-    set x0 [expr {max($core_x0, min($centre - $width / 2, $revision_b_core_x1 - $width))}]
-    set x $x0
-    set row 0
-    foreach cell $select {
-        set cell_width [expr {[[$cell getMaster] getWidth] / $plan_dbu}]
-        if {$x + $cell_width > $x0 + $width} {
-            set x $x0
-            incr row
-        }
-        place_read_cell $cell [expr {$x + $cell_width / 2}] [lindex $rows_y [expr {$row % [llength $rows_y]}]]
-        set x [expr {$x + 2 * $cell_width}]
-    }
-    puts [format "read_path: plane %d, %d read-select cells in %.1f to %.1f um" $plane [llength $select] $x0 [expr {$x0 + $width}]]
+    puts "read_path: [$macro getName], $placed capture registers beside dout1, $fenced of them in the CLUT channel"
 }
 
+# block the rest of the capture rows in the CLUT channel until global placement ends
+set capture_blockage [odb::dbBlockage_create $block [expr {round($clut0_x * $plan_dbu)}] [expr {round($band_bottom * $plan_dbu)}] \
+    [expr {round($clut_x1 * $plan_dbu)}] [expr {round($capture_y1 * $plan_dbu)}]]
+odb::dbIntProperty_create $block misty_capture_blockage [$capture_blockage getId]

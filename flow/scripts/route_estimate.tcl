@@ -43,3 +43,37 @@ puts [format "%-28s %10s" region overflow]
 foreach name [concat [dict keys $floorplan_regions] {elsewhere}] {
     puts [format "%-28s %10d" $name [expr {[dict exists $overflow $name] ? [dict get $overflow $name] : 0}]]
 }
+
+# count the signal nets whose global-route guides cross a macro
+# A guide tile that lies wholly inside a macro, 2 um in from its edge, is a crossing: pins sit on the edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] + 2 * $dbu}] [expr {[$box yMin] + 2 * $dbu}] \
+            [expr {[$box xMax] - 2 * $dbu}] [expr {[$box yMax] - 2 * $dbu}]]
+    }
+}
+set crossing_nets 0
+set crossing_layers [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set crosses 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        foreach macro $macro_boxes {
+            lassign $macro x0 y0 x1 y1
+            if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+                set crosses 1
+                dict incr crossing_layers [[$guide getLayer] getName]
+                break
+            }
+        }
+    }
+    incr crossing_nets $crosses
+}
+puts "route_estimate: $crossing_nets signal nets cross a macro; guide tiles over macros by layer: $crossing_layers"

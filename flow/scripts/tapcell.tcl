@@ -1,31 +1,58 @@
-# Misty-DC well taps
-# A 6 um halo beside the macros removes the rows in the 11 um gaps. Rows left shorter than 14 um, in the north row's
-# gap and beside its east macro, are removed too, because they would get no tap.
-tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) -halo_width_x 6.0 -halo_width_y 2.0 -row_min_width 14.0
-
-# remove the rows of the AXI channel with their taps
-# The channel carries the 110 AXI nets and its macros' side pins across the north row. Cells placed there would take
-# its vertical tracks, so it has no rows, and the port buffers sit in the north channel beside the pins.
+# Misty-DC rows and well taps
 source [file join [file dirname [info script]] floorplan_plan.tcl]
 set block [ord::get_db_block]
-set channel [list [expr {round([lindex $axi_window 0] * $plan_dbu)}] [expr {round($north_bottom * $plan_dbu)}] \
-    [expr {round([lindex $axi_window 1] * $plan_dbu)}] [expr {round($north_top * $plan_dbu)}]]
-proc inside_box {box area} {
-    lassign $area x0 y0 x1 y1
-    return [expr {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1}]
-}
-set removed_rows 0
+
+# cut the rows out of every routing channel
+# A row that touches a channel loses the part inside it, so that no cell, tap or met1 rail sits in a channel.
+set cut_rows 0
 foreach row [$block getRows] {
-    if {[inside_box [$row getBBox] $channel]} {
-        odb::dbRow_destroy $row
-        incr removed_rows
+    set box [$row getBBox]
+    set row_y0 [expr {[$box yMin] / $plan_dbu}]
+    set row_y1 [expr {[$box yMax] / $plan_dbu}]
+    set spans {}
+    foreach channel $routing_boxes {
+        lassign $channel x0 y0 x1 y1
+        if {$y0 < $row_y1 && $row_y0 < $y1} {
+            lappend spans [list [expr {round($x0 * $plan_dbu)}] [expr {round($x1 * $plan_dbu)}]]
+        }
+    }
+    if {![llength $spans]} {
+        continue
+    }
+
+    # keep the pieces between the channels, in whole sites
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set origin_y [$box yMin]
+    set pieces {}
+    set x [$box xMin]
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span x0 x1
+        if {$x0 > $x} {
+            lappend pieces [list $x $x0]
+        }
+        set x [expr {max($x, [$box xMin] + int(ceil(double($x1 - [$box xMin]) / $site_width)) * $site_width)}]
+    }
+    if {$x < [$box xMax]} {
+        lappend pieces [list $x [$box xMax]]
+    }
+    odb::dbRow_destroy $row
+    incr cut_rows
+    set piece_index 0
+    foreach piece $pieces {
+        lassign $piece x0 x1
+        set sites [expr {($x1 - $x0) / $site_width}]
+        if {$sites > 0} {
+            odb::dbRow_create $block ${name}_$piece_index $site $x0 $origin_y $orient HORIZONTAL $sites $site_width
+            incr piece_index
+        }
     }
 }
-set removed_taps 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [inside_box [$inst getBBox] $channel]} {
-        odb::dbInst_destroy $inst
-        incr removed_taps
-    }
-}
-puts "tapcell: removed $removed_rows rows and $removed_taps taps from the AXI channel"
+puts "tapcell: rows cut out of the routing channels in $cut_rows rows"
+
+# taps every 14 um
+# The halo keeps rows 6 um clear of a macro's side and 2 um clear of its top and bottom. Rows left shorter than
+# 14 um would get no tap, so they are removed.
+tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) -halo_width_x 6.0 -halo_width_y 2.0 -row_min_width 14.0
