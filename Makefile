@@ -52,6 +52,27 @@ xcheck:
 idle-power:
 	scripts/idle_power.sh
 
+# layout checks of one revision on its saved databases
+DENSITY_STAGE ?= 4_cts
+.PHONY: density density-bad
+
+# cell density on a 100 um grid over the band, after the tree and repair or at a later stage
+density:
+	$(LOGGED) 'DENSITY_ODB=$(FLOW_RESULTS)/$(DENSITY_STAGE).odb DENSITY_REVISION=$(REVISION) \
+	    $(OPENROAD_RUN) scripts/cell_density.tcl 2>&1 | tee $(FLOW_LOGS)/density_$(DENSITY_STAGE).log'
+
+# the density check must fail on the square that tests/cases/density_bad.tcl overfills
+density-bad:
+	cd $(FLOW_ROOT) && GOOD_ODB=$(FLOW_RESULTS)/$(DENSITY_STAGE).odb BAD_ODB=$(FLOW_BUILD)/density_bad.odb \
+	    $(OPENROAD_RUN) tests/cases/density_bad.tcl
+	$(LOGGED) 'if DENSITY_ODB=$(FLOW_BUILD)/density_bad.odb DENSITY_REVISION=$(REVISION) \
+	    $(OPENROAD_RUN) scripts/cell_density.tcl 2>&1 | tee $(FLOW_BUILD)/density_bad.log; then \
+	    echo "density-bad: the density check passed a bad database"; exit 1; fi; \
+	    square=$$(cat $(FLOW_BUILD)/density_bad.odb.square); \
+	    if ! grep -q "FAIL  square $$square " $(FLOW_BUILD)/density_bad.log; then \
+	    echo "density-bad: the density check did not report square $$square over the cap"; exit 1; fi; \
+	    echo "density-bad: the density check failed on square $$square of the bad database, as it must"'
+
 # hand-off views of one revision: netlist, LEF, SPEF, SDC, pin order, Liberty per corner and GDS
 HANDOFF_DIR = build/handoff/$(REVISION)
 handoff_run = cd $(FLOW_ROOT) && HANDOFF_CORNER=$(1) HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) \
