@@ -53,8 +53,10 @@ idle-power:
 	scripts/idle_power.sh
 
 # layout checks of one revision on its saved databases
+SIGNOFF_LEVEL = $(if $(filter b,$(REVISION)),misty_dc_b,misty_dc)
+SIGNOFF_PARASITICS ?= $(FLOW_ROOT)/build/signoff/$(SIGNOFF_LEVEL)/parasitics
 DENSITY_STAGE ?= 4_cts
-.PHONY: density density-bad
+.PHONY: density density-bad clock-slew clock-slew-bad
 
 # cell density on a 100 um grid over the band, after the tree and repair or at a later stage
 density:
@@ -72,6 +74,22 @@ density-bad:
 	    if ! grep -q "FAIL  square $$square " $(FLOW_BUILD)/density_bad.log; then \
 	    echo "density-bad: the density check did not report square $$square over the cap"; exit 1; fi; \
 	    echo "density-bad: the density check failed on square $$square of the bad database, as it must"'
+
+# clock-path slew at every clock pin of the final layout, at each corner and mode, with sign-off's parasitics
+clock-slew:
+	$(LOGGED) 'SLEW_ODB=$(FLOW_RESULTS)/6_final.odb SLEW_SPEF_DIR=$(SIGNOFF_PARASITICS) \
+	    $(OPENROAD_RUN) scripts/clock_slew.tcl 2>&1 | tee $(FLOW_LOGS)/clock_slew.log'
+
+# the slew check must fail at the SRAM clock pins behind the drivers that tests/cases/clock_slew_bad.tcl weakens
+clock-slew-bad:
+	cd $(FLOW_ROOT) && GOOD_ODB=$(FLOW_RESULTS)/6_final.odb BAD_ODB=$(FLOW_BUILD)/clock_slew_bad.odb \
+	    $(OPENROAD_RUN) tests/cases/clock_slew_bad.tcl
+	$(LOGGED) 'if SLEW_ODB=$(FLOW_BUILD)/clock_slew_bad.odb SLEW_SPEF_DIR=$(SIGNOFF_PARASITICS) \
+	    $(OPENROAD_RUN) scripts/clock_slew.tcl 2>&1 | tee $(FLOW_BUILD)/clock_slew_bad.log; then \
+	    echo "clock-slew-bad: the slew check passed a bad database"; exit 1; fi; \
+	    if ! grep -Eq "SRAM clock pins: [0-9]+, [1-9][0-9]* over" $(FLOW_BUILD)/clock_slew_bad.log; then \
+	    echo "clock-slew-bad: the slew check did not report the weakened SRAM clock pins over the limit"; exit 1; fi; \
+	    echo "clock-slew-bad: the slew check failed at the weakened SRAM clock pins, as it must"'
 
 # hand-off views of one revision: netlist, LEF, SPEF, SDC, pin order, Liberty per corner and GDS
 HANDOFF_DIR = build/handoff/$(REVISION)
