@@ -1,6 +1,7 @@
 # Misty-DC floorplan check
 # Usage: CHECK_ODB=PLACED.odb CHECK_REVISION=base|b openroad -exit scripts/check_floorplan.tcl
-# The synthesized netlist is read from 1_synth.odb beside PLACED.odb, or from CHECK_SYNTH_ODB.
+# The netlist that enters placement is read from CHECK_START_ODB, else from 2_1_floorplan.odb or 2_floorplan.odb
+# beside PLACED.odb or beside CHECK_SYNTH_ODB, else from PLACED.odb less the flow's placement cells.
 
 set placed_odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : ""}]
 set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : ""}]
@@ -36,10 +37,28 @@ if {![file exists $placed_odb] || $revision ni {base b}} {
     puts "check_floorplan: set CHECK_ODB to a placed database and CHECK_REVISION to base or b"
     exit 1
 }
-set synth_odb [expr {[info exists ::env(CHECK_SYNTH_ODB)] ? $::env(CHECK_SYNTH_ODB) : [file join [file dirname $placed_odb] 1_synth.odb]}]
-if {![file exists $synth_odb]} {
-    puts "check_floorplan: $synth_odb is missing"
-    exit 1
+
+# find the netlist that enters placement
+# The floorplan stage's database holds it after scan replacement and before any placement buffer.
+set start_odb ""
+if {[info exists ::env(CHECK_START_ODB)]} {
+    set start_odb $::env(CHECK_START_ODB)
+    if {![file exists $start_odb]} {
+        puts "check_floorplan: $start_odb is missing"
+        exit 1
+    }
+} else {
+    set folders [list [file dirname $placed_odb]]
+    if {[info exists ::env(CHECK_SYNTH_ODB)]} {
+        lappend folders [file dirname $::env(CHECK_SYNTH_ODB)]
+    }
+    foreach folder $folders {
+        foreach stage {2_1_floorplan 2_floorplan} {
+            if {$start_odb eq "" && [file exists [file join $folder $stage.odb]]} {
+                set start_odb [file join $folder $stage.odb]
+            }
+        }
+    }
 }
 read_db $placed_odb
 set block [ord::get_db_block]
@@ -81,13 +100,32 @@ dict for {name inst} $macros {
     set macro_area [expr {$macro_area + [master_area [$inst getMaster]]}]
 }
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
-set synth_db [odb::dbDatabase_create]
-odb::read_db $synth_db $synth_odb
-set synth_area 0.0
-foreach inst [[[$synth_db getChip] getBlock] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        set synth_area [expr {$synth_area + [master_area [$inst getMaster]]}]
+
+# Without the floorplan stage's database, the placed one is read less taps, fill, diodes and the cells that the flow
+# names as it adds them: port buffers, placement and repair buffers, scan enable and output buffers, the tree.
+# Placement also resizes cells, so that figure comes out about 1.5% of the cell area low.
+set placement_cells {^(input|output|place|wire|rebuffer|split|clone|hold|load_slew|max_cap|max_length)[0-9]+$|^scan_(enable|out)_buffer_|^(clkbuf|delaybuf)_|_root[0-9]*$|^ANTENNA_}
+if {$start_odb ne ""} {
+    set start_db [odb::dbDatabase_create]
+    odb::read_db $start_db $start_odb
+    set start_block [[$start_db getChip] getBlock]
+    set start_source [file tail $start_odb]
+} else {
+    set start_block $block
+    set start_source "[file tail $placed_odb] less the flow's placement cells"
+}
+set start_area 0.0
+set plain_flops 0
+foreach inst [$start_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [string match *__decap_* [$master getName]]
+            || ($start_odb eq "" && [regexp $placement_cells [lindex [split [$inst getName] /] end]])} {
+        continue
     }
+    if {[regexp {^sky130_fd_sc_hd__df} [$master getName]]} {
+        incr plain_flops
+    }
+    set start_area [expr {$start_area + [master_area $master]}]
 }
 set cell_area 0.0
 set tap_area 0.0
@@ -101,12 +139,29 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + [master_area $master]}]
     }
 }
-set starting [expr {100.0 * $synth_area / ($core_area - $macro_area)}]
+set free_area [expr {$core_area - $macro_area}]
+set starting [expr {100.0 * $start_area / $free_area}]
 set target [dict get {base 42.0 b 47.0} $revision]
-puts [format "  synthesized cells %.0f um2, core %.0f um2, macros %.0f um2" $synth_area $core_area $macro_area]
-puts [format "  placed cells %.0f um2 (%.1f%% of core less macros), taps %.0f um2" $cell_area [expr {100.0 * $cell_area / ($core_area - $macro_area)}] $tap_area]
-puts [format "  sign-off utilisation (cells, taps and macros over core) %.1f%%" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
-check [expr {abs($starting - $target) <= 0.5}] [format "starting utilization %.2f%% (synthesized cells over core less macros), target %.0f%%" $starting $target]
+puts [format "  core %.0f um2, macros %.0f um2, core less macros %.0f um2" $core_area $macro_area $free_area]
+puts [format "  netlist entering placement (%s): %.0f um2 of standard cells" $start_source $start_area]
+puts [format "  placed cells %.0f um2 (%.1f%% of core less macros), taps %.0f um2" $cell_area [expr {100.0 * $cell_area / $free_area}] $tap_area]
+puts [format "  sign-off's utilisation (cells, taps and macros over the core) %.1f%%" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+check [expr {$plain_flops == 0}] "netlist entering placement is scan-replaced ($plain_flops flip-flops without scan)"
+
+# allow the rounding of the outline: one row of height in the base, one site of width in revision B
+set site [[lindex [$block getRows] 0] getSite]
+if {$revision eq "base"} {
+    set step [um [$site getHeight]]
+    set strip [expr {$step * ($core_x1 - $core_x0)}]
+    set rounding [format "one row of %.2f um" $step]
+} else {
+    set step [um [$site getWidth]]
+    set strip [expr {$step * ($core_y1 - $core_y0)}]
+    set rounding [format "one site of %.2f um" $step]
+}
+set tolerance [expr {100.0 * $start_area / ($free_area - $strip) - $starting}]
+check [expr {abs($starting - $target) <= $tolerance}] [format "starting utilization %.2f%% (netlist entering placement over core less macros),\
+target %.0f%% within %.2f%% (%s)" $starting $target $tolerance $rounding]
 
 # macros: count, orientation, status, outline, grid
 puts "macros"
