@@ -5,7 +5,7 @@
 # Each corner and mode is measured in a session of its own, which this script starts.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-set corners {ss_100C_1v60 ff_n40C_1v95}
+set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 set modes {func shift}
 set slow_corner ss_100C_1v60
 set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 3.5}]
@@ -23,8 +23,12 @@ proc measure {root corner mode} {
     read_db $::env(CLOCK_ODB)
     set ::clock_tree_built 1
     source [file join $root constraints misty_dc_$mode.sdc]
-    set spef [expr {[info exists ::env(CLOCK_SPEF_DIR)] ? [file join $::env(CLOCK_SPEF_DIR) $corner.spef] : ""}]
-    if {$spef ne "" && [file exists $spef]} {
+    if {[info exists ::env(CLOCK_SPEF_DIR)]} {
+        set spef [file join $::env(CLOCK_SPEF_DIR) $corner.spef]
+        if {![file exists $spef]} {
+            puts "$spef is missing"
+            exit 1
+        }
         read_spef $spef
         set parasitics "extracted ($spef)"
     } else {
@@ -45,20 +49,20 @@ proc measure {root corner mode} {
         if {$derate eq "none"} {
             unset_timing_derate
         }
-        set latest ""
-        set earliest ""
+        set arrivals {}
         dict for {name pin} $sinks {
-            set arrival [get_property $pin arrival_max_rise]
-            if {$latest eq "" || $arrival > [lindex $latest 0]} {
-                set latest [list $arrival $name]
-            }
-            if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
-                set earliest [list $arrival $name]
+            lappend arrivals [list [get_property $pin arrival_max_rise] $name]
+        }
+        set arrivals [lsort -real -index 0 $arrivals]
+        set latest [lindex $arrivals end 0]
+        set earliest [lindex $arrivals 0 0]
+        puts [format "RESULT %s %s %s %d %d %.3f %.3f" $mode $corner $derate [dict size $sinks] \
+            [llength [lsearch -all [dict keys $sinks] */u_macro/clk*]] $latest $earliest]
+        foreach order {latest earliest} entries [list [lreverse [lrange $arrivals end-4 end]] [lrange $arrivals 0 4]] {
+            foreach entry $entries {
+                puts [format "SINK %s %s %.3f %s" $derate $order {*}$entry]
             }
         }
-        puts [format "RESULT %s %s %s %d %d %.3f %.3f %s %s" $mode $corner $derate [dict size $sinks] \
-            [llength [lsearch -all [dict keys $sinks] */u_macro/clk*]] \
-            [lindex $latest 0] [lindex $earliest 0] [lindex $latest 1] [lindex $earliest 1]]
     }
     puts "parasitics $parasitics"
 }
@@ -95,16 +99,23 @@ foreach corner $corners {
         regexp -line {^parasitics .*$} $log parasitics
         puts "  $parasitics"
         foreach result $results {
-            lassign $result -> - - derate count macro_count latest earliest latest_sink earliest_sink
+            lassign $result -> - - derate count macro_count latest earliest
             set skew [expr {$latest - $earliest}]
             set judged [expr {$corner eq $slow_corner && $derate eq "late"}]
             set ok [expr {!$judged || ($latest <= $insertion_limit && $skew <= $skew_limit)}]
             set verdict [expr {!$judged ? "info" : $ok ? "pass" : "FAIL"}]
             puts [format "  %-4s  %-5s %s, %s derate: %d sinks (%d SRAM clock pins), insertion %.3f ns, skew %.3f ns" \
                 $verdict $mode $corner $derate $count $macro_count $latest $skew]
-            puts "        latest $latest_sink, earliest $earliest_sink at [format %.3f $earliest] ns"
             if {!$ok} {
                 incr failures
+            }
+            if {$derate ne "late"} {
+                continue
+            }
+            foreach line [regexp -all -inline -line "^SINK $derate .*\$" $log] {
+                regexp {^SINK \S+ (\S+) (\S+) (.*)$} $line -> order arrival sink
+                set note [expr {[string match */u_macro/clk* $sink] ? " (SRAM, typical-only view, estimate)" : ""}]
+                puts [format "        %-8s %7.3f ns  %s%s" $order $arrival $sink $note]
             }
         }
     }
