@@ -119,8 +119,14 @@ signoff-b:
 own-checks: xcheck
 	$(MAKE) flow-check REVISION=base
 	$(MAKE) flow-check REVISION=b
+	$(MAKE) density REVISION=base DENSITY_STAGE=4_cts
+	$(MAKE) density REVISION=base DENSITY_STAGE=6_final
+	$(MAKE) density REVISION=b DENSITY_STAGE=4_cts
+	$(MAKE) density REVISION=b DENSITY_STAGE=6_final
 	$(MAKE) flow-clock REVISION=base CLOCK_SPEF_DIR=$(FLOW_ROOT)/build/signoff/misty_dc/parasitics
 	$(MAKE) flow-clock REVISION=b CLOCK_SPEF_DIR=$(FLOW_ROOT)/build/signoff/misty_dc_b/parasitics
+	$(MAKE) clock-slew REVISION=base
+	$(MAKE) clock-slew REVISION=b
 	scripts/scan_flush.sh
 	scripts/scan_flush.sh build/flow/b/results/sky130hd/misty_dc_b/b/6_final.v build/flow/b/results/sky130hd/misty_dc_b/b/scan_chains.txt
 	POWER_ODB=build/flow/base/results/sky130hd/misty_dc/base/6_final.odb \

@@ -218,3 +218,66 @@ APB link synchronizer bypassed   Not decided by the specification. The first
                                  earlier, or sent twice when it repeats the
                                  same idempotent access.
 ================================ ==============================================
+
+Own layout checks
+-----------------
+
+Sign-off does not measure some of the specification's layout targets, so the
+project's own OpenROAD scripts do. Each reads the saved databases of one
+revision (``REVISION=base`` or ``b``), prints its figures as it runs and
+exits with an error on any miss or on an input that it cannot read. ``make
+own-checks`` runs them on both revisions after the whole sign-off, whose
+extracted parasitics the clock checks read
+(``build/signoff/LEVEL/parasitics/CORNER.spef``). Each check has a target
+that builds a bad input from a good database and fails unless the check
+fails on it.
+
+================== ================= ========================== ==========================================
+Check              Target            Limit                      Bad input
+================== ================= ========================== ==========================================
+Floorplan          ``flow-check``    starting utilization 42%   ``flow-check-bad`` moves ``clk_core`` to
+                                     (base) or 47% (B), within  the south edge, turns a south macro to R0
+                                     one row or one site        and moves a capture register into the band
+Cell density       ``density``       62% (base) or 66% (B) in   ``density-bad`` stacks 10,000 um2 of cells
+                                     every square of the band   into one square, which the check must name
+Clock insertion    ``flow-clock``    3.5 ns insertion and       ``flow-clock-bad`` judges the same
+                                     0.6 ns skew at             database against a 1 ns insertion limit
+                                     ss_100C_1v60, both modes
+Clock slew         ``clock-slew``    the SDC's clock-path       ``clock-slew-bad`` makes every clock
+                                     limit at every clock pin,  buffer in front of an SRAM clock pin a
+                                     corner and mode            clkbuf_1, and the check must report those
+                                                                pins
+================== ================= ========================== ==========================================
+
+Starting utilization is the standard-cell area of the netlist that enters
+placement, after scan replacement and before any placement buffering, over
+the core area less the macros. The floorplan check reads it from the
+floorplan stage's database (``2_1_floorplan.odb``) beside the placed one.
+The base core has a fixed width and a height in whole rows of 2.72 um, and
+revision B's width is a whole number of 0.46 um sites, so the check allows
+the change in utilization that one row (base) or one site column (B) makes
+on the core being checked. It prints sign-off's utilisation figure (cells,
+taps and macros over the core) beside it.
+
+The density check divides the band between the north and south macro rows
+into 100 um squares from its south-west corner. Each square's figure is the
+area of every standard cell in it (logic, buffers, taps, clock cells and
+antenna diodes, but not fill or decap) over its area in placement rows less
+macros, halos and hard placement blockages. A square with less than a fifth
+of its area free is shown in the map but judged only if at least 2,000 um2 of
+it are free. ``DENSITY_STAGE`` selects the database (``4_cts`` by default),
+and ``make own-checks`` checks ``4_cts`` and ``6_final``.
+
+The clock checks run one OpenROAD session for each corner (ss_100C_1v60,
+tt_025C_1v80, ff_n40C_1v95) and mode (``func``, ``shift``). The insertion
+check lists the five latest and five earliest core-clock sinks, SRAM clock
+pins included, and judges only the slow corner with the SDC's late derate.
+The slew check reads the slew at every pin of every clock network (ports,
+buffers, inverters, clock gates, muxes, lockup latches and every clock sink)
+and compares it with the clock-path limit that the SDC sets with
+``set_max_transition -clock_path``. It fails when the SDC sets no such limit
+for a clock, which is the case for the committed constraints at present, and
+``clock-slew-bad`` then fails as well, because the check stops before it
+measures.
+Figures at the SRAM clock pins rest on the SRAMs' typical-only views and are
+estimates.
