@@ -390,63 +390,104 @@ the test reports 257 mismatches on chain 3 and fails.
 Floorplan
 ---------
 
-The core is set from the synthesized cell area. Its height makes the base
-revision's utilization 42% at the base width of 2,240.20 um, and revision
-B's width makes its utilization 47% at the same height. With 395,851 um2 of
-cells this gives a core of 2,240.20 x 1,354.56 um (about 1.65:1) and a
-revision-B core about 2,164 um wide, a strip of about 76 um (3.4%). The SRAMs
-take most of the core.
+Starting utilization is the standard-cell area of the netlist that enters
+placement, after scan replacement and before any placement buffering, over
+the core area less the macros. flow/scripts/outline.tcl counts every
+flip-flop at its scan twin's area and leaves out the tie cells that scan
+replacement removes, then sets the core height in whole rows so that this
+figure is 42% at the base width of 2,240.20 um, and revision B's width in
+whole sites so that it is 47% at the same height. With 0.464 mm2 of cells the
+core is 2,240.20 x 1,428.00 um (1.57:1) and revision B is about 86 um
+narrower (3.8%). The eight macros cover 2.089 mm2 (six of 683.10 x 416.54 um
+and two of 479.78 x 397.50 um). Sign-off's utilisation_pct counts cells, taps
+and macros over the core area, so it reads about 85% for the same floorplan.
+The floorplan check prints both figures.
 
-====================== =============== ====================================
+====================== =============== ============================================
 Region (north first)   Height          Content
-====================== =============== ====================================
-north channel          25 um           plane 0 line-buffer capture registers
-north row              416.54 um       plane 0 line buffers, R0
-middle band            about 474 um         registers, arbiter, list processors,
-                                       decoders, CLUTs, mixer, FIFO, timing
-south row              416.54 um       plane 1 line buffers, MX
-south channel          25 um           plane 1 line-buffer capture registers
-====================== =============== ====================================
+====================== =============== ============================================
+north edge channel     at least 19 um  plane 0 write bus, routing only
+north row              416.54 um       plane 0 line buffers (MX), AXI channel
+band                   about 556 um    all logic; CLUTs (R0) on its south edge
+south row              416.54 um       plane 1 line buffers (R0)
+south edge channel     at least 19 um  plane 1 write bus, routing only
+====================== =============== ============================================
 
-The north macros face their read port (``dout1``) north into the north
-channel, and the south macros, mirrored, face it south. The north row has a
-90 um channel between its first and second macro for the 110 AXI, clock and
-reset pins, which sit on the north edge over it at one-track pitch on met2 and
-met4, and an 11 um gap between its second and third macro. The third macro
-sits flush with revision B's east edge, and in the base revision a 24 um gap
-opens in front of it. The channel's mouth opens onto the fetch
-arbiter, west of the two CLUTs, which sit side by side in the east centre of
-the band (R0). APB, interrupt and scan pins are on the west edge, and the pixel
-outputs with ``clk_pix`` and ``rst_pix_n`` on the east edge, both within the
-middle band's height. The south edge has no pins.
+Every macro turns its read port (``dout1``, 32 bits) toward the band, so the
+north row is mirrored (MX) and the south row is not. The write port, whose
+data, mask and address are shared by a plane's three macros, then faces the
+edge channel, and the write bus reaches it through a riser at the row's west
+end. Both rows use the same columns, west to east: the riser, the first macro,
+the AXI channel (north) or a flank gap of the same width (south), the second
+macro, a flank gap, the third macro and the row's east end. The AXI, clock and
+reset pins sit on the north edge over the AXI channel at one-track pitch on
+met2 and met4. Every macro lies west of revision B's east edge, so both
+revisions share the macro positions and the north and west pins, and revision B
+moves only the east column of logic and the east pins, which keep their order.
 
-Every macro lies west of revision B's east edge, so both revisions share the
-macro positions and the north and west pins. Revision B moves only the east
-column of logic and the east pins, which keep their order. North pins stay
-clear of the eastmost 5% of the north edge.
+The CLUTs stand side by side on the band's south edge, east of its middle,
+unrotated, with their read ports toward the strip of band above them, where
+the mixer's CLUT capture registers sit. They cover the read edges of about 1.4
+south macros, so a channel between the CLUTs and the south row carries those
+read pins, their capture registers on three rows (the capture rows) and the
+CLUTs' own write pins. The mixer, output FIFO and timing generator sit in the
+band's east column, 210 um wide in revision B.
 
-Utilization is the synthesized standard-cell area divided by the core area
-less the macro area. The eight macros cover 2.089 mm2 (six of 683.10 x
-416.54 um and two of 479.78 x 397.50 um). The target is 42% for the base
-revision and 47% for revision B. Sign-off's utilisation_pct counts cells,
-taps and macros over the core area, so it reads about 83% for the same
-floorplan. The floorplan check prints both figures.
+Wire budgets
+~~~~~~~~~~~~
 
-The SRAMs block met1 to met4, and met5 runs horizontally, so a signal can
-cross a macro row only through its gaps. The read path is therefore placed
-by script before global placement: each capture register on the channel rows
-beside its ``dout1`` pin, and each plane's read-select cells in its channel
-at the gap through which the read data crosses (the north row's 11 um gap
-for plane 0, the south row's east end for plane 1). The AXI channel has no
-placement rows, so that its tracks stay free for the AXI nets, and soft
-blockages cover the mouths of the row gaps.
+Each channel and gap is sized from the nets that run along or through it
+against its tracks, at most 70% used. Tracks per um of width are 2.94 on met1,
+1.47 on met3 and 0.29 on met5 (horizontal), 2.17 on met2 and 1.09 on met4
+(vertical). Channels have no rows, so met1 carries no rails there. A met4 or
+met5 strap takes about two tracks.
 
-The placer spreads the cells to a density of 0.62 in the base and 0.72 in
-revision B. After the clock tree and repair the logic fills the band west of
-the CLUTs to about 71% (base) and 82% (revision B), against about 68% that
-routes on sky130hd. The macros block met1 to met4 over two thirds of the
-core, so the logic's wires must fit in the remaining third, and global route
-ends with overflow on both revisions. The runs records give the figures.
+===================== ========= =========================================== ====== ========== ======
+Channel or gap        Width     Nets along or through it                    Nets   Tracks     Used
+===================== ========= =========================================== ====== ========== ======
+edge channel          19.04 um  write bus (data 32, mask 4, address 9),     53     88         60%
+                                three macros' select and write enable, read
+                                address bits 7 and 8
+west riser            30.36 um  write bus, first macro's port-0 flank       61     97         63%
+AXI channel           57.96 um  110 AXI pins, clock and reset, flanks of    128    185        69%
+                                the first two north macros
+row gap               9.20 um   flanks of the second and third macros, read 18     30         60%
+                                address bits 7 and 8
+east row end (B)      7.36 um   third macro's port-1 flank                  8      24         33%
+CLUT channel          45.56 um  CLUT write buses, covered macros' captured  122    180        68%
+                                data and read address
+gap between the CLUTs 8.28 um   flanks of both CLUTs                        13     27         48%
+===================== ========= =========================================== ====== ========== ======
+
+In revision B a macro row has 2,154.18 - 3 x 683.10 = 104.88 um of free
+width, which holds the riser, the AXI channel, the row gap and the east row end
+(104.88 um together, the east end taking what is left, at least 6.44 um). The
+column widths were derived together and checked against that width before the
+macro positions were fixed (flow/scripts/floorplan_plan.tcl stops where the
+east end falls below its budget). Every channel or gap narrower than 100 um is
+routing only: flow/scripts/tapcell.tcl cuts its rows and flow/scripts/macros.tcl
+puts a hard placement blockage over it. Two exceptions hold cells. The capture
+rows under the CLUTs hold the capture registers of the covered south macros and
+the drivers of those macros' inputs, and a hole in the north edge channel under
+the ``clk_core`` pin holds the trunk's first buffer.
+
+Read path and placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM gives its read data after the falling edge, so
+flow/scripts/read_path.tcl places each capture register on one of the three
+rows beyond the macro's read edge, beside its ``dout1`` pin, before global
+placement, and holds it there until global placement ends. The capture rows
+under the CLUTs are blocked for the placer until then, so that they hold only
+those registers. The placer spreads the cells to a target density of 0.60 in
+the base and 0.65 in revision B, a little above the band's mean before the
+tree. The cell-density check (scripts/cell_density.tcl) reads every 100 um
+square of the band after the tree and repair, against a cap of 62% in the
+base and 66% in revision B. The band less the CLUTs is about 0.82 mm2 in
+revision B and 0.86 mm2 in the base, so 0.464 mm2 of cells and the 0.06 mm2
+budgeted for the tree, repair and taps fill it to about 64% and 61% on average,
+and the caps leave little room for unevenness. The runs records give the
+figures.
 
 Power grid
 ----------

@@ -11,6 +11,7 @@ export PLATFORM = sky130hd
 export FLOW_VARIANT = $(REVISION)
 export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/misty_dc_flow.sdc
+export MISTY_FUNC_SDC = $(PROJECT_ROOT)/constraints/misty_dc_func.sdc
 # the SDC again after the clock tree, where ORFS has already unset SDC_FILE
 export MISTY_SDC_FILE = $(SDC_FILE)
 
@@ -39,6 +40,8 @@ export SKIP_REPORT_METRICS = 1
 # adders; the stock settings build slow ripple chains. Registers sharing an enable get a clock gate from 8 up.
 export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/scripts/synth.tcl
 export SYNTH_HIERARCHICAL = 1
+# The netlist carries no source paths, so that a checkout in another folder gives the same databases.
+export SYNTH_REPEATABLE_BUILD = 1
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 export ADDER_MAP_FILE :=

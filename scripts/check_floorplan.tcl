@@ -174,7 +174,7 @@ if {$width_b eq "NULL"} {
 set revision_b_x1 [expr {$core_x0 + [$width_b getValue]}]
 dict for {name inst} $macros {
     set orient [$inst getOrient]
-    set want [expr {[lsearch $south $inst] >= 0 ? "MX" : "R0"}]
+    set want [expr {[lsearch $north $inst] >= 0 ? "MX" : "R0"}]
     check [expr {$orient eq $want}] "$name orientation $orient, wanted $want"
     check [$inst isFixed] "$name is fixed"
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
@@ -196,8 +196,31 @@ dict for {name inst} $macros {
     }
 }
 check [expr {$overlaps == 0}] "no macro overlaps another"
-check [expr {[llength $north] && abs([edge_of [lindex $north 0] xMin] - $core_x0) < 0.01 && abs([edge_of [lindex $south 0] xMin] - $core_x0) < 0.01}] \
-    "west macros of both rows flush with the core's west edge"
+
+# columns: both rows share the plan's macro columns, and every channel keeps at least its budgeted width
+source [file join [file dirname [info script]] .. flow scripts floorplan_plan.tcl]
+foreach row [list $north $south] name {north south} {
+    set placed_x [lmap inst $row {edge_of $inst xMin}]
+    set matches [expr {[llength $row] == 3}]
+    foreach x $placed_x want $column_x {
+        if {$x eq "" || $want eq "" || abs($x - $want) > 0.01} {
+            set matches 0
+        }
+    }
+    check $matches [format "%s row at the plan's columns (%s um)" $name [join [lmap x $placed_x {format %.2f $x}] ", "]]
+}
+set widths [list \
+    "west riser" [expr {[edge_of [lindex $north 0] xMin] - $core_x0}] $riser_gap \
+    "AXI channel" [expr {[edge_of [lindex $north 1] xMin] - [edge_of [lindex $north 0] xMax]}] $axi_channel \
+    "north row gap" [expr {[edge_of [lindex $north 2] xMin] - [edge_of [lindex $north 1] xMax]}] $row_gap \
+    "east row end in revision B" [expr {$revision_b_x1 - [edge_of [lindex $north 2] xMax]}] $row_end_min \
+    "north edge channel" [expr {$core_y1 - [edge_of [lindex $north 0] yMax]}] $edge_channel \
+    "south edge channel" [expr {[edge_of [lindex $south 0] yMin] - $core_y0}] $edge_channel \
+    "CLUT channel" [expr {[edge_of [lindex $cluts 0] yMin] - [edge_of [lindex $south 0] yMax]}] $clut_channel \
+    "gap between the CLUTs" [expr {[edge_of [lindex $cluts 1] xMin] - [edge_of [lindex $cluts 0] xMax]}] $clut_gap]
+foreach {name width budget} $widths {
+    check [expr {$width >= $budget - 0.01}] [format "%s %.2f um wide, budget %.2f um" $name $width $budget]
+}
 
 # keep-outs: no row within the macros' halo or too short for a tap, soft blockages over the row gaps' mouths
 puts "keep-outs"
@@ -220,97 +243,64 @@ foreach row [$block getRows] {
     }
 }
 check [expr {$short_rows == 0}] "no row shorter than 14 um, which would get no tap ($short_rows found)"
-set soft {}
+# every routing channel of the plan holds no row and lies under hard placement blockages
+set hard {}
 foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} {
-        lappend soft [box_um [$blockage getBBox]]
+    if {![$blockage isSoft]} {
+        lappend hard [box_um [$blockage getBBox]]
     }
 }
-# each narrow gap needs a soft blockage over its mouth on the band side, and the CLUTs' gap over both mouths
-foreach row [list $north $south $cluts] sides [list {south} {north} {north south}] {
-    foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
-        lassign [box_um [$left getBBox]] lx0 ly0 lx1 ly1
-        lassign [box_um [$right getBBox]] rx0 ry0 rx1 ry1
-        set gap [expr {$rx0 - $lx1}]
-        if {$gap > 30.0} {
+foreach channel $routing_boxes {
+    lassign $channel cx0 cy0 cx1 cy1
+    set rows_inside 0
+    foreach row [$block getRows] {
+        lassign [box_um [$row getBBox]] rx0 ry0 rx1 ry1
+        if {$rx0 < $cx1 - 0.01 && $rx1 > $cx0 + 0.01 && $ry0 < $cy1 - 0.01 && $ry1 > $cy0 + 0.01} {
+            incr rows_inside
+        }
+    }
+    set covered 0.0
+    foreach box $hard {
+        lassign $box bx0 by0 bx1 by1
+        set overlap_x [expr {min($bx1, $cx1) - max($bx0, $cx0)}]
+        set overlap_y [expr {min($by1, $cy1) - max($by0, $cy0)}]
+        if {$overlap_x > 0 && $overlap_y > 0} {
+            set covered [expr {$covered + $overlap_x * $overlap_y}]
+        }
+    }
+    set area [expr {($cx1 - $cx0) * ($cy1 - $cy0)}]
+    check [expr {$rows_inside == 0 && $covered >= 0.999 * $area}] [format "channel %.1f,%.1f to %.1f,%.1f um: %d rows, %.1f%% under hard blockages" \
+        $cx0 $cy0 $cx1 $cy1 $rows_inside [expr {100.0 * $covered / $area}]]
+}
+
+# read path: every capture register beside its dout1 pin, on the band side of the macro
+puts "read path"
+foreach macro [concat $north $south $cluts] {
+    lassign [box_um [$macro getBBox]] mx0 my0 mx1 my1
+    set captures 0
+    set far 0
+    foreach iterm [$macro getITerms] {
+        if {![string match {dout1*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
             continue
         }
-        set mouths 0
-        foreach box $soft {
-            lassign $box bx0 by0 bx1 by1
-            if {$bx0 <= $lx1 && $bx1 >= $rx0 && (("south" in $sides && $by1 <= $ly0 + 0.01) || ("north" in $sides && $by0 >= $ly1 - 0.01))} {
-                incr mouths
-            }
-        }
-        check [expr {$mouths >= [llength $sides]}] [format "gap of %.2f um between %s and %s has soft blockages over its %s mouth" \
-            $gap [$left getName] [$right getName] [join $sides " and "]]
-    }
-}
-
-# read path: capture registers beside their dout1 pins and the read select in the edge channel
-puts "read path"
-foreach plane {0 1} {
-    set row [expr {$plane ? $south : $north}]
-    set edge [expr {$plane ? "south" : "north"}]
-    set channel_y [expr {$plane ? [edge_of [lindex $row 0] yMin] : [edge_of [lindex $row 0] yMax]}]
-    set captures {}
-    set far 0
-    foreach macro $row {
-        foreach iterm [$macro getITerms] {
-            if {![string match {dout1*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        lassign [box_um [$iterm getBBox]] px0 py0 px1 py1
+        set toward_north [expr {($py0 + $py1) / 2 > ($my0 + $my1) / 2}]
+        foreach load [[$iterm getNet] getITerms] {
+            set cell [$load getInst]
+            if {![$load isInputSignal] || [[$cell getMaster] isBlock] || ![[$cell getMaster] isSequential]} {
                 continue
             }
-            lassign [box_um [$iterm getBBox]] px0 py0 px1 py1
-            foreach load [[$iterm getNet] getITerms] {
-                set cell [$load getInst]
-                if {![$load isInputSignal] || [[$cell getMaster] isBlock] || ![[$cell getMaster] isSequential]} {
-                    continue
-                }
-                lappend captures $cell
-                lassign [box_um [$cell getBBox]] x0 y0 x1 y1
-                set in_channel [expr {$plane ? $y1 <= $channel_y : $y0 >= $channel_y}]
-                if {!$in_channel || abs(($x0 + $x1) / 2 - ($px0 + $px1) / 2) > 20.0} {
-                    puts [format "    %s at %.1f, %.1f um" [$cell getName] $x0 $y0]
-                    incr far
-                }
+            incr captures
+            lassign [box_um [$cell getBBox]] x0 y0 x1 y1
+            set beside [expr {$toward_north ? ($y0 >= $my1 && $y0 < $my1 + 14.0) : ($y1 <= $my0 && $y1 > $my0 - 14.0)}]
+            if {!$beside || abs(($x0 + $x1) / 2 - ($px0 + $px1) / 2) > 20.0} {
+                puts [format "    %s at %.1f, %.1f um" [$cell getName] $x0 $y0]
+                incr far
             }
         }
     }
-    check [expr {[llength $captures] == 96 && $far == 0}] \
-        "plane $plane: [llength $captures] capture registers, [expr {[llength $captures] - $far}] in the $edge channel within 20 um of their dout1 pin"
-
-    # follow the capture outputs through the line buffer's own logic to the select's outputs
-    set known [dict create]
-    set front $captures
-    set select 0
-    set outside 0
-    while {[llength $front]} {
-        set next {}
-        foreach cell $front {
-            foreach output [$cell getITerms] {
-                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-                    continue
-                }
-                foreach load [[$output getNet] getITerms] {
-                    set sink [$load getInst]
-                    set name [$sink getName]
-                    if {![$load isInputSignal] || [dict exists $known $name] || ![string match u_line_buffer$plane/* $name]
-                            || [[$sink getMaster] isBlock] || [[$sink getMaster] isSequential]} {
-                        continue
-                    }
-                    dict set known $name 1
-                    lappend next $sink
-                    incr select
-                    lassign [box_um [$sink getBBox]] x0 y0 x1 y1
-                    if {$plane ? $y1 > $channel_y : $y0 < $channel_y} {
-                        incr outside
-                    }
-                }
-            }
-        }
-        set front $next
-    }
-    check [expr {$select > 0 && $outside == 0}] "plane $plane: read select of $select cells in the $edge channel ($outside outside)"
+    check [expr {$captures == 32 && $far == 0}] \
+        "[$macro getName]: $captures capture registers, [expr {$captures - $far}] within 14 um of its read edge and 20 um of their dout1 pin"
 }
 
 # pins: sides, windows, layers, order

@@ -258,16 +258,21 @@ foreach gate $plane_gates {
     odb::dbNet_destroy $gated
 }
 
-# build the leaf trees: the drivers' nets, every inferred gate's net and the other two clocks
-# A net left off this list gets no tree, and the trunk's own nets stay as drawn.
+# build the leaf trees below every plane-gate clone, ungated driver and the AXI leaf, the same three levels on each
+set ::leaf_drivers {}
+foreach name $leaf_nets {
+    lappend ::leaf_drivers [$block findNet $name]
+}
+source [file join [file dirname [info script]] clock_leaves.tcl]
+
+# the tree builder builds only the trees of the other two clocks, with the nets behind their inferred gates
+set other_nets {clk_apb clk_pix}
 foreach inst [$block getInsts] {
-    if {[string match *sdlclkp* [[$inst getMaster] getName]] && ![string match u_plane*_gate_tap* [$inst getName]]} {
-        set gated [[$inst findITerm GCLK] getNet]
-        if {$gated ne "NULL"} {
-            lappend leaf_nets [$gated getName]
-        }
+    if {[string match *sdlclkp* [[$inst getMaster] getName]] && ![dict exists $::leaf_gates [$inst getName]]
+            && ![string match u_plane*_gate_tap* [$inst getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        lappend other_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
-lappend leaf_nets clk_apb clk_pix
-set ::env(CTS_ARGS) [concat -sink_clustering_enable -repair_clock_nets $::env(CTS_LEAF_ARGS) [list -clk_nets $leaf_nets]]
-puts "clock_trunk: pin at [format %.0f $pin_x] um, mouth at [format %.0f,%.0f $mouth_x $mouth_y] um, spine at [format %.0f $spine_y] um, [llength $leaf_nets] leaf nets"
+set ::env(CTS_ARGS) [concat -sink_clustering_enable -repair_clock_nets $::env(CTS_LEAF_ARGS) [list -clk_nets $other_nets]]
+puts "clock_trunk: the tree builder builds [llength $other_nets] nets of clk_apb and clk_pix"
+puts "clock_trunk: pin at [format %.0f $pin_x] um, mouth at [format %.0f,%.0f $mouth_x $mouth_y] um, spine at [format %.0f $spine_y] um, [llength $leaf_nets] drivers"

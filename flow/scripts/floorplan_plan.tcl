@@ -87,8 +87,8 @@ if {$revision_b_core_x1 - $row_east_x0 < $row_end_min} {
 
 # CLUTs side by side on the band's south edge, read ports (dout1, top edge) toward the strip above them
 # The channel under them carries the covered south macros' read pins and capture registers and the CLUTs' write pins.
-set clut_bottom [expr {$band_bottom + $clut_channel}]
-set clut_top [expr {$clut_bottom + $clut_height}]
+set clut_top [sram_top_above [expr {$band_bottom + $clut_channel + $clut_height}]]
+set clut_bottom [expr {$clut_top - $clut_height}]
 set clut1_x [expr {$revision_b_core_x1 - $east_column - $clut_width}]
 set clut0_x [expr {$clut1_x - $clut_gap - $clut_width}]
 set clut_x [list $clut0_x $clut1_x]

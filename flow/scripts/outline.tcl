@@ -16,6 +16,25 @@ foreach inst [$block getInsts] {
     }
     set synth_area [expr {$synth_area + $area}]
 
+    # leave out a tie cell that only holds clock gates' test enables, which scan replacement removes
+    if {[string match sky130_fd_sc_hd__conb_* [$master getName]]} {
+        set gate_ties_only 1
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal] && !([string match *sdlclkp* [[[$load getInst] getMaster] getName]]
+                        && [[$load getMTerm] getName] eq "SCE")} {
+                    set gate_ties_only 0
+                }
+            }
+        }
+        if {$gate_ties_only} {
+            continue
+        }
+    }
+
     # count a flip-flop at its scan twin's area
     if {[regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9]+)$} [$master getName] -> cell]} {
         set twin [[ord::get_db] findMaster sky130_fd_sc_hd__s$cell]
@@ -27,12 +46,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# height in whole rows of 2.72 um
-set rows [expr {int(ceil(($cell_area / 0.42 + $macro_area) / $::env(CORE_WIDTH_BASE) / 2.72))}]
+# height in whole rows of 2.72 um, the nearest to 42%
+set rows [expr {int(round(($cell_area / 0.42 + $macro_area) / $::env(CORE_WIDTH_BASE) / 2.72))}]
 set core_height [expr {$rows * 2.72}]
 
-# revision B width in whole sites of 0.46 um
-set sites_b [expr {int(ceil(($cell_area / 0.47 + $macro_area) / $core_height / 0.46))}]
+# revision B width in whole sites of 0.46 um, the nearest to 47%
+set sites_b [expr {int(round(($cell_area / 0.47 + $macro_area) / $core_height / 0.46))}]
 set core_width_b [expr {$sites_b * 0.46}]
 odb::dbDoubleProperty_create $block misty_core_width_base $::env(CORE_WIDTH_BASE)
 odb::dbDoubleProperty_create $block misty_core_width_b $core_width_b

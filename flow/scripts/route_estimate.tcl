@@ -13,7 +13,8 @@ source [file join $scripts route_layers.tcl]
 # route, keeping the congestion
 file mkdir $::env(ESTIMATE_DIR)
 set report [file join $::env(ESTIMATE_DIR) congestion.rpt]
-global_route -allow_congestion -verbose -congestion_report_file $report
+set iterations [expr {[info exists ::env(ESTIMATE_ITERATIONS)] ? $::env(ESTIMATE_ITERATIONS) : 50}]
+global_route -allow_congestion -verbose -congestion_iterations $iterations -congestion_report_file $report
 
 # sum the overflow of each marker into the region that holds its centre
 source [file join $scripts floorplan_plan.tcl]
@@ -75,5 +76,9 @@ foreach net [$block getNets] {
         }
     }
     incr crossing_nets $crosses
+    if {$crosses && $crossing_nets <= 40} {
+        set pins [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+        puts "  crosses: [$net getName] ([llength $pins] pins: [lrange $pins 0 5])"
+    }
 }
 puts "route_estimate: $crossing_nets signal nets cross a macro; guide tiles over macros by layer: $crossing_layers"
