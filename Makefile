@@ -52,29 +52,75 @@ xcheck:
 idle-power:
 	scripts/idle_power.sh
 
-# hand-off views of one revision: netlist, LEF, SPEF, SDC, pin order, Liberty per corner and GDS
+# hand-off views of one revision, from its final database as it stands
+# The Liberty models and the SPEF copies take sign-off's extracted parasitics, so sign-off runs on the revision first.
 HANDOFF_DIR = build/handoff/$(REVISION)
-handoff_run = cd $(FLOW_ROOT) && HANDOFF_CORNER=$(1) HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) \
-	TMPDIR=/tmp openroad -no_init -no_splash -threads 4 -exit flow/scripts/handoff.tcl
+HANDOFF_ODB ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_LEVEL = $(if $(filter b,$(REVISION)),misty_dc_b,misty_dc)
+HANDOFF_SPEF_DIR ?= $(FLOW_ROOT)/build/signoff/$(HANDOFF_LEVEL)/parasitics
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+handoff_run = $(LOGGED) 'HANDOFF_STEP=$(1) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF_DIR=$(HANDOFF_SPEF_DIR) \
+	HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD_RUN) flow/scripts/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/handoff_$(1).log'
 
-.PHONY: handoff
-handoff: flow-final
+.PHONY: handoff pin-order pin-check pin-check-bad pin-table
+handoff:
+	$(if $(filter $(FLOW_RESULTS)/6_final.odb,$(HANDOFF_ODB)),$(info handoff: the final stage is \
+	    $(or $(call stage_reason,final,$(call stage_key,final)),current with this checkout)))
+	@test -f $(HANDOFF_ODB) || { echo "handoff: missing $(HANDOFF_ODB) (make flow-final REVISION=$(REVISION))"; exit 1; }
+	mkdir -p $(HANDOFF_DIR)
 	$(call handoff_run,views)
+	$(call handoff_run,func)
+	$(call handoff_run,shift)
 	$(call handoff_run,slow)
 	$(call handoff_run,fast)
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/misty_dc.gds
+	cp $(dir $(HANDOFF_ODB))6_final.gds $(HANDOFF_DIR)/misty_dc.gds
+	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_SPEF_DIR)/$$corner.spef $(HANDOFF_DIR)/misty_dc_$$corner.spef || exit 1; done
+	$(MAKE) pin-order REVISION=$(REVISION) HANDOFF_ODB=$(HANDOFF_ODB)
+# The power script fails above 15%, which is the own check's verdict, not the hand-off's. Only missing figures stop it.
+	-$(LOGGED) 'POWER_ODB=$(HANDOFF_ODB) POWER_SPEF=$(HANDOFF_SPEF_DIR)/tt_025C_1v80.spef \
+	    POWER_BUILD=$(FLOW_ROOT)/$(HANDOFF_DIR)/power scripts/idle_power.sh 2>&1 | tee $(HANDOFF_DIR)/idle_power.log'
+	grep '^FIGURE \(idle\|full\)_power' $(HANDOFF_DIR)/idle_power.log > $(HANDOFF_DIR)/misty_dc_power.txt
+	grep -q '^FIGURE idle_power_pct' $(HANDOFF_DIR)/misty_dc_power.txt
+	@echo "handoff: views of revision $(REVISION) in $(HANDOFF_DIR)"
+
+# pin order of one revision from its final database
+pin-order:
+	mkdir -p $(HANDOFF_DIR)
+	$(LOGGED) 'PINS_ODB=$(HANDOFF_ODB) PINS_CSV=$(HANDOFF_DIR)/misty_dc_pins.csv $(OPENROAD_RUN) scripts/pin_order.tcl \
+	    2>&1 | tee $(HANDOFF_DIR)/pin_order.log'
+
+# north and west pins in place, east pins in order and the north edge's east end clear, between the revisions
+PINS_BASE = build/handoff/base/misty_dc_pins.csv
+PINS_B = build/handoff/b/misty_dc_pins.csv
+pin-check:
+	tclsh scripts/pin_check.tcl $(PINS_BASE) $(PINS_B)
+
+# the pin check must fail on each bad case that tests/cases/pins_bad.tcl makes from the good tables
+pin-check-bad:
+	tclsh tests/cases/pins_bad.tcl $(PINS_BASE) $(PINS_B) build/pins_bad
+	for case in moved crowded swapped; do \
+	    if tclsh scripts/pin_check.tcl build/pins_bad/$$case/base.csv build/pins_bad/$$case/b.csv; then \
+	        echo "pin-check-bad: the pin check passed the $$case case"; exit 1; \
+	    else echo "pin-check-bad: the pin check failed on the $$case case, as it must"; fi; \
+	done
+
+# the integration notes' pin table from one revision's pin order
+pin-table:
+	tclsh scripts/pin_table.tcl $(HANDOFF_DIR)/misty_dc_pins.csv
 
 # the whole sign-off of both revisions, with the project's own checks
 .PHONY: signoff signoff-base signoff-b own-checks
 signoff: signoff-base signoff-b own-checks
 
 signoff-base:
-	$(MAKE) handoff REVISION=base
+	$(MAKE) flow-final REVISION=base
 	$(SIGNOFF) run $(CONFIG) --record --out build/signoff/misty_dc
+	$(MAKE) handoff REVISION=base
 
 signoff-b:
-	$(MAKE) handoff REVISION=b
+	$(MAKE) flow-final REVISION=b
 	$(SIGNOFF) run $(CONFIG_B) --record --out build/signoff/misty_dc_b
+	$(MAKE) handoff REVISION=b
 
 # The clock and power scripts read the parasitics that the whole sign-off run extracted.
 own-checks: xcheck

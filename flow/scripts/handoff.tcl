@@ -1,87 +1,76 @@
-# Hand-off views
-# HANDOFF_ODB is the final database and HANDOFF_DIR the output folder. HANDOFF_CORNER selects the step:
-# "views" writes netlist, LEF, SPEF, SDC and pin order; a corner name (slow, fast) writes that corner's Liberty.
+# Misty-DC hand-off views
+# HANDOFF_STEP selects the session: views (netlist and abstract), func or shift (that mode's constraints), or slow or
+# fast (that corner's timing model). HANDOFF_ODB is the final database, HANDOFF_SPEF_DIR holds sign-off's extracted
+# parasitics (CORNER.spef) and HANDOFF_DIR takes the views.
 set design misty_dc
-set odb $::env(HANDOFF_ODB)
+set step $::env(HANDOFF_STEP)
 set out $::env(HANDOFF_DIR)
-set step $::env(HANDOFF_CORNER)
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set views $root/build/flow/views
+set sram_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 file mkdir $out
 
-# libraries of the step's corner
-# The SRAMs have a typical view only, which every corner uses.
-set corner_lib [dict get {slow ss_100C_1v60 fast ff_n40C_1v95 views tt_025C_1v80} $step]
-read_liberty $cell_libs/sky130_fd_sc_hd__$corner_lib.lib
+# libraries of one corner
+# The SRAMs have a typical view only, which every corner uses, as in sign-off.
+set corner [dict get {slow ss_100C_1v60 fast ff_n40C_1v95} [expr {$step eq "fast" ? "fast" : "slow"}]]
+read_liberty $cell_libs/sky130_fd_sc_hd__$corner.lib
 foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
-    read_liberty $views/${sram}_TT_1p8V_25C.lib
+    read_liberty $sram_libs/${sram}_TT_1p8V_25C.lib
 }
-read_db $odb
+read_db $::env(HANDOFF_ODB)
 
-# extract parasitics with the platform's rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-
-if {$step eq "views"} {
-    # netlist, abstract and parasitics
-    write_verilog $out/$design.v
-    write_abstract_lef -bloat_occupied_layers $out/$design.lef
-    write_spef $out/$design.spef
-
-    # constraints of both modes as the block was closed
-    foreach mode {func shift} {
-        read_sdc $root/constraints/${design}_$mode.sdc
-        write_sdc $out/${design}_$mode.sdc
+# name cells and nets as sign-off's extracted parasitics do
+# The tree builder escapes the slash in the names that it derives from a kept module's nets, and sign-off's export
+# writes them plain, so the netlist and the SPEF that are handed off agree.
+set block [ord::get_db_block]
+foreach object [concat [$block getInsts] [$block getNets]] {
+    if {[regsub -all {\\/} [$object getName] / plain]} {
+        $object rename $plain
     }
+}
 
-    # pin order by edge
-    set block [ord::get_db_block]
-    set die [$block getDieArea]
-    set channel [open $out/${design}_pins.csv w]
-    puts $channel "pin,direction,edge,order,layer,x_um,y_um"
-    set rows {}
-    foreach bterm [$block getBTerms] {
-        foreach pin [$bterm getBPins] {
-            foreach box [$pin getBoxes] {
-                set x [expr {([$box xMin] + [$box xMax]) / 2}]
-                set y [expr {([$box yMin] + [$box yMax]) / 2}]
-                if {$y >= [$die yMax] - 1000} {
-                    set edge north
-                    set key $x
-                } elseif {$y <= [$die yMin] + 1000} {
-                    set edge south
-                    set key $x
-                } elseif {$x <= [$die xMin] + 1000} {
-                    set edge west
-                    set key [expr {-$y}]
-                } else {
-                    set edge east
-                    set key [expr {-$y}]
-                }
-                lappend rows [list $edge $key [$bterm getName] [$bterm getIoType] [[$box getTechLayer] getName] $x $y]
-            }
+switch $step {
+    views {
+        # write the netlist and the abstract
+        # The abstract covers met1 to met5 (and the layers below) over the whole block, because the grid's straps on
+        # met4 and met5 and the signal routes leave no track that the SoC could use across it.
+        write_verilog $out/$design.v
+        write_abstract_lef -bloat_occupied_layers $out/$design.lef
+        puts "handoff: netlist and abstract in $out"
+    }
+    func -
+    shift {
+        # write one mode's constraints at the boundary
+        # Read before the tree is built, so each port delay is the specification's budget against the clock at the
+        # port, with no reference to a register inside the block. Each mode has a session of its own, because a
+        # second read_sdc would keep the first mode's exceptions.
+        read_sdc $root/constraints/${design}_$step.sdc
+        write_sdc -no_timestamp $out/${design}_$step.sdc
+        puts "handoff: $step constraints in $out"
+    }
+    slow -
+    fast {
+        # read sign-off's parasitics of this corner
+        # Their divider is '|', so the '/' inside the flat netlist's escaped names stays part of each name.
+        set spef $::env(HANDOFF_SPEF_DIR)/$corner.spef
+        if {![file exists $spef]} {
+            error "handoff: missing $spef (run sign-off on this revision first)"
         }
+        sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+        read_spef $spef
+        sta::set_path_divider /
+        report_parasitic_annotation
+
+        # write the timing model of func at this corner
+        # The SDC leaves out its driving cells here, which would otherwise enter every arc. The model leaves out the
+        # port delays and derates by itself.
+        set ::misty_views 1
+        set ::clock_tree_built 1
+        read_sdc $root/constraints/${design}_func.sdc
+        write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+        puts "handoff: Liberty for func at $corner in $out"
     }
-    set dbu [$block getDbUnitsPerMicron]
-    foreach edge {north east south west} {
-        set order 0
-        foreach row [lsort -real -index 1 [lsearch -all -inline -index 0 $rows $edge]] {
-            lassign $row edge key name direction layer x y
-            incr order
-            puts $channel [format "%s,%s,%s,%d,%s,%.3f,%.3f" $name [string tolower $direction] $edge $order $layer \
-                [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        }
+    default {
+        error "handoff: unknown step $step"
     }
-    close $channel
-    puts "handoff: netlist, LEF, SPEF, SDC and pin order in $out"
-} else {
-    # timing model of one corner
-    # The SDC leaves out its driving cells for this, so that the model does not count them into every arc.
-    set ::misty_views 1
-    read_sdc $root/constraints/${design}_func.sdc
-    set_propagated_clock [all_clocks]
-    set_clock_latency -source 0 [all_clocks]
-    write_timing_model $out/${design}_$corner_lib.lib
-    puts "handoff: Liberty for $corner_lib in $out"
 }
