@@ -1,142 +1,329 @@
 Integration notes
 =================
 
-Misty-DC is delivered as one hardened block with its GDS, LEF, Liberty timing
-model, netlist, SDC by mode and pin order. These notes say what the SoC must
-provide around it.
+Misty-DC is the SoC's display controller, delivered as one hardened block on
+sky130hd in two revisions with the same netlist: the base outline and
+revision B, which is narrower along the east edge to make room for the video
+decoder. You connect it to the memory fabric by an AXI4 read port, to the
+peripheral bus by APB3, and to the video encoder by 24-bit YCbCr with syncs.
 
-Clocks
-------
-
-================ ========= ===================================================
-Clock            Frequency Source
-================ ========= ===================================================
-``clk_core``     80 MHz    The memory fabric's clock. Enters on the north edge
-                           beside the AXI pins.
-``clk_apb``      50 MHz    The peripheral bus clock. Enters on the west edge.
-``clk_pix``      74.25 MHz The video clock. Enters on the east edge.
-================ ========= ===================================================
-
-The three clocks are mutually asynchronous, and the block has its own
-synchronizers at every crossing. In scan shift all three are driven from the
-tester at 25 MHz and are then timed as one synchronous group.
-
-The core clock's insertion delay from the ``clk_core`` pin to every core
-register and SRAM clock pin is at most 3.5 ns at the slow corner, with at most
-0.6 ns of skew, so that the fabric can balance its AXI registers against the
-block's. The current layout misses both limits (see the README), so the
-timing models give the real latency at the ports.
-
-Resets
-------
-
-Each reset is active low, may be asserted asynchronously and must be held for
-at least 80 ns (4 periods of ``clk_apb``) with all three clocks running. The
-block synchronizes the release in every domain.
-
-``rst_core_n`` is also the AXI ARESETn of the block's read port, so the
-fabric's side of that port must be reset with it. The resets may be applied
-in any order. The interface specification gives what each one does alone.
+The block is not signed off. Both revisions have gone through the whole
+sign-off once (run 027), with SIGNOFF OPEN on each, and the views described
+below come from those unfinished routes. The release note lists what is
+still open.
 
 AXI read port
 -------------
 
-The port is an AXI4 read master with 64-bit data, on ``clk_core``. Fields that
-never change are not pins, and the fabric must tie them as follows.
+The block is an AXI4 read master with 64-bit data on ``clk_core``. Connect
+``axi_ar*`` and ``axi_r*`` to one slave port of the fabric, and
+``rst_core_n`` to that port's ARESETn, so that the fabric's side of the port
+is reset together with the block's. The block issues one burst at a time, of
+at most 16 beats (8 for a display list), never across a 4 KB boundary. It
+uses ARID 0 to 3, accepts beats of different IDs interleaved, and needs the
+beats of one ID in order. ``axi_rready`` is low during reset and high after
+it, because the block reserves buffer space for every burst that it issues.
 
-============ =========== =====================================
+The fields that never change are not pins. Tie them at the fabric's port as
+follows.
+
+============ =========== =========================================
 Field        Tie to      Meaning
-============ =========== =====================================
+============ =========== =========================================
 ARSIZE       3'b011      8 bytes a beat
 ARBURST      2'b01       INCR
 ARLEN[7:4]   4'b0000     bursts of at most 16 beats
 ARADDR[2:0]  3'b000      every burst starts on an 8-byte boundary
 ARCACHE      4'b0000     device, non-bufferable
 ARPROT       3'b000      unprivileged, secure, data
-============ =========== =====================================
+============ =========== =========================================
 
-The block issues one burst at a time, never crosses a 4 KB boundary and keeps
-RREADY high after reset, because it reserves buffer space for every burst
-that it issues. It uses ARID 0 to 3 and accepts interleaved bursts of
-different IDs. The fabric must return the first beat of a burst within 96
-``clk_core`` cycles of the address handshake, and must grant the block 400
-beats per 720p line (one line is 22.2 us). A slower fabric shows as late
-lines.
+Read latency
+^^^^^^^^^^^^
 
-APB port
---------
+The block tolerates a read latency of 96 ``clk_core`` cycles from the
+address handshake to the first beat of a burst, with the memory controller
+granting it 400 beats per 720p line (22.22 us). This is a requirement on the
+SoC: the fabric must return the first beat of every burst within 96 cycles,
+also under load, and grant the 400 beats. The specification's Line budget
+section sizes the return buffers for exactly that, so a slower fabric or a
+smaller grant shows as late lines, with P0_LATE or P1_LATE set.
 
-The register port is APB3 on ``clk_apb`` with a 4 KB window: the block
-decodes ``apb_paddr[11:2]`` in full. An access takes a few ``clk_apb`` cycles,
-because it crosses to the core domain, and PREADY is low while ``rst_apb_n``
-is asserted. ``irq`` is an active-high level from a ``clk_apb`` register.
+The testbench's ``workload`` run holds both planes at full load (1,280
+pixels at 8 bits on each plane) against a fabric model whose first beat comes
+84 to 96 cycles after the address handshake and which returns at most 400
+beats per line. In run 027 it lost 0 of 30,720 checked pixels over three
+frames, on the RTL (sign-off's ``bench`` check) and on both revisions' final
+netlists (sign-off's ``gatesim`` check, four starts each).
+
+APB port and interrupt
+----------------------
+
+The register port is an APB3 slave on ``clk_apb`` with a 4 KB window: the
+block decodes ``apb_paddr[11:2]`` in full. An access takes at least three
+``clk_apb`` cycles in the ACCESS phase, because it crosses to the core domain
+and back. ``apb_pready`` is low while ``rst_apb_n`` is asserted, and a
+register access ends with ``apb_pslverr`` while the domain behind the
+register is in reset. ``irq`` is an active-high level from a ``clk_apb``
+register. Connect it to the interrupt controller on the APB clock.
 
 Video output
 ------------
 
 ``pix_data``, ``pix_hsync``, ``pix_vsync`` and ``pix_de`` leave registers on
-``clk_pix``. The encoder samples them on the rising edge of ``clk_pix``, with
-6.0 ns of the period allowed for the route across the video region.
+``clk_pix``. Sample them on the rising edge of ``clk_pix`` at the encoder.
+The block's constraints leave 6.0 ns of the 13.468 ns period for the route
+across the video region.
 
-Test
-----
+Clocks
+------
 
-``scan_mode`` must be tied or driven to 0 in functional use, and ``scan_en``
-to 0. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``.
+================ ========= ============ ======================================
+Clock            Frequency Pin          Domain
+================ ========= ============ ======================================
+``clk_core``     80 MHz    north edge   the memory fabric's clock
+``clk_apb``      50 MHz    west edge    the peripheral bus clock
+``clk_pix``      74.25 MHz east edge    the video clock
+================ ========= ============ ======================================
+
+The three clocks are mutually asynchronous, and the block synchronizes every
+crossing itself. In scan shift the tester drives all three at 25 MHz, in
+phase.
+
+The fabric balances its AXI registers against the block's, so it needs the
+core clock's insertion delay from the ``clk_core`` pin to the block's
+registers and SRAM clock pins. The specification's limits are 3.5 ns of
+insertion and 0.6 ns of skew at ss_100C_1v60. As built in run 027, with
+sign-off's extracted parasitics and the late derate, the project's clock
+check measured:
+
+=========== ================ ============= ============= ==========
+Revision    Corner           Earliest sink Insertion     Skew
+=========== ================ ============= ============= ==========
+base        ss_100C_1v60     6.72 ns       11.50 ns      4.78 ns
+base        ff_n40C_1v95     2.37 ns       4.36 ns       2.00 ns
+B           ss_100C_1v60     5.74 ns       11.14 ns      5.41 ns
+B           ff_n40C_1v95     2.01 ns       4.37 ns       2.35 ns
+=========== ================ ============= ============= ==========
+
+Both revisions miss the limits, so do not balance the fabric to the
+specification's figures. The Liberty models carry the latency as built in
+every arc. Written by ``make handoff`` from run 027's base database, the slow
+model gives 11.4 ns from ``clk_core`` to ``axi_arvalid`` and the fast model
+4.1 ns.
+
+Resets
+------
+
+Each reset is active low. It may be asserted asynchronously at any time and
+in any order with the others, and the block releases it synchronously in
+every domain that it reaches. Hold each one low for at least 4 periods of the
+slowest clock, with every clock running.
+
+============== ========== ========== ==============================================================
+Reset          ``func``   ``shift``  What you see at the ports
+============== ========== ========== ==============================================================
+``rst_core_n`` 80 ns      160 ns     ``axi_arvalid`` and ``axi_rready`` are low. Every register
+                                     access ends with ``apb_pslverr``. Both planes are off
+                                     afterwards, and the video timing keeps running with blank
+                                     pixels until the core supplies lines again at the next frame.
+``rst_apb_n``  80 ns      160 ns     ``apb_pready`` is low and ``irq`` falls. An access in progress is
+                                     abandoned. The core registers and the AXI traffic go on.
+``rst_pix_n``  80 ns      160 ns     ``pix_de`` is 0, the syncs are at their inactive level and
+                                     ``pix_data`` is blank (0x108080). The timing restarts at 720p60
+                                     from line 0, and a timing-register access ends with
+                                     ``apb_pslverr``.
+============== ========== ========== ==============================================================
+
+A register access that starts within four ``clk_apb`` cycles after
+``rst_core_n`` or ``rst_pix_n`` is released may still end with
+``apb_pslverr``. The first access after ``rst_apb_n`` may start in the first
+``clk_apb`` cycle after its release. The interface specification gives the
+rest of each reset's effect.
 
 Drive and load at the pins
 --------------------------
 
-The block's timing assumes the following at its pins. The values are set in
-the SDC of each mode.
-
-=============== ================================= ==========
-Interface       Driving cell                      Load
-=============== ================================= ==========
-AXI             sky130_fd_sc_hd__buf_4            10 fF
-APB and irq     sky130_fd_sc_hd__buf_4            10 fF
-Pixel outputs                                     10 fF
-Clocks, resets  sky130_fd_sc_hd__buf_4
-Scan            sky130_fd_sc_hd__buf_4            10 fF
-=============== ================================= ==========
+The block's timing assumes a ``sky130_fd_sc_hd__buf_4`` driving every input,
+clocks and resets included, and 10 fF on every output. Keep the SoC's drivers
+at least that strong and its loads no larger, or time the boundary with the
+SoC's own values from the Liberty models.
 
 Power
 -----
 
-The block has one supply pair, ``vccd1`` and ``vssd1``, at 1.8 V nominal. The
-SoC's grid joins the block's boundary ring, and those joints are the feed
-points of the block's IR-drop analysis. The static drop inside the block is
-held to 3% of the supply per rail, with 6 mW taken for each active SRAM, and
-the drop of the SoC's grid comes on top of it.
+The supply pins are ``VDD`` (1.8 V) and ``VSS``, each a ring at the block's
+boundary: ``VDD`` outside, 5 um wide on met4 along the west and east edges
+and on met5 along the north and south edges, 1.52 um from the die edge, and
+``VSS`` 1.7 um inside it in the same way. Inside the block the rings feed
+met4 and met5 straps and the met1 rails, and the SRAMs' ``vccd1`` and
+``vssd1`` are joined to them. Join the SoC's grid to the rings. The LEF gives
+every ring shape, and the joints between your grid and the rings are the
+feed points of the block's IR-drop analysis.
 
-Measured on the final layouts of run 027 with sign-off's extraction, the
-static drop is 1.63% (base) and 2.52% (revision B). The standard cells of
-the base take 7.90 mW in idle (both planes off, background and timing
-running) against 35.98 mW at full load, 22.0%, which misses the 15% target
-because the ungated part of the clock tree toggles in idle. These figures
-come from unfinished routes and are estimates.
+The block takes 3% of the supply per rail as its share of the static IR drop,
+measured from the ring with 6 mW for each active SRAM. Keep the drop of the
+SoC's grid up to the ring within the rest of the SoC's budget, because the
+two add. In run 027 sign-off measured 1.63% (29.3 mV) in the base and 2.52%
+(45.3 mV) in revision B.
 
-Deliverables
-------------
+The standard cells take the following power at tt_025C_1v80 with sign-off's
+extracted parasitics, from the testbench's ``idle`` run (both planes off,
+background and timing running) and ``workload`` run (both planes blending at
+8 bits). The specification's limit is 15% of full load for idle. Both figures
+were made by ``make handoff`` on run 027's final databases.
 
-``make handoff REVISION=base`` (or ``b``) writes the views of one revision
-to ``build/handoff/REVISION/`` from its final database. They come from the
-same layout as the GDS, so they carry its open items (see the README).
+=========== ============ ============= ==========
+Revision    Idle         Full load     Idle share
+=========== ============ ============= ==========
+base        7.90 mW      35.98 mW      22.0%
+B           8.12 mW      34.75 mW      23.4%
+=========== ============ ============= ==========
 
-===================================== ===========================================
-File                                  Content
-===================================== ===========================================
-``misty_dc.gds``                      the layout, with the SRAMs' own GDS merged
-``misty_dc.lef``                      abstract with pins and obstructions
-``misty_dc_ss_100C_1v60.lib``         timing model at the slow corner
-``misty_dc_ff_n40C_1v95.lib``         timing model at the fast corner
-``misty_dc.v``                        final netlist
-``misty_dc.spef``                     parasitics of the final layout
-``misty_dc_func.sdc``, ``_shift.sdc`` constraints of both modes as closed
-``misty_dc_pins.csv``                 pin order by edge, with layer and place
-===================================== ===========================================
+The idle figure misses the limit because the tree builder's balancing
+buffers ahead of the plane clock gates toggle in idle.
 
-Each timing model is written in a session of its own, with only its
-corner's libraries loaded, and without the SDC's driving cells, which would
-otherwise enter every arc. The SRAMs have typical views only, which both
-models use, so the models are estimates around the SRAMs.
+Test
+----
+
+============= ===== ===============================================================
+Port          Dir   Use
+============= ===== ===============================================================
+``scan_mode`` in    1 in test: every clock gate is forced on and each reset comes
+                    straight from its port. Tie to 0 in functional use.
+``scan_en``   in    1 to shift, 0 to capture. Tie to 0 in functional use.
+``scan_in``   in    [7:0], one chain each
+``scan_out``  out   [7:0], one chain each, from a buffer after the chain's last flip-flop
+============= ===== ===============================================================
+
+Every flip-flop is a scan flip-flop on one of eight chains, from
+``scan_in[i]`` to ``scan_out[i]``. In run 027 each chain of both revisions
+holds 1,355 or 1,356 flip-flops, with up to four lockup latches where the
+chain changes clock domain. The latches add no cycle. To shift, hold
+``scan_mode`` and ``scan_en`` at 1 and the three resets high, and drive the
+three clocks in phase at 25 MHz. A bit appears at ``scan_out[i]`` after as
+many rising edges as chain i has flip-flops. The block has two timing modes,
+``func`` and ``shift``, each with its own constraints.
+
+Outline and pins
+----------------
+
+============= =================== ==================== ==============
+Revision      Die (um)            Core (um)            Die area
+============= =================== ==================== ==============
+base          2,269.64 x 1,381.76 2,240.20 x 1,354.56  3.136 mm2
+B             2,193.28 x 1,381.76 2,163.84 x 1,354.56  3.031 mm2
+============= =================== ==================== ==============
+
+The core starts at (14.72, 13.60) um in both revisions, and the supply rings
+lie in the margin around it. Revision B gives up 76.36 um along the east
+edge. Place the block unrotated: the AXI pins face north toward the fabric,
+APB, interrupt and scan face west, the video outputs face east toward the
+encoder, and the south edge has no pins.
+
+Each signal pin is a 1 um deep shape on its edge. The table gives each port's
+edge, layers and span along the edge (x on the north edge, y on the east and
+west edges) in the base revision, as ``make pin-table`` printed it from the
+pin order of run 027's final database. Revision B has every north and west
+pin at the same place, and its east pins at the same y on its own east edge
+at x = 2,193.28 um. The north pins end at x = 760.61 um, far from the
+eastmost 5% of revision B's north edge.
+
+.. The table below is generated: make pin-table REVISION=base (scripts/pin_table.tcl).
+
+==================== ====== ========== ===== ====================
+Port                 Edge   Layers      Pins Span (um)
+==================== ====== ========== ===== ====================
+``axi_arid``         north  met2,met4      2 726.11 to 726.34
+``axi_araddr``       north  met2,met4     29 726.57 to 736.23
+``axi_arlen``        north  met2,met4      4 736.46 to 737.38
+``axi_arvalid``      north  met2           1 737.61
+``axi_rready``       north  met2           1 738.07
+``clk_core``         north  met4           1 738.30
+``rst_core_n``       north  met2           1 738.53
+``axi_arready``      north  met2           1 738.99
+``axi_rid``          north  met2,met4      2 739.22 to 739.45
+``axi_rdata``        north  met2,met4     64 739.91 to 759.23
+``axi_rresp``        north  met2,met4      2 759.46 to 759.69
+``axi_rlast``        north  met2           1 760.15
+``axi_rvalid``       north  met2           1 760.61
+``rst_pix_n``        east   met3           1 729.98
+``clk_pix``          east   met3           1 727.26
+``pix_data``         east   met3          24 661.98 to 724.54
+``pix_vsync``        east   met3           1 659.26
+``pix_hsync``        east   met3           1 656.54
+``pix_de``           east   met3           1 653.82
+``scan_out``         west   met3           8 807.50 to 826.54
+``scan_in``          west   met3           8 785.74 to 804.78
+``scan_en``          west   met3           1 783.02
+``scan_mode``        west   met3           1 780.30
+``irq``              west   met3           1 777.58
+``apb_pslverr``      west   met3           1 774.86
+``apb_pready``       west   met3           1 772.14
+``apb_prdata``       west   met3          32 685.10 to 769.42
+``apb_pwdata``       west   met3          32 598.06 to 682.38
+``apb_paddr``        west   met3          10 570.86 to 595.34
+``apb_pwrite``       west   met3           1 568.14
+``apb_penable``      west   met3           1 565.42
+``apb_psel``         west   met3           1 562.70
+``rst_apb_n``        west   met3           1 559.98
+``clk_apb``          west   met3           1 557.26
+==================== ====== ========== ===== ====================
+
+``make handoff`` writes the full pin order of each revision to
+``misty_dc_pins.csv``, with one row a pin (``pin,edge,layer,x,y``, x and y
+in um at the middle of the pin's side on the die edge), listed by edge from
+north and west. ``make pin-check`` compares the two revisions' files: north
+and west pins in the same place, no north pin in the eastmost 5% of revision
+B's north edge, and the east pins in the base's order on revision B's edge.
+It passes on run 027's databases, and ``make pin-check-bad`` shows it failing
+on a moved west pin, a north pin near B's east edge and two east pins
+exchanged.
+
+Hand-off views
+--------------
+
+``make handoff REVISION=base`` (or ``b``) writes the views of one revision to
+``build/handoff/REVISION/`` from its final database as it stands, without
+running the flow. The Liberty models and the SPEF files take sign-off's
+extracted parasitics, so the revision must have been through
+``signoff run`` first. ``make signoff`` runs the flow, the sign-off and the
+hand-off of both revisions in that order.
+
+=================================== ========================================== =========================
+File                                Content                                    Made by
+=================================== ========================================== =========================
+``misty_dc.gds``                    the layout with the SRAMs' layout merged,  ``make flow-final``
+                                    as sign-off's decks read it
+``misty_dc.lef``                    abstract: size, pins with layers and       ``make handoff``
+                                    places, supply rings, and obstructions on
+                                    met1 to met5 over the whole block
+``misty_dc_ss_100C_1v60.lib``       timing model of ``func``, slow corner      ``make handoff``
+``misty_dc_ff_n40C_1v95.lib``       timing model of ``func``, fast corner      ``make handoff``
+``misty_dc.v``                      final netlist, named as the SPEF files     ``make handoff``
+``misty_dc_CORNER.spef``            sign-off's extracted parasitics at         ``signoff run``, copied
+                                    ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95   by ``make handoff``
+``misty_dc_func.sdc``,              constraints of each mode at the boundary   ``make handoff``
+``misty_dc_shift.sdc``
+``misty_dc_pins.csv``               pin order (above)                          ``make pin-order``
+``misty_dc_power.txt``              idle and full-load power (above)           ``make handoff``
+=================================== ========================================== =========================
+
+Each timing model is written in an OpenROAD session of its own, with only
+its corner's libraries and parasitics loaded, because with several corners
+loaded the fast model gets the slow delays. The models leave out the SDC's
+driving cells, which would otherwise enter every arc, and its port delays and
+derates. The SRAMs have typical views only, which both models use, so every
+arc through an SRAM is an estimate.
+
+The SDC of each mode is written before the clock tree is considered, so
+every port delay is the specification's budget against the clock at the
+port, with no reference to a register inside the block. Use it for the
+budgets at the boundary and for the clocks, case analysis and crossing
+exceptions of each mode. Use the Liberty models, or the netlist with the SPEF
+of each corner, for the block's own delays.
+
+The views of run 027 carry the unfinished route's faults. One of them shows
+in the abstracts of both revisions: the router ran a few signal wires on met5
+along the west edge, 0.34 um outside the die, so the obstructions start at
+x = -0.34 um.

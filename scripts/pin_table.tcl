@@ -31,9 +31,9 @@ foreach line $lines {
 # print the table
 set rule [string repeat = 20]
 set format "%-20s %-6s %-10s %5s %-20s"
-puts [format $format $rule ====== ========== ===== ====================]
-puts [format $format Port Edge Layers Pins "Span (um)"]
-puts [format $format $rule ====== ========== ===== ====================]
+puts [string trimright [format $format $rule ====== ========== ===== ====================]]
+puts [string trimright [format $format Port Edge Layers Pins "Span (um)"]]
+puts [string trimright [format $format $rule ====== ========== ===== ====================]]
 foreach port $order {
     dict with ports $port {
         if {$count == 1} {
@@ -41,7 +41,7 @@ foreach port $order {
         } else {
             set span [format "%.2f to %.2f" $low $high]
         }
-        puts [format $format "``$port``" $edge [join [lsort $layers] ,] $count $span]
+        puts [string trimright [format $format "``$port``" $edge [join [lsort $layers] ,] $count $span]]
     }
 }
-puts [format $format $rule ====== ========== ===== ====================]
+puts [string trimright [format $format $rule ====== ========== ===== ====================]]
