@@ -52,12 +52,50 @@ xcheck:
 idle-power:
 	scripts/idle_power.sh
 
+# layout checks of one revision on its saved databases
+SIGNOFF_LEVEL = $(if $(filter b,$(REVISION)),misty_dc_b,misty_dc)
+SIGNOFF_PARASITICS ?= $(FLOW_ROOT)/build/signoff/$(SIGNOFF_LEVEL)/parasitics
+DENSITY_STAGE ?= 4_cts
+.PHONY: density density-bad clock-slew clock-slew-bad
+
+# cell density on a 100 um grid over the band, after the tree and repair or at a later stage
+density:
+	$(LOGGED) 'DENSITY_ODB=$(FLOW_RESULTS)/$(DENSITY_STAGE).odb DENSITY_REVISION=$(REVISION) \
+	    $(OPENROAD_RUN) scripts/cell_density.tcl 2>&1 | tee $(FLOW_LOGS)/density_$(DENSITY_STAGE).log'
+
+# the density check must fail on the square that tests/cases/density_bad.tcl overfills
+density-bad:
+	cd $(FLOW_ROOT) && GOOD_ODB=$(FLOW_RESULTS)/$(DENSITY_STAGE).odb BAD_ODB=$(FLOW_BUILD)/density_bad.odb \
+	    $(OPENROAD_RUN) tests/cases/density_bad.tcl
+	$(LOGGED) 'if DENSITY_ODB=$(FLOW_BUILD)/density_bad.odb DENSITY_REVISION=$(REVISION) \
+	    $(OPENROAD_RUN) scripts/cell_density.tcl 2>&1 | tee $(FLOW_BUILD)/density_bad.log; then \
+	    echo "density-bad: the density check passed a bad database"; exit 1; fi; \
+	    square=$$(cat $(FLOW_BUILD)/density_bad.odb.square); \
+	    if ! grep -q "FAIL  square $$square " $(FLOW_BUILD)/density_bad.log; then \
+	    echo "density-bad: the density check did not report square $$square over the cap"; exit 1; fi; \
+	    echo "density-bad: the density check failed on square $$square of the bad database, as it must"'
+
+# clock-path slew at every clock pin of the final layout, at each corner and mode, with sign-off's parasitics
+clock-slew:
+	$(LOGGED) 'SLEW_ODB=$(FLOW_RESULTS)/6_final.odb SLEW_SPEF_DIR=$(SIGNOFF_PARASITICS) \
+	    $(OPENROAD_RUN) scripts/clock_slew.tcl 2>&1 | tee $(FLOW_LOGS)/clock_slew.log'
+
+# the slew check must fail at the SRAM clock pins behind the drivers that tests/cases/clock_slew_bad.tcl weakens
+clock-slew-bad:
+	cd $(FLOW_ROOT) && GOOD_ODB=$(FLOW_RESULTS)/6_final.odb BAD_ODB=$(FLOW_BUILD)/clock_slew_bad.odb \
+	    $(OPENROAD_RUN) tests/cases/clock_slew_bad.tcl
+	$(LOGGED) 'if SLEW_ODB=$(FLOW_BUILD)/clock_slew_bad.odb SLEW_SPEF_DIR=$(SIGNOFF_PARASITICS) \
+	    $(OPENROAD_RUN) scripts/clock_slew.tcl 2>&1 | tee $(FLOW_BUILD)/clock_slew_bad.log; then \
+	    echo "clock-slew-bad: the slew check passed a bad database"; exit 1; fi; \
+	    if ! grep -Eq "SRAM clock pins: [0-9]+, [1-9][0-9]* over" $(FLOW_BUILD)/clock_slew_bad.log; then \
+	    echo "clock-slew-bad: the slew check did not report the weakened SRAM clock pins over the limit"; exit 1; fi; \
+	    echo "clock-slew-bad: the slew check failed at the weakened SRAM clock pins, as it must"'
+
 # hand-off views of one revision, from its final database as it stands
 # The Liberty models and the SPEF copies take sign-off's extracted parasitics, so sign-off runs on the revision first.
 HANDOFF_DIR = build/handoff/$(REVISION)
 HANDOFF_ODB ?= $(FLOW_RESULTS)/6_final.odb
-HANDOFF_LEVEL = $(if $(filter b,$(REVISION)),misty_dc_b,misty_dc)
-HANDOFF_SPEF_DIR ?= $(FLOW_ROOT)/build/signoff/$(HANDOFF_LEVEL)/parasitics
+HANDOFF_SPEF_DIR ?= $(SIGNOFF_PARASITICS)
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 handoff_run = $(LOGGED) 'HANDOFF_STEP=$(1) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF_DIR=$(HANDOFF_SPEF_DIR) \
 	HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD_RUN) flow/scripts/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/handoff_$(1).log'
@@ -126,8 +164,14 @@ signoff-b:
 own-checks: xcheck
 	$(MAKE) flow-check REVISION=base
 	$(MAKE) flow-check REVISION=b
+	$(MAKE) density REVISION=base DENSITY_STAGE=4_cts
+	$(MAKE) density REVISION=base DENSITY_STAGE=6_final
+	$(MAKE) density REVISION=b DENSITY_STAGE=4_cts
+	$(MAKE) density REVISION=b DENSITY_STAGE=6_final
 	$(MAKE) flow-clock REVISION=base CLOCK_SPEF_DIR=$(FLOW_ROOT)/build/signoff/misty_dc/parasitics
 	$(MAKE) flow-clock REVISION=b CLOCK_SPEF_DIR=$(FLOW_ROOT)/build/signoff/misty_dc_b/parasitics
+	$(MAKE) clock-slew REVISION=base
+	$(MAKE) clock-slew REVISION=b
 	scripts/scan_flush.sh
 	scripts/scan_flush.sh build/flow/b/results/sky130hd/misty_dc_b/b/6_final.v build/flow/b/results/sky130hd/misty_dc_b/b/scan_chains.txt
 	POWER_ODB=build/flow/base/results/sky130hd/misty_dc/base/6_final.odb \
