@@ -23,8 +23,9 @@ proc leaf_groups {items size} {
     return [concat [leaf_groups [lrange $sorted 0 [expr {$cut - 1}]] $size] [leaf_groups [lrange $sorted $cut end] $size]]
 }
 
-# add a buffer of the given master at the centre of a group, drive it from the net from, move the group onto it
-proc leaf_buffer {name master from group} {
+# add a buffer of the given master at the centre of a group, or at the point given, drive it from the net from,
+# and move the group onto it
+proc leaf_buffer {name master from group {point {}}} {
     set block [ord::get_db_block]
     set x 0.0
     set y 0.0
@@ -34,6 +35,9 @@ proc leaf_buffer {name master from group} {
     }
     set x [expr {$x / [llength $group]}]
     set y [expr {$y / [llength $group]}]
+    if {[llength $point]} {
+        lassign $point x y
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     place_near $buffer $x $y
     set net [odb::dbNet_create $block ${name}_clk]
@@ -127,10 +131,15 @@ proc build_leaves {net prefix} {
     foreach group [leaf_groups [concat $level2 $small_gates] 8] {
         lappend level1 [leaf_buffer ${prefix}_l1_[incr index] sky130_fd_sc_hd__clkbuf_16 $net $group]
     }
+    # L0 sits beside the driver, so that a plane gate drives only short wires, and each L0 buffer drives its
+    # group across the slice
     set level1 [concat $level1 $large_gates]
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    lassign [inst_centre $driver] driver_x driver_y
     set index 0
     foreach group [leaf_groups $level1 [expr {max(2, int(ceil([llength $level1] / 4.0)))}]] {
-        leaf_buffer ${prefix}_l0_[incr index] sky130_fd_sc_hd__clkbuf_16 $net $group
+        incr index
+        leaf_buffer ${prefix}_l0_$index sky130_fd_sc_hd__clkbuf_16 $net $group [list [expr {$driver_x + 6.0 * $index}] [expr {$driver_y - 3.0}]]
     }
     return [list [llength $registers] [llength $leaves] [expr {[llength $small_gates] + [llength $large_gates]}] \
         [llength $level2] [expr {[llength $level1] - [llength $large_gates]}] $index $bank_buffers]
