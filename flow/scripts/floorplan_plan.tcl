@@ -25,7 +25,8 @@ set clut_height [expr {[$clut_master getHeight] / $plan_dbu}]
 # Each row has, west to east: the write-bus riser with the first macro's port-0 flank, the first macro, the AXI
 # channel (north) or the same width of flank routing (south), the second macro, the gap with both macros' flank
 # pins, the third macro and the east row end. Revision B leaves about 108 um of free width in a row for all of them.
-set edge_channel 19.04
+set edge_channel 24.48
+set driver_rows 2
 set riser_gap 30.36
 set axi_channel 57.96
 set row_gap 9.20
@@ -95,26 +96,35 @@ set clut_x [list $clut0_x $clut1_x]
 set clut_x1 [expr {$clut1_x + $clut_width}]
 set strip_height [expr {$band_top - $clut_top}]
 
+# driver rows: the two rows of each edge channel beside its macro row, clear of the 2 um halo, for the cells that
+# drive the SRAMs' write-edge and flank pins
+set north_driver_y0 [expr {$core_y0 + ceil(($north_top + 2.0 - $core_y0) / 2.72) * 2.72}]
+set north_driver_y1 [expr {$north_driver_y0 + $driver_rows * 2.72}]
+set south_driver_y1 [expr {$core_y0 + floor(($south_bottom - 2.0 - $core_y0) / 2.72) * 2.72}]
+set south_driver_y0 [expr {$south_driver_y1 - $driver_rows * 2.72}]
+set driver_boxes [list [list $core_x0 $north_driver_y0 $core_x1 $north_driver_y1] [list $core_x0 $south_driver_y0 $core_x1 $south_driver_y1]]
+
 # routing-only areas: no rows, a hard placement blockage over each
 # Each is a box {x0 y0 x1 y1}. The capture rows of the covered south macros are left out of the CLUT channel.
 set capture_height [expr {$capture_rows * 2.72}]
 set capture_y1 [expr {$core_y0 + ceil(($band_bottom + $capture_height - $core_y0) / 2.72) * 2.72}]
 set routing_boxes {}
 
-# north edge channel, less a placement hole under the clk_core pin for the trunk's first buffer
+# edge channels beyond the driver rows; the north one less a placement hole under the clk_core pin for the trunk's
+# first buffer
 # The pins are placed after this file is first read, so the hole exists from the macro placement on.
 set clock_hole {}
 set clock_bterm [$plan_block findBTerm clk_core]
 if {$clock_bterm ne "NULL" && [llength [$clock_bterm getBPins]] && [[lindex [$clock_bterm getBPins] 0] getPlacementStatus] ne "NONE"} {
     set clock_pin_box [[lindex [$clock_bterm getBPins] 0] getBBox]
     set clock_pin_x [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2.0 / $plan_dbu}]
-    set clock_hole [list [expr {$clock_pin_x - 12.0}] $north_top [expr {$clock_pin_x + 12.0}] $core_y1]
-    lappend routing_boxes [list $core_x0 $north_top [lindex $clock_hole 0] $core_y1]
-    lappend routing_boxes [list [lindex $clock_hole 2] $north_top $core_x1 $core_y1]
+    set clock_hole [list [expr {$clock_pin_x - 12.0}] $north_driver_y1 [expr {$clock_pin_x + 12.0}] $core_y1]
+    lappend routing_boxes [list $core_x0 $north_driver_y1 [lindex $clock_hole 0] $core_y1]
+    lappend routing_boxes [list [lindex $clock_hole 2] $north_driver_y1 $core_x1 $core_y1]
 } else {
-    lappend routing_boxes [list $core_x0 $north_top $core_x1 $core_y1]
+    lappend routing_boxes [list $core_x0 $north_driver_y1 $core_x1 $core_y1]
 }
-lappend routing_boxes [list $core_x0 $core_y0 $core_x1 $south_bottom]
+lappend routing_boxes [list $core_x0 $core_y0 $core_x1 $south_driver_y0]
 foreach row_box [list [list $north_bottom $north_top] [list $south_bottom $south_top]] {
     lassign $row_box y0 y1
     lappend routing_boxes [list $core_x0 $y0 [lindex $column_x 0] $y1]

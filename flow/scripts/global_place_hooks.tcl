@@ -11,16 +11,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "global_place_hooks: $released read-path cells released"
 
-# open the capture rows of the CLUT channel again, for legalization and repair
+# open the capture rows of the CLUT channel and the driver rows again, for legalization and repair
 set block [ord::get_db_block]
-set capture_id [odb::dbIntProperty_find $block misty_capture_blockage]
-if {$capture_id ne "NULL"} {
+set blocked [odb::dbStringProperty_find $block misty_placement_blockages]
+if {$blocked ne "NULL"} {
+    set opened 0
     foreach blockage [$block getBlockages] {
-        if {[$blockage getId] == [$capture_id getValue]} {
+        if {[$blockage getId] in [$blocked getValue]} {
             odb::dbBlockage_destroy $blockage
-            puts "global_place_hooks: capture rows of the CLUT channel opened"
+            incr opened
         }
     }
+    puts "global_place_hooks: $opened areas opened (capture rows of the CLUT channel and driver rows)"
 }
 
 # stitch the scan chains by location

@@ -98,7 +98,13 @@ foreach macro [$block getInsts] {
     puts "read_path: [$macro getName], $placed capture registers beside dout1, $fenced of them in the CLUT channel"
 }
 
-# block the rest of the capture rows in the CLUT channel until global placement ends
-set capture_blockage [odb::dbBlockage_create $block [expr {round($clut0_x * $plan_dbu)}] [expr {round($band_bottom * $plan_dbu)}] \
-    [expr {round($clut_x1 * $plan_dbu)}] [expr {round($capture_y1 * $plan_dbu)}]]
-odb::dbIntProperty_create $block misty_capture_blockage [$capture_blockage getId]
+# block the rest of the capture rows in the CLUT channel, and the driver rows of the edge channels, until global
+# placement ends; repair then puts the SRAM input drivers there
+set blocked {}
+foreach box [concat [list [list $clut0_x $band_bottom $clut_x1 $capture_y1]] $driver_boxes] {
+    lassign $box x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $plan_dbu)}] [expr {round($y0 * $plan_dbu)}] \
+        [expr {round($x1 * $plan_dbu)}] [expr {round($y1 * $plan_dbu)}]]
+    lappend blocked [$blockage getId]
+}
+odb::dbStringProperty_create $block misty_placement_blockages $blocked
