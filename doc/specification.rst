@@ -184,34 +184,43 @@ SRAM clock pins. In idle (both planes off), the core clock reaches only the
 arbiter's control, the registers, the mixer's background stage and the FIFO's
 write side.
 
-The core clock enters on the north edge beside the AXI pins. The path from
-that pin to the farthest capture registers in the south channel is about
-960 um to the centre of the middle band and 1,620 um to the sink. With
-clkbuf_16 stages of 300 um, the plane gate and a leaf buffer, the insertion
-delay comes to about 3.4 ns at the slow corner, against a cap of 3.5 ns, so
-the trunk is drawn by the project: long stages on upper metal from the channel
-mouth to the centre of the band, then out to the rows and the edge channels.
-The AXI boundary registers hang on one ungated leaf at the channel mouth, and
-skew is held to 0.6 ns over every core-clock sink, SRAM clock pins included.
+The core clock enters on the north edge beside the AXI pins, and
+flow/scripts/clock_trunk.tcl draws its trunk before the tree builder runs:
 
-flow/scripts/clock_trunk.tcl draws that trunk (``CLOCK_TRUNK=1``): a
-clkbuf_16 at the pin, one at the channel mouth with the AXI leaf, and stages
-of at most 450 um to each plane gate, which it moves to the centre of its
-plane's sinks, and to the centre of the other ungated sinks. The tree builder
-adds only the leaf trees below those points. Note that a return-buffer word
-sits behind two gates, its plane gate and the gate that synthesis infers for
-the word, and each level of the tree builder's leaf tree costs about 0.6 ns
-at the slow corner. scripts/clock_insertion.tcl measures insertion and skew
-over every core-clock sink at each corner and mode.
+- a clkbuf_16 at the pin, in a hole in the north edge channel, and one at the
+  AXI channel's mouth;
+- one clkbuf_16 in the middle of each half of the band, in the CLUT strip,
+  driven from the mouth;
+- in each quarter of the band's width (a slice), at the centre of the slice's
+  sinks, a clone of each plane gate and an ungated driver of two clkbuf_16
+  stages, whose delay matches a gate's. Each slice's plane-gated and ungated
+  sinks move onto them, so every plane gate sits at the same depth and each
+  gated subtree stays within its slice;
+- the AXI boundary registers on one leaf at the channel's mouth, driven from
+  the nearer half buffer through two clkbuf_16 stages like an ungated driver.
 
-The flow uses the stock tree builder (``CLOCK_TRUNK=0``), which misses the
-skew limit by less than the drawn trunk. Its leaves and delay buffers are
-clkbuf_4 and clkbuf_8, with a clkbuf_16 only at the root, and
-flow/scripts/clock_root.tcl puts a clkbuf_16 beside each clock pin after the
-tree is built, because a port that drives the long wire to the root itself
-costs about 1 ns at the slow corner. The SDC sets no slew limit on clock paths
-alone (``set_max_transition -clock_path``), so the design-wide 1.5 ns applies
-there too, and sign-off's ``clocks`` check judges clock-pin slew.
+flow/scripts/clock_leaves.tcl then builds the same three levels below every
+driver: clkbuf_16 stages L0 (at most four, beside the driver) and L1 (at most
+eight loads each) and clkbuf_8 leaves L2 (at most 24 registers each, grouped by
+halving the longer side of their spread at the median). Each SRAM clock pin
+gets a clkbuf_16 leaf of its own. An inferred gate becomes a sdlclkp_4 at the
+centre of its bank. A gate whose bank has more than 16 registers gets one leaf
+level of its own and hangs on L0 in place of an L1 buffer, and a smaller one
+hangs on L1 in place of a leaf, so its registers sit about as deep as the
+others. The tree builder builds only the trees of ``clk_apb`` and ``clk_pix``
+and of the gates in their domains, with clkbuf_4 and clkbuf_8 leaves and a
+clkbuf_16 root, and flow/scripts/clock_root.tcl puts a clkbuf_16 beside their
+pins after the tree is built.
+
+At the slow corner a clkbuf_16 stage costs 0.3 to 0.7 ns with its wire, a
+plane gate about 0.45 ns and each leaf level about 0.3 ns, so the trunk, a gate
+and three levels come to about 3 ns. Both SDCs limit clock-path slew to
+0.24 ns (``set_max_transition -clock_path``), which keeps it near 0.15 ns at the
+typical corner, and scripts/clock_slew.tcl reads the slew at every clock-tree
+pin at each corner and mode on the final layout. scripts/clock_insertion.tcl
+measures insertion and skew over every core-clock sink, SRAM clock pins
+included, at each corner and mode. ``CLOCK_TRUNK=0`` builds the stock tree
+instead, for comparison.
 
 Resets
 ------
