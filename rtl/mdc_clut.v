@@ -1,6 +1,8 @@
 // Plane CLUT and write queue
 module mdc_clut (
     input             clk,
+    input             clk_core,
+    input             gate_enable,
     input             rst_n,
 
     // list processor writes
@@ -37,8 +39,12 @@ module mdc_clut (
     wire entry_slot = mixer_slot ^ line_event;
     wire enqueue = clut_write_valid && !queue_full;
 
-    always @(posedge clk) begin
-        if (enqueue)
+    // write the queue words on the ungated clock, and only while the plane clock runs
+    // The words are the one bank here with a gate of their own, and that gate must not sit behind the plane gate.
+    wire queue_load = gate_enable && enqueue;
+
+    always @(posedge clk_core) begin
+        if (queue_load)
             queue[queue_write[3:0]] <= {entry_slot, clut_write_index, clut_write_data};
     end
 
@@ -79,11 +85,13 @@ module mdc_clut (
     end
 
     // table SRAM
+    // The write registers stop with the plane clock, so a write that they hold is applied when it runs again.
     wire [31:0] ram_read_data;
+    wire        ram_write_select = gate_enable && ram_write_enable;
 
     mdc_sram_256x32 u_ram (
-        .clk           (clk),
-        .write_enable  (ram_write_enable),
+        .clk           (clk_core),
+        .write_enable  (ram_write_select),
         .write_mask    (4'hf),
         .write_address (ram_write_address),
         .write_data    (ram_write_data),
@@ -94,8 +102,17 @@ module mdc_clut (
 
     // capture registers
     // They load every cycle with no enable and no reset, so that synthesis infers no clock gate in front of them.
-    always @(posedge clk) begin
+    always @(posedge clk_core) begin
         read_data <= ram_read_data;
+    end
+
+    // no queue write and no table access while the plane clock is stopped
+    always @(posedge clk_core) begin
+        if (rst_n) begin
+            queue_write_gated: assert (gate_enable || !queue_load);
+            table_write_gated: assert (gate_enable || !ram_write_select);
+            table_read_gated: assert (gate_enable || !read_enable);
+        end
     end
 
 endmodule

@@ -5,6 +5,8 @@ module mdc_decoder #(
     parameter LANES = (DECODE_WIDTH > 2) ? 2 : 1
 ) (
     input                     clk,
+    input                     clk_core,
+    input                     gate_enable,
     input                     rst_n,
 
     // line control
@@ -305,32 +307,34 @@ module mdc_decoder #(
     wire head_stays = (is_rle && (run_pixels[0] > DECODE_WIDTH)) || (is_dyuv && (phase + DECODE_WIDTH < 2));
     wire window_advance = load || (produce && !head_stays);
 
+    // banks on the ungated clock
+    // Each of them has a gate of its own, which must not sit behind the plane gate, so each loads only while the
+    // plane clock runs.
+    wire restart = decode_start || line_event;
+    wire next_word_load = gate_enable && read_ready && read_valid;
+    wire current_load = gate_enable && window_advance;
+    wire words_left_load = gate_enable && (restart || (read_ready && read_valid));
+    wire pixels_left_load = gate_enable && (restart || produce);
+    wire head_left_load = gate_enable && !restart && produce && is_rle;
+
     // word window registers
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             next_valid <= 1'b0;
             count <= 6'd0;
-            words_left <= 12'd0;
-            pixels_left <= 11'd0;
             head_fresh <= 1'b1;
-            head_left <= 8'd0;
             phase <= 1'b0;
         end else if (decode_start) begin
             next_valid <= 1'b0;
             count <= 6'd0;
-            words_left <= decode_beats;
-            pixels_left <= decode_width;
             head_fresh <= 1'b1;
             phase <= 1'b0;
         end else if (line_event) begin
             next_valid <= 1'b0;
             count <= 6'd0;
-            words_left <= 12'd0;
-            pixels_left <= 11'd0;
         end else begin
             if (read_ready && read_valid) begin
                 next_valid <= 1'b1;
-                words_left <= words_left - 12'd1;
             end
             if (load) begin
                 next_valid <= 1'b0;
@@ -338,10 +342,6 @@ module mdc_decoder #(
                 head_fresh <= 1'b1;
             end
             if (produce) begin
-                if (pixels_left > DECODE_WIDTH)
-                    pixels_left <= pixels_left - DECODE_WIDTH;
-                else
-                    pixels_left <= 11'd0;
                 if (!word_spent)
                     count <= count - take;
                 else if (next_valid) begin
@@ -351,7 +351,6 @@ module mdc_decoder #(
                     count <= 6'd0;
                 if (is_rle) begin
                     head_fresh <= rle_fresh;
-                    head_left <= rle_left;
                 end
                 if (ODD_WIDTH)
                     phase <= !phase;
@@ -359,10 +358,38 @@ module mdc_decoder #(
         end
     end
 
-    always @(posedge clk) begin
-        if (read_ready && read_valid)
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            words_left <= 12'd0;
+            pixels_left <= 11'd0;
+            head_left <= 8'd0;
+        end else begin
+            if (words_left_load) begin
+                if (decode_start)
+                    words_left <= decode_beats;
+                else if (line_event)
+                    words_left <= 12'd0;
+                else
+                    words_left <= words_left - 12'd1;
+            end
+            if (pixels_left_load) begin
+                if (decode_start)
+                    pixels_left <= decode_width;
+                else if (line_event || (pixels_left <= DECODE_WIDTH))
+                    pixels_left <= 11'd0;
+                else
+                    pixels_left <= pixels_left - DECODE_WIDTH;
+            end
+            if (head_left_load) begin
+                head_left <= rle_left;
+            end
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (next_word_load)
             next_word <= read_data;
-        if (window_advance) begin
+        if (current_load) begin
             if (load)
                 current <= next_word;
             else if (word_spent)
@@ -489,17 +516,25 @@ module mdc_decoder #(
     end
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             output_valid <= {DECODE_WIDTH{1'b0}};
-            output_base <= 11'd0;
-            decoded_count <= 11'd0;
-        end else if (decode_start || line_event) begin
+        else if (restart)
             output_valid <= {DECODE_WIDTH{1'b0}};
-            output_base <= 11'd0;
-            decoded_count <= 11'd0;
-        end else begin
+        else
             output_valid <= decode_valid;
-            if (decode_valid[0]) begin
+    end
+
+    wire count_load = gate_enable && (restart || decode_valid[0]);
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            output_base <= 11'd0;
+            decoded_count <= 11'd0;
+        end else if (count_load) begin
+            if (restart) begin
+                output_base <= 11'd0;
+                decoded_count <= 11'd0;
+            end else begin
                 output_base <= decoded_count;
                 decoded_count <= decoded_count + valid_pixels;
             end
@@ -567,5 +602,12 @@ module mdc_decoder #(
 
     // late detection
     assign decode_late = line_event && event_active && active && !(finished && !decode_valid[0]);
+
+    always @(posedge clk_core) begin
+        if (rst_n) begin
+            decode_state_gated: assert (gate_enable || !(next_word_load || current_load || words_left_load ||
+                                                         pixels_left_load || head_left_load || count_load));
+        end
+    end
 
 endmodule

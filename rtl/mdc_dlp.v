@@ -1,6 +1,8 @@
 // Display-list processor
 module mdc_dlp (
   input             clk,
+  input             clk_core,
+  input             gate_enable,
   input             rst_n,
 
   input             plane_on,
@@ -144,42 +146,81 @@ module mdc_dlp (
     end
   end
 
+  // banks on the ungated clock
+  // Each of them has a gate of its own, which must not sit behind the plane gate, so each loads only while the
+  // plane clock runs.
+  wire head_free = ~head_valid | head_take;
+  wire head_load = gate_enable & ~frame_event & head_free & (next_valid | incoming);
+  wire next_load = gate_enable & ~frame_event & ~head_free & incoming;
+  wire line_load = gate_enable & line_event;
+  wire source_load = gate_enable & command & (opcode == OP_SOURCE);
+  wire window_load = gate_enable & command & (opcode == OP_WINDOW);
+  wire alpha_load = gate_enable & command & (opcode == OP_ALPHA);
+  wire clut_load = gate_enable & clut_emit;
+
   // command buffer
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      head_word <= 64'd0;
       next_valid <= 1'b0;
-      next_word <= 64'd0;
     end else if (frame_event) begin
       head_valid <= 1'b0;
       next_valid <= 1'b0;
-    end else if (~head_valid | head_take) begin
-      if (next_valid) begin
-        head_word <= next_word;
-        next_valid <= 1'b0;
-      end else if (incoming) begin
-        head_word <= list_read_data;
-      end
+    end else if (head_free) begin
       head_valid <= next_valid | incoming;
+      next_valid <= 1'b0;
     end else if (incoming) begin
-      next_word <= list_read_data;
       next_valid <= 1'b1;
     end
   end
 
-  // sequence and shadow state
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      state <= STATE_IDLE;
+      head_word <= 64'd0;
+      next_word <= 64'd0;
+    end else begin
+      if (head_load) begin
+        head_word <= next_valid ? next_word : list_read_data;
+      end
+      if (next_load) begin
+        next_word <= list_read_data;
+      end
+    end
+  end
+
+  // line in preparation and shadow state
+  always @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
       prepare_line <= 11'd0;
-      source_address <= 29'd0;
       stride <= 13'd0;
       rle_beats <= 12'd0;
-      format <= FORMAT_PAL8;
       x_start <= 11'd0;
       width <= 11'd0;
       alpha <= 8'hFF;
+    end else begin
+      if (line_load) begin
+        prepare_line <= frame_event ? 11'd0 : event_line + 11'd1;
+      end
+      if (source_load) begin
+        stride <= head_word[47:35];
+        rle_beats <= head_word[59:48];
+      end
+      if (window_load) begin
+        x_start <= head_word[10:0];
+        width <= head_word[26:16];
+      end
+      if (alpha_load) begin
+        alpha <= head_word[7:0];
+      end
+    end
+  end
+
+  // sequence
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      source_address <= 29'd0;
+      format <= FORMAT_PAL8;
       clut_remaining <= 9'd0;
       clut_index <= 8'd0;
       clut_upper <= 1'b0;
@@ -198,7 +239,6 @@ module mdc_dlp (
       end
 
       if (line_event) begin
-        prepare_line <= frame_event ? 11'd0 : event_line + 11'd1;
         line_ready <= 1'b0;
         if (state == STATE_PARK) begin
           state <= STATE_RUN;
@@ -223,8 +263,6 @@ module mdc_dlp (
           OP_NOP: ;
           OP_SOURCE: begin
             source_address <= head_word[31:3];
-            stride <= head_word[47:35];
-            rle_beats <= head_word[59:48];
           end
           OP_FORMAT: begin
             if (head_word[2:0] <= FORMAT_DYUV) begin
@@ -233,13 +271,8 @@ module mdc_dlp (
               list_error <= 1'b1;
             end
           end
-          OP_WINDOW: begin
-            x_start <= head_word[10:0];
-            width <= head_word[26:16];
-          end
-          OP_ALPHA: begin
-            alpha <= head_word[7:0];
-          end
+          OP_WINDOW: ;
+          OP_ALPHA: ;
           OP_CLUT: begin
             clut_index <= head_word[7:0];
             clut_remaining <= head_word[16:8];
@@ -289,14 +322,27 @@ module mdc_dlp (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clut_write_valid <= 1'b0;
-      clut_write_index <= 8'd0;
-      clut_write_data <= 32'd0;
     end else if (clut_emit) begin
       clut_write_valid <= 1'b1;
-      clut_write_index <= clut_index;
-      clut_write_data <= clut_upper ? head_word[63:32] : head_word[31:0];
     end else if (clut_write_ready) begin
       clut_write_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      clut_write_index <= 8'd0;
+      clut_write_data <= 32'd0;
+    end else if (clut_load) begin
+      clut_write_index <= clut_index;
+      clut_write_data <= clut_upper ? head_word[63:32] : head_word[31:0];
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (rst_n) begin
+      list_state_gated: assert (gate_enable || !(head_load || next_load || line_load || source_load || window_load ||
+                                                alpha_load || clut_load));
     end
   end
 

@@ -5,6 +5,7 @@ module mdc_line_buffer #(
     parameter LANES = (DECODE_WIDTH > 2) ? 2 : 1
 ) (
     input                     clk,
+    input                     clk_core,
     input                     rst_n,
 
     // decoder write side
@@ -80,12 +81,15 @@ module mdc_line_buffer #(
     wire [1:0] read_bank = read_split[1:0];
 
     // macros
+    // The macros and their capture registers are clocked by the ungated core clock, so that no gate sits in
+    // front of them. Their chip selects come from the decoder and the mixer, which assert none while clk is
+    // stopped.
     wire [31:0] ram_read_data0;
     wire [31:0] ram_read_data1;
     wire [31:0] ram_read_data2;
 
     mdc_sram_512x32 u_ram0 (
-        .clk           (clk),
+        .clk           (clk_core),
         .write_enable  (ram_write_enable[0]),
         .write_mask    (ram_write_mask[3:0]),
         .write_address (ram_write_address[8:0]),
@@ -96,7 +100,7 @@ module mdc_line_buffer #(
     );
 
     mdc_sram_512x32 u_ram1 (
-        .clk           (clk),
+        .clk           (clk_core),
         .write_enable  (ram_write_enable[1]),
         .write_mask    (ram_write_mask[7:4]),
         .write_address (ram_write_address[17:9]),
@@ -107,7 +111,7 @@ module mdc_line_buffer #(
     );
 
     mdc_sram_512x32 u_ram2 (
-        .clk           (clk),
+        .clk           (clk_core),
         .write_enable  (ram_write_enable[2]),
         .write_mask    (ram_write_mask[11:8]),
         .write_address (ram_write_address[26:18]),
@@ -123,7 +127,7 @@ module mdc_line_buffer #(
     reg [31:0] read_capture1;
     reg [31:0] read_capture2;
 
-    always @(posedge clk) begin
+    always @(posedge clk_core) begin
         read_capture0 <= ram_read_data0;
         read_capture1 <= ram_read_data1;
         read_capture2 <= ram_read_data2;

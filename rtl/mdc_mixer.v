@@ -3,6 +3,7 @@ module mdc_mixer (
     input         clk_core,
     input         clk_plane0,
     input         clk_plane1,
+    input  [1:0]  gate_enable,
     input         core_link_pix_rst_n,
 
     // line events and registers
@@ -158,6 +159,8 @@ module mdc_mixer (
 
     mdc_mixer_plane u_plane0 (
         .clk                 (clk_plane0),
+        .clk_core            (clk_core),
+        .gate_enable         (gate_enable[0]),
         .rst_n               (core_link_pix_rst_n),
         .line_event          (line_event),
         .event_half          (event_line[0]),
@@ -186,6 +189,8 @@ module mdc_mixer (
     // Plane 1 is blended over plane 0's result, which is not known yet, so its difference is taken to zero.
     mdc_mixer_plane u_plane1 (
         .clk                 (clk_plane1),
+        .clk_core            (clk_core),
+        .gate_enable         (gate_enable[1]),
         .rst_n               (core_link_pix_rst_n),
         .line_event          (line_event),
         .event_half          (event_line[0]),

@@ -1,6 +1,8 @@
 // Mixer plane stages
 module mdc_mixer_plane (
     input             clk,
+    input             clk_core,
+    input             gate_enable,
     input             rst_n,
 
     // line state
@@ -60,18 +62,23 @@ module mdc_mixer_plane (
     reg [10:0] line_limit;
     reg [11:0] pixel_index;
 
+    // load the banks of the ungated clock only while the plane clock runs
+    // Each of them has a gate of its own, which must not sit behind the plane gate.
+    wire line_load = gate_enable && line_event;
+    wire index_load = gate_enable && (line_event || issue);
+
     // take the plane state at the line event
     wire [8:0]  weight = {1'b0, line_alpha} + {8'd0, line_alpha[7]};
     wire [10:0] decoded_limit = (decoded_count < line_width) ? decoded_count : line_width;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
             line_dyuv <= 1'b0;
             line_weight <= 9'd0;
             line_weight_x3 <= 11'd0;
             line_limit <= 11'd0;
             buffer_read_half <= 1'b0;
-        end else if (line_event) begin
+        end else if (line_load) begin
             line_dyuv <= (line_format == FORMAT_DYUV);
             line_weight <= weight;
             line_weight_x3 <= {2'd0, weight} + {1'b0, weight, 1'b0};
@@ -81,13 +88,21 @@ module mdc_mixer_plane (
     end
 
     // step the plane pixel index with the screen position
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n)
             pixel_index <= 12'd0;
-        else if (line_event)
-            pixel_index <= 12'd0 - {1'b0, line_x_start};
-        else if (issue)
-            pixel_index <= pixel_index + 12'd1;
+        else if (index_load) begin
+            if (line_event)
+                pixel_index <= 12'd0 - {1'b0, line_x_start};
+            else
+                pixel_index <= pixel_index + 12'd1;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (rst_n) begin
+            plane_state_gated: assert (gate_enable || !(line_load || index_load));
+        end
     end
 
     wire visible = !pixel_index[11] && (pixel_index[10:0] < line_limit);

@@ -5,6 +5,7 @@ module mdc_sync_fifo #(
   parameter ALMOST_FULL_LEVEL = DEPTH
 ) (
   input                      clk,
+  input                      clk_core,
   input                      rst_n,
   input                      clear,
   input                      write_valid,
@@ -62,11 +63,17 @@ module mdc_sync_fifo #(
     end
   end
 
-  // storage
-  always @(posedge clk) begin
+  // storage words
+  // The words are clocked by the ungated core clock, so that the gate that synthesis infers for each word is
+  // the only gate in front of it. The writer must never assert write_valid while clk is stopped.
+  always @(posedge clk_core) begin
     if (write_accept) begin
       memory[write_address[ADDRESS_WIDTH-1:0]] <= write_data;
     end
+  end
+
+  // read register
+  always @(posedge clk) begin
     read_data <= memory[read_address_next[ADDRESS_WIDTH-1:0]];
   end
 

@@ -327,6 +327,7 @@ module misty_dc #(
     .DEPTH (8)
   ) u_list_buffer0 (
     .clk         (clk_plane0),
+    .clk_core    (clk_core),
     .rst_n       (core_rst_n),
     .clear       (frame_event),
     .write_valid (buffer_write_valid[0]),
@@ -344,6 +345,7 @@ module misty_dc #(
     .DEPTH (32)
   ) u_pixel_buffer0 (
     .clk         (clk_plane0),
+    .clk_core    (clk_core),
     .rst_n       (core_rst_n),
     .clear       (line_event),
     .write_valid (buffer_write_valid[1]),
@@ -358,6 +360,8 @@ module misty_dc #(
 
   mdc_dlp u_dlp0 (
     .clk              (clk_plane0),
+    .clk_core         (clk_core),
+    .gate_enable      (plane_clock_enable[0]),
     .rst_n            (core_rst_n),
     .plane_on         (plane_on[0]),
     .event_coming     (event_coming),
@@ -395,6 +399,8 @@ module misty_dc #(
     .DECODE_WIDTH (DECODE_WIDTH)
   ) u_decoder0 (
     .clk           (clk_plane0),
+    .clk_core      (clk_core),
+    .gate_enable   (plane_clock_enable[0]),
     .rst_n         (core_rst_n),
     .line_event    (line_event),
     .event_active  (event_active),
@@ -419,6 +425,7 @@ module misty_dc #(
     .DECODE_WIDTH (DECODE_WIDTH)
   ) u_line_buffer0 (
     .clk          (clk_plane0),
+    .clk_core     (clk_core),
     .rst_n        (core_rst_n),
     .write_half   (buffer_write_half0),
     .write_word   (buffer_write_word0),
@@ -472,6 +479,7 @@ module misty_dc #(
     .DEPTH (8)
   ) u_list_buffer1 (
     .clk         (clk_plane1),
+    .clk_core    (clk_core),
     .rst_n       (core_rst_n),
     .clear       (frame_event),
     .write_valid (buffer_write_valid[2]),
@@ -489,6 +497,7 @@ module misty_dc #(
     .DEPTH (32)
   ) u_pixel_buffer1 (
     .clk         (clk_plane1),
+    .clk_core    (clk_core),
     .rst_n       (core_rst_n),
     .clear       (line_event),
     .write_valid (buffer_write_valid[3]),
@@ -503,6 +512,8 @@ module misty_dc #(
 
   mdc_dlp u_dlp1 (
     .clk              (clk_plane1),
+    .clk_core         (clk_core),
+    .gate_enable      (plane_clock_enable[1]),
     .rst_n            (core_rst_n),
     .plane_on         (plane_on[1]),
     .event_coming     (event_coming),
@@ -540,6 +551,8 @@ module misty_dc #(
     .DECODE_WIDTH (DECODE_WIDTH)
   ) u_decoder1 (
     .clk           (clk_plane1),
+    .clk_core      (clk_core),
+    .gate_enable   (plane_clock_enable[1]),
     .rst_n         (core_rst_n),
     .line_event    (line_event),
     .event_active  (event_active),
@@ -564,6 +577,7 @@ module misty_dc #(
     .DECODE_WIDTH (DECODE_WIDTH)
   ) u_line_buffer1 (
     .clk          (clk_plane1),
+    .clk_core     (clk_core),
     .rst_n        (core_rst_n),
     .write_half   (buffer_write_half1),
     .write_word   (buffer_write_word1),
@@ -576,6 +590,20 @@ module misty_dc #(
     .read_data    (buffer1_read_data)
   );
 
+  // no return-buffer write and no line-buffer access while a plane clock is stopped
+  // The return buffers' words and the line-buffer SRAMs are clocked by the ungated core clock, so their
+  // writers must hold these enables low. Each SRAM chip select is one of these enables and its bank decode.
+  always @(posedge clk_core) begin
+    if (core_rst_n) begin
+      return_buffer0_write_gated: assert (plane_clock_enable[0] || buffer_write_valid[1:0] == 2'b00);
+      return_buffer1_write_gated: assert (plane_clock_enable[1] || buffer_write_valid[3:2] == 2'b00);
+      line_buffer0_write_gated: assert (plane_clock_enable[0] || buffer_write_enable0 == {LANES{1'b0}});
+      line_buffer1_write_gated: assert (plane_clock_enable[1] || buffer_write_enable1 == {LANES{1'b0}});
+      line_buffer0_read_gated: assert (plane_clock_enable[0] || !buffer0_read_enable);
+      line_buffer1_read_gated: assert (plane_clock_enable[1] || !buffer1_read_enable);
+    end
+  end
+
   // CLUTs
   wire clut_slot;
   wire clut_idle;
@@ -583,6 +611,8 @@ module misty_dc #(
 
   mdc_clut u_clut0 (
     .clk              (clk_plane0),
+    .clk_core         (clk_core),
+    .gate_enable      (plane_clock_enable[0]),
     .rst_n            (core_rst_n),
     .clut_write_valid (clut_write_valid0),
     .clut_write_ready (clut_write_ready0),
@@ -600,6 +630,8 @@ module misty_dc #(
 
   mdc_clut u_clut1 (
     .clk              (clk_plane1),
+    .clk_core         (clk_core),
+    .gate_enable      (plane_clock_enable[1]),
     .rst_n            (core_rst_n),
     .clut_write_valid (clut_write_valid1),
     .clut_write_ready (clut_write_ready1),
@@ -624,6 +656,7 @@ module misty_dc #(
     .clk_core            (clk_core),
     .clk_plane0          (clk_plane0),
     .clk_plane1          (clk_plane1),
+    .gate_enable         (plane_clock_enable),
     .core_link_pix_rst_n (core_link_pix_rst_n),
     .line_event          (line_event),
     .event_active        (event_active),
