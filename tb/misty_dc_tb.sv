@@ -15,6 +15,7 @@ module misty_dc_tb;
   // bench sizes and margins
   localparam real INPUT_DELAY_NS = 1.0;
   localparam int MEMORY_WORDS = 65536;
+  localparam logic [63:0] PLACE_FILL = 64'hA5C3_5A3C_A5C3_5A3C;
   localparam int PROGRAM_LINES = 4096;
   localparam int EXPECTED_WORDS = 1 << 21;
   localparam int APB_TIMEOUT_CYCLES = 200;
@@ -164,6 +165,8 @@ module misty_dc_tb;
 
   // fabric memory, program and expected frames
   logic [63:0] memory [0:MEMORY_WORDS-1];
+  logic [63:0] placed_scan [0:MEMORY_WORDS-1];
+  bit memory_placed [0:MEMORY_WORDS-1];
   logic [127:0] program_memory [0:PROGRAM_LINES-1];
   logic [31:0] expected_memory [0:EXPECTED_WORDS-1];
   int expected_words_loaded = 0;
@@ -849,6 +852,11 @@ module misty_dc_tb;
           axi_rvalid <= #(INPUT_DELAY_NS) 1'b1;
           axi_rid <= #(INPUT_DELAY_NS) picked[1:0];
           axi_rdata <= #(INPUT_DELAY_NS) memory[byte_address[18:3]];
+          // a line's pixels lie in words that the case places, so a pixel beat never reads past them
+          if (picked[0])
+            pixel_word_placed: assert (memory_placed[byte_address[18:3]])
+              else fail($sformatf("ARID %0d reads word 0x%04h, which the case does not place", picked,
+                                  byte_address[18:3]));
           axi_rlast <= #(INPUT_DELAY_NS) (burst.sent + 1 == burst.beats);
           axi_rresp <= #(INPUT_DELAY_NS) (byte_address >= error_start && byte_address < error_end) ? 2'b10 : 2'b00;
         end else begin
@@ -1574,6 +1582,15 @@ module misty_dc_tb;
       $fclose(file);
       $readmemh(name, memory);
     end
+
+    // mark the words that the file places, by loading it again over a fill that differs from zero
+    for (int index = 0; index < MEMORY_WORDS; index++)
+      placed_scan[index] = PLACE_FILL;
+    if (file != 0)
+      $readmemh(name, placed_scan);
+    for (int index = 0; index < MEMORY_WORDS; index++)
+      memory_placed[index] = placed_scan[index] != PLACE_FILL || memory[index] != 64'd0;
+
     name = {case_folder, "/expected.hex"};
     file = $fopen(name, "r");
     if (file != 0) begin
