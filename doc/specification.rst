@@ -47,20 +47,23 @@ mdc_regs           core       registers, slot table, interrupts, line-event
                               receiver, timing-register handshake, plane
                               enable sequencing
 mdc_fetch_arbiter  core       AXI4 read master, budgets, burst issue, drain
-mdc_sync_fifo      plane      return buffers, two per plane
-mdc_dlp            plane      display-list processor, one per plane
-mdc_decoder        plane      format decoder, one per plane
-mdc_line_buffer    plane      three 512x32 SRAMs per plane
-mdc_clut           plane      one 256x32 SRAM per plane with its write queue
-mdc_mixer          core       line control, background and blend stages
-mdc_mixer_plane    plane      per-plane read, CLUT and alpha stages
+mdc_sync_fifo      both       return buffers, two per plane
+mdc_dlp            both       display-list processor, one per plane
+mdc_decoder        both       format decoder, one per plane
+mdc_line_buffer    both       three 512x32 SRAMs per plane
+mdc_clut           both       one 256x32 SRAM per plane with its write queue
+mdc_mixer          both       line control, background and blend stages
+mdc_mixer_plane    both       per-plane read, CLUT and alpha stages
 mdc_async_fifo     core, pix  output FIFO with Gray pointers
 mdc_timing_gen     pix        timing registers, counters, syncs, output side
 ================== ========== ===============================================
 
-"plane" is the plane's gated core clock. The wrappers ``mdc_sram_512x32``,
-``mdc_sram_256x32``, ``mdc_clock_gate``, ``mdc_sync`` and ``mdc_reset_sync``
-hold every SRAM, clock gate and synchronizer.
+"Both" means the plane's gated core clock and the ungated core clock. The
+register banks that synthesis gives a gate of their own, the SRAMs and the
+capture registers are on the ungated one (see Clock gating and the clock
+tree). The wrappers ``mdc_sram_512x32``, ``mdc_sram_256x32``,
+``mdc_clock_gate``, ``mdc_sync`` and ``mdc_reset_sync`` hold every SRAM, clock
+gate and synchronizer.
 
 Line budget
 -----------
@@ -168,21 +171,82 @@ Every SRAM gives its read data after the falling edge of the cycle in which
 it samples the address. Its output is therefore captured by registers next to
 its pins at the next rising edge, and nothing else follows it in that half
 cycle. The capture registers have no enable, so synthesis puts no clock gate
-in front of them.
+in front of them, and they and the SRAMs are clocked by the ungated core
+clock.
 
 Clock gating and the clock tree
 -------------------------------
 
-Each plane has one clock gate (``sky130_fd_sc_hd__sdlclkp``) at the first
-branch of the core clock trunk. It stops the plane's list processor, return
-buffers, decoder, line-buffer and CLUT ports and the mixer's per-plane stages
-while the plane is off. The gate opens at the frame event at which the plane
-is switched on, and closes after the plane's beats in flight have been
-drained once it is switched off. Synthesis infers finer gates for register
-banks with a common enable, but never in front of the capture registers or the
-SRAM clock pins. In idle (both planes off), the core clock reaches only the
-arbiter's control, the registers, the mixer's background stage and the FIFO's
-write side.
+Each plane has one clock gate (``sky130_fd_sc_hd__sdlclkp``, ``u_plane0_gate``
+and ``u_plane1_gate``) at the first branch of the core clock trunk, enabled by
+the plane's bit of ``plane_clock_enable`` in ``mdc_regs``. The gate opens at the
+frame event at which the plane is switched on, and closes after the plane's
+beats in flight have been drained once it is switched off.
+
+Synthesis infers a finer gate for every register bank of at least 8
+flip-flops that share an enable (``CLOCK_GATE_MIN_REGISTERS``). No sink sits
+behind two gates in series, because each gate costs about 0.5 ns of the
+3.5 ns insertion budget at the slow corner. A bank that gets its own gate is
+therefore clocked by the ungated core clock, and so are the SRAM clock pins and
+the capture registers, which have no gate in front of them. The plane gate
+keeps the rest of its plane, the registers that load in every cycle.
+
+=============== ======= ================== ========== ==================================
+Sinks           Clock   Gate in front      Flip-flops Content
+=============== ======= ================== ========== ==================================
+plane stages    plane   plane gate         1,068      return buffers' pointers, flags and
+                                                      read registers, list processor and
+                                                      decoder control, CLUT queue
+                                                      pointers and table write register,
+                                                      line-buffer read select, mixer
+                                                      per-plane pipeline
+banks           core    its own inferred   9,091      in the planes (7,352): return
+                        gate                          buffers' words, CLUT queue words,
+                                                      list processor's command words,
+                                                      shadow registers, line number and
+                                                      CLUT write register, decoder's word
+                                                      window and counts, mixer per-plane
+                                                      line state and pixel index; in the
+                                                      rest: output FIFO storage, fetch
+                                                      arbiter, registers, mixer line
+                                                      control
+core registers  core    none               151        registers that load in every cycle,
+                                                      reset synchronizers
+read path       core    none               256        capture registers, and the 16 SRAM
+                                                      clock pins
+=============== ======= ================== ========== ==================================
+
+The flip-flop counts are those of run 028's synthesis, in which no inferred
+gate takes its clock from a plane gate.
+
+A bank on the ungated clock must never be written while its plane's gate
+enable is low, so that its own gate stays closed in idle and the bank holds its
+value as it would behind the plane gate. The same rule holds for the chip
+select of every SRAM port. The design keeps it in two ways:
+
+- The fetch arbiter writes a return buffer only for a beat of a burst that it
+  issued. It issues none for a plane that is off, and the plane's gate closes
+  only once the beats in flight have arrived, which the arbiter discards after
+  the frame event that switched the plane off. The decoder's output flags,
+  which drive the line buffers' write selects, are cleared at the line event,
+  before the gate can close. The mixer reads a plane's line buffer and CLUT
+  only while that plane was on at the last line event.
+- A bank whose enable comes from its plane's own state (list processor,
+  decoder, mixer per-plane stages, CLUT queue words) loads only when that
+  enable and the gate enable are both high. The CLUT's table write register
+  stays on the plane clock, and its chip select is taken with the gate enable,
+  so that a write held when the gate closes is applied when it opens again.
+  Such a bank changes in exactly the cycles in which it would change behind the
+  plane gate, because the gate passes an edge only when its enable was high in
+  the cycle before, and ``plane_clock_enable`` is a register on the same clock.
+
+While a switched-off plane is drained, its gate enable stays high, so its
+units run as before and the arbiter drops the arriving beats. In ``scan_mode``
+every gate, the inferred ones included, is forced open. In idle (both planes
+off) the core clock reaches the arbiter's control, the registers, the mixer's
+line control and background stage, the FIFO's write side, the clock pins of
+the closed inferred gates, the 16 SRAM clock pins and the 256 capture
+registers.
 
 The core clock enters on the north edge beside the AXI pins. The path from
 that pin to the farthest capture registers in the south channel is about
@@ -197,12 +261,10 @@ skew is held to 0.6 ns over every core-clock sink, SRAM clock pins included.
 flow/scripts/clock_trunk.tcl draws that trunk (``CLOCK_TRUNK=1``): a
 clkbuf_16 at the pin, one at the channel mouth with the AXI leaf, and stages
 of at most 450 um to each plane gate, which it moves to the centre of its
-plane's sinks, and to the centre of the other ungated sinks. The tree builder
-adds only the leaf trees below those points. Note that a return-buffer word
-sits behind two gates, its plane gate and the gate that synthesis infers for
-the word, and each level of the tree builder's leaf tree costs about 0.6 ns
-at the slow corner. scripts/clock_insertion.tcl measures insertion and skew
-over every core-clock sink at each corner and mode.
+plane's sinks, and to the centre of the other ungated sinks, among which are
+the inferred gates. Each level of the tree builder's leaf tree costs about
+0.6 ns at the slow corner. scripts/clock_insertion.tcl measures insertion and
+skew over every core-clock sink at each corner and mode.
 
 The flow uses the stock tree builder (``CLOCK_TRUNK=0``), which misses the
 skew limit by less than the drawn trunk. Its leaves and delay buffers are

@@ -126,6 +126,11 @@ registers    Reset values, read and write, PSLVERR cases, W1C and ``irq``
 crossings    Resets at the minimum length swept over the cycles of a transfer
 ============ =======================================================================
 
+The ``workload`` run holds the fabric to the read latency that the interface
+specification assumes: the first beat of every burst arrives within 96 core
+cycles of its address, and 400 beats are granted per 720p line. In run 028 it
+printed ``FIGURE lost_pixels 0``, with 30,720 pixels of three frames compared.
+
 To build and run the bench without sign-off, compile the RTL of
 ``design.json`` with the kit's SRAM models, with ``VERBOSE`` set to 0 in a
 copy outside the repository, and the kit's cell models for the clock gate:
@@ -157,7 +162,10 @@ AXI                 ``axi_arvalid`` is held until ``axi_arready``, with ARID,
                     were issued since the last line event fit its return buffer,
                     and all its beats in flight fit twice the buffer.
                     ``axi_arvalid`` and ``axi_rready`` are low in reset, and
-                    ``axi_rready`` is high from the sixth cycle after it.
+                    ``axi_rready`` is high from the sixth cycle after it. A
+                    pixel beat (ARID 1 or 3) reads only words that the case's
+                    ``memory.hex`` places, because a line's pixels never lie
+                    past them.
 APB                 ``apb_pready`` is low in reset, and ``apb_pslverr`` is high only
                     with ``apb_pready``. An access takes at least three ACCESS
                     cycles unless it is refused while the core is in reset. A read
@@ -180,10 +188,98 @@ Every output        Known once reset has acted.
 The bench sees only the ports. The internal checks that the design review
 asks for (the CLUT write window of DR-4 and empty return buffers at each
 restart for DR-1) are therefore covered by the frames that follow, not by
-assertions. The clear of IRQ_STATUS in the same core cycle as the frame event
-is not visible at the ports either. The sweep of a[4] in REGISTER_CHECK only
-checks that the FRAME bit reads set for every clear before the event and
-clear after it, with a single change between.
+assertions of the bench. The clear of IRQ_STATUS in the same core cycle as the
+frame event is not visible at the ports either. The sweep of a[4] in
+REGISTER_CHECK only checks that the FRAME bit reads set for every clear before
+the event and clear after it, with a single change between.
+
+Assertions in the RTL
+---------------------
+
+The RTL holds the assertions of the clock-gating rule (specification, Clock
+gating and the clock tree): while a plane's gate enable is low, no bank on the
+ungated core clock is written and no SRAM port of the plane is selected. They
+are immediate assertions in blocks of ``clk_core``, checked once the core
+reset has ended, so every bench run evaluates them. A failure stops the run
+with Verilator's ``Assertion failed`` and the run fails. Synthesis removes
+them.
+
+=============================== =================== ===============================
+Assertion (P is the plane)      Module              Enable that must be low while
+                                                    the plane's gate enable is low
+=============================== =================== ===============================
+``return_bufferP_write_gated``  ``misty_dc``        the arbiter's write valid of the
+                                                    plane's two return buffers
+``line_bufferP_write_gated``    ``misty_dc``        the decoder's write enable, which
+                                                    selects the line-buffer SRAMs'
+                                                    write ports
+``line_bufferP_read_gated``     ``misty_dc``        the mixer's read enable, which
+                                                    selects their read ports
+``queue_write_gated``           ``mdc_clut``        the write of a CLUT queue word
+``table_write_gated``           ``mdc_clut``        the CLUT SRAM's write chip select
+``table_read_gated``            ``mdc_clut``        the CLUT SRAM's read chip select
+``list_state_gated``            ``mdc_dlp``         the loads of the list processor's
+                                                    banks on the ungated clock
+``decode_state_gated``          ``mdc_decoder``     the loads of the decoder's banks
+                                                    on the ungated clock
+``plane_state_gated``           ``mdc_mixer_plane`` the loads of the line state and
+                                                    pixel index
+=============================== =================== ===============================
+
+The return-buffer, line-buffer and CLUT read assertions check the arbiter,
+the decoder and the mixer, which drive those enables without reference to the
+gate. The others check banks whose loads the RTL takes with the gate enable,
+and hold that qualification in place.
+
+Each assertion was seen to fail once. A copy of the RTL outside the
+repository was given twelve faults, each switched on by its own plusarg, and
+built as above. Nine of them force an enable high at a line or frame event,
+which comes while both planes are off in the ``idle`` run, and three leave the
+gate enable out of a bank's load. With no fault on, the ``idle`` run passed,
+and with each fault on, the run stopped at the first line or frame event after
+reset:
+
+=============================== ======================================= ======= ===================
+Assertion                       Fault in the copy                       Run     Failed at
+=============================== ======================================= ======= ===================
+``return_buffer0_write_gated``  plane 0 pixel buffer's write valid      idle    19,601 ns
+                                also set by the line event
+``return_buffer1_write_gated``  plane 1 list buffer's write valid also  idle    197,376 ns
+                                set by the frame event
+``line_buffer0_write_gated``    decoder 0's write enable also set by    idle    19,601 ns
+                                the line event
+``line_buffer1_write_gated``    decoder 1's, the same                   idle    19,601 ns
+``line_buffer0_read_gated``     mixer's plane 0 read enable also set    idle    19,601 ns
+                                by the line event
+``line_buffer1_read_gated``     plane 1's, the same                     idle    19,601 ns
+``queue_write_gated``           queue word write also set by the line   idle    19,601 ns
+                                event (``u_clut1``)
+``table_write_gated``           table write chip select also set by     idle    19,601 ns
+                                the line event (``u_clut1``)
+``table_read_gated``            CLUT 0's read chip select also set by   idle    19,601 ns
+                                the line event
+``plane_state_gated``           gate enable left out of the line        idle    19,601 ns
+                                state's load (``u_plane0``)
+``list_state_gated``            gate enable left out of the line        idle    19,601 ns
+                                number's load (``u_dlp0``)
+``decode_state_gated``          gate enable left out of the counts'     idle    19,601 ns
+                                load (``u_decoder0``)
+=============================== ======================================= ======= ===================
+
+One line of the output, for ``list_state_gated``::
+
+   [19601000] %Error: mdc_dlp.v:347: Assertion failed in misty_dc_tb.dut.u_dlp0.list_state_gated: 'assert' failed.
+
+A first fault for ``return_buffer1_write_gated``, plane 0's beats written to
+plane 1's buffers by a swapped ARID decode, did not reach the assertion in the
+``restart`` run. It failed that run on lost pixels and on STATUS, whose
+plane 1 clock bit stayed set, because the swapped beats kept plane 1's drain
+from ending, so its gate never closed.
+
+The reset X-check (``make xcheck``) runs the design in Icarus Verilog from an
+unknown state for its first 200 ns, before any reset, and Icarus prints these
+assertions as failed on the unknown enables there. The X-check judges its five
+steps, which start with the first reset, and passes.
 
 Mutant survivors
 ----------------
@@ -196,7 +292,15 @@ across an APB reset), a plane 0 LATE bit that the list processor never sets
 and a plane 1 CLUT write queue that ignores the slot order (``ramp`` switches
 plane 0 to long CLUT loads so that plane 1's writes queue behind them).
 
-Four remain, and no test at the ports can show them:
+Run 028's draw, on the RTL with the ungated banks, left two new survivors.
+One now fails the bench: bit 6 of plane 1's RLE beat count stuck at 1, which
+fetches 64 more beats for an RLE line. Each of plane 1's RLE lines in
+``formats`` ends its words with the code that passes its width, so the
+decoder dropped the extra words, and the fabric now fails a pixel beat from a
+word that the case does not place. With that check the draw catches 29 of 30
+mutants and 16 of 20 control mutants.
+
+Five remain, and no test at the ports can show them:
 
 ================================ ==============================================
 Survivor                         Reason
@@ -217,4 +321,10 @@ APB link synchronizer bypassed   Not decided by the specification. The first
                                  access after ``rst_apb_n`` is sent one cycle
                                  earlier, or sent twice when it repeats the
                                  same idempotent access.
+``u_plane0_gate`` GATE at 1      Equivalent at the ports. Plane 0's clock then
+                                 runs while the plane is off, which costs only
+                                 power: the plane's units do nothing while it is
+                                 off, the frame event that switches it on
+                                 restarts them, and its banks on the ungated
+                                 clock still load only with the gate enable.
 ================================ ==============================================

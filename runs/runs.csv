@@ -20,3 +20,4 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 026,2026-12-25,base,synthesis,,,,,,395851,rtl check passes on the synthesized netlist with -nofsm -nordff (7 of 7 items); 45923 cells
 027,2026-12-25,base,GDS and whole sign-off,-5.715,,-1.771,100565,88601,571813,committed flow at 8026c47; three detailed-route passes leave 54197 router violations and 63522 shorts; rtl passes; IR 1.63%; idle power 22.0%; clock 11.50 ns and 4.78 ns
 027,2026-12-25,b,GDS and whole sign-off,-3.416,,-0.604,82939,79989,546120,same flow; two detailed-route passes leave 50543 router violations and 56932 shorts; IR 2.52%; clock 11.14 ns and 5.41 ns; SIGNOFF OPEN
+028,2026-12-25,base,synthesis,,,,,,397037,RTL freeze moves to 972df87: banks with their own gates plus SRAMs and capture registers on clk_core; no inferred gate behind a plane gate (was 142); 46105 cells; bench 12 of 12 with lost_pixels 0; mutants 29 of 30 and 16 of 20
