@@ -112,6 +112,11 @@ The ``idle`` run passed (two frames, 15,360 pixels, none lost) and the
 ``workload`` run printed ``FIGURE lost_pixels 0`` over three frames (30,720
 pixels) at the fabric latency of 96 core cycles and 400 beats granted per line.
 
+The RTL of 972df87 was also merged, outside the repository, with the second
+floorplan's flow (9274f7c) and taken through ``make flow-ci REVISION=b``. The
+flow's CI check and the floorplan check passed, with a starting utilization of
+46.97% (464,773 um2 of scan-replaced cells).
+
 Not run
 -------
 
