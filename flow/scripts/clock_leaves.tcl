@@ -25,7 +25,7 @@ proc leaf_groups {items size} {
 
 # add a buffer of the given master at the centre of a group, or at the point given, drive it from the net from,
 # and move the group onto it
-proc leaf_buffer {name master from group {point {}}} {
+proc leaf_buffer {name master from group {point {}} {anywhere 0}} {
     set block [ord::get_db_block]
     set x 0.0
     set y 0.0
@@ -39,7 +39,7 @@ proc leaf_buffer {name master from group {point {}}} {
         lassign $point x y
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    place_near $buffer $x $y
+    place_near $buffer $x $y $anywhere
     set net [odb::dbNet_create $block ${name}_clk]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $from
@@ -122,7 +122,7 @@ proc build_leaves {net prefix} {
         lappend level2 [leaf_buffer ${prefix}_l2_[incr index] sky130_fd_sc_hd__clkbuf_8 $net $group]
     }
     foreach leaf $leaves {
-        lappend level2 [leaf_buffer ${prefix}_l2_[incr index] sky130_fd_sc_hd__clkbuf_16 $net [list $leaf]]
+        lappend level2 [leaf_buffer ${prefix}_l2_[incr index] sky130_fd_sc_hd__clkbuf_16 $net [list $leaf] {} 1]
     }
 
     # L1 over the leaves and the small gates, L0 over L1 and the large gates

@@ -3,17 +3,20 @@ source [file join [file dirname [info script]] place_hooks.tcl]
 source [file join [file dirname [info script]] floorplan_plan.tcl]
 set block [ord::get_db_block]
 
-# place an instance with its centre near x, y (um), on a site of the nearest row that holds it
+# place an instance with its centre near x, y (um), on a site of the nearest row that holds it, in the band unless
+# anywhere is given
 # Detailed placement after the tree removes any overlap with the cells already there.
-proc place_near {inst x y} {
+set ::trunk_band [list [expr {round($capture_y1 * $plan_dbu)}] [expr {round($band_top * $plan_dbu)}]]
+proc place_near {inst x y {anywhere 0}} {
     set block [ord::get_db_block]
     set plan_dbu [expr {double([$block getDbUnitsPerMicron])}]
     set master [$inst getMaster]
     set width [$master getWidth]
     set best {}
+    lassign $::trunk_band band_y0 band_y1
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {[$box xMax] - [$box xMin] < $width} {
+        if {[$box xMax] - [$box xMin] < $width || (!$anywhere && ([$box yMin] < $band_y0 || [$box yMax] > $band_y1))} {
             continue
         }
         set site [[$row getSite] getWidth]
@@ -31,10 +34,10 @@ proc place_near {inst x y} {
 }
 
 # add a clkbuf_16 named name at x, y, driven by the net from, and return the net that it drives
-proc add_buffer {name from x y} {
+proc add_buffer {name from x y {anywhere 0}} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
-    place_near $buffer $x $y
+    place_near $buffer $x $y $anywhere
     set output [odb::dbNet_create $block ${name}_clk]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $from
@@ -178,7 +181,7 @@ set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $plan_dbu}]
 set mouth_x [expr {([lindex $axi_window 0] + [lindex $axi_window 1]) / 2}]
 set mouth_y [expr {$band_top - 6.0}]
-set pin_net [add_buffer clock_trunk_pin $root $pin_x [expr {($north_top + $core_y1) / 2}]]
+set pin_net [add_buffer clock_trunk_pin $root $pin_x [expr {($north_driver_y1 + $core_y1) / 2}] 1]
 set mouth_net [add_buffer clock_trunk_mouth $pin_net $mouth_x $mouth_y]
 set tap_nets {}
 set tap_points {}

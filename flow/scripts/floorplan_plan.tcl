@@ -102,7 +102,12 @@ set north_driver_y0 [expr {$core_y0 + ceil(($north_top + 2.0 - $core_y0) / 2.72)
 set north_driver_y1 [expr {$north_driver_y0 + $driver_rows * 2.72}]
 set south_driver_y1 [expr {$core_y0 + floor(($south_bottom - 2.0 - $core_y0) / 2.72) * 2.72}]
 set south_driver_y0 [expr {$south_driver_y1 - $driver_rows * 2.72}]
-set driver_boxes [list [list $core_x0 $north_driver_y0 $core_x1 $north_driver_y1] [list $core_x0 $south_driver_y0 $core_x1 $south_driver_y1]]
+# The north driver rows stop 30 um short of the AXI channel on both sides, so that the AXI port buffers are
+# legalized at the channel's mouth and not over the macros beside it.
+set driver_boxes [list \
+    [list $core_x0 $north_driver_y0 [expr {[lindex $axi_window 0] - 30.0}] $north_driver_y1] \
+    [list [expr {[lindex $axi_window 1] + 30.0}] $north_driver_y0 $core_x1 $north_driver_y1] \
+    [list $core_x0 $south_driver_y0 $core_x1 $south_driver_y1]]
 
 # routing-only areas: no rows, a hard placement blockage over each
 # Each is a box {x0 y0 x1 y1}. The capture rows of the covered south macros are left out of the CLUT channel.
@@ -121,8 +126,11 @@ if {$clock_bterm ne "NULL" && [llength [$clock_bterm getBPins]] && [[lindex [$cl
     set clock_hole [list [expr {$clock_pin_x - 12.0}] $north_driver_y1 [expr {$clock_pin_x + 12.0}] $core_y1]
     lappend routing_boxes [list $core_x0 $north_driver_y1 [lindex $clock_hole 0] $core_y1]
     lappend routing_boxes [list [lindex $clock_hole 2] $north_driver_y1 $core_x1 $core_y1]
+    lappend routing_boxes [list [expr {[lindex $axi_window 0] - 30.0}] $north_top [lindex $clock_hole 0] $north_driver_y1]
+    lappend routing_boxes [list [lindex $clock_hole 2] $north_top [expr {[lindex $axi_window 1] + 30.0}] $north_driver_y1]
 } else {
     lappend routing_boxes [list $core_x0 $north_driver_y1 $core_x1 $core_y1]
+    lappend routing_boxes [list [expr {[lindex $axi_window 0] - 30.0}] $north_top [expr {[lindex $axi_window 1] + 30.0}] $north_driver_y1]
 }
 lappend routing_boxes [list $core_x0 $core_y0 $core_x1 $south_driver_y0]
 foreach row_box [list [list $north_bottom $north_top] [list $south_bottom $south_top]] {
