@@ -118,6 +118,16 @@ export HOLD_SLACK_MARGIN = 0.15
 # routing
 # Antennas are repaired with diodes in the hook after global routing, with a margin, in place of the stock repair.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# ROUTE_WITH_OVERFLOW = 1 lets global routing end with overflow and stops detailed routing after three passes, so
+# that a layout that does not route yet still reaches GDS for sign-off's figures and the hand-off views. It is
+# off by default: the flow then stops at global routing while overflow remains.
+ROUTE_WITH_OVERFLOW ?= 0
+export ROUTE_WITH_OVERFLOW
+ifeq ($(ROUTE_WITH_OVERFLOW),1)
+  export GLOBAL_ROUTE_ARGS += -allow_congestion
+  export SKIP_INCREMENTAL_REPAIR = 1
+  export DETAILED_ROUTE_END_ITERATION = 2
+endif
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export SKIP_ANTENNA_REPAIR = 1

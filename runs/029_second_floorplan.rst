@@ -41,6 +41,8 @@ run 027, first floorplan (B)     82,939                            81.7% (west) 
 3: as 2, routability-driven      54,989                636         69.1%        -1.44 ns
    placement
 2 on the base revision           33,221     21,285     404         65.7%        +0.01 ns
+4: as 2, with two driver rows    16,070     14,810     214                      +0.23 ns
+   beside each macro row
 ================================ ========== ========== =========== ============ ==========
 
 Attempt 2 on revision B, by layer::
@@ -90,6 +92,25 @@ average, so no placement meets the cap in every square.
 
 The routability-driven placer inflated the cells by 47% and still ended
 with more overflow and 1.4 ns of setup loss, so it stays off.
+
+Attempt 4 gave each edge channel two rows beside its macro row for the SRAM
+input drivers (the channel grew from 19.04 to 24.48 um, the band shrank to
+535.66 um and the CLUT strip to 87.16 um). The repair's drivers then sat
+beside the write edges, and overflow fell to 16,070, with the band's own
+overflow down to 343 west of the CLUTs and 429 in the strip::
+
+   met1            166584        122285           73.41%             4 /  1 / 5580
+   met2            173549        140699           81.07%             1 /  3 / 6311
+   met3            190414        132284           69.47%             4 /  1 / 1207
+   met4            113537         56881           50.10%             1 /  2 / 2649
+   met5             26823         13558           50.55%             1 /  0 /  323
+
+Of the 214 nets that still crossed a macro, twelve were AXI read-data nets
+whose port buffers the legalizer had put into the new driver rows beside the
+AXI channel, over the macros' corners, and a few were clock-gate enables
+whose gate the leaf script had moved to its bank's centre, which fell into
+the capture rows under the CLUTs. The next run keeps the driver rows 30 um
+clear of the AXI channel and the clock cells in the band.
 
 The clock tree
 --------------

@@ -1,8 +1,9 @@
 # Misty-DC core clock leaf trees
 # Sourced by flow/scripts/clock_trunk.tcl with the list of drivers in ::leaf_drivers. Each driver gets the same
-# three levels: clkbuf_16 stages L0 (at most 4 on a driver) and L1 (at most 8 loads each), and clkbuf_8 leaves L2
+# three levels: clkbuf_16 stages L0 and L1 (at most 8 loads each), and clkbuf_8 leaves L2
 # (at most 24 sinks each). An SRAM clock pin gets a clkbuf_16 leaf of its own. Each inferred clock gate on a driver
-# becomes a sdlclkp_4 at the centre of its bank; a bank of more than 16 registers gets one leaf level of its own.
+# becomes a sdlclkp_4 at the centre of its bank; a bank of more than 16 registers gets one level of clkbuf_16 leaves
+# (at most 16 registers each), because a bank's registers spread over much of its slice.
 
 # split a list of {x y item} into groups of at most size items by halving the longer side at the median
 proc leaf_groups {items size} {
@@ -75,8 +76,8 @@ proc build_bank {gate prefix} {
         return 0
     }
     set index 0
-    foreach group [leaf_groups $registers 24] {
-        leaf_buffer ${prefix}_l2_[incr index] sky130_fd_sc_hd__clkbuf_8 $net $group
+    foreach group [leaf_groups $registers 16] {
+        leaf_buffer ${prefix}_l2_[incr index] sky130_fd_sc_hd__clkbuf_16 $net $group
     }
     return $index
 }
@@ -137,7 +138,7 @@ proc build_leaves {net prefix} {
     set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
     lassign [inst_centre $driver] driver_x driver_y
     set index 0
-    foreach group [leaf_groups $level1 [expr {max(2, int(ceil([llength $level1] / 4.0)))}]] {
+    foreach group [leaf_groups $level1 8] {
         incr index
         leaf_buffer ${prefix}_l0_$index sky130_fd_sc_hd__clkbuf_16 $net $group [list [expr {$driver_x + 6.0 * $index}] [expr {$driver_y - 3.0}]]
     }
