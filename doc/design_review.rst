@@ -5,7 +5,10 @@ The architecture was reviewed against the requirements before any design
 work, by engineers who had no part in it. Each row below is a failing case
 that the review showed, with its severity, the fix that the specification now
 carries, and the test or run that covers it. A second reading of the plan
-added the cases R2-1 to R2-4.
+added the cases R2-1 to R2-4. The revision of the utilization definition,
+the clock gating rule, the floorplan and the clock trunk after the first
+layout was read against the requirements in the same way, for faults against
+the budgets, and added DR-13 to DR-17.
 
 Findings
 --------
@@ -114,6 +117,58 @@ Findings
      - The core size is set explicitly. The specification defines
        utilization as cell area over core area less macro area.
      - Floorplan check in CI, which prints both figures for both revisions.
+   * - DR-13
+     - With 25 um edge channels, revision B's band less the CLUTs is about
+       0.79 mm2. The 0.464 mm2 of scan-replaced cells and the first layout's
+       0.086 mm2 of tree, repair and taps fill it to 70%, so a 62% cap leaves
+       B almost nothing for the tree.
+     - high
+     - Edge channels at their wire budget, an area budget of about 0.06 mm2
+       for tree, repair and taps, a density cap of about 62% in the base and
+       66% in B on a 100 um grid, B's cap accepted only after a global route
+       of placed B without overflow.
+     - ``make density`` (scripts/cell_density.tcl) after the tree and repair,
+       and the global-route overflow of both revisions after the tree
+       (flow/scripts/route_estimate.tcl).
+   * - DR-14
+     - Unrotated CLUTs read toward the band's edge, so facing the mixer needs
+       a rotation that leaves a 62 um strip; side by side they cover the read
+       edges of about 1.4 line-buffer macros.
+     - medium
+     - CLUTs unrotated on the band's south edge, read ports toward the strip
+       above them, and a channel under them for the covered macros' read pins,
+       capture registers and the CLUTs' write pins, sized from its budget.
+     - The channel's wire budget in the specification, the floorplan check,
+       and global-route overflow in the channel and the strip.
+   * - DR-15
+     - In revision B a macro row has about 109 um of free width, which the
+       AXI channel, the write-bus riser, the row gap and the row ends nearly
+       use up.
+     - medium
+     - Column widths derived together from their budgets and checked against
+       B's free width before the macro positions are fixed; the ring stays in
+       the die margin.
+     - The floorplan check (columns at their budgeted widths, every AXI pin
+       in its window) and global-route overflow in the columns.
+   * - DR-16
+     - A bank behind an inferred gate on a plane-gated clock sits one gate
+       deeper than the farthest planned sink, over the 3.5 ns cap.
+     - medium
+     - No sink behind two gates: such banks move to the ungated clock with
+       write enables held low while their plane is off; an inferred gate
+       hangs one leaf level higher, in place of a leaf level.
+     - Synthesis counts of gates in series, the bench with its new
+       assertions, mutants and coverage, and the clock check at every corner
+       and mode with the latest sinks listed.
+   * - DR-17
+     - Leaves sized for 150 ps at the typical corner read 240 to 300 ps at
+       the slow corner, where an SDC clock-path limit binds.
+     - medium
+     - An SDC clock-path limit of 0.24 ns at every corner, leaves sized for
+       it at the slow corner, and a leaf buffer of its own for each SRAM clock
+       pin.
+     - ``make clock-slew`` (scripts/clock_slew.tcl) at every clock-tree pin,
+       corner and mode on the final layout, and sign-off's clock-pin slew.
    * - R2-1
      - A list cut off with words in flight lost commands 17 to 25 when the
        beats were discarded and fetching resumed "at the same address".
