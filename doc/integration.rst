@@ -9,8 +9,15 @@ peripheral bus by APB3, and to the video encoder by 24-bit YCbCr with syncs.
 
 The block is not signed off. Both revisions have gone through the whole
 sign-off once (run 027), with SIGNOFF OPEN on each, and the views described
-below come from those unfinished routes. The release note lists what is
-still open.
+below come from those unfinished routes. Run 027 used the first floorplan,
+whose route could not be finished, and the tree builder's clock tree. The
+flow now builds a second floorplan with a clock trunk of its own
+(specification, Floorplan, and Clock gating and the clock tree). The outline
+and the pins in these notes are that floorplan's, from run 030 (the flow at
+commit 55dbf33), which has not yet been through sign-off. The sign-off
+figures (clock insertion, IR drop, idle power and the Liberty models) are
+still run 027's and belong to the first floorplan. The runs records give
+the current flow's figures, and the release note lists what is still open.
 
 AXI read port
 -------------
@@ -112,6 +119,19 @@ every arc. Written by ``make handoff`` from run 027's base database, the slow
 model gives 11.4 ns from ``clk_core`` to ``axi_arvalid`` and the fast model
 4.1 ns.
 
+These figures belong to the first floorplan, in which the tree builder built
+the whole tree below root buffers at the clock pins. The current flow draws
+the core clock's trunk itself. Buffers run from the ``clk_core`` pin to the
+AXI channel's mouth and along the band, and each quarter of the band has a
+clone of each plane gate beside an ungated driver of the same delay, so every
+plane gate sits at the same depth. The AXI boundary registers hang on one
+leaf at the channel's mouth. The SRAM clock pins, the registers that capture
+the SRAMs' read data and every register bank with a clock gate of its own are
+on the ungated core clock (run 028), so no register sits behind two gates.
+That tree has so far been measured only on placed databases, without
+extraction (runs records). Do not balance the fabric to run 027's figures
+either, because the second floorplan's sign-off will replace them.
+
 Resets
 ------
 
@@ -154,24 +174,26 @@ Power
 
 The supply pins are ``VDD`` (1.8 V) and ``VSS``, each a ring at the block's
 boundary: ``VDD`` outside, 5 um wide on met4 along the west and east edges
-and on met5 along the north and south edges, 1.52 um from the die edge, and
-``VSS`` 1.7 um inside it in the same way. Inside the block the rings feed
-met4 and met5 straps and the met1 rails, and the SRAMs' ``vccd1`` and
-``vssd1`` are joined to them. Join the SoC's grid to the rings. The LEF gives
+and on met5 along the north and south edges, 1.52 um inside the west and east
+die edges and 0.40 um inside the north and south edges, and ``VSS`` 1.7 um
+inside it in the same way. Both floorplans have the same rings. Inside the
+block the rings feed met4 and met5 straps and the met1 rails, and the SRAMs'
+``vccd1`` and ``vssd1`` are joined to them. Join the SoC's grid to the rings. The LEF gives
 every ring shape, and the joints between your grid and the rings are the
 feed points of the block's IR-drop analysis.
 
 The block takes 3% of the supply per rail as its share of the static IR drop,
 measured from the ring with 6 mW for each active SRAM. Keep the drop of the
 SoC's grid up to the ring within the rest of the SoC's budget, because the
-two add. In run 027 sign-off measured 1.63% (29.3 mV) in the base and 2.52%
-(45.3 mV) in revision B.
+two add. In run 027, on the first floorplan, sign-off measured 1.63%
+(29.3 mV) in the base and 2.52% (45.3 mV) in revision B.
 
 The standard cells take the following power at tt_025C_1v80 with sign-off's
 extracted parasitics, from the testbench's ``idle`` run (both planes off,
 background and timing running) and ``workload`` run (both planes blending at
 8 bits). The specification's limit is 15% of full load for idle. Both figures
-were made by ``make handoff`` on run 027's final databases.
+were made by ``make handoff`` on run 027's final databases, on the first
+floorplan.
 
 =========== ============ ============= ==========
 Revision    Idle         Full load     Idle share
@@ -181,7 +203,11 @@ B           8.12 mW      34.75 mW      23.4%
 =========== ============ ============= ==========
 
 The idle figure misses the limit because the tree builder's balancing
-buffers ahead of the plane clock gates toggle in idle.
+buffers ahead of the plane clock gates toggle in idle. In the current flow
+the plane gates hang directly on the shared trunk, with no balancing buffers
+ahead of them, but the SRAM clock pins, the capture registers and the clock
+pins of the closed register-bank gates now stay clocked in idle (run 028).
+The current flow's idle power has not been measured yet.
 
 Test
 ----
@@ -208,66 +234,79 @@ many rising edges as chain i has flip-flops. The block has two timing modes,
 Outline and pins
 ----------------
 
+The outline and the pins below are those of the second floorplan, read from
+run 030's databases after the clock tree. They are fixed from the floorplan
+stage on, so the routed databases keep them.
+
 ============= =================== ==================== ==============
 Revision      Die (um)            Core (um)            Die area
 ============= =================== ==================== ==============
-base          2,269.64 x 1,381.76 2,240.20 x 1,354.56  3.136 mm2
-B             2,193.28 x 1,381.76 2,163.84 x 1,354.56  3.031 mm2
+base          2,269.64 x 1,455.20 2,240.20 x 1,428.00  3.303 mm2
+B             2,185.00 x 1,455.20 2,155.56 x 1,428.00  3.180 mm2
 ============= =================== ==================== ==============
 
 The core starts at (14.72, 13.60) um in both revisions, and the supply rings
-lie in the margin around it. Revision B gives up 76.36 um along the east
-edge. Place the block unrotated: the AXI pins face north toward the fabric,
-APB, interrupt and scan face west, the video outputs face east toward the
-encoder, and the south edge has no pins.
+lie in the margin around it. Revision B gives up a strip of 84.64 um along
+the east edge, 3.7% of the base's width. Both die areas are within the
+specification's limits of 3.316 mm2 for the base and 3.190 mm2 for
+revision B. Place the block unrotated: the AXI pins face north toward the
+fabric, APB, interrupt and scan face west, the video outputs face east
+toward the encoder, and the south edge has no pins.
+
+The six line-buffer SRAMs stand in two rows along the north and south
+edges, each with its read port toward the band between the rows, which holds
+the logic and the two CLUT SRAMs. The AXI, clock and reset pins sit over a
+routing channel between the first and second SRAM of the north row, which
+leads the AXI nets to the band. Both revisions share the SRAM positions,
+since every SRAM lies west of revision B's east edge.
 
 Each signal pin is a 1 um deep shape on its edge. The table gives each port's
 edge, layers and span along the edge (x on the north edge, y on the east and
 west edges) in the base revision, as ``make pin-table`` printed it from the
-pin order of run 027's final database. Revision B has every north and west
+pin order of run 030's base database. Revision B has every north and west
 pin at the same place, and its east pins at the same y on its own east edge
-at x = 2,193.28 um. The north pins end at x = 760.61 um, far from the
-eastmost 5% of revision B's north edge.
+at x = 2,185.00 um. The north pins end at x = 774.18 um, far from the
+eastmost 5% of revision B's north edge, which starts at x = 2,075.75 um.
 
 .. The table below is generated: make pin-table REVISION=base (scripts/pin_table.tcl).
 
 ==================== ====== ========== ===== ====================
 Port                 Edge   Layers      Pins Span (um)
 ==================== ====== ========== ===== ====================
-``axi_arid``         north  met2,met4      2 726.11 to 726.34
-``axi_araddr``       north  met2,met4     29 726.57 to 736.23
-``axi_arlen``        north  met2,met4      4 736.46 to 737.38
-``axi_arvalid``      north  met2           1 737.61
-``axi_rready``       north  met2           1 738.07
-``clk_core``         north  met4           1 738.30
-``rst_core_n``       north  met2           1 738.53
-``axi_arready``      north  met2           1 738.99
-``axi_rid``          north  met2,met4      2 739.22 to 739.45
-``axi_rdata``        north  met2,met4     64 739.91 to 759.23
-``axi_rresp``        north  met2,met4      2 759.46 to 759.69
-``axi_rlast``        north  met2           1 760.15
-``axi_rvalid``       north  met2           1 760.61
-``rst_pix_n``        east   met3           1 729.98
-``clk_pix``          east   met3           1 727.26
-``pix_data``         east   met3          24 661.98 to 724.54
-``pix_vsync``        east   met3           1 659.26
-``pix_hsync``        east   met3           1 656.54
-``pix_de``           east   met3           1 653.82
-``scan_out``         west   met3           8 807.50 to 826.54
-``scan_in``          west   met3           8 785.74 to 804.78
-``scan_en``          west   met3           1 783.02
-``scan_mode``        west   met3           1 780.30
-``irq``              west   met3           1 777.58
-``apb_pslverr``      west   met3           1 774.86
-``apb_pready``       west   met3           1 772.14
-``apb_prdata``       west   met3          32 685.10 to 769.42
-``apb_pwdata``       west   met3          32 598.06 to 682.38
-``apb_paddr``        west   met3          10 570.86 to 595.34
-``apb_pwrite``       west   met3           1 568.14
-``apb_penable``      west   met3           1 565.42
-``apb_psel``         west   met3           1 562.70
-``rst_apb_n``        west   met3           1 559.98
-``clk_apb``          west   met3           1 557.26
+``axi_arid``         north  met2,met4      2 739.91 to 740.14
+``axi_araddr``       north  met2,met4     29 740.37 to 749.11
+``axi_arlen``        north  met2,met4      4 749.34 to 750.26
+``axi_arvalid``      north  met2           1 750.49
+``axi_rready``       north  met2           1 750.95
+``clk_core``         north  met4           1 751.18
+``rst_core_n``       north  met2           1 751.41
+``axi_arready``      north  met2           1 751.87
+``axi_rid``          north  met2,met4      2 752.10 to 752.33
+``axi_rdata``        north  met2,met4     64 752.79 to 773.03
+``axi_rresp``        north  met2,met4      2 773.26 to 773.49
+``axi_rlast``        north  met2           1 773.95
+``axi_rvalid``       north  met4           1 774.18
+``rst_pix_n``        east   met3           1 763.98
+``clk_pix``          east   met3           1 761.26
+``pix_data``         east   met3          24 695.98 to 758.54
+``pix_vsync``        east   met3           1 693.26
+``pix_hsync``        east   met3           1 690.54
+``pix_de``           east   met3           1 687.82
+``scan_out``         west   met3           8 841.50 to 860.54
+``scan_in``          west   met3           8 819.74 to 838.78
+``scan_en``          west   met3           1 817.02
+``scan_mode``        west   met3           1 814.30
+``irq``              west   met3           1 811.58
+``apb_pslverr``      west   met3           1 808.86
+``apb_pready``       west   met3           1 806.14
+``apb_prdata``       west   met3          32 719.10 to 803.42
+``apb_pwdata``       west   met3          32 632.06 to 716.38
+``apb_paddr``        west   met3          10 604.86 to 629.34
+``apb_pwrite``       west   met3           1 602.14
+``apb_penable``      west   met3           1 599.42
+``apb_psel``         west   met3           1 596.70
+``rst_apb_n``        west   met3           1 593.98
+``clk_apb``          west   met3           1 591.26
 ==================== ====== ========== ===== ====================
 
 ``make handoff`` writes the full pin order of each revision to
@@ -276,9 +315,11 @@ in um at the middle of the pin's side on the die edge), listed by edge from
 north and west. ``make pin-check`` compares the two revisions' files: north
 and west pins in the same place, no north pin in the eastmost 5% of revision
 B's north edge, and the east pins in the base's order on revision B's edge.
-It passes on run 027's databases, and ``make pin-check-bad`` shows it failing
-on a moved west pin, a north pin near B's east edge and two east pins
-exchanged.
+It passes on run 030's databases, as it did on run 027's, and
+``make pin-check-bad`` shows it failing on a moved west pin, a north pin near
+B's east edge and two east pins exchanged. To write the pin order from a
+database before the final one, give it as ``HANDOFF_ODB`` (``make pin-order
+REVISION=b HANDOFF_ODB=.../4_cts.odb``), as was done for run 030.
 
 Hand-off views
 --------------
@@ -326,4 +367,7 @@ of each corner, for the block's own delays.
 The views of run 027 carry the unfinished route's faults. One of them shows
 in the abstracts of both revisions: the router ran a few signal wires on met5
 along the west edge, 0.34 um outside the die, so the obstructions start at
-x = -0.34 um.
+x = -0.34 um. Those views also have the first floorplan's outline and pins
+(2,269.64 x 1,381.76 um in the base and 2,193.28 x 1,381.76 um in
+revision B), so they do not match the outline and the pin table above. The
+views of the second floorplan will come from its final databases.
