@@ -2,10 +2,25 @@ Release 1.0
 ===========
 
 Release 1.0 of Misty-DC covers both revisions of the block: the base outline
-and revision B, which is 76.36 um narrower along the east edge and has the
-same netlist. This note gives the state at run 027, the first pass of both
-revisions from RTL to GDS and through the whole sign-off. The design is not
-signed off.
+and revision B, which is 84.64 um narrower along the east edge (run 030) and
+has the same netlist. Release 1.0 is not declared yet, because sign-off is
+still open on both revisions. This note gives the state at run 027, the first
+pass of both revisions from RTL to GDS and through the whole sign-off. The
+design is not signed off.
+
+Run 027 was built from the RTL frozen at 656b1d5, on the first floorplan and
+with the tree builder's clock tree. The flow now builds the second floorplan,
+in which every line-buffer SRAM turns its read port toward the band, the
+channels and gaps narrower than 100 um are routing only and sized from their
+wire budgets, and the project's own script draws the core clock's trunk
+(specification, Floorplan, and Clock gating and the clock tree). The register
+banks with their own clock gates, the SRAMs and their capture registers moved
+to the ungated core clock in run 028, which moved the RTL freeze to 972df87.
+Run 030 took that flow at commit 55dbf33 through the clock tree on both
+revisions, and gave the outline and the pins that the integration notes list.
+It has not yet been routed or through sign-off, so the verdicts and figures
+below are still run 027's and belong to the first floorplan. The runs records
+give the second floorplan's figures so far.
 
 Contents
 --------
@@ -13,7 +28,7 @@ Contents
 ================================= ==============================================
 Item                              Where
 ================================= ==============================================
-RTL, frozen at commit 656b1d5     ``rtl/``
+RTL, frozen at commit 972df87     ``rtl/``
 Reference model and bench cases   ``model/``, ``tests/cases/``
 Testbench                         ``tb/``
 Constraints of ``func`` and       ``constraints/``
@@ -51,14 +66,17 @@ simulation of both netlists, size, equivalence, ``rtl``, structure,
 crossings, macros, grid, power, IR drop, corners, parasitics, SDC,
 constraints and exceptions. The project's own scan flush and reset X-check
 pass too, and so does the pin check between the two revisions' hand-off
-views (``make pin-check`` on run 027's databases).
+views (``make pin-check`` on run 027's databases). The pin check also passes
+on run 030's databases after the clock tree, whose pins the second
+floorplan's final databases will keep.
 
 What stays open
 ---------------
 
 Every item stands in ``signoff/pending`` with its figure. The figures are
-from run 027, with sign-off's extracted parasitics. Revision B's idle power
-was measured by ``make handoff`` on run 027's final database.
+from run 027, on the first floorplan, with sign-off's extracted parasitics.
+Revision B's idle power was measured by ``make handoff`` on run 027's final
+database.
 
 ====================== =============================== ===============================
 Item                   Base                            Revision B
@@ -94,6 +112,8 @@ misses follow from the unfinished route, and the scan enable is left
 unbuffered because the functional constraints hold it by case analysis. The
 clock tree misses its limits after three attempts, and idle power misses its
 limit because the tree builder's balancing buffers ahead of the plane clock
-gates toggle in idle.
+gates toggle in idle. The second floorplan and the drawn trunk were laid out
+against these causes. Until they have been routed and through sign-off, every
+item above stays open.
 The fabric's read latency of 96 core cycles is the block's stated tolerance,
 which the integration notes give as a requirement on the SoC.
