@@ -173,13 +173,13 @@ Power
 -----
 
 The supply pins are ``VDD`` (1.8 V) and ``VSS``, each a ring at the block's
-boundary: ``VDD`` outside, 5 um wide on met4 along the west and east edges
-and on met5 along the north and south edges, 1.52 um inside the west and east
-die edges and 0.40 um inside the north and south edges, and ``VSS`` 1.7 um
-inside it in the same way. Both floorplans have the same rings. Inside the
-block the rings feed met4 and met5 straps and the met1 rails, and the SRAMs'
-``vccd1`` and ``vssd1`` are joined to them. Join the SoC's grid to the rings. The LEF gives
-every ring shape, and the joints between your grid and the rings are the
+boundary: ``VDD`` outside, 5 um wide on met4 along the west and east edges and
+on met5 along the north and south edges, 1.52 um inside the west and east die
+edges and 0.40 um inside the north and south edges, and ``VSS`` 1.7 um inside
+it in the same way. Both floorplans have the same rings. Inside the block the
+rings feed met4 and met5 straps and the met1 rails, and the SRAMs' ``vccd1``
+and ``vssd1`` are joined to them. Join the SoC's grid to the rings. The LEF
+gives every ring shape, and the joints between your grid and the rings are the
 feed points of the block's IR-drop analysis.
 
 The block takes 3% of the supply per rail as its share of the static IR drop,
