@@ -161,21 +161,24 @@ signoff-b:
 	$(MAKE) handoff REVISION=b
 
 # The clock and power scripts read the parasitics that the whole sign-off run extracted.
+# Every own check runs, and the target fails at the end if any of them failed.
+OWN_CHECKS = "flow-check REVISION=base" "flow-check REVISION=b" \
+	"density REVISION=base DENSITY_STAGE=4_cts" "density REVISION=base DENSITY_STAGE=6_final" \
+	"density REVISION=b DENSITY_STAGE=4_cts" "density REVISION=b DENSITY_STAGE=6_final" \
+	"flow-clock REVISION=base CLOCK_SPEF_DIR=$(FLOW_ROOT)/build/signoff/misty_dc/parasitics" \
+	"flow-clock REVISION=b CLOCK_SPEF_DIR=$(FLOW_ROOT)/build/signoff/misty_dc_b/parasitics" \
+	"clock-slew REVISION=base" "clock-slew REVISION=b" "pin-check"
 own-checks: xcheck
-	$(MAKE) flow-check REVISION=base
-	$(MAKE) flow-check REVISION=b
-	$(MAKE) density REVISION=base DENSITY_STAGE=4_cts
-	$(MAKE) density REVISION=base DENSITY_STAGE=6_final
-	$(MAKE) density REVISION=b DENSITY_STAGE=4_cts
-	$(MAKE) density REVISION=b DENSITY_STAGE=6_final
-	$(MAKE) flow-clock REVISION=base CLOCK_SPEF_DIR=$(FLOW_ROOT)/build/signoff/misty_dc/parasitics
-	$(MAKE) flow-clock REVISION=b CLOCK_SPEF_DIR=$(FLOW_ROOT)/build/signoff/misty_dc_b/parasitics
-	$(MAKE) clock-slew REVISION=base
-	$(MAKE) clock-slew REVISION=b
-	scripts/scan_flush.sh
-	scripts/scan_flush.sh build/flow/b/results/sky130hd/misty_dc_b/b/6_final.v build/flow/b/results/sky130hd/misty_dc_b/b/scan_chains.txt
+	@failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed; $$check"; done; \
+	scripts/scan_flush.sh || failed="$$failed; scan flush base"; \
+	scripts/scan_flush.sh build/flow/b/results/sky130hd/misty_dc_b/b/6_final.v \
+	    build/flow/b/results/sky130hd/misty_dc_b/b/scan_chains.txt || failed="$$failed; scan flush b"; \
 	POWER_ODB=build/flow/base/results/sky130hd/misty_dc/base/6_final.odb \
-	    POWER_SPEF=build/signoff/misty_dc/parasitics/tt_025C_1v80.spef scripts/idle_power.sh
+	    POWER_SPEF=build/signoff/misty_dc/parasitics/tt_025C_1v80.spef scripts/idle_power.sh || failed="$$failed; idle power base"; \
+	POWER_ODB=build/flow/b/results/sky130hd/misty_dc_b/b/6_final.odb \
+	    POWER_SPEF=build/signoff/misty_dc_b/parasitics/tt_025C_1v80.spef scripts/idle_power.sh || failed="$$failed; idle power b"; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; echo "own-checks: pass"
 
 # the README's layout picture of one stage (ImageMagick scales it)
 PICTURE_STAGE ?= 6_final

@@ -53,7 +53,7 @@ output_ns = [0.0, 10.0]
 
 [[timing.macro_pin]]
 name = ["u_line_buffer*/u_ram*/u_macro/addr0*", "u_line_buffer*/u_ram*/u_macro/addr1*", "u_line_buffer*/u_ram*/u_macro/wmask0*", "u_clut*/u_ram/u_macro/addr0*", "u_clut*/u_ram/u_macro/addr1*", "u_clut*/u_ram/u_macro/wmask0*"]
-reason = "the SRAM Liberty limits these pins to a 0.04 ns input slew that no cell meets; the flow's run-time copy drops it and the SDC's 1.5 ns set_max_transition bounds them"
+reason = "the SRAM Liberty limits these pins to a 0.04 ns input slew that no cell meets; the flow's run-time copy holds every SRAM input to 0.15 ns instead, what a driver beside the pin gives at the slow corner, and the SRAM's tables reach only 0.04 ns, so figures beyond it are extrapolated estimates"
 
 # clock-domain crossings
 [[crossing]]
