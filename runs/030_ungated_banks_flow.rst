@@ -36,8 +36,7 @@ Core clock insertion, skew (ss)     5.46, 2.53 ns   5.32, 2.51 ns
 Same, run 031's bank leaves                         5.17, 2.35 ns
 Setup after the tree (run 031)      +0.02 ns        +0.09 ns
 Hold buffers after the tree (031)   9               2,036
-Global-route overflow (estimate)    19,529 on       21,346
-                                    macro tiles
+Global-route overflow (estimate)    21,466          21,346
 Global-route overflow (run 031)     22,291          23,351
 Signal nets across a macro          264             231
 =================================== =============== ===============
@@ -60,8 +59,8 @@ at 2.8 ns.
 Of the 292 nets that cross a macro in run 031's global route of the base,
 250 have every pin in the band: they detour over the CLUTs (107) and over
 the rows' macros next to the band, where met5 and the overflow are the
-router's only way past the band's full tracks. The overflow over macro
-tiles is 19,529 of the estimate's markers. The driver rows took the write
+router's only way past the band's full tracks. The estimate's overflow over macro
+tiles is 19,529 (base) and 18,505 (revision B). The driver rows took the write
 buses out of the crossings (run 029, attempt 4), so the rest is the band's
 own shortage of tracks for this netlist.
 

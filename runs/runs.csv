@@ -21,3 +21,10 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 027,2026-12-25,base,GDS and whole sign-off,-5.715,,-1.771,100565,88601,571813,committed flow at 8026c47; three detailed-route passes leave 54197 router violations and 63522 shorts; rtl passes; IR 1.63%; idle power 22.0%; clock 11.50 ns and 4.78 ns
 027,2026-12-25,b,GDS and whole sign-off,-3.416,,-0.604,82939,79989,546120,same flow; two detailed-route passes leave 50543 router violations and 56932 shorts; IR 2.52%; clock 11.14 ns and 5.41 ns; SIGNOFF OPEN
 028,2026-12-25,base,synthesis,,,,,,397037,RTL freeze moves to 972df87: banks with their own gates plus SRAMs and capture registers on clk_core; no inferred gate behind a plane gate (was 142); 46105 cells; bench 12 of 12 with lost_pixels 0; mutants 29 of 30 and 16 of 20
+029,2026-12-25,b,global route estimate,-0.40,,,52881,,,second floorplan with the stock leaves below the drawn trunk; 553 signal nets across a macro
+029,2026-12-25,b,global route estimate,0.22,,,39674,,,project's three leaf levels with L0 beside each driver; band 70.0% after the tree; clock 5.81 and 2.99 ns
+029,2026-12-25,b,global route estimate,-1.44,,,54989,,,routability-driven placement: cells inflated by 47%; worse
+029,2026-12-25,base,global route estimate,0.01,,,33221,,,as the second B attempt; band 65.7% after the tree; clock 5.15 and 2.26 ns
+029,2026-12-25,b,global route estimate,0.23,,,16070,,,two driver rows beside each macro row for the SRAM input drivers; 214 nets across a macro
+030,2026-12-25,b,global route estimate,-0.16,,,21346,,,RTL of run 028; band 70.9% after the tree; clock 5.32 and 2.51 ns; 231 nets across a macro
+030,2026-12-25,base,global route estimate,-0.12,,,21466,,,RTL of run 028; band 67.1% after the tree; clock 5.46 and 2.53 ns; 264 nets across a macro
