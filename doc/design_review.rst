@@ -237,5 +237,33 @@ DR-12    The floorplan check prints both definitions: 41.85% (base) and
          46.99% (revision B) by the specification's, 85.0% and 87.8% by
          sign-off's, on the global placement with scan of the CI flow at
          commit e0de126.
+DR-13    Open. After the tree and repair the band holds 67.1% (base) and
+         70.9% (revision B) of its free area in cells on average (run 030),
+         over the caps of 62% and 66%; the CLUT channel and the macro halos
+         are not placement area, so the band's free area is 0.72 to
+         0.77 mm2, not the 0.79 to 0.83 mm2 of the finding. Global route of
+         placed B ends with overflow (23,351, run 031), so B's cap is not
+         accepted.
+DR-14    Open. The CLUTs stand unrotated on the band's south edge with a
+         45.56 um channel under them and a strip above them (87.16 um once
+         the edge channels carry driver rows). Global route leaves overflow
+         in the strip (782 in revision B, run 030's estimate) and the
+         channel (173), and about 100 nets of the band detour over the
+         CLUTs (run 031).
+DR-15    The columns are derived together: riser 30.36 um, AXI channel
+         57.96 um, row gap 9.20 um and at least 6.44 um at the row's east
+         end, against B's free width of 104.88 um to 106.26 um; the floorplan
+         check passes on both revisions (run 030). Global route leaves 155
+         overflow in the AXI channel and 28 in the row gap (run 030's
+         estimate for B), so the cover is not met.
+DR-16    Synthesis has no inferred gate fed by a plane gate (142 before), and
+         the bench with twelve new assertions, mutants and coverage pass
+         (run 028). The clock check's latest sinks are now banks behind one
+         inferred gate, at 5.17 ns on placed revision B (run 031), against
+         3.5 ns.
+DR-17    Both SDCs hold clock paths to 0.24 ns, every SRAM clock pin has a
+         leaf of its own, and scripts/clock_slew.tcl reads every clock-tree
+         pin. On run 031's unfinished route sign-off's clock-pin slew at
+         typical reaches 3.55 ns (base), so the cover is not met.
 R2-1..4  ``cutoff``, ``ramp``, ``workload`` and ``reset_pix`` pass.
 ======== =====================================================================

@@ -479,11 +479,11 @@ The floorplan check prints both figures.
 ====================== =============== ============================================
 Region (north first)   Height          Content
 ====================== =============== ============================================
-north edge channel     at least 19 um  plane 0 write bus, routing only
+north edge channel     at least 24 um  driver rows and plane 0 write bus
 north row              416.54 um       plane 0 line buffers (MX), AXI channel
-band                   about 556 um    all logic; CLUTs (R0) on its south edge
+band                   about 536 um    all logic; CLUTs (R0) on its south edge
 south row              416.54 um       plane 1 line buffers (R0)
-south edge channel     at least 19 um  plane 1 write bus, routing only
+south edge channel     at least 24 um  driver rows and plane 1 write bus
 ====================== =============== ============================================
 
 Every macro turns its read port (``dout1``, 32 bits) toward the band, so the
@@ -518,7 +518,7 @@ met5 strap takes about two tracks.
 ===================== ========= =========================================== ====== ========== ======
 Channel or gap        Width     Nets along or through it                    Nets   Tracks     Used
 ===================== ========= =========================================== ====== ========== ======
-edge channel          19.04 um  write bus (data 32, mask 4, address 9),     53     88         60%
+edge channel          24.48 um  write bus (data 32, mask 4, address 9),     53     88         60%
                                 three macros' select and write enable, read
                                 address bits 7 and 8
 west riser            30.36 um  write bus, first macro's port-0 flank       61     97         63%
@@ -532,17 +532,23 @@ CLUT channel          45.56 um  CLUT write buses, covered macros' captured  122 
 gap between the CLUTs 8.28 um   flanks of both CLUTs                        13     27         48%
 ===================== ========= =========================================== ====== ========== ======
 
-In revision B a macro row has 2,154.18 - 3 x 683.10 = 104.88 um of free
-width, which holds the riser, the AXI channel, the row gap and the east row end
-(104.88 um together, the east end taking what is left, at least 6.44 um). The
+In revision B a macro row has 2,155.56 - 3 x 683.10 = 106.26 um of free
+width (run 030), which holds the riser, the AXI channel, the row gap and the
+east row end (the east end taking what is left, at least 6.44 um). The
 column widths were derived together and checked against that width before the
 macro positions were fixed (flow/scripts/floorplan_plan.tcl stops where the
 east end falls below its budget). Every channel or gap narrower than 100 um is
 routing only: flow/scripts/tapcell.tcl cuts its rows and flow/scripts/macros.tcl
-puts a hard placement blockage over it. Two exceptions hold cells. The capture
-rows under the CLUTs hold the capture registers of the covered south macros and
-the drivers of those macros' inputs, and a hole in the north edge channel under
-the ``clk_core`` pin holds the trunk's first buffer.
+puts a hard placement blockage over it. Three exceptions hold cells. Each edge
+channel keeps two driver rows beside its macro row, 30 um clear of the AXI
+channel, for the cells that drive the SRAMs' write edges and flanks, so that
+every SRAM input is driven from beside its pin at the 0.15 ns limit; the
+channel's routing budget above counts the 19.04 um beyond them. The capture
+rows under the CLUTs hold the capture registers of the covered south macros
+and the drivers of those macros' inputs. A hole in the north edge channel
+under the ``clk_core`` pin holds the trunk's first buffer. The driver rows and
+the capture rows are blocked for the placer until global placement ends, and
+then opened for legalization and repair.
 
 Read path and placement
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -556,11 +562,11 @@ those registers. The placer spreads the cells to a target density of 0.60 in
 the base and 0.65 in revision B, a little above the band's mean before the
 tree. The cell-density check (scripts/cell_density.tcl) reads every 100 um
 square of the band after the tree and repair, against a cap of 62% in the
-base and 66% in revision B. The band less the CLUTs is about 0.82 mm2 in
-revision B and 0.86 mm2 in the base, so 0.464 mm2 of cells and the 0.06 mm2
-budgeted for the tree, repair and taps fill it to about 64% and 61% on average,
-and the caps leave little room for unevenness. The runs records give the
-figures.
+base and 66% in revision B. The band's area free for cells, less the CLUTs,
+the CLUT channel and the macro halos, is about 0.72 mm2 in revision B and
+0.77 mm2 in the base, so 0.464 mm2 of cells and the 0.06 mm2 budgeted for the
+tree, repair and taps fill it to about 72% and 68% on average, above both caps
+(run 030 measured 70.9% and 67.1%).
 
 Power grid
 ----------

@@ -1,18 +1,18 @@
 name,figure,value
 misty_dc,bench_lost_pixels,0
-misty_dc,cell_area_um2,571813
-misty_dc,core_area_um2,3.03449e+06
-misty_dc,die_area_um2,3.1361e+06
-misty_dc,excepted_endpoints,1010
+misty_dc,cell_area_um2,542721
+misty_dc,core_area_um2,3.19901e+06
+misty_dc,die_area_um2,3.30278e+06
+misty_dc,excepted_endpoints,1014
 misty_dc,exceptions,12
-misty_dc,hold_slack_ns,-8.89547
+misty_dc,hold_slack_ns,-5.08112
 misty_dc,max_delays_ns,17.5
 misty_dc,period_ns,12.5
-misty_dc,power_mw,99.9875
-misty_dc,setup_slack_ns,-5.71495
-misty_dc,synth_cells,45915
-misty_dc,timed_endpoints,49479
-misty_dc,wire_length_um,3.98399e+06
+misty_dc,power_mw,100.217
+misty_dc,setup_slack_ns,-5.94576
+misty_dc,synth_cells,46105
+misty_dc,timed_endpoints,49495
+misty_dc,wire_length_um,3.66195e+06
 misty_dc_b,bench_lost_pixels,0
 misty_dc_b,cell_area_um2,546120
 misty_dc_b,core_area_um2,2.93105e+06

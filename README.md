@@ -5,122 +5,115 @@ planes over a 64-bit AXI4 read port under the control of per-line display
 lists, decodes five pixel formats into SRAM line buffers, blends both planes
 with their CLUTs and alpha over a background color, and drives 24-bit YCbCr
 with syncs at 720p60. Registers are on APB3. The block is built flat on
-sky130hd at 80 MHz with OpenROAD-flow-scripts, with 45,923 synthesized cells
-and eight SRAMs, in a base outline and in revision B, which is about 76 um
+sky130hd at 80 MHz with OpenROAD-flow-scripts, with 46,105 synthesized cells
+and eight SRAMs, in a base outline and in revision B, which is 84.64 um
 narrower on the east side.
 
-**The design is not signed off.** The committed flow takes both revisions
-from RTL to GDS, and the whole sign-off has run on both in both modes
-(run 027), with SIGNOFF OPEN. The layout does not route clean, so
-sign-off's routing, DRC, LVS, antenna, timing and electrical checks fail,
-and every miss stands in `signoff/pending` with its figure. The main cause is the routing supply: the eight SRAMs cover two thirds of
-the core and block met1 to met4, and the logic's wires need nearly all the
-tracks of the remaining third. The open items below give the figures.
+**The design is not signed off.** The second floorplan (runs 029 to 031)
+takes both revisions through placement and the drawn clock tree, but global
+routing still ends with overflow (22,291 in the base, 23,351 in revision B),
+so the committed flow stops there. To get sign-off's figures and the hand-off
+views, `ROUTE_WITH_OVERFLOW=1` lets the route go on to GDS with the overflow
+left in it; the whole sign-off of that base layout (run 031) gives SIGNOFF
+OPEN, with the routing, DRC, LVS, antenna, timing, clock and electrical
+misses that an unfinished route brings. Every miss stands in
+`signoff/pending` with its figure.
 
-![Base revision after detailed routing](doc/images/layout_base.png)
+![Base revision of run 031 after detailed routing](doc/images/layout_base.png)
 
-The base revision after detailed routing (run 027), drawn by `make picture`
-with its signal and clock routing: plane 0's line buffers in the north row
-with the AXI channel between the first two, plane 1's in the south row, the
-two CLUTs in the band and the logic around them. The dense routing in the
-band, in the channels and at the row gaps is where the route is short of
-tracks. Revision B's layout is in `doc/images/layout_b.png`.
+The base revision of run 031 after three passes of detailed routing with the
+global route's overflow left in it, drawn by `make picture`: plane 0's line
+buffers in the north row, mirrored so that their read ports face the band,
+with the AXI channel between the first two; plane 1's in the south row; the
+two CLUTs on the band's south edge with the capture rows under them; the
+routing channels without rows; and the logic in the band. The wires drawn
+over the macros are the nets that the router could not fit into the band.
 
 ## Targets
 
-Figures are from run 027: the committed flow at commit 8026c47 and the
-whole sign-off at commit 7f4a359 (the base's second run, which gave SIGNOFF
-OPEN, at commit 8b2d20f), recorded in `runs/` and `runs/signoff.csv`.
-
 | Target | Limit | Base | Revision B | Source |
 |---|---|---|---|---|
-| Lost pixels at full load | 0 | 0 | 0 | sign-off `bench` |
-| Setup, func, ss_100C_1v60 | no negative slack | -5.71 ns, 664 endpoints | -3.42 ns, 321 endpoints | sign-off `slack` |
-| Hold, func, ff_n40C_1v95 | no negative slack | -0.76 ns, 77 endpoints | -0.31 ns, 31 endpoints | sign-off `slack` |
-| Hold and removal, shift, ss_100C_1v60 | no negative slack | -8.0 and -8.9 ns | -6.8 and -7.3 ns | sign-off `slack` |
-| Core clock insertion delay, ss_100C_1v60 | 3.5 ns at most | 11.50 ns | 11.14 ns | own check |
-| Core clock skew, ss_100C_1v60 | 0.6 ns at most | 4.78 ns | 5.41 ns | own check |
-| Standard-cell idle power | 15% of full load at most | 22.0% (7.90 of 35.98 mW) | not measured | own check |
-| Static IR drop | 3% per rail | 1.63% (29.3 mV) | 2.52% (45.3 mV) | sign-off `ir` |
-| Starting utilization | 42% base, 47% B | 41.85% | 46.99% | floorplan check, CI at commit e0de126 |
-| Global-route overflow | none | 100,565 | 82,939 | flow |
-| Routing shorts | none | 63,522 | 56,932 | sign-off `routing` |
-| DRC violations | none | 88,601 | 79,989 | sign-off `drc` |
-| Synthesized cells | about 37,000 planned | 45,923 at `DECODE_WIDTH` 1 | same netlist | run 026 |
+| Lost pixels at full load | 0 | 0 | same netlist | sign-off `bench`, run 031 |
+| Starting utilization | 42% base, 47% B | 41.86% | 46.97% | floorplan check, run 030 |
+| Die area | 3,316,000 and 3,190,000 um2 | 3,302,780 um2 | 3,179,612 um2 | sign-off `goals` (base), run 031 |
+| Global-route overflow | none | 22,291 | 23,351 | flow, run 031 |
+| Band density after tree and repair | 62% base, 66% B | 67.1% | 70.9% | `make density`, run 030 |
+| Routing shorts | none | 13,457 | not routed | sign-off `routing`, run 031 |
+| DRC violations | none | 32,311 | not routed | sign-off `drc`, run 031 |
+| Setup, func, ss_100C_1v60 | no negative slack | -5.95 ns, 928 endpoints | not routed | sign-off `slack`, run 031 |
+| Hold, func, ss / ff | no negative slack | -5.08 / -1.69 ns | not routed | sign-off `slack`, run 031 |
+| Core clock insertion, skew, ss_100C_1v60 | 3.5 ns, 0.6 ns | 5.46, 2.53 ns (placed) | 5.17, 2.35 ns (placed) | own check, runs 030 and 031 |
+| Standard-cell idle power | 15% of full load | 22.0% (first floorplan) | 23.4% (first floorplan) | own check, run 027 |
+| Static IR drop | 3% per rail | 1.24% (22.3 mV) | not routed | sign-off `ir`, run 031 |
+| Synthesized cells | about 37,000 planned | 46,105 at `DECODE_WIDTH` 1 | same netlist | run 028 |
 
-Sign-off's timing and power figures, and the own checks', use sign-off's
-extraction of the unfinished routes. The SRAMs have typical-only views, so
-every figure that involves them is an estimate. Revision B's idle power was
-not measured, because `make signoff` measures the base only.
+Run 030's figures come from the flow at commit 07e29d7, run 031's layout from
+the flow at commit 840dbf2 and its base sign-off from commit 17fbd0d (runs 030
+and 031 in `runs/`, sign-off's figures in `runs/signoff.csv`). Clock figures
+marked placed use the placement's parasitics; sign-off's and the own checks'
+other figures use sign-off's extraction. The SRAMs have typical-only views,
+so every figure that involves them is an estimate.
 
 ## What is closed and what is open
 
 Closed:
 
-- the specification, interface, integration notes, verification plan and
-  design review table (`doc/`);
+- the specification with the second floorplan's wire budgets, interface,
+  integration notes, verification plan and design review table, with the
+  review findings DR-13 to DR-17 (`doc/`);
 - the reference model and the twelve bench cases it generates;
-- the RTL of every unit at full size with its eight SRAMs, frozen (below);
-- the testbench: all twelve runs pass on the RTL, with mutants (both bars
-  met, four survivors explained in `doc/verification.rst`) and coverage
-  (99.4% of lines and 98.2% of branches);
-- synthesis that sign-off's `rtl` check accepts (run 026);
-- the SDC for `func` and `shift`;
-- scan replacement, stitching by place and ordering by clock arrival (eight
-  chains, lockup latches between domains) with the scan flush test;
-- the flow from RTL to GDS for both revisions, with the floorplan check,
-  the clock insertion check, the reset X-check and the idle-power script,
-  all run by `make signoff`.
+- the RTL at full size with its eight SRAMs, with no register behind two
+  clock gates (run 028), frozen at 972df87;
+- the testbench: all twelve runs pass on the RTL, with mutants (both bars met,
+  survivors explained in `doc/verification.rst`) and coverage (99.44% of
+  lines and 98.43% of branches);
+- the SDCs for `func` and `shift`, with the clock-path slew limit of 0.24 ns,
+  and the flow's own SDC, which leaves `scan_en` and `scan_mode` free so that
+  the repair buffers them;
+- the outline from the scan-replaced netlist (42.0% and 47.0%), the second
+  floorplan with routing-only channels, driver rows and capture rows, the
+  drawn clock trunk with plane-gate clones and the project's leaf levels;
+- stages that are redone only when their inputs' content changes
+  (`make -n flow-final` says which); the hand-off views, pin order and pin
+  check (`make handoff`, `make pin-check`).
 
 Open, each with its figure in `signoff/pending`:
 
-- **Routing.** The eight SRAMs cover two thirds of the core and block met1
-  to met4 there, so the logic's wires must fit in the other third. Global
-  route used 86% of the derated tracks and ended with 100,565 overflow, most
-  of it over the macros and across the rows, and three passes of detailed
-  routing left 54,197 violations and 63,522 shorts. The DRC, LVS, antenna,
-  setup and electrical misses of run 027 follow from the unfinished route.
-  Flip-flops are about half of the cell area, most of them in the return
-  buffers, output FIFO and CLUT write queues, whose wide buses are much of
-  the wire. Seven cells beside the AXI channel are also too far from a tap. A
-  next pass needs a floorplan that gives the logic more tracks, or less
-  storage in flip-flops, which are the block owner's decisions.
-- **Clock tree.** 11.50 ns of insertion and 4.78 ns of skew with extracted
-  parasitics, against 3.5 and 0.6 ns, after three attempts (run 005, 006 and
-  023). A register behind a plane gate and a word gate sits under three
-  trees of 0.4 to 0.8 ns a level at the slow corner. Sign-off also finds the
-  port registers 1.9 ns from their mean arrival and clock-pin slews over
-  150 ps at typical.
-- **Idle power.** 22.0% of full load, against 15%. The tree builder's
-  balancing delay buffers sit ahead of the plane gates and toggle in idle
-  (5.2 of the 7.90 mW).
-- **Scan enable.** The repair leaves `scan_en` unbuffered, because the SDC
-  holds it by case analysis, so its net has 52.6 ns of slew, and the
-  `scan_in` ports have no input buffer.
-- **Hand-off target.** `make handoff` depends on the whole flow, and in
-  run 027 it remade revision B's flow up to the tree before it was stopped,
-  for a reason that was not found. The views were written from the final
-  database by the hand-off script directly.
-- **Cell count.** 45,923 synthesized cells against a plan of about 37,000,
+- **Routing.** The eight SRAMs cover two thirds of the core and block met1 to
+  met4, so the logic's wires must fit in the band. The second floorplan took
+  revision B's global-route overflow from 82,939 to 16,070 on run 026's
+  netlist (run 029) and to 23,351 on the current one (run 031), but the
+  band's vertical tracks stay nearly full, and about 250 nets of the band
+  detour over the CLUTs and rows. The route with overflow left 35,002 router
+  violations and 13,457 shorts in the base, and the DRC, LVS, antenna,
+  timing and electrical misses follow from it.
+- **Cell density.** After the tree and repair the band holds 67.1% (base) and
+  70.9% (revision B) of its free area in cells on average, over the caps of
+  62% and 66%, because the CLUT channel and the halos are not placement area.
+- **Clock tree.** 5.17 ns of insertion and 2.35 ns of skew on placed
+  revision B, against 3.5 and 0.6 ns, after the stock tree (run 027) and the
+  drawn trunk with three leaf designs (runs 029 to 031). The latest sinks are
+  banks behind one inferred gate, spread over much of their slice. On run
+  031's detoured route the clock arrives late enough at those banks that hold
+  misses by 5.08 ns at the slow corner.
+- **Idle power.** 22.0% of full load on the first floorplan (run 027), not
+  yet measured on the second.
+- **Cell count.** 46,105 synthesized cells against a plan of about 37,000,
   within sign-off's size limit.
-- **Fabric latency.** The specification assumes a first read beat within 96
-  core cycles; the block owner has not confirmed it.
 
-On both revisions, sign-off passes in both modes for the bench, coverage,
-mutants, gatesim on both netlists, size, equivalence, `rtl`, structure,
-crossings, macros, grid, power, IR drop, corners, parasitics, SDC,
-constraints and exceptions. The
-scan flush passes on both final netlists (8 chains of 1,355 to 1,356
-flip-flops), and the reset X-check passes. The hand-off views of both
-revisions (`make handoff`, listed in the integration notes) are written from
-these unfinished routes.
+On the base of run 031, sign-off passes for the bench, coverage, mutants,
+gatesim, size, equivalence, `rtl`, structure, crossings, placement, macros,
+grid, power, IR drop, corners, parasitics, SDC, constraints, exceptions and
+goals. The fabric's read latency of 96 core cycles to the first beat at the
+400-beat grant is the block's stated tolerance, which the integration notes
+give as a requirement on the SoC, with the bench's `workload` run at it.
 
 ## RTL freeze
 
-The RTL is frozen at commit 656b1d5 (the last change to `rtl/`). Since then
-an RTL change needs a reason from a report, a review or a failing test, and
-CI runs the coverage check. The runs of this pass found none: the failing
-`rtl` check of run 022 came from synthesis, not from the RTL (run 026).
+The RTL is frozen at commit 972df87 (run 028), which moved every bank with
+its own clock gate, the SRAM clock pins and the capture registers to the
+ungated core clock. Since then an RTL change needs a reason from a report, a
+review or a failing test, and CI runs the coverage check.
 
 ## Using it
 
@@ -131,17 +124,22 @@ Icarus Verilog, Python 3, ImageMagick for the picture, `bc` and GNU make.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: the model's self-check, the reset X-check, the bench with mutants, coverage, the flow through global placement of both revisions with scan, `signoff --early` and the floorplan check |
+| `bash .ci/run` | the test command: the model's self-check, the reset X-check, the bench with mutants, coverage, the flow through global placement of both revisions with scan, `signoff --early` and the floorplan check with its bad case |
 | `make model` | regenerates the bench cases in `tests/cases/` from `model/` |
 | `make bench` | `signoff run signoff/misty_dc.toml --only lock,design,bench` |
-| `make flow-place REVISION=b` | synthesis through detailed placement (`REVISION=base` for the base) |
-| `make flow-final REVISION=b` | on through the clock tree, routing, fill and GDS |
-| `make handoff REVISION=b` | the hand-off views of one revision in `build/handoff/` |
-| `make signoff` | both revisions to GDS, hand-off views, the whole sign-off with its record, and the own checks |
+| `make flow-cts REVISION=b` | synthesis through the clock tree (`REVISION=base` for the base) |
+| `make flow-final REVISION=b` | on through routing, fill and GDS; stops at global routing while overflow remains |
+| `make flow-final REVISION=b ROUTE_WITH_OVERFLOW=1` | the same with the overflow left in the route, for sign-off's figures and the hand-off |
+| `make -n flow-final`, `make flow-status` | which stages would be redone, and why |
+| `make flow-estimate ESTIMATE_STAGE=4_cts` | global-route overflow by region and the nets that cross a macro |
+| `make density`, `make flow-clock`, `make clock-slew` | the band density, clock insertion and skew, and clock-tree slew checks |
+| `make handoff REVISION=b` | the hand-off views of one revision in `build/handoff/`, from its final database and sign-off's parasitics |
+| `make pin-check` | north and west pins kept between revisions, east pins in order |
+| `make signoff` | both revisions to GDS, the whole sign-off with its record, the hand-off views and the own checks |
 | `make xcheck`, `make idle-power` | the reset X-check and the idle-power figure |
 
-The base runs at eight threads and revision B at four; the results repeat
-at those counts. Revision B is signed off with the same configuration:
+The base runs at eight threads and revision B at four; the results repeat at
+those counts. Revision B has its own configuration:
 `signoff run signoff/misty_dc_b.toml`.
 
 The documents are in `doc/`. `runs/` records each run that decided
