@@ -72,3 +72,73 @@ access" after placing a decap cell outside the rows (DPL-0004 and
 DPL-0033 on the retry), so decap insertion was dropped from
 flow/scripts/detail_route_hooks.tcl; the static drop that sign-off judges
 does not depend on it.
+
+Three passes of detailed routing on the base (eight threads) left::
+
+   [INFO DRT-0199]   Number of violations = 188816.
+   [INFO DRT-0199]   Number of violations = 130346.
+   [INFO DRT-0199]   Number of violations = 127770.
+
+Whole sign-off of the base
+--------------------------
+
+The whole sign-off of run 031's base (both modes, ``--record``) gave::
+
+   SIGNOFF OPEN misty_dc (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical
+
+Its first run failed only on the pending row for tap distance, which no
+longer fails: every cell is now within 15 um of a tap, beside the AXI
+channel too. Against run 027's base:
+
+================================= ============== ==============
+Figure (sign-off)                 Run 027        Run 031
+================================= ============== ==============
+Router violations                 54,197         35,002
+Shorts (routing check)            63,522         13,457
+DRC violations                    88,601         32,311
+Nets breaking an antenna rule     889            395
+LVS shorts                        1,268          1,325
+Setup, func, ss_100C_1v60         -5.71 ns       -5.95 ns
+Hold, func, ss_100C_1v60                         -5.08 ns
+Hold, func, ff_n40C_1v95          -0.76 ns       -1.69 ns
+Port-register skew, clk_core, ss  1.90 ns        1.59 ns
+Clock-pin slew at typical, worst  3.08 ns        3.55 ns
+Pins over the slew limit (ss)     3,191          3,698
+Static IR drop                    1.63%          1.24%
+Cell area                         571,813 um2    542,721 um2
+================================= ============== ==============
+
+The setup miss is in the mixer's plane stages, on nets that the router
+detoured. The hold misses go into the return buffers' words: their inferred
+gates drive up to 1.7 pF on the detoured route (the worst capacitance miss),
+so their clock arrives late against the arbiter's registers that launch the
+data. ``scan_en`` is now buffered by the repair, and its slew is no longer
+among the worst.
+
+Own checks on the base
+----------------------
+
+With sign-off's extraction of run 031's base route:
+
+============================== ===================================== =======
+Check                          Figure                                Limit
+============================== ===================================== =======
+Clock insertion, skew (ss)     12.28 ns, 8.70 ns                     3.5, 0.6
+Clock-tree slew (ss)           6,543 of 12,931 pins over, worst 8.41 ns 0.24 ns
+Clock-tree slew, SRAM pins     0 of 16 over, worst 0.136 ns          0.24 ns
+Band density, final            71.0%                                 62%
+Idle power                     31.6% (8.97 of 28.40 mW)              15%
+Scan flush                     pass
+============================== ===================================== =======
+
+The latest sinks are return-buffer words: one word's inferred gate drives
+four clkbuf_16 leaves spread from x = 154 to 1,447 um, because the placer
+spreads a word's 64 registers along the write bus and the read multiplexer,
+and on the detoured route that gate's net reaches 1.7 pF. In idle the clock
+tree takes 5.7 of the 8.97 mW: the ungated part now reaches the 200 inferred
+gates of the banks that run 028 moved to the ungated clock, the capture
+registers and the SRAM clock pins, across the whole band. The netlist's idle
+and workload runs report four hsync errors at h 1390 to 1393, as in run 027.
+
+Not run: revision B's own checks and sign-off are in the next section if
+they ran; nothing here was tried on a clean global route.
