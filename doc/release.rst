@@ -4,9 +4,10 @@ Release 1.0
 Release 1.0 of Misty-DC covers both revisions of the block: the base outline
 and revision B, which is 84.64 um narrower along the east edge (run 030) and
 has the same netlist. Release 1.0 is not declared yet, because sign-off is
-still open on both revisions. This note gives the state at run 027, the first
-pass of both revisions from RTL to GDS and through the whole sign-off. The
-design is not signed off.
+still open on both revisions. This note gives the state of the base at run
+031, its whole sign-off on the second floorplan, and of revision B at run
+027, the first pass of both revisions from RTL to GDS and through the whole
+sign-off. The design is not signed off.
 
 Run 027 was built from the RTL frozen at 656b1d5, on the first floorplan and
 with the tree builder's clock tree. The flow now builds the second floorplan,
@@ -16,11 +17,16 @@ wire budgets, and the project's own script draws the core clock's trunk
 (specification, Floorplan, and Clock gating and the clock tree). The register
 banks with their own clock gates, the SRAMs and their capture registers moved
 to the ungated core clock in run 028, which moved the RTL freeze to 972df87.
-Run 030 took that flow at commit 55dbf33 through the clock tree on both
-revisions, and gave the outline and the pins that the integration notes list.
-It has not yet been routed or through sign-off, so the verdicts and figures
-below are still run 027's and belong to the first floorplan. The runs records
-give the second floorplan's figures so far.
+Run 030 took that flow through the clock tree on both revisions, and gave the
+outline and the pins that the integration notes list. Run 031 rebuilt the
+tree with bank leaves of at most 16 registers and routed the base with the
+global route's overflow left in it (``ROUTE_WITH_OVERFLOW=1``, the flow at
+commit 840dbf2). Global routing ended with 22,291 overflow and detailed
+routing left 35,002 router violations, so the base's verdict and figures
+below are those of an unfinished route. Revision B has not yet been through
+sign-off on the second floorplan, so its verdict and figures below are still
+run 027's and belong to the first floorplan. The runs records give the
+second floorplan's figures so far.
 
 Contents
 --------
@@ -50,70 +56,104 @@ Hand-off views of each revision   ``make handoff REVISION=base`` or ``b``, liste
 Sign-off verdict
 ----------------
 
-Each revision went through the whole sign-off in both modes with
-``--record`` (run 027). Sign-off with ``--release`` has not been run, and it
-cannot pass while any item below stays open.
+The base went through the whole sign-off in both modes with ``--record`` on
+run 031's layout, and revision B on run 027's. Sign-off with ``--release``
+has not been run, and it cannot pass while any item below stays open.
 
-=========== ============================== =============== ============
-Revision    Configuration                  Verdict         Checks passed
-=========== ============================== =============== ============
-base        ``signoff/misty_dc.toml``      SIGNOFF OPEN    22
-B           ``signoff/misty_dc_b.toml``    SIGNOFF OPEN    21
-=========== ============================== =============== ============
+=========== ===== ============================== =============== ============
+Revision    Run   Configuration                  Verdict         Checks passed
+=========== ===== ============================== =============== ============
+base        031   ``signoff/misty_dc.toml``      SIGNOFF OPEN    22
+B           027   ``signoff/misty_dc_b.toml``    SIGNOFF OPEN    21
+=========== ===== ============================== =============== ============
 
 On both revisions sign-off passes the bench, coverage, mutants, gate-level
 simulation of both netlists, size, equivalence, ``rtl``, structure,
 crossings, macros, grid, power, IR drop, corners, parasitics, SDC,
-constraints and exceptions. The project's own scan flush and reset X-check
-pass too, and so does the pin check between the two revisions' hand-off
-views (``make pin-check`` on run 027's databases). The pin check also passes
-on run 030's databases after the clock tree, whose pins the second
-floorplan's final databases will keep.
+constraints, exceptions and goals. On the base it passes placement too,
+because in run 031 every cell lies within 15 um of a tap, beside the AXI
+channel as well. Both revisions stay open on routing, antenna, DRC, LVS,
+slack, clocks and electrical. The project's own scan flush passes on run
+031's base netlist and on run 027's netlist of revision B, and the reset
+X-check passes on the RTL. The project's own checks of clock insertion,
+idle power, cell density, global route and clock-tree slew stay open. The
+pin check between the two revisions' hand-off views passed on run 027's
+databases and on run 030's after the clock tree. It has not been run with
+run 031's base views, because revision B has no final database on the
+second floorplan yet.
 
 What stays open
 ---------------
 
-Every item stands in ``signoff/pending`` with its figure. The figures are
-from run 027, on the first floorplan, with sign-off's extracted parasitics.
-Revision B's idle power was measured by ``make handoff`` on run 027's final
-database.
+Every item that the base still misses stands in ``signoff/pending`` with
+its figure. The base's figures are from run 031, on the second floorplan's
+unfinished route, and revision B's from run 027, on the first floorplan,
+each with sign-off's extracted parasitics unless the item says otherwise.
+The idle power of each revision was measured by ``make handoff`` on the
+final database of its run.
 
 ====================== =============================== ===============================
-Item                   Base                            Revision B
+Item                   Base (run 031)                  Revision B (run 027)
 ====================== =============================== ===============================
-Global-route overflow  100,565                         82,939
-Routing                54,197 router violations,       50,543 router violations,
-                       63,522 shorts                   56,932 shorts
-DRC                    88,601 violations               79,989 violations
-LVS                    1,268 shorts                    1,166 shorts
-Antenna                889 nets                        1,190 nets
-Setup, ``func``,       -5.71 ns, 664 endpoints         -3.42 ns, 321 endpoints, and
+Global-route overflow  22,291                          82,939
+Routing                35,002 router violations,       50,543 router violations,
+                       13,457 shorts                   56,932 shorts
+DRC                    32,311 violations               79,989 violations
+LVS                    1,325 shorts, and about 16,600  1,166 shorts, and about 30,600
+                       wires that touch the SRAMs'     wires that touch the SRAMs'
+                       inner met2                      inner met1
+Antenna                395 nets                        1,190 nets
+Setup, ``func``,       -5.95 ns, 928 endpoints         -3.42 ns, 321 endpoints, and
 ss_100C_1v60                                           recovery -0.35 ns
-Hold, ``func``         -1.77 ns, from ``scan_in`` into -0.60 ns
-                       the first scan inputs
-Hold and removal,      -8.0 ns and -8.9 ns             -6.8 ns and -7.3 ns
+Hold, ``func``         -5.08 ns at ss_100C_1v60 and    -0.60 ns
+                       -1.69 ns at ff_n40C_1v95, into
+                       the return buffers' words
+Removal, ``func``      -2.59 ns at the reset           passes
+                       synchronizers
+Hold and removal,      -5.08 ns and -3.40 ns           -6.8 ns and -7.3 ns
 ``shift``
-Port-register skew     1.90 ns (limit 0.5 ns)          2.29 ns
-Clock-pin slew         3.08 ns at typical              2.55 ns
-(limit 150 ps)
-Electrical             3,191 pins over the slew limit  1,857 pins
-Core clock insertion   11.50 ns and 4.78 ns            11.14 ns and 5.41 ns
+Minimum pulse width    -1.27 ns                        passes
+Port-register skew     1.59 ns (limit 0.5 ns)          2.29 ns
+Clock-pin slew         3.55 ns at typical, 4,807 of    2.55 ns
+(limit 150 ps)         10,864 pins over
+Electrical             3,698 pins over the slew limit, 1,857 pins over the slew limit
+                       429 over their capacitance
+                       limit
+Core clock insertion   12.28 ns and 8.70 ns            11.14 ns and 5.41 ns
 and skew (limits 3.5
 and 0.6 ns)
-Idle power (limit 15%) 22.0% (7.90 of 35.98 mW)        23.4% (8.12 of 34.75 mW)
-Tap distance           7 diodes up to 27.6 um          3 cells
-                       from a tap (limit 15 um)
+Clock-tree slew at     6,543 of 12,931 pins over,      not measured
+ss_100C_1v60 (limit    worst 8.41 ns
+0.24 ns)
+Idle power (limit 15%) 31.6% (8.97 of 28.40 mW)        23.4% (8.12 of 34.75 mW)
+Band density (caps 62% 67.1% after the tree (run 030), 70.9% after the tree (run 030)
+and 66%)               71.0% final
+Tap distance           passes                          3 cells up to 27.6 um
+                                                       from a tap (limit 15 um)
 ====================== =============================== ===============================
 
-The route is the cause of most items: the eight SRAMs cover two thirds of
-the core and block met1 to met4 there, and the logic's wires need nearly all
-the tracks of the rest. The routing, DRC, LVS, antenna, setup and electrical
-misses follow from the unfinished route, and the scan enable is left
-unbuffered because the functional constraints hold it by case analysis. The
-clock tree misses its limits after three attempts, and idle power misses its
-limit because the tree builder's balancing buffers ahead of the plane clock
-gates toggle in idle. The second floorplan and the drawn trunk were laid out
-against these causes. Until they have been routed and through sign-off, every
-item above stays open.
+The route is the cause of most items. The eight SRAMs cover two thirds of
+the core and block met1 to met4 there, so the logic's wires must fit in the
+band. The second floorplan cut the base's global-route overflow from 100,565
+to 22,291, but the band's tracks are still short for this netlist, and about
+250 nets of the band detour over the CLUTs and the rows' macros. The routing,
+DRC, LVS, antenna, setup and electrical misses follow from the unfinished
+route. In run 027 revision B's scan enable was also left unbuffered, because
+the functional constraints hold it by case analysis. The flow's own
+constraints now leave it free, and the repair buffers it in run 031. The
+hold misses go into the return buffers' words, whose inferred gates drive up
+to 1.7 pF on the detoured route, so their clock arrives late against the
+registers that launch the data. Those words are also the latest clock sinks.
+The clock tree has missed its limits
+with the stock tree (run 027) and with the drawn trunk and three leaf
+designs (runs 029 to 031). Idle power misses its limit because the ungated
+part of the tree now reaches the inferred gates of the banks that run 028
+moved to the ungated clock, the capture registers and the SRAM clock pins,
+and it takes 5.7 mW of the base's 8.97 mW in idle. Revision B's global route
+on the second floorplan ended with 23,351 overflow (run 031), and its
+sign-off figures will replace run 027's once it has been routed. Until both
+revisions are routed clean and through sign-off, every item above stays
+open.
+
 The fabric's read latency of 96 core cycles is the block's stated tolerance,
 which the integration notes give as a requirement on the SoC.
