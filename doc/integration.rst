@@ -63,10 +63,10 @@ smaller grant shows as late lines, with P0_LATE or P1_LATE set.
 The testbench's ``workload`` run holds both planes at full load (1,280
 pixels at 8 bits on each plane) against a fabric model whose first beat comes
 84 to 96 cycles after the address handshake and which returns at most 400
-beats per line. It lost 0 of 30,720 checked pixels over three frames on the
-RTL (sign-off's ``bench`` check, which ``make bench`` runs, in run 031 as in
-run 027). On the final netlists it passed from four starts each (sign-off's
-``gatesim`` check), on the base in run 031 and on both revisions in run 027.
+beats per line. In sign-off's ``bench`` check, which ``make bench`` runs, it
+lost 0 of 30,720 checked pixels over three frames on the RTL, in run 031 as
+in run 027. Sign-off's ``gatesim`` check passed it from four starts on each
+final netlist, the base's of run 031 and both revisions' of run 027.
 
 APB port and interrupt
 ----------------------
