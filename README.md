@@ -42,8 +42,9 @@ over the macros are the nets that the router could not fit into the band.
 | DRC violations | none | 32,311 | not routed | sign-off `drc`, run 031 |
 | Setup, func, ss_100C_1v60 | no negative slack | -5.95 ns, 928 endpoints | not routed | sign-off `slack`, run 031 |
 | Hold, func, ss / ff | no negative slack | -5.08 / -1.69 ns | not routed | sign-off `slack`, run 031 |
-| Core clock insertion, skew, ss_100C_1v60 | 3.5 ns, 0.6 ns | 5.46, 2.53 ns (placed) | 5.17, 2.35 ns (placed) | own check, runs 030 and 031 |
-| Standard-cell idle power | 15% of full load | 22.0% (first floorplan) | 23.4% (first floorplan) | own check, run 027 |
+| Core clock insertion, skew, ss_100C_1v60 | 3.5 ns, 0.6 ns | 12.28, 8.70 ns (5.46, 2.53 ns placed, run 030) | 5.17, 2.35 ns (placed) | own check, run 031 |
+| Clock-tree slew, ss_100C_1v60 | 0.24 ns | 6,543 of 12,931 pins over, worst 8.41 ns | not routed | own check, run 031 |
+| Standard-cell idle power | 15% of full load | 31.6% (8.97 of 28.40 mW) | 23.4% (first floorplan, run 027) | own check, run 031 |
 | Static IR drop | 3% per rail | 1.24% (22.3 mV) | not routed | sign-off `ir`, run 031 |
 | Synthesized cells | about 37,000 planned | 46,105 at `DECODE_WIDTH` 1 | same netlist | run 028 |
 
@@ -91,13 +92,18 @@ Open, each with its figure in `signoff/pending`:
   70.9% (revision B) of its free area in cells on average, over the caps of
   62% and 66%, because the CLUT channel and the halos are not placement area.
 - **Clock tree.** 5.17 ns of insertion and 2.35 ns of skew on placed
-  revision B, against 3.5 and 0.6 ns, after the stock tree (run 027) and the
-  drawn trunk with three leaf designs (runs 029 to 031). The latest sinks are
-  banks behind one inferred gate, spread over much of their slice. On run
-  031's detoured route the clock arrives late enough at those banks that hold
-  misses by 5.08 ns at the slow corner.
-- **Idle power.** 22.0% of full load on the first floorplan (run 027), not
-  yet measured on the second.
+  revision B, and 12.28 and 8.70 ns with extraction on run 031's base route,
+  against 3.5 and 0.6 ns, after the stock tree (run 027) and the drawn trunk
+  with three leaf designs (runs 029 to 031). The latest sinks are return-buffer
+  words behind one inferred gate, whose 64 registers the placer spreads over
+  up to 1,300 um, so on the detoured route their gate drives 1.7 pF and hold
+  misses by 5.08 ns at the slow corner. Half the clock-tree pins are over the
+  0.24 ns slew limit there; the SRAM clock pins, each on a leaf of its own,
+  are not.
+- **Idle power.** 31.6% of full load on run 031's base (22.0% on the first
+  floorplan). The ungated part of the tree now reaches the 200 inferred gates
+  of the banks that run 028 moved to the ungated clock, the capture registers
+  and the SRAM clock pins across the band, and takes 5.7 of the 8.97 mW.
 - **Cell count.** 46,105 synthesized cells against a plan of about 37,000,
   within sign-off's size limit.
 
