@@ -58,7 +58,9 @@ Sign-off verdict
 
 The base went through the whole sign-off in both modes with ``--record`` on
 run 031's layout, and revision B on run 027's. Sign-off with ``--release``
-has not been run, and it cannot pass while any item below stays open.
+on the base's configuration and run 031's layout gave SIGNOFF FAIL, with 23
+checks passed and routing, antenna, DRC, LVS, slack, clocks and electrical
+failed, since the release bars allow nothing open.
 
 =========== ===== ============================== =============== ============
 Revision    Run   Configuration                  Verdict         Checks passed
