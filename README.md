@@ -14,10 +14,10 @@ takes both revisions through placement and the drawn clock tree, but global
 routing still ends with overflow (22,291 in the base, 23,351 in revision B),
 so the committed flow stops there. To get sign-off's figures and the hand-off
 views, `ROUTE_WITH_OVERFLOW=1` lets the route go on to GDS with the overflow
-left in it; the whole sign-off of that base layout (run 031) gives SIGNOFF
-OPEN, with the routing, DRC, LVS, antenna, timing, clock and electrical
-misses that an unfinished route brings. Every miss stands in
-`signoff/pending` with its figure.
+left in it; the whole sign-off of those layouts (run 031) gives SIGNOFF OPEN
+on both revisions, 22 checks passed on each, with the routing, DRC, LVS,
+antenna, timing, clock and electrical misses that an unfinished route
+brings. Every miss stands in `signoff/pending` with its figure.
 
 ![Base revision of run 031 after detailed routing](doc/images/layout_base.png)
 
@@ -33,24 +33,25 @@ over the macros are the nets that the router could not fit into the band.
 
 | Target | Limit | Base | Revision B | Source |
 |---|---|---|---|---|
-| Lost pixels at full load | 0 | 0 | same netlist | sign-off `bench`, run 031 |
+| Lost pixels at full load | 0 | 0 | 0 | sign-off `bench`, run 031 |
 | Starting utilization | 42% base, 47% B | 41.86% | 46.97% | floorplan check, run 030 |
-| Die area | 3,316,000 and 3,190,000 um2 | 3,302,780 um2 | 3,179,612 um2 | sign-off `goals` (base), run 031 |
+| Die area | 3,316,000 and 3,190,000 um2 | 3,302,780 um2 | 3,179,612 um2 | sign-off `goals`, run 031 |
 | Global-route overflow | none | 22,291 | 23,351 | flow, run 031 |
 | Band density after tree and repair | 62% base, 66% B | 67.1% | 70.9% | `make density`, run 030 |
-| Routing shorts | none | 13,457 | not routed | sign-off `routing`, run 031 |
-| DRC violations | none | 32,311 | not routed | sign-off `drc`, run 031 |
-| Setup, func, ss_100C_1v60 | no negative slack | -5.95 ns, 928 endpoints | not routed | sign-off `slack`, run 031 |
-| Hold, func, ss / ff | no negative slack | -5.08 / -1.69 ns | not routed | sign-off `slack`, run 031 |
-| Core clock insertion, skew, ss_100C_1v60 | 3.5 ns, 0.6 ns | 12.28, 8.70 ns (5.46, 2.53 ns placed, run 030) | 5.17, 2.35 ns (placed) | own check, run 031 |
-| Clock-tree slew, ss_100C_1v60 | 0.24 ns | 6,543 of 12,931 pins over, worst 8.41 ns | not routed | own check, run 031 |
-| Standard-cell idle power | 15% of full load | 31.6% (8.97 of 28.40 mW) | 23.4% (first floorplan, run 027) | own check, run 031 |
-| Static IR drop | 3% per rail | 1.24% (22.3 mV) | not routed | sign-off `ir`, run 031 |
+| Router violations, shorts | none | 35,002, 13,457 | 33,738, 14,694 | sign-off `routing`, run 031 |
+| DRC violations | none | 32,311 | 32,463 | sign-off `drc`, run 031 |
+| Setup, func, ss_100C_1v60 | no negative slack | -5.95 ns, 928 endpoints | -2.70 ns, 861 endpoints | sign-off `slack`, run 031 |
+| Hold, func, ss / ff | no negative slack | -5.08 / -1.69 ns | -4.67 / -1.50 ns | sign-off `slack`, run 031 |
+| Core clock insertion, skew, ss_100C_1v60 | 3.5 ns, 0.6 ns | 12.28, 8.70 ns (5.46, 2.53 ns placed, run 030) | 11.71, 8.19 ns (5.17, 2.35 ns placed) | own check, run 031 |
+| Clock-tree slew, ss_100C_1v60 | 0.24 ns | 6,543 of 12,931 pins over, worst 8.41 ns | 6,707 of 12,927 over, worst 7.61 ns | own check, run 031 |
+| Standard-cell idle power | 15% of full load | 31.6% (8.97 of 28.40 mW) | 32.3% (8.98 of 27.77 mW) | own check, run 031 |
+| Static IR drop | 3% per rail | 1.24% (22.3 mV) | 1.48% (26.7 mV) | sign-off `ir`, run 031 |
 | Synthesized cells | about 37,000 planned | 46,105 at `DECODE_WIDTH` 1 | same netlist | run 028 |
 
-Run 030's figures come from the flow at commit 07e29d7, run 031's layout from
-the flow at commit 840dbf2 and its base sign-off from commit 17fbd0d (runs 030
-and 031 in `runs/`, sign-off's figures in `runs/signoff.csv`). Clock figures
+Run 030's figures come from the flow at commit 07e29d7, run 031's layouts from
+the flow at commit 840dbf2 (base at eight threads, revision B at four), the
+base's sign-off from commit 17fbd0d and revision B's from commit 68ebeb2 (runs
+030 and 031 in `runs/`, sign-off's figures in `runs/signoff.csv`). Clock figures
 marked placed use the placement's parasitics; sign-off's and the own checks'
 other figures use sign-off's extraction. The SRAMs have typical-only views,
 so every figure that involves them is an estimate.
@@ -100,17 +101,19 @@ Open, each with its figure in `signoff/pending`:
   misses by 5.08 ns at the slow corner. Half the clock-tree pins are over the
   0.24 ns slew limit there; the SRAM clock pins, each on a leaf of its own,
   are not.
-- **Idle power.** 31.6% of full load on run 031's base (22.0% on the first
-  floorplan). The ungated part of the tree now reaches the 200 inferred gates
+- **Idle power.** 31.6% (base) and 32.3% (revision B) of full load on run
+  031 (22.0% on the first floorplan). The ungated part of the tree now reaches the 200 inferred gates
   of the banks that run 028 moved to the ungated clock, the capture registers
   and the SRAM clock pins across the band, and takes 5.7 of the 8.97 mW.
 - **Cell count.** 46,105 synthesized cells against a plan of about 37,000,
   within sign-off's size limit.
 
-On the base of run 031, sign-off passes for the bench, coverage, mutants,
-gatesim, size, equivalence, `rtl`, structure, crossings, placement, macros,
-grid, power, IR drop, corners, parasitics, SDC, constraints, exceptions and
-goals. The fabric's read latency of 96 core cycles to the first beat at the
+On both revisions of run 031, sign-off passes for the bench, coverage,
+mutants, gatesim, size, equivalence, `rtl`, structure, crossings, placement,
+macros, grid, power, IR drop, corners, parasitics, SDC, constraints,
+exceptions and goals, and the scan flush passes through all eight chains.
+Sign-off with `--release` on the base gives SIGNOFF FAIL (23 passed), so
+release 1.0 is not declared (`doc/release.rst`). The fabric's read latency of 96 core cycles to the first beat at the
 400-beat grant is the block's stated tolerance, which the integration notes
 give as a requirement on the SoC, with the bench's `workload` run at it.
 
