@@ -19,14 +19,12 @@ banks with their own clock gates, the SRAMs and their capture registers moved
 to the ungated core clock in run 028, which moved the RTL freeze to 972df87.
 Run 030 took that flow through the clock tree on both revisions, and gave the
 outline and the pins that the integration notes list. Run 031 rebuilt the
-tree with bank leaves of at most 16 registers and routed the base with the
-global route's overflow left in it (``ROUTE_WITH_OVERFLOW=1``, the flow at
-commit 840dbf2). Global routing ended with 22,291 overflow and detailed
-routing left 35,002 router violations, so the base's verdict and figures
-below are those of an unfinished route. Revision B has not yet been through
-sign-off on the second floorplan, so its verdict and figures below are still
-run 027's and belong to the first floorplan. The runs records give the
-second floorplan's figures so far.
+tree with bank leaves of at most 16 registers and routed both revisions with
+the global route's overflow left in it (``ROUTE_WITH_OVERFLOW=1``, the flow at
+commit 840dbf2). Global routing ended with 22,291 (base) and 23,351
+(revision B) overflow and detailed routing left 35,002 and 33,738 router
+violations, so the verdicts and figures below are those of unfinished
+routes.
 
 Contents
 --------
@@ -57,7 +55,7 @@ Sign-off verdict
 ----------------
 
 The base went through the whole sign-off in both modes with ``--record`` on
-run 031's layout, and revision B on run 027's. Sign-off with ``--release``
+run 031's layout, and so did revision B. Sign-off with ``--release``
 on the base's configuration and run 031's layout gave SIGNOFF FAIL, with 23
 checks passed and routing, antenna, DRC, LVS, slack, clocks and electrical
 failed, since the release bars allow nothing open.
@@ -66,7 +64,7 @@ failed, since the release bars allow nothing open.
 Revision    Run   Configuration                  Verdict         Checks passed
 =========== ===== ============================== =============== ============
 base        031   ``signoff/misty_dc.toml``      SIGNOFF OPEN    22
-B           027   ``signoff/misty_dc_b.toml``    SIGNOFF OPEN    21
+B           031   ``signoff/misty_dc_b.toml``    SIGNOFF OPEN    22
 =========== ===== ============================== =============== ============
 
 On both revisions sign-off passes the bench, coverage, mutants, gate-level
@@ -76,62 +74,56 @@ constraints, exceptions and goals. On the base it passes placement too,
 because in run 031 every cell lies within 15 um of a tap, beside the AXI
 channel as well. Both revisions stay open on routing, antenna, DRC, LVS,
 slack, clocks and electrical. The project's own scan flush passes on run
-031's base netlist and on run 027's netlist of revision B, and the reset
+031's netlists of both revisions, and the reset
 X-check passes on the RTL. The project's own checks of clock insertion,
 idle power, cell density, global route and clock-tree slew stay open. The
-pin check between the two revisions' hand-off views passed on run 027's
-databases and on run 030's after the clock tree. It has not been run with
-run 031's base views, because revision B has no final database on the
-second floorplan yet.
+pin check between the two revisions' pin order passed on run 027's
+databases and on run 030's after the clock tree.
 
 What stays open
 ---------------
 
 Every item that the base still misses stands in ``signoff/pending`` with
-its figure. The base's figures are from run 031, on the second floorplan's
-unfinished route, and revision B's from run 027, on the first floorplan,
-each with sign-off's extracted parasitics unless the item says otherwise.
-The idle power of each revision was measured by ``make handoff`` on the
-final database of its run.
+its figure. Both revisions' figures are from run 031, on the second floorplan's
+unfinished routes, each with sign-off's extracted parasitics unless the item
+says otherwise. The idle power of each revision was measured by the project's
+idle-power script on the final database of its run.
 
 ====================== =============================== ===============================
-Item                   Base (run 031)                  Revision B (run 027)
+Item                   Base (run 031)                  Revision B (run 031)
 ====================== =============================== ===============================
-Global-route overflow  22,291                          82,939
-Routing                35,002 router violations,       50,543 router violations,
-                       13,457 shorts                   56,932 shorts
-DRC                    32,311 violations               79,989 violations
-LVS                    1,325 shorts, and about 16,600  1,166 shorts, and about 30,600
+Global-route overflow  22,291                          23,351
+Routing                35,002 router violations,       33,738 router violations,
+                       13,457 shorts                   14,694 shorts
+DRC                    32,311 violations               32,463 violations
+LVS                    1,325 shorts, and about 16,600  1,382 shorts, and about 16,700
                        wires that touch the SRAMs'     wires that touch the SRAMs'
-                       inner met2                      inner met1
-Antenna                395 nets                        1,190 nets
-Setup, ``func``,       -5.95 ns, 928 endpoints         -3.42 ns, 321 endpoints, and
-ss_100C_1v60                                           recovery -0.35 ns
-Hold, ``func``         -5.08 ns at ss_100C_1v60 and    -0.60 ns
-                       -1.69 ns at ff_n40C_1v95, into
-                       the return buffers' words
-Removal, ``func``      -2.59 ns at the reset           passes
-                       synchronizers
-Hold and removal,      -5.08 ns and -3.40 ns           -6.8 ns and -7.3 ns
-``shift``
-Minimum pulse width    -1.27 ns                        passes
-Port-register skew     1.59 ns (limit 0.5 ns)          2.29 ns
-Clock-pin slew         3.55 ns at typical, 4,807 of    2.55 ns
-(limit 150 ps)         10,864 pins over
-Electrical             3,698 pins over the slew limit, 1,857 pins over the slew limit
-                       429 over their capacitance
-                       limit
-Core clock insertion   12.28 ns and 8.70 ns            11.14 ns and 5.41 ns
+                       inner met2                      inner met2
+Antenna                395 nets                        366 nets
+Setup, ``func``,       -5.95 ns, 928 endpoints         -2.70 ns, 861 endpoints
+ss_100C_1v60
+Hold, ``func``         -5.08 ns at ss_100C_1v60 and    -4.67 ns at ss_100C_1v60 and
+                       -1.69 ns at ff_n40C_1v95, into  -1.50 ns at ff_n40C_1v95, into
+                       the return buffers' words       the return buffers' words
+Removal, ``func``      -2.59 ns at the reset           -1.82 ns at the reset
+                       synchronizers                   synchronizers
+Minimum pulse width    -1.27 ns                        -3.71 ns
+Port-register skew     1.59 ns (limit 0.5 ns)          1.84 ns, and 1.15 ns on clk_pix
+Clock-pin slew         3.55 ns at typical, 4,807 of    3.49 ns at typical, 5,124 of
+(limit 150 ps)         10,864 pins over                10,862 pins over
+Electrical             3,698 pins over the slew limit, 3,846 pins over the slew limit,
+                       429 over their capacitance      442 over their capacitance
+                       limit                           limit
+Core clock insertion   12.28 ns and 8.70 ns            11.71 ns and 8.19 ns
 and skew (limits 3.5
 and 0.6 ns)
-Clock-tree slew at     6,543 of 12,931 pins over,      not measured
-ss_100C_1v60 (limit    worst 8.41 ns
+Clock-tree slew at     6,543 of 12,931 pins over,      6,707 of 12,927 pins over,
+ss_100C_1v60 (limit    worst 8.41 ns                   worst 7.61 ns
 0.24 ns)
-Idle power (limit 15%) 31.6% (8.97 of 28.40 mW)        23.4% (8.12 of 34.75 mW)
-Band density (caps 62% 67.1% after the tree (run 030), 70.9% after the tree (run 030)
-and 66%)               71.0% final
-Tap distance           passes                          3 cells up to 27.6 um
-                                                       from a tap (limit 15 um)
+Idle power (limit 15%) 31.6% (8.97 of 28.40 mW)        32.3% (8.98 of 27.77 mW)
+Band density (caps 62% 67.1% after the tree (run 030), 70.9% after the tree (run 030),
+and 66%)               71.0% final                     74.9% final
+Tap distance           passes                          passes
 ====================== =============================== ===============================
 
 The route is the cause of most items. The eight SRAMs cover two thirds of
@@ -151,11 +143,8 @@ with the stock tree (run 027) and with the drawn trunk and three leaf
 designs (runs 029 to 031). Idle power misses its limit because the ungated
 part of the tree now reaches the inferred gates of the banks that run 028
 moved to the ungated clock, the capture registers and the SRAM clock pins,
-and it takes 5.7 mW of the base's 8.97 mW in idle. Revision B's global route
-on the second floorplan ended with 23,351 overflow (run 031), and its
-sign-off figures will replace run 027's once it has been routed. Until both
-revisions are routed clean and through sign-off, every item above stays
-open.
+and it takes 5.7 mW of the base's 8.97 mW in idle. Until both revisions
+are routed clean and through sign-off, every item above stays open.
 
 The fabric's read latency of 96 core cycles is the block's stated tolerance,
 which the integration notes give as a requirement on the SoC.
