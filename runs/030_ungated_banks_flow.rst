@@ -140,5 +140,39 @@ gates of the banks that run 028 moved to the ungated clock, the capture
 registers and the SRAM clock pins, across the whole band. The netlist's idle
 and workload runs report four hsync errors at h 1390 to 1393, as in run 027.
 
-Not run: revision B's own checks and sign-off are in the next section if
-they ran; nothing here was tried on a clean global route.
+Revision B
+----------
+
+Revision B's first detailed-route start also stopped in insert_decap, and
+its route started again after the base's (four threads)::
+
+   [INFO DRT-0199]   Number of violations = 194871.
+   [INFO DRT-0199]   Number of violations = 131487.
+   [INFO DRT-0199]   Number of violations = 128776.
+
+Its whole sign-off gave::
+
+   SIGNOFF OPEN misty_dc_b (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical
+
+================================= ============== ==============
+Figure                            Run 027 (B)    Run 031 (B)
+================================= ============== ==============
+Router violations                 50,543         33,738
+Shorts (routing check)            56,932         14,694
+DRC violations                    79,989         32,463
+Nets breaking an antenna rule     1,190          366
+LVS shorts                        1,166          1,382
+Setup, func, ss_100C_1v60         -3.42 ns       -2.70 ns
+Hold, func, ss / ff                    / -0.31   -4.67 / -1.50 ns
+Port-register skew, clk_core, ss  2.29 ns        1.84 ns
+Static IR drop                    2.52%          1.48%
+Clock insertion, skew (own, ss)   11.14, 5.41 ns 11.71, 8.19 ns
+Clock-tree slew over 0.24 ns (ss)                6,707 of 12,927
+Idle power (own)                  23.4%          32.3% (8.98 of 27.77 mW)
+Band density, final (own)         81.7% (west)   74.9%
+Scan flush                        pass           pass
+================================= ============== ==============
+
+Nothing here was tried on a clean global route, and the route with
+overflow is not a layout to hand off as finished: its views carry the
+unfinished route's faults.
