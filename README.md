@@ -28,6 +28,7 @@ with the AXI channel between the first two; plane 1's in the south row; the
 two CLUTs on the band's south edge with the capture rows under them; the
 routing channels without rows; and the logic in the band. The wires drawn
 over the macros are the nets that the router could not fit into the band.
+Revision B's layout of run 031 is in `doc/images/layout_b.png`.
 
 ## Targets
 
