@@ -7,21 +7,18 @@ revision B, which is narrower along the east edge to make room for the video
 decoder. You connect it to the memory fabric by an AXI4 read port, to the
 peripheral bus by APB3, and to the video encoder by 24-bit YCbCr with syncs.
 
-The block is not signed off. The base revision has been through the whole
-sign-off on the second floorplan (run 031, the flow at commit 840dbf2), with
-SIGNOFF OPEN, and its views described below come from that layout. Run 031
-is an unfinished route. Global routing ended with 22,291 overflow, the route
-went on with that overflow left in it (``ROUTE_WITH_OVERFLOW=1``), and
-detailed routing left 35,002 router violations. The base's figures in these
-notes (clock insertion, IR drop, idle power, the Liberty models and the
-scan chains) are those of that layout, and they will change once the route
-is finished. Revision B has not yet been routed or signed off on the second
-floorplan. Its sign-off figures are still run 027's, on the first floorplan
-with the tree builder's clock tree, whose route could not be finished
-either. The outline and the pins are the second floorplan's for both
-revisions (specification, Floorplan, and Clock gating and the clock tree).
-The runs records give the current flow's figures, and the release note lists
-what is still open.
+The block is not signed off. Both revisions have been through the whole
+sign-off on the second floorplan (run 031, the flow at commit 840dbf2), each
+with SIGNOFF OPEN, and the views described below come from those layouts.
+Run 031 is an unfinished route. Global routing ended with 22,291 overflow in
+the base and 23,351 in revision B, the route went on with that overflow left
+in it (``ROUTE_WITH_OVERFLOW=1``), and detailed routing left 35,002 and
+33,738 router violations. The figures in these notes (clock insertion, IR
+drop, idle power, the Liberty models and the scan chains) are those of run
+031's layouts, and they will change once the route is finished. The outline
+and the pins are the second floorplan's for both revisions (specification,
+Floorplan, and Clock gating and the clock tree). The runs records give the
+current flow's figures, and the release note lists what is still open.
 
 AXI read port
 -------------
@@ -65,8 +62,8 @@ pixels at 8 bits on each plane) against a fabric model whose first beat comes
 84 to 96 cycles after the address handshake and which returns at most 400
 beats per line. In sign-off's ``bench`` check, which ``make bench`` runs, it
 lost 0 of 30,720 checked pixels over three frames on the RTL, in run 031 as
-in run 027. Sign-off's ``gatesim`` check passed it from four starts on each
-final netlist, the base's of run 031 and both revisions' of run 027.
+in run 027. Sign-off's ``gatesim`` check passed it from four starts on the
+final netlist of each revision in run 031, as it did in run 027.
 
 APB port and interrupt
 ----------------------
@@ -108,8 +105,7 @@ registers and SRAM clock pins. The specification's limits are 3.5 ns of
 insertion and 0.6 ns of skew at ss_100C_1v60. With sign-off's extracted
 parasitics and the late derate, the project's clock check (``make
 flow-clock``) measured the following over every core-clock sink, the SRAM
-clock pins included. The base was measured as built in run 031 and
-revision B as built in run 027, on the first floorplan.
+clock pins included. Both revisions were measured as built in run 031.
 
 =========== ===== ================ ============= ============= ==========
 Revision    Run   Corner           Earliest sink Insertion     Skew
@@ -117,41 +113,47 @@ Revision    Run   Corner           Earliest sink Insertion     Skew
 base        031   ss_100C_1v60     3.58 ns       12.28 ns      8.70 ns
 base        031   tt_025C_1v80     1.92 ns       6.78 ns       4.86 ns
 base        031   ff_n40C_1v95     1.23 ns       4.11 ns       2.88 ns
-B           027   ss_100C_1v60     5.74 ns       11.14 ns      5.41 ns
-B           027   ff_n40C_1v95     2.01 ns       4.37 ns       2.35 ns
+B           031   ss_100C_1v60     3.53 ns       11.71 ns      8.19 ns
+B           031   tt_025C_1v80     1.97 ns       6.41 ns       4.44 ns
+B           031   ff_n40C_1v95     1.29 ns       3.91 ns       2.62 ns
 =========== ===== ================ ============= ============= ==========
 
 Both revisions miss the limits, so do not balance the fabric to the
-specification's figures. In run 031 the latest sinks are words of plane 0's
-pixel return buffer. Each word sits behind one inferred clock gate, and its
-64 registers spread over up to 1,300 um of the band, so on the detoured
-route that gate drives 1.7 pF. Sign-off's clock check puts the mean clock
-arrival at the 125 registers behind the core clock's ports at 5.00 ns at
-ss_100C_1v60, 2.70 ns at tt_025C_1v80 and 1.72 ns at ff_n40C_1v95 (run 031).
-At ss_100C_1v60, 117 of them are more than 0.5 ns from that mean, the
-farthest 1.59 ns. In run 027 revision B's mean was 7.89 ns at ss_100C_1v60,
-with the farthest register 2.29 ns away.
+specification's figures. In run 031 the latest sinks of both revisions are
+words of plane 0's pixel return buffer. Each word sits behind one inferred
+clock gate, and in the base its 64 registers spread over up to 1,300 um of
+the band, so on the detoured route that gate drives 1.7 pF (1.6 pF in
+revision B). Sign-off's clock check puts the mean clock arrival at the
+registers behind the core clock's ports at the following times (run 031).
+
+=========== ========= ============ ============ ============ =====================
+Revision    Registers ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95 Over 0.5 ns (ss)
+=========== ========= ============ ============ ============ =====================
+base        125       5.00 ns      2.70 ns      1.72 ns      117, farthest 1.59 ns
+B           126       5.20 ns      2.80 ns      1.78 ns      124, farthest 1.84 ns
+=========== ========= ============ ============ ============ =====================
+
+The last column counts the registers more than 0.5 ns from that mean at
+ss_100C_1v60.
 
 The Liberty models carry the latency as built in every arc. Written by
 ``make handoff`` from run 031's base database, the slow model gives 5.0 ns
 from ``clk_core`` to ``axi_arvalid`` at the 10 fF output load, and up to
 9.7 ns to the ``axi_araddr`` bits. The fast model gives 1.7 ns and 3.2 ns.
-Revision B's models are still run 027's, which give 7.2 ns and 2.7 ns to
-``axi_arvalid``.
+Revision B's models, written in the same way from run 031's database, give
+6.8 ns and up to 10.7 ns in the slow model, and 2.2 ns and 3.5 ns in the fast
+one.
 
-Run 031's base has the current flow's tree. The flow draws the core clock's
-trunk itself. Buffers run from the ``clk_core`` pin to the AXI channel's
-mouth and along the band, and each quarter of the band has a clone of each
-plane gate beside an ungated driver of the same delay, so every plane gate
-sits at the same depth. The AXI boundary registers hang on one leaf at the
-channel's mouth. The SRAM clock pins, the registers that capture the SRAMs'
-read data and every register bank with a clock gate of its own are on the
-ungated core clock (run 028), so no register sits behind two gates.
-Revision B's figures belong to the first floorplan, in which the tree
-builder built the whole tree below root buffers at the clock pins. Do not
-balance the fabric to either revision's figures yet. Run 031's come from an
-unfinished route whose detours load the clock nets, and revision B has not
-been measured on the second floorplan.
+Both revisions of run 031 have the current flow's tree. The flow draws the
+core clock's trunk itself. Buffers run from the ``clk_core`` pin to the AXI
+channel's mouth and along the band, and each quarter of the band has a clone
+of each plane gate beside an ungated driver of the same delay, so every plane
+gate sits at the same depth. The AXI boundary registers hang on one leaf at
+the channel's mouth. The SRAM clock pins, the registers that capture the
+SRAMs' read data and every register bank with a clock gate of its own are on
+the ungated core clock (run 028), so no register sits behind two gates. Do not
+balance the fabric to either revision's figures yet, because they come from an
+unfinished route whose detours load the clock nets.
 
 Resets
 ------
@@ -205,13 +207,12 @@ feed points of the block's IR-drop analysis.
 
 The block takes 3% of the supply per rail as its share of the static IR drop,
 measured from the ring with 6 mW for each active SRAM. Keep the drop of the
-SoC's grid up to the ring within the rest of the SoC's budget, because the
-two add. In run 031, on the second floorplan's unfinished route, sign-off
-measured 1.24% (22.3 mV) on ``VDD`` and 1.14% (20.6 mV) on ``VSS`` in the
-base. Revision B has not been measured on the second floorplan. In run 027,
-on the first floorplan, it gave 2.52% (45.3 mV). The SRAMs' power is taken
-as the 6 mW each, not from a model of the macro, so these figures are
-estimates.
+SoC's grid up to the ring within the rest of the SoC's budget, because the two
+add. In run 031, on the second floorplan's unfinished route, sign-off measured
+1.24% (22.3 mV) on ``VDD`` and 1.14% (20.6 mV) on ``VSS`` in the base, and
+1.48% (26.7 mV) on ``VDD`` and 1.45% (26.0 mV) on ``VSS`` in revision B. The
+SRAMs' power is taken as the 6 mW each, not from a model of the macro, so
+these figures are estimates.
 
 The standard cells take the following power at tt_025C_1v80 with sign-off's
 extracted parasitics, from the testbench's ``idle`` run (both planes off,
@@ -224,19 +225,19 @@ table.
 Revision    Run   Idle         Full load     Idle share
 =========== ===== ============ ============= ==========
 base        031   8.97 mW      28.40 mW      31.6%
-B           027   8.12 mW      34.75 mW      23.4%
+B           031   8.98 mW      27.77 mW      32.3%
 =========== ===== ============ ============= ==========
 
-Both miss the limit. In run 031 the clock tree takes 5.7 mW of the base's
-idle figure. The plane gates hang directly on the shared trunk, with no
-balancing buffers ahead of them, but the ungated part of the tree reaches
-the 200 inferred gates of the register banks that run 028 moved to the
-ungated clock, the 256 capture registers and the 16 SRAM clock pins, across
-the whole band, and all of it toggles in idle. In run 027 the tree builder's
-balancing buffers ahead of the plane clock gates toggled in idle. The
-netlist simulations behind the base's figures report four ``pix_hsync``
-errors at h 1390 to 1393 of line 0, as in run 027, while sign-off's
-gate-level simulation of run 031's final netlist passes every run.
+Both miss the limit. In run 031 the clock tree takes 5.7 mW of the base's idle
+figure and 5.8 mW of revision B's (the cells outside the design's modules in
+the idle-power script's table). The plane gates hang directly on the shared
+trunk, with no balancing buffers ahead of them, but the ungated part of the
+tree reaches the 200 inferred gates of the register banks that run 028 moved
+to the ungated clock, the 256 capture registers and the 16 SRAM clock pins,
+across the whole band, and all of it toggles in idle. The netlist simulations
+behind both revisions' figures report four ``pix_hsync`` errors at h 1390 to
+1393 of line 0, as in run 027, while sign-off's gate-level simulation of each
+revision's final netlist of run 031 passes every run.
 
 Test
 ----
@@ -252,23 +253,23 @@ Port          Dir   Use
 ============= ===== ===============================================================
 
 Every flip-flop is a scan flip-flop on one of eight chains, from
-``scan_in[i]`` to ``scan_out[i]``. In run 031's base each chain holds
-1,355 or 1,356 flip-flops (10,846 in all), with up to four lockup latches
-where the chain changes clock domain, 18 in all. Revision B's chains had the
-same lengths in run 027. The latches add no cycle. To shift, hold
-``scan_mode`` and ``scan_en`` at 1 and the three resets high, and drive the
-three clocks in phase at 25 MHz. A bit appears at ``scan_out[i]`` after as
-many rising edges as chain i has flip-flops. The block has two timing modes,
-``func`` and ``shift``, each with its own constraints.
+``scan_in[i]`` to ``scan_out[i]``. In run 031's base each chain holds 1,355 or
+1,356 flip-flops (10,846 in all), with up to four lockup latches where the
+chain changes clock domain, 18 in all. Revision B's chains of run 031 have the
+same lengths, with 16 lockup latches in all. The latches add no cycle. To
+shift, hold ``scan_mode`` and ``scan_en`` at 1 and the three resets high, and
+drive the three clocks in phase at 25 MHz. A bit appears at ``scan_out[i]``
+after as many rising edges as chain i has flip-flops. The block has two timing
+modes, ``func`` and ``shift``, each with its own constraints.
 
 Outline and pins
 ----------------
 
 The outline and the pins below are those of the second floorplan, read from
 run 030's databases after the clock tree. They are fixed from the floorplan
-stage on, so the routed databases keep them. Run 031's final base database
-has the same outline in sign-off's placement check and the same pins in the
-pin order that ``make handoff`` wrote from it.
+stage on, so the routed databases keep them. Run 031's final databases of
+both revisions have the same outlines in sign-off's figures and the same
+pins in the pin order that ``make handoff`` wrote from them.
 
 ============= =================== ==================== ==============
 Revision      Die (um)            Core (um)            Die area
@@ -347,12 +348,11 @@ in um at the middle of the pin's side on the die edge), listed by edge from
 north and west. ``make pin-check`` compares the two revisions' files: north
 and west pins in the same place, no north pin in the eastmost 5% of revision
 B's north edge, and the east pins in the base's order on revision B's edge.
-It passes on run 030's databases, as it did on run 027's, and
-``make pin-check-bad`` shows it failing on a moved west pin, a north pin near
-B's east edge and two east pins exchanged. It has not been run with run
-031's base views, because revision B has no final database on the second
-floorplan yet and its hand-off views are still run 027's. To write the pin
-order from a database before the final one, give it as ``HANDOFF_ODB``
+It passes on the pin order that ``make handoff`` wrote from run 031's final
+databases of both revisions, as it did on run 030's and run 027's databases,
+and ``make pin-check-bad`` shows it failing on a moved west pin, a north pin
+near B's east edge and two east pins exchanged. To write the pin order from
+a database before the final one, give it as ``HANDOFF_ODB``
 (``make pin-order REVISION=b HANDOFF_ODB=.../4_cts.odb``), as was done for
 run 030.
 
@@ -399,21 +399,16 @@ budgets at the boundary and for the clocks, case analysis and crossing
 exceptions of each mode. Use the Liberty models, or the netlist with the SPEF
 of each corner, for the block's own delays.
 
-The base's views come from run 031's final database and carry its
-unfinished route's faults. The GDS holds the shorts, the DRC violations and
-the wires that touch the SRAMs' inner met2 that the release note lists.
+Each revision's views come from its final database of run 031 and carry
+its unfinished route's faults. The GDS holds the shorts, the DRC violations
+and the wires that touch the SRAMs' inner met2 that the release note lists.
 The SPEF files and the Liberty models are extracted from that layout, so
-their delays include the router's detours. The abstract has the second floorplan's
-outline and pins, and its obstructions cover the die on every layer from
-nwell to met5, from y = 0.155 um up. No wire of run 031 lies outside the
-die, so the base's abstract no longer has the obstructions of run 027's,
+their delays include the router's detours. The abstract has the second
+floorplan's outline and pins, and its obstructions cover the die on every
+layer from nwell to met5, from y = 0.155 um up (2,269.64 x 1,455.20 um in
+the base, 2,185.00 x 1,455.20 um in revision B). No wire of run 031 lies
+outside the die, so neither abstract has the obstructions of run 027's,
 which started 0.34 um west of the die where the router had run a few met5
-wires. The base's folder also still holds a ``misty_dc.spef`` from an earlier
-hand-off, which ``make handoff`` does not remove. Use the files named by
-corner.
-
-Revision B's views are still run 027's. They have the first floorplan's
-outline and pins (2,193.28 x 1,381.76 um), which do not match the outline
-and the pin table above, and their abstract's obstructions start at
-x = -0.34 um. Revision B's views of the second floorplan will come from its
-final database.
+wires. Each revision's folder also still holds a ``misty_dc.spef`` from an
+earlier hand-off, which ``make handoff`` does not remove. Use the files
+named by corner.
