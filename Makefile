@@ -105,7 +105,7 @@ handoff:
 	$(if $(filter $(FLOW_RESULTS)/6_final.odb,$(HANDOFF_ODB)),$(info handoff: the final stage is \
 	    $(or $(call stage_reason,final,$(call stage_key,final)),current with this checkout)))
 	@test -f $(HANDOFF_ODB) || { echo "handoff: missing $(HANDOFF_ODB) (make flow-final REVISION=$(REVISION))"; exit 1; }
-	mkdir -p $(HANDOFF_DIR)
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	$(call handoff_run,views)
 	$(call handoff_run,func)
 	$(call handoff_run,shift)

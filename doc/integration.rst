@@ -409,6 +409,5 @@ layer from nwell to met5, from y = 0.155 um up (2,269.64 x 1,455.20 um in
 the base, 2,185.00 x 1,455.20 um in revision B). No wire of run 031 lies
 outside the die, so neither abstract has the obstructions of run 027's,
 which started 0.34 um west of the die where the router had run a few met5
-wires. Each revision's folder also still holds a ``misty_dc.spef`` from an
-earlier hand-off, which ``make handoff`` does not remove. Use the files
-named by corner.
+wires. ``make handoff`` empties the revision's folder before it writes the
+views, and the SPEF files are named by corner.
