@@ -213,17 +213,22 @@ Id       Result
 DR-1..5  ``restart``, ``cutoff``, ``reset_pix`` and ``ramp`` pass, with no
          lost pixel, in ``signoff --only bench``.
 DR-6     All 110 north pins lie inside the AXI window in both revisions
-         (floorplan check in CI). Global route of the base leaves 1 overflow
-         at the channel's mouth (run 027).
+         (floorplan check in CI). On the second floorplan global route
+         leaves 155 overflow in the AXI channel of revision B and 4 at its
+         mouth (run 030's estimate).
 DR-7     Open. Global route of the base with the tree (run 027) ends with
          100,565 overflow in all. Of the 20,000 markers that its report
          holds, those above the CLUTs carry 957 overflow, those below them
          920 and those at the AXI channel's mouth 1. Most of the overflow lies
-         over the macros, where only met5 is free.
+         over the macros, where only met5 is free. The second floorplan moved
+         the channel between the first and second macro and ends global route
+         with 22,291 overflow in the base (run 031), most of it on tiles over
+         the macros, where band nets detour.
 DR-8     Open. After the clock tree and repair the band west of the CLUTs
          holds 71.1% in the base and 81.7% in revision B (run 027), against
-         about 68% that routes on sky130hd. Both revisions are routed with
-         the overflow left by global route.
+         about 68% that routes on sky130hd. On the second floorplan the
+         band holds 67.1% and 70.9% on average (run 030, see DR-13), and the
+         routes of run 031 carry the overflow left by global route.
 DR-9     ``reset_core`` passes, with the timing checked at the pins.
 DR-10    ``reset_apb`` passes, with accesses 1, 2 and 3 cycles after release.
 DR-11    Open. The stock tree with root buffers at the clock pins gives
@@ -233,10 +238,14 @@ DR-11    Open. The stock tree with root buffers at the clock pins gives
          (run 027). The drawn trunk gave 6.39 and 4.48 ns (run 006), against
          3.5 and 0.6 ns. A register behind a plane gate
          and a word gate sits under three trees of 0.4 to 0.8 ns a level.
-DR-12    The floorplan check prints both definitions: 41.85% (base) and
-         46.99% (revision B) by the specification's, 85.0% and 87.8% by
-         sign-off's, on the global placement with scan of the CI flow at
-         commit e0de126.
+         On the second floorplan the drawn trunk with plane-gate clones and
+         three leaf levels gives 5.17 and 2.35 ns on placed revision B, and
+         12.28 and 8.70 ns with extraction on run 031's unfinished base
+         route; sign-off's port-register skew is 1.59 ns (run 031).
+DR-12    The floorplan check prints both definitions: 41.86% (base) and
+         46.97% (revision B) by the specification's, counted on the
+         scan-replaced netlist, and sign-off's utilisation_pct (82.7% on run
+         031's base), on run 030's global placement.
 DR-13    Open. After the tree and repair the band holds 67.1% (base) and
          70.9% (revision B) of its free area in cells on average (run 030),
          over the caps of 62% and 66%; the CLUT channel and the macro halos

@@ -7,7 +7,7 @@ decodes them into line buffers, blends them over a background color and sends
 24-bit YCbCr with syncs to the video encoder at 720p60. It is built flat, as
 one hardened block of about 37,000 placed cells and eight SRAMs, on sky130hd
 with OpenROAD-flow-scripts, in two outlines: the base revision and revision B,
-which is about 76 um narrower on the east side.
+which is about 85 um narrower on the east side.
 
 What the block does at its ports and registers is given in the interface
 specification. This document is the plan behind it: the units and their
