@@ -134,7 +134,12 @@ Scan flush                     pass
 The latest sinks are return-buffer words: one word's inferred gate drives
 four clkbuf_16 leaves spread from x = 154 to 1,447 um, because the placer
 spreads a word's 64 registers along the write bus and the read multiplexer,
-and on the detoured route that gate's net reaches 1.7 pF. In idle the clock
+and on the detoured route that gate's net reaches 1.7 pF. Each bit of a word
+shares its write-data wire and its read multiplexer with the same bit of the
+other words, so the placement is sliced by bit, not by word, and a gate per
+word must reach across every slice. Gathering a word's registers would
+lengthen those data wires instead; a gate per word and byte, or per slice,
+would keep both short, which is a change to how synthesis infers the gates. In idle the clock
 tree takes 5.7 of the 8.97 mW: the ungated part now reaches the 200 inferred
 gates of the banks that run 028 moved to the ungated clock, the capture
 registers and the SRAM clock pins, across the whole band. The netlist's idle
