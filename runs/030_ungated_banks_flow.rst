@@ -181,3 +181,20 @@ Scan flush                        pass           pass
 Nothing here was tried on a clean global route, and the route with
 overflow is not a layout to hand off as finished: its views carry the
 unfinished route's faults.
+
+A trial after run 031: a gate for each group of 16 registers
+------------------------------------------------------------
+
+On revision B's placement of run 030, the leaf script was changed to clone
+each inferred gate into one sdlclkp_4 for each group of at most 16 of its
+registers by place, each clone at its group's centre on an L1 buffer, in
+place of the bank leaves (612 gates, 412 of them clones). With placement
+parasitics the core clock gave 5.41 ns of insertion and 2.59 ns of skew at
+ss_100C_1v60, against 5.17 and 2.35 ns with run 031's bank leaves, so the
+change was not kept. The latest sinks moved to the CLUT write queues, whose
+path then spent 0.72 ns in L0, 1.0 ns in L1 and 1.37 ns in the gate: with
+three fixed levels over a slice of about 540 x 536 um, each level drives
+eight loads spread over the slice, and no level is short enough for the
+0.24 ns slew limit. A tree with more, shorter levels, balanced by the tree
+builder within each slice, is the next attempt.
+

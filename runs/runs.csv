@@ -30,3 +30,4 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 030,2026-12-25,base,global route estimate,-0.12,,,21466,,,RTL of run 028; band 67.1% after the tree; clock 5.46 and 2.53 ns; 264 nets across a macro
 031,2026-12-25,base,GDS and whole sign-off,-5.946,,-5.081,22291,32311,542721,route with overflow allowed at 840dbf2; 35002 router violations and 13457 shorts; SIGNOFF OPEN with 22 passed; IR 1.24%; clock 12.28 ns and 8.70 ns with extraction; idle power 31.6%
 031,2026-12-25,b,GDS and whole sign-off,-2.701,,-4.669,23351,32463,538655,route with overflow allowed at 840dbf2 (four threads); 33738 router violations and 14694 shorts; SIGNOFF OPEN with 22 passed; IR 1.48%
+032,2026-12-25,b,clock tree,0.025,,-0.155,,,,trial: a clone of each inferred gate per 16 registers by place; clock 5.41 and 2.59 ns against 5.17 and 2.35 ns; not kept
