@@ -182,8 +182,8 @@ Nothing here was tried on a clean global route, and the route with
 overflow is not a layout to hand off as finished: its views carry the
 unfinished route's faults.
 
-A trial after run 031: a gate for each group of 16 registers
-------------------------------------------------------------
+Run 032: a gate for each group of 16 registers, a trial after run 031
+---------------------------------------------------------------------
 
 On revision B's placement of run 030, the leaf script was changed to clone
 each inferred gate into one sdlclkp_4 for each group of at most 16 of its
