@@ -185,13 +185,19 @@ set pin_net [add_buffer clock_trunk_pin $root $pin_x [expr {($north_driver_y1 + 
 set mouth_net [add_buffer clock_trunk_mouth $pin_net $mouth_x $mouth_y]
 set tap_nets {}
 set tap_points {}
+# Each half buffer stands midway between its two slices' drivers, on the spine.
 foreach half {0 1} {
-    set half_x [expr {$core_x0 + (2 * $half + 1) * ($core_x1 - $core_x0) / 4}]
+    set points {}
+    foreach quarter {0 1} {
+        set slice [expr {2 * $half + $quarter}]
+        lappend points [tap_position [lindex $slice_sinks $slice]]
+    }
+    set half_x [expr {([lindex $points 0 0] + [lindex $points 1 0]) / 2}]
     set half_net [add_buffer clock_trunk_half$half $mouth_net $half_x $spine_y]
     foreach quarter {0 1} {
         set slice [expr {2 * $half + $quarter}]
         lappend tap_nets $half_net
-        lappend tap_points [tap_position [lindex $slice_sinks $slice]]
+        lappend tap_points [lindex $points $quarter]
         puts [format "clock_trunk: slice %d drivers at %.0f,%.0f um, %d sinks" $slice {*}[lindex $tap_points end] \
             [llength [lindex $slice_sinks $slice]]]
     }
@@ -200,6 +206,7 @@ foreach half {0 1} {
 # in each slice: a clone of each plane gate and an ungated driver, and the slice's sinks moved onto them
 # Every plane gate then sits at the same depth, and each gated subtree stays within its slice.
 set leaf_nets {}
+set ::slice_ungated [lrepeat $taps {}]
 set gate_index [dict create]
 foreach gate $plane_gates {
     dict set gate_index [string index [$gate getName] 7] $gate
@@ -212,9 +219,9 @@ for {set slice 0} {$slice < $taps} {incr slice} {
         lassign $entry kind iterm
         if {![dict exists $drivers $kind]} {
             if {$kind eq "ungated"} {
-                # two clkbuf_16 stages, whose delay matches a plane gate's
-                set first [add_buffer clock_ungated${slice}_a $tap_net [expr {$tap_x + 12.0}] $tap_y]
-                dict set drivers $kind [add_buffer clock_ungated$slice $first [expr {$tap_x + 24.0}] $tap_y]
+                # one clkbuf_16, whose delay with the tap net's slew matches a plane gate's
+                dict set drivers $kind [add_buffer clock_ungated$slice $tap_net [expr {$tap_x + 12.0}] $tap_y]
+                lset ::slice_ungated $slice [dict get $drivers $kind]
             } else {
                 set plane [string index $kind end]
                 set original [dict get $gate_index $plane]

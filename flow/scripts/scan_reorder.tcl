@@ -181,9 +181,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
                 lappend new_elements [list flop $inst]
             }
             incr total [llength $segment]
-            # the lockup latch closes on the clock of the block's last flip-flop
+            # the lockup latch closes on the clock of the block's last flip-flop, and moves beside it, so that it
+            # stays on that flip-flop's clock leaf; detailed placement legalizes it
             if {[lindex $element 0] eq "lockup"} {
-                [[lindex $element 1] findITerm GATE_N] connect [[[lindex $ordered end] findITerm CLK] getNet]
+                set lockup [lindex $element 1]
+                [$lockup findITerm GATE_N] connect [[[lindex $ordered end] findITerm CLK] getNet]
+                $lockup setLocation {*}[[lindex $ordered end] getLocation]
             }
         }
         set segment {}
