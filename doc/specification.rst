@@ -253,38 +253,61 @@ flow/scripts/clock_trunk.tcl draws its trunk before the tree builder runs:
 
 - a clkbuf_16 at the pin, in a hole in the north edge channel, and one at the
   AXI channel's mouth;
-- one clkbuf_16 in the middle of each half of the band, in the CLUT strip,
-  driven from the mouth;
+- one clkbuf_16 for each half of the band, in the CLUT strip midway between
+  its two slices' drivers, driven from the mouth;
 - in each quarter of the band's width (a slice), at the centre of the slice's
-  sinks, a clone of each plane gate and an ungated driver of two clkbuf_16
-  stages, whose delay matches a gate's. Each slice's plane-gated and ungated
-  sinks move onto them, so every plane gate sits at the same depth and each
-  gated subtree stays within its slice;
+  sinks, a clone of each plane gate and an ungated driver, one clkbuf_16 whose
+  delay with the half buffer's slew matches a gate's. Each slice's
+  plane-gated and ungated sinks move onto them, so every plane gate sits at
+  the same depth and each gated subtree stays within its slice;
 - the AXI boundary registers on one leaf at the channel's mouth, driven from
-  the nearer half buffer through two clkbuf_16 stages like an ungated driver.
+  the nearer half buffer through two clkbuf_16 stages.
 
-flow/scripts/clock_leaves.tcl then builds the same three levels below every
-driver: clkbuf_16 stages L0 (at most four, beside the driver) and L1 (at most
-eight loads each) and clkbuf_8 leaves L2 (at most 24 registers each, grouped by
-halving the longer side of their spread at the median). Each SRAM clock pin
-gets a clkbuf_16 leaf of its own. An inferred gate becomes a sdlclkp_4 at the
-centre of its bank. A gate whose bank has more than 16 registers gets one leaf
-level of its own and hangs on L0 in place of an L1 buffer, and a smaller one
-hangs on L1 in place of a leaf, so its registers sit about as deep as the
-others. The tree builder builds only the trees of ``clk_apb`` and ``clk_pix``
-and of the gates in their domains, with clkbuf_4 and clkbuf_8 leaves and a
-clkbuf_16 root, and flow/scripts/clock_root.tcl puts a clkbuf_16 beside their
-pins after the tree is built.
+flow/scripts/clock_leaves.tcl then draws the same four levels below every
+driver, each group cut from its sinks by halving the longer side of their
+spread at the median until it holds few enough sinks within a small enough
+square:
 
-At the slow corner a clkbuf_16 stage costs 0.3 to 0.7 ns with its wire, a
-plane gate about 0.45 ns and each leaf level about 0.3 ns, so the trunk, a gate
-and three levels come to about 3 ns. Both SDCs limit clock-path slew to
-0.24 ns (``set_max_transition -clock_path``), which keeps it near 0.15 ns at the
-typical corner, and scripts/clock_slew.tcl reads the slew at every clock-tree
-pin at each corner and mode on the final layout. scripts/clock_insertion.tcl
-measures insertion and skew over every core-clock sink, SRAM clock pins
-included, at each corner and mode. ``CLOCK_TRUNK=0`` builds the stock tree
-instead, for comparison.
+============ ============================== ===================================
+Level        Cell                           Loads
+============ ============================== ===================================
+L0           clkbuf_16 beside the driver    at most 6 L1 loads
+L1           clkbuf_16 at its group's       at most 6 loads within 300 um
+             centre
+L2           clkbuf_16 at its group's       at most 6 leaves within 200 um
+             centre, or an inferred gate
+leaf         clkbuf_16                      at most 24 registers within 150 um,
+                                            or one SRAM clock pin
+gate leaf    clkbuf_16 beside its gate      at most 32 of the gate's registers
+                                            within 200 um
+============ ============================== ===================================
+
+An inferred gate (sdlclkp_4) takes the place of an L2 buffer, so a gated
+register sits exactly as deep as an ungated one, and it drives only the
+buffer beside it, because a sdlclkp_4 meets the 0.24 ns clock slew limit at the
+slow corner only on a short net. A bank whose registers spread over the band
+(a return buffer's word is placed sliced by bit, so its 64 registers can span
+1,300 um) gets a clone of its gate for each group of its registers, with the
+gate's enable and test enable, on the ungated driver of the slice where the
+clone stands. Run 033 made 649 clones of the 200 inferred gates of the core
+clock. Scan reordering moves each lockup latch beside the flip-flop whose
+clock it takes, so that the latch stays on that flip-flop's leaf. The tree
+builder builds only the trees of ``clk_apb`` and ``clk_pix`` and of the gates
+in their domains, with clkbuf_4 and clkbuf_8 leaves and a clkbuf_16 root, and
+flow/scripts/clock_root.tcl puts a clkbuf_16 beside their pins after the tree
+is built.
+
+At the slow corner, with parasitics estimated from the placement, the trunk
+takes about 1.6 ns to the half buffers' outputs (pin buffer 0.4 ns, mouth
+0.55 ns and half buffer 0.6 to 0.67 ns, each driving 450 to 1,100 um of wire), a
+plane gate or the ungated driver about 0.45 ns, and each of the four levels
+0.3 to 0.45 ns, so the latest sinks arrive at about 3.8 ns (run 033). Both
+SDCs limit clock-path slew to 0.24 ns (``set_max_transition -clock_path``),
+which keeps it near 0.15 ns at the typical corner, and scripts/clock_slew.tcl
+reads the slew at every clock-tree pin at each corner and mode on the final
+layout. scripts/clock_insertion.tcl measures insertion and skew over every
+core-clock sink, SRAM clock pins included, at each corner and mode.
+``CLOCK_TRUNK=0`` builds the stock tree instead, for comparison.
 
 Resets
 ------
@@ -566,7 +589,9 @@ base and 66% in revision B. The band's area free for cells, less the CLUTs,
 the CLUT channel and the macro halos, is about 0.72 mm2 in revision B and
 0.77 mm2 in the base, so 0.464 mm2 of cells and the 0.06 mm2 budgeted for the
 tree, repair and taps fill it to about 72% and 68% on average, above both caps
-(run 030 measured 70.9% and 67.1%).
+(run 030 measured 70.9% and 67.1%). Run 033's tree, with its gate clones and
+their buffers, spends about 17,000 um2 more than run 031's and brings the
+band to 75.7% and 72.1% after the tree and repair.
 
 Power grid
 ----------
