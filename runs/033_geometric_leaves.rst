@@ -64,7 +64,12 @@ Trial  Change                                                    B: insertion, B
 ====== ========================================================= ============= =============
 
 Trial 6 (three threads) made the SRAM clock pins' branches the latest, at
-4.08 ns, and left the earliest sinks where they were, so it was not kept.
+4.08 ns, and left the earliest sinks where they were, so it was not kept: it
+sized each buffer at its group's centre, before the buffer was placed in the
+band, so a branch to an SRAM clock pin beyond a macro got a clkbuf_4 for a
+long wire. At the slow corner a clkbuf_4 to clkbuf_16 all take 0.19 to
+0.23 ns on a light load (the Liberty tables at 0.08 ns of input slew), so
+sizing down does not slow the light branches enough to balance them.
 Trial 5 was committed (e47590c). Its latest sinks in revision B are the
 registers behind a gate leaf of 32 registers (slew 0.251 ns), its earliest
 the mixer's plane stages at the end of a chain of lightly loaded buffers
@@ -74,6 +79,38 @@ the four leaf levels and a gate or driver have about 1.9 ns left within the
 
 Cost
 ----
+
+Idle power
+~~~~~~~~~~
+
+The idle and full-load runs of scripts/idle_power.sh on the tree's database
+(placement parasitics, typical corner) give the cost in idle:
+
+=============================== ============= =============== =================
+Tree                            Base          Revision B      Clock cells, idle
+=============================== ============= =============== =================
+run 031's (bank leaves)         25.6%,                        clkbuf 2.1 mW,
+                                5.28 mW                       gates 0.48 mW (base)
+trial 5 (committed)             40.6%,        41.2%,          clkbuf_16 6.93 mW,
+                                11.95 mW      11.56 mW        clones 1.67 mW (base)
+trial 7: trial 5 with each      (not run)     36.8%,          clkbuf 4.49 mW,
+buffer sized for its load where               9.16 mW         clones 1.53 mW (B)
+it stands
+=============================== ============= =============== =================
+
+In idle the ungated tree must now reach every gate clone across the band,
+and each clone's clock pin toggles (about 2.3 uW each): the clones and the
+ungated buffers that feed them take 6 to 8.6 mW, against 2.6 mW for run 031's
+tree, whose 200 gates sat at their banks' centres with the bank leaves behind
+them. Trial 7 (three threads) sized every buffer by its pins' capacitance and
+the half perimeter of its net once placed (clkbuf_2 to 0.02 pF, clkbuf_4 to
+0.035 pF, clkbuf_8 to 0.055 pF, clkbuf_16 above). It gave 3.86 ns of
+insertion and 1.00 ns of skew on revision B, 8,800 um2 less clock-buffer
+area and 2.4 mW less in idle. It was not taken into run 033's layouts, which
+had started from trial 5.
+
+Area
+~~~~
 
 The 200 inferred gates of the core clock got 649 clones, each with a
 clkbuf_16 beside it. Cell area after the tree and repair, revision B:
