@@ -51,6 +51,48 @@ proc group_centre {group} {
     return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
 }
 
+# the smallest clock buffer that drives the given pins from where the buffer stands with at most about 0.2 ns of
+# slew at the slow corner: the pins' capacitance and 0.215 fF for each um of wire, the wire taken as the half
+# perimeter of the pins and the buffer, longer by a twentieth for each pin beyond two
+proc leaf_size {buffer pins} {
+    set plan_dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    lassign [inst_centre $buffer] x0 y0
+    set xs [list $x0]
+    set ys [list $y0]
+    set load 0.0
+    foreach iterm $pins {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set box [$iterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $plan_dbu}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $plan_dbu}]
+            set load [expr {$load + 0.02}]
+            continue
+        }
+        lassign [inst_centre $inst] x y
+        lappend xs $x
+        lappend ys $y
+        set name [$master getName]
+        if {[string match *clkbuf_16 $name]} {
+            set load [expr {$load + 0.0075}]
+        } elseif {[string match *clkbuf* $name] || [string match *sdlclkp* $name]} {
+            set load [expr {$load + 0.004}]
+        } else {
+            set load [expr {$load + 0.0018}]
+        }
+    }
+    set wire [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) \
+        * (1.0 + 0.05 * max(0, [llength $pins] - 2))}]
+    set load [expr {$load + 0.000215 * $wire}]
+    foreach {limit master} {0.02 sky130_fd_sc_hd__clkbuf_2 0.035 sky130_fd_sc_hd__clkbuf_4 0.055 sky130_fd_sc_hd__clkbuf_8} {
+        if {$load <= $limit} {
+            return $master
+        }
+    }
+    return sky130_fd_sc_hd__clkbuf_16
+}
+
 # add a buffer of the given master at the centre of a group, or at the point given, drive it from the net from,
 # move the group's pins onto it, and return {x y input-pin} of the new buffer
 proc leaf_buffer {name master from group {point {}} {anywhere 0}} {
@@ -65,10 +107,18 @@ proc leaf_buffer {name master from group {point {}} {anywhere 0}} {
     $net setSigType CLOCK
     [$buffer findITerm A] connect $from
     [$buffer findITerm X] connect $net
+    set pins {}
     foreach item $group {
         set iterm [lindex $item 2]
         $iterm disconnect
         $iterm connect $net
+        lappend pins $iterm
+    }
+    # size the buffer for its load where it stands, and place it again for its new width
+    set sized [leaf_size $buffer $pins]
+    if {$sized ne $master} {
+        $buffer swapMaster [[ord::get_db] findMaster $sized]
+        place_near $buffer $x $y $anywhere
     }
     lassign [inst_centre $buffer] buffer_x buffer_y
     return [list $buffer_x $buffer_y [$buffer findITerm A]]

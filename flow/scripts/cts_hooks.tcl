@@ -9,6 +9,9 @@ set ::clock_tree_built 1
 source $::env(MISTY_SDC_FILE)
 estimate_parasitics -placement
 
+# bring clk_apb and clk_pix to the core clock's mean arrival, for scan shift
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # order the scan chains by clock arrival, then repair against the real tree
 source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
