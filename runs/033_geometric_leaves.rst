@@ -151,3 +151,136 @@ Revision B's estimate by layer::
    met4            114379         60735           53.10%             1 /  4 / 2641
    met5             27077         13443           49.65%             2 /  0 / 197
    Total           665885        469150           70.46%            13 / 10 / 18042
+
+Layouts of run 033
+------------------
+
+Trial 5 went through the committed flow (e47590c) of both revisions with
+``ROUTE_WITH_OVERFLOW=1``, the base at eight threads and revision B at four,
+from run 031's placements: the tree, global route with overflow allowed (30
+iterations), antenna repair, three passes of detailed routing, fill and GDS.
+The global route by layer, base then revision B::
+
+   met1            186459        126199           67.68%             4 /  1 / 5514
+   met2            194611        145658           74.85%             1 /  3 / 6916
+   met3            211823        141720           66.90%             5 /  1 / 2015
+   met4            128598         64333           50.03%             1 /  2 / 2612
+   met5             30617         15446           50.45%             2 /  1 / 453
+   Total           752108        493356           65.60%            13 /  8 / 17510
+
+   met1            161912        118128           72.96%             4 /  1 / 6002
+   met2            172783        142136           82.26%             1 /  5 / 7386
+   met3            189734        134707           71.00%             5 /  1 / 1810
+   met4            114379         65539           57.30%             1 /  3 / 3226
+   met5             27077         14035           51.83%             2 /  0 / 238
+   Total           665885        474545           71.27%            13 / 10 / 18662
+
+Detailed routing (three passes)::
+
+   base          161252   110512   107293    (run 031: 188816 130346 127770)
+   revision B    172226   123326   122289    (run 031: 194871 131487 128776)
+
+Whole sign-off of the base (commit a23e112, both modes, ``--record``)::
+
+   SIGNOFF OPEN misty_dc (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical
+
+================================= ============== ==============
+Figure (sign-off, base)           Run 031        Run 033
+================================= ============== ==============
+Router violations                 35,002         19,409
+DRC violations                    32,311         27,446
+Nets breaking an antenna rule     395            392
+LVS shorts                        1,325          1,400
+Setup, func, ss_100C_1v60         -5.95 ns       -5.65 ns (793 endpoints)
+Hold, func, ss_100C_1v60          -5.08 ns       -0.38 ns (7 endpoints)
+Hold, func, ff_n40C_1v95          -1.69 ns       -0.30 ns (13 endpoints)
+Hold, shift, ss_100C_1v60                        -1.91 ns (239 endpoints)
+Removal, shift, ss_100C_1v60                     -2.73 ns (45 endpoints)
+Port-register skew                1.59 ns, open  passes
+Clock-pin slew at typical         3.55 ns,       1.44 ns,
+                                  4,807 over     1,805 of 10,864 over
+Pins over the slew limit (ss)     3,698          3,479
+Pins over their capacitance (ss)  429            375
+Static IR drop                    1.24%          1.39%
+Cell area                         542,721 um2    562,675 um2
+================================= ============== ==============
+
+The setup miss is still the detoured route (a mixer register to a line
+buffer's chip select). The hold misses in func are gone but for 7 to 13
+endpoints in the mixer's plane stages. In shift, where sign-off times the
+three clocks as one group, clk_apb's registers see their clock about 2.5 ns
+before the core clock's (mean arrivals 1.67 and 4.16 ns at ss_100C_1v60), so
+the paths from the APB domain into the core miss hold and the core's reset
+synchronizers miss removal against ``rst_apb_n``: the clk_apb and clk_pix
+trees were not brought to the core clock's insertion, as the specification
+asks. flow/scripts/clock_balance.tcl does that after the tree (run 034).
+
+Own checks on the base, with sign-off's extraction:
+
+============================== ===================================== =======
+Check                          Figure                                Limit
+============================== ===================================== =======
+Clock insertion, skew (ss)     6.08 ns, 2.10 ns (run 031: 12.28,     3.5, 0.6
+                               8.70)
+Clock-tree slew (ss)           2,291 of 15,701 pins over, worst      0.24 ns
+                               2.12 ns (run 031: 6,543 of 12,931,
+                               8.41 ns)
+Band density, after the tree   72.1% (run 030: 67.1%)                62%
+Band density, final            73.5% (run 031: 71.0%)                62%
+Idle power                     43.6% (16.75 of 38.44 mW; run 031:    15%
+                               31.6%)
+Scan flush                     pass
+============================== ===================================== =======
+
+Whole sign-off of revision B (commit e63e499, whose flow changes touch only
+the tree stage and so not run 033's layout, which the flow at e47590c made)::
+
+   SIGNOFF OPEN misty_dc_b (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical
+
+================================= ============== ==============
+Figure (sign-off, revision B)     Run 031        Run 033
+================================= ============== ==============
+Router violations                 33,738         35,033
+DRC violations                    32,463         30,013
+Nets breaking an antenna rule     366            413
+LVS shorts                        1,382          1,315
+Setup, func, ss_100C_1v60         -2.70 ns (861) -6.18 ns (180 endpoints)
+Hold, func, ss_100C_1v60          -4.67 ns       -0.20 ns (4 endpoints)
+Hold, func, ff_n40C_1v95          -1.50 ns       -0.10 ns (7 endpoints)
+Hold, shift, ss_100C_1v60                        -1.97 ns (232 endpoints)
+Removal, shift, ss_100C_1v60                     -2.42 ns (43 endpoints)
+Port-register skew, clk_core      1.84 ns, open  passes
+Port-register skew, clk_pix       1.15 ns        1.18 ns (pix_de at 4.95 ns
+                                                 against a mean of 3.77 ns)
+Clock-pin slew at typical         3.49 ns        2.11 ns, 1,606 of 10,862 over
+Pins over the slew limit (ss)     3,846          3,576
+Static IR drop                    1.48%          1.65%
+Cell area                         538,655 um2    556,629 um2
+================================= ============== ==============
+
+Revision B's worst setup path is now a decoder register to a north macro's
+write data, 180 endpoints against 861: the route to the write edges detours.
+The hold misses that remain in func start at a scan input and end on a
+return-buffer word's scan input. The clk_pix port registers (the timing
+generator's outputs) spread by 1.18 ns, because the tree builder's clk_pix
+tree reaches them over the detoured route.
+
+Own checks on revision B, with sign-off's extraction:
+
+============================== ===================================== =======
+Check                          Figure                                Limit
+============================== ===================================== =======
+Clock insertion, skew (ss)     4.75 ns, 0.95 ns (run 031: 11.71,     3.5, 0.6
+                               8.19)
+Clock-tree slew (ss)           2,216 of 15,403 pins over, worst      0.24 ns
+                               3.07 ns (run 031: 6,707 of 12,927)
+Band density, after the tree   75.7% (run 030: 70.9%)                66%
+Band density, final            77.3% (run 031: 74.9%)                66%
+Idle power                     44.6% (16.55 of 37.06 mW; run 031:    15%
+                               32.3%)
+Scan flush                     pass
+============================== ===================================== =======
+
+The core clock's tree now holds its shape through the unfinished route:
+with extraction the latest sink arrives 0.9 ns (B) and 2.2 ns (base) after
+the placed figure, where run 031's arrived 6.5 ns after it.

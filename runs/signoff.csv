@@ -14,16 +14,16 @@ misty_dc,synth_cells,46105
 misty_dc,timed_endpoints,50899
 misty_dc,wire_length_um,3.54509e+06
 misty_dc_b,bench_lost_pixels,0
-misty_dc_b,cell_area_um2,538655
+misty_dc_b,cell_area_um2,556629
 misty_dc_b,core_area_um2,3.07814e+06
 misty_dc_b,die_area_um2,3.17961e+06
-misty_dc_b,excepted_endpoints,992
+misty_dc_b,excepted_endpoints,1010
 misty_dc_b,exceptions,12
-misty_dc_b,hold_slack_ns,-4.66883
+misty_dc_b,hold_slack_ns,-2.42273
 misty_dc_b,max_delays_ns,17.5
 misty_dc_b,period_ns,12.5
-misty_dc_b,power_mw,99.9443
-misty_dc_b,setup_slack_ns,-2.70067
+misty_dc_b,power_mw,108.664
+misty_dc_b,setup_slack_ns,-6.17994
 misty_dc_b,synth_cells,46105
-misty_dc_b,timed_endpoints,49482
-misty_dc_b,wire_length_um,3.49491e+06
+misty_dc_b,timed_endpoints,50788
+misty_dc_b,wire_length_um,3.42802e+06
