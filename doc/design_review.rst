@@ -222,13 +222,15 @@ DR-7     Open. Global route of the base with the tree (run 027) ends with
          920 and those at the AXI channel's mouth 1. Most of the overflow lies
          over the macros, where only met5 is free. The second floorplan moved
          the channel between the first and second macro and ends global route
-         with 22,291 overflow in the base (run 031), most of it on tiles over
-         the macros, where band nets detour.
+         with 22,291 overflow in the base (run 031) and 17,510 with run 033's
+         clock tree, most of it on tiles over the macros, where band nets
+         detour.
 DR-8     Open. After the clock tree and repair the band west of the CLUTs
          holds 71.1% in the base and 81.7% in revision B (run 027), against
          about 68% that routes on sky130hd. On the second floorplan the
-         band holds 67.1% and 70.9% on average (run 030, see DR-13), and the
-         routes of run 031 carry the overflow left by global route.
+         band holds 67.1% and 70.9% on average (run 030, see DR-13), 72.1%
+         and 75.7% with run 033's tree, and the routes of runs 031 and 033
+         carry the overflow left by global route.
 DR-9     ``reset_core`` passes, with the timing checked at the pins.
 DR-10    ``reset_apb`` passes, with accesses 1, 2 and 3 cycles after release.
 DR-11    Open. The stock tree with root buffers at the clock pins gives
@@ -241,7 +243,12 @@ DR-11    Open. The stock tree with root buffers at the clock pins gives
          On the second floorplan the drawn trunk with plane-gate clones and
          three leaf levels gives 5.17 and 2.35 ns on placed revision B, and
          12.28 and 8.70 ns with extraction on run 031's unfinished base
-         route; sign-off's port-register skew is 1.59 ns (run 031).
+         route; sign-off's port-register skew is 1.59 ns (run 031). Run 033's
+         four geometric leaf levels with a gate clone per register group give
+         3.81 and 0.80 ns on placed revision B, and 6.08 and 2.10 ns (base)
+         and 4.75 and 0.95 ns (revision B) with extraction on run 033's
+         unfinished routes; the core clock's port registers pass sign-off,
+         and revision B's clk_pix port registers spread by 1.18 ns.
 DR-12    The floorplan check prints both definitions: 41.86% (base) and
          46.97% (revision B) by the specification's, counted on the
          scan-replaced netlist, and sign-off's utilisation_pct (82.7% on run
@@ -251,8 +258,9 @@ DR-13    Open. After the tree and repair the band holds 67.1% (base) and
          over the caps of 62% and 66%; the CLUT channel and the macro halos
          are not placement area, so the band's free area is 0.72 to
          0.77 mm2, not the 0.79 to 0.83 mm2 of the finding. Global route of
-         placed B ends with overflow (23,351, run 031), so B's cap is not
-         accepted.
+         placed B ends with overflow (23,351, run 031; 18,662, run 033), so
+         B's cap is not accepted. Run 033's tree, with 649 gate clones and
+         their buffers, brings the band to 72.1% and 75.7%.
 DR-14    Open. The CLUTs stand unrotated on the band's south edge with a
          45.56 um channel under them and a strip above them (87.16 um once
          the edge channels carry driver rows). Global route leaves overflow
@@ -267,12 +275,18 @@ DR-15    The columns are derived together: riser 30.36 um, AXI channel
          estimate for B), so the cover is not met.
 DR-16    Synthesis has no inferred gate fed by a plane gate (142 before), and
          the bench with twelve new assertions, mutants and coverage pass
-         (run 028). The clock check's latest sinks are now banks behind one
-         inferred gate, at 5.17 ns on placed revision B (run 031), against
-         3.5 ns.
+         (run 028). The clock check's latest sinks were then banks behind one
+         inferred gate, at 5.17 ns on placed revision B (run 031). Run 033
+         clones each gate for each group of its registers and hangs the gates
+         in place of the second leaf level: 3.81 ns on placed revision B and
+         4.75 ns with extraction, against 3.5 ns.
 DR-17    Both SDCs hold clock paths to 0.24 ns, every SRAM clock pin has a
          leaf of its own, and scripts/clock_slew.tcl reads every clock-tree
          pin. On run 031's unfinished route sign-off's clock-pin slew at
-         typical reaches 3.55 ns (base), so the cover is not met.
+         typical reaches 3.55 ns (base), so the cover is not met. On run 033's
+         routes it reaches 1.44 ns (base) and 2.11 ns (revision B), with 1,805
+         and 1,606 of about 10,860 clock pins over 150 ps, and the project's
+         check finds 2,291 (base) and 2,216 (revision B) clock-tree pins over
+         0.24 ns at the slow corner, against 6,543 and 6,707 in run 031.
 R2-1..4  ``cutoff``, ``ramp``, ``workload`` and ``reset_pix`` pass.
 ======== =====================================================================

@@ -271,17 +271,21 @@ square:
 ============ ============================== ===================================
 Level        Cell                           Loads
 ============ ============================== ===================================
-L0           clkbuf_16 beside the driver    at most 6 L1 loads
-L1           clkbuf_16 at its group's       at most 6 loads within 300 um
+L0           clock buffer beside the driver at most 6 L1 loads
+L1           clock buffer at its group's    at most 6 loads within 300 um
              centre
-L2           clkbuf_16 at its group's       at most 6 leaves within 200 um
+L2           clock buffer at its group's    at most 6 leaves within 200 um
              centre, or an inferred gate
-leaf         clkbuf_16                      at most 24 registers within 150 um,
+leaf         clock buffer                   at most 24 registers within 150 um,
                                             or one SRAM clock pin
-gate leaf    clkbuf_16 beside its gate      at most 32 of the gate's registers
+gate leaf    clock buffer beside its gate   at most 32 of the gate's registers
                                             within 200 um
 ============ ============================== ===================================
 
+Each clock buffer is the smallest of clkbuf_2, clkbuf_4, clkbuf_8 and
+clkbuf_16 that drives its pins from where it stands with about 0.2 ns of slew
+at the slow corner, counting the pins' capacitance and 0.215 fF for each um of
+the net's half perimeter, a twentieth longer for each pin beyond two.
 An inferred gate (sdlclkp_4) takes the place of an L2 buffer, so a gated
 register sits exactly as deep as an ungated one, and it drives only the
 buffer beside it, because a sdlclkp_4 meets the 0.24 ns clock slew limit at the
@@ -295,7 +299,15 @@ clock it takes, so that the latch stays on that flip-flop's leaf. The tree
 builder builds only the trees of ``clk_apb`` and ``clk_pix`` and of the gates
 in their domains, with clkbuf_4 and clkbuf_8 leaves and a clkbuf_16 root, and
 flow/scripts/clock_root.tcl puts a clkbuf_16 beside their pins after the tree
-is built.
+is built. Scan shift times the three clocks as one group, so
+flow/scripts/clock_balance.tcl then brings the mean arrival at the registers of
+``clk_apb`` and ``clk_pix`` to the core clock's: it adds clock delay cells
+(clkdlybuf4s25_2, about 0.48 ns each at the slow corner) between each port and
+its root buffer, one at a time while that brings the two nearer. In run 034's
+base it added four on ``clk_apb`` (1.73 to 3.68 ns) and two on ``clk_pix``
+(2.77 to 3.76 ns), against the core clock's 3.62 ns, with placement
+parasitics. These clocks toggle in idle, so the delay cells count in the idle
+power; the core clock's ungated leaves are never balanced that way.
 
 At the slow corner, with parasitics estimated from the placement, the trunk
 takes about 1.6 ns to the half buffers' outputs (pin buffer 0.4 ns, mouth

@@ -31,3 +31,6 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 031,2026-12-25,base,GDS and whole sign-off,-5.946,,-5.081,22291,32311,542721,route with overflow allowed at 840dbf2; 35002 router violations and 13457 shorts; SIGNOFF OPEN with 22 passed; IR 1.24%; clock 12.28 ns and 8.70 ns with extraction; idle power 31.6%
 031,2026-12-25,b,GDS and whole sign-off,-2.701,,-4.669,23351,32463,538655,route with overflow allowed at 840dbf2 (four threads); 33738 router violations and 14694 shorts; SIGNOFF OPEN with 22 passed; IR 1.48%
 032,2026-12-25,b,clock tree,0.025,,-0.155,,,,trial: a clone of each inferred gate per 16 registers by place; clock 5.41 and 2.59 ns against 5.17 and 2.35 ns; not kept
+033,2026-12-26,b,clock tree,-0.005,,-0.171,18042,,555567,trials 1 to 7 of geometric leaf levels with gate clones on run 031's placement; trial 5 kept: clock 3.81 and 0.80 ns placed (5.17 and 2.35 ns before); GR estimate 18042
+033,2026-12-26,base,GDS and whole sign-off,-5.648,,-2.733,17510,27446,562675,trial 5 tree at e47590c with overflow allowed; 19409 router violations; SIGNOFF OPEN with 22 passed; func hold -0.38 ns; clock 6.08 and 2.10 ns with extraction; idle power 43.6%
+033,2026-12-26,b,GDS and whole sign-off,-6.180,,-2.423,18662,30013,556629,trial 5 tree at e47590c with overflow allowed (four threads); 35033 router violations; SIGNOFF OPEN with 22 passed; func hold -0.20 ns; clock 4.75 and 0.95 ns with extraction; idle power 44.6%
