@@ -248,7 +248,11 @@ DR-11    Open. The stock tree with root buffers at the clock pins gives
          3.81 and 0.80 ns on placed revision B, and 6.08 and 2.10 ns (base)
          and 4.75 and 0.95 ns (revision B) with extraction on run 033's
          unfinished routes; the core clock's port registers pass sign-off,
-         and revision B's clk_pix port registers spread by 1.18 ns.
+         and revision B's clk_pix port registers spread by 1.18 ns. Run 034
+         sized the leaf buffers for their load and brought clk_apb and
+         clk_pix to the core clock's mean arrival: 3.94 and 0.84 ns placed
+         and 6.43 and 2.54 ns with extraction on the base, whose shift-mode
+         hold misses fell from 239 to 10 endpoints.
 DR-12    The floorplan check prints both definitions: 41.86% (base) and
          46.97% (revision B) by the specification's, counted on the
          scan-replaced netlist, and sign-off's utilisation_pct (82.7% on run

@@ -34,3 +34,4 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 033,2026-12-26,b,clock tree,-0.005,,-0.171,18042,,555567,trials 1 to 7 of geometric leaf levels with gate clones on run 031's placement; trial 5 kept: clock 3.81 and 0.80 ns placed (5.17 and 2.35 ns before); GR estimate 18042
 033,2026-12-26,base,GDS and whole sign-off,-5.648,,-2.733,17510,27446,562675,trial 5 tree at e47590c with overflow allowed; 19409 router violations; SIGNOFF OPEN with 22 passed; func hold -0.38 ns; clock 6.08 and 2.10 ns with extraction; idle power 43.6%
 033,2026-12-26,b,GDS and whole sign-off,-6.180,,-2.423,18662,30013,556629,trial 5 tree at e47590c with overflow allowed (four threads); 35033 router violations; SIGNOFF OPEN with 22 passed; func hold -0.20 ns; clock 4.75 and 0.95 ns with extraction; idle power 44.6%
+034,2026-12-26,base,GDS and whole sign-off,-2.986,,-1.713,16993,26749,554532,leaf buffers sized for load and clk_apb and clk_pix balanced to the core clock at e63e499; 19865 router violations; SIGNOFF OPEN with 22 passed; shift hold 239 to 10 endpoints; clock 6.43 and 2.54 ns with extraction; idle power 41.7%

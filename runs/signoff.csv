@@ -1,18 +1,18 @@
 name,figure,value
 misty_dc,bench_lost_pixels,0
-misty_dc,cell_area_um2,562675
+misty_dc,cell_area_um2,554532
 misty_dc,core_area_um2,3.19901e+06
 misty_dc,die_area_um2,3.30278e+06
-misty_dc,excepted_endpoints,1020
+misty_dc,excepted_endpoints,1038
 misty_dc,exceptions,12
-misty_dc,hold_slack_ns,-2.73329
+misty_dc,hold_slack_ns,-1.71346
 misty_dc,max_delays_ns,17.5
 misty_dc,period_ns,12.5
-misty_dc,power_mw,109.592
-misty_dc,setup_slack_ns,-5.64769
+misty_dc,power_mw,106.278
+misty_dc,setup_slack_ns,-2.98639
 misty_dc,synth_cells,46105
-misty_dc,timed_endpoints,50899
-misty_dc,wire_length_um,3.54509e+06
+misty_dc,timed_endpoints,50908
+misty_dc,wire_length_um,3.52509e+06
 misty_dc_b,bench_lost_pixels,0
 misty_dc_b,cell_area_um2,556629
 misty_dc_b,core_area_um2,3.07814e+06
