@@ -7,8 +7,8 @@ inferred gate per return-buffer word must reach across the band, because the
 word's registers are placed sliced by bit. Run 033 redraws the leaves below
 the trunk's taps so that every level drives only its own part of the slice,
 and gives an inferred gate a clone for each group of its registers. The
-trials were taken on the placed databases of run 031 (the committed flow at
-840dbf2 up to placement): the tree stage alone (``make -f flow/Makefile
+trials were taken on the placed databases that run 030 made and run 031
+used: the tree stage alone (``make -f flow/Makefile
 flow-do-cts``) in a build folder of their own, revision B at four threads and
 the base at eight, and the project's clock check on the tree's database with
 parasitics estimated from the placement, at ss_100C_1v60 with the SDC's late
@@ -157,7 +157,7 @@ Layouts of run 033
 
 Trial 5 went through the committed flow (e47590c) of both revisions with
 ``ROUTE_WITH_OVERFLOW=1``, the base at eight threads and revision B at four,
-from run 031's placements: the tree, global route with overflow allowed (30
+from run 030's placements, which run 031 used too: the tree, global route with overflow allowed (30
 iterations), antenna repair, three passes of detailed routing, fill and GDS.
 The global route by layer, base then revision B::
 

@@ -45,7 +45,7 @@ their own reset ports.
 The base (eight threads)
 ------------------------
 
-The committed flow at e63e499 rebuilt the base from run 031's placement with
+The committed flow at e63e499 rebuilt the base from run 030's placement with
 ``ROUTE_WITH_OVERFLOW=1``::
 
    clock_leaves: 1466 registers, 16 SRAM clock pins, 200 inferred gates with 701 clones

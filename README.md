@@ -63,8 +63,10 @@ Revision B's layout of run 033 is in `doc/images/layout_b.png`.
 | Synthesized cells | about 37,000 planned | 46,105 at `DECODE_WIDTH` 1 | same netlist | run 028 |
 
 Run 033's layouts come from the flow at commit e47590c (base at eight
-threads, revision B at four) from run 031's placements, run 034's base from
-the flow at commit e63e499 (eight threads). The sign-off of run 033's base ran
+threads, revision B at four) from run 030's placements, run 034's base from
+the flow at commit e63e499 (eight threads). Revision B has not been rebuilt
+with run 034's flow, so the committed flow would redo its tree and route
+(`make -n flow-final REVISION=b` says so). The sign-off of run 033's base ran
 at commit a23e112, of revision B at e63e499, and of run 034's base at
 e77bf78; the sign-off configuration is the same in all three (runs 033 and 034
 in `runs/`, sign-off's figures in `runs/signoff.csv`). Clock figures marked
