@@ -284,3 +284,32 @@ Scan flush                     pass
 The core clock's tree now holds its shape through the unfinished route:
 with extraction the latest sink arrives 0.9 ns (B) and 2.2 ns (base) after
 the placed figure, where run 031's arrived 6.5 ns after it.
+
+Probes of the global route
+--------------------------
+
+Two probes on the placed base with trial 5's tree looked for the cause of the
+overflow that remains; neither changed the flow.
+
+Nets whose pins lie on both sides of a vertical cut through the band (placed
+base, pins' x only)::
+
+   cut at x =   700 um:  1,242 nets in revision B's run-031 tree, most of them the
+                         return buffers', the line buffers' and the clock's
+   cut at x = 1,200 um:  about 640 nets: line buffer 0's 106 (68 of them in the
+                         band, the rest its write bus in the edge channel), line
+                         buffer 1's 98 (53 in the band), pixel buffer 0's 68
+   cut at x = 1,700 um:  about 420 nets
+
+At x = 1,200 um the cut crosses CLUT 0, so these nets must pass through the
+strip above the CLUTs, the CLUT channel under them, or over a macro on met5.
+The line buffers' nets in the band are their read data: each macro's 32
+captured bits run along the band's top or bottom edge to one three-way
+multiplexer, which the placer puts near x = 1,250 um, and on to the mixer
+east of the CLUTs.
+
+Closing met5 over every macro to signal routing (an obstruction over each
+macro's box in flow/scripts/route_estimate.tcl, 50 iterations) gave 16,319
+overflow against 16,186 without it, 238 nets across a macro against 232: the
+nets that detour do so on met1 and met2 tiles without capacity, not on met5,
+so the shortage lies in the band's own tracks.
