@@ -288,18 +288,21 @@ the placed figure, where run 031's arrived 6.5 ns after it.
 Probes of the global route
 --------------------------
 
-Two probes on the placed base with trial 5's tree looked for the cause of the
-overflow that remains; neither changed the flow.
+Two probes looked for the cause of the overflow that remains; neither
+changed the flow.
 
-Nets whose pins lie on both sides of a vertical cut through the band (placed
-base, pins' x only)::
+Nets whose pins lie on both sides of a vertical cut through the core (pins'
+x only), on revision B placed with run 031's tree::
 
-   cut at x =   700 um:  1,242 nets in revision B's run-031 tree, most of them the
-                         return buffers', the line buffers' and the clock's
-   cut at x = 1,200 um:  about 640 nets: line buffer 0's 106 (68 of them in the
-                         band, the rest its write bus in the edge channel), line
-                         buffer 1's 98 (53 in the band), pixel buffer 0's 68
-   cut at x = 1,700 um:  about 420 nets
+   x =   500 um   1,242 nets
+   x =   977 um     857 nets   (CLUT 0's west edge)
+   x = 1,200 um     642 nets
+   x = 1,465 um     536 nets
+   x = 1,945 um     354 nets   (CLUT 1's east edge)
+
+and on the base placed with trial 5's tree, at x = 1,200 um: 106 nets of line
+buffer 0 (68 of them in the band, the rest its write bus in the north edge
+channel), 98 of line buffer 1 (53 in the band) and 68 of pixel buffer 0.
 
 At x = 1,200 um the cut crosses CLUT 0, so these nets must pass through the
 strip above the CLUTs, the CLUT channel under them, or over a macro on met5.
