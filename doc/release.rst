@@ -58,11 +58,12 @@ Sign-off verdict
 
 The base went through the whole sign-off in both modes with ``--record`` on
 run 034's layout, and revision B on run 033's. Sign-off with ``--release``
-was last run on the base's configuration and run 031's layout, where it gave
-SIGNOFF FAIL, with 23 checks passed and routing, antenna, DRC, LVS, slack,
-clocks and electrical failed, since the release bars allow nothing open; it
-was not run again on run 033's or 034's layouts, whose whole sign-off leaves
-the same checks open.
+on the base's configuration and run 034's layout (commit 4599343) gave::
+
+   SIGNOFF FAIL misty_dc (not signed off): 23 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+since the release bars allow nothing open, as on run 031's layout. It was
+not run on revision B.
 
 =========== ===== ============================== =============== ============
 Revision    Run   Configuration                  Verdict         Checks passed

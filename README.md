@@ -137,7 +137,7 @@ On both revisions, sign-off passes for the bench, coverage, mutants,
 gatesim, size, equivalence, `rtl`, structure, crossings, placement, macros,
 grid, power, IR drop, corners, parasitics, SDC, constraints, exceptions and
 goals (runs 033 and 034), and the scan flush passes through all eight chains.
-Sign-off with `--release` on run 031's base gave SIGNOFF FAIL (23 passed), so
+Sign-off with `--release` on run 034's base gives SIGNOFF FAIL (23 passed), so
 release 1.0 is not declared (`doc/release.rst`). The fabric's read latency of
 96 core cycles to the first beat at the 400-beat grant is the block's stated
 tolerance, which the integration notes give as a requirement on the SoC, with
