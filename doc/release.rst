@@ -58,7 +58,7 @@ Sign-off verdict
 
 The base went through the whole sign-off in both modes with ``--record`` on
 run 034's layout, and revision B on run 033's. Sign-off with ``--release``
-on the base's configuration and run 034's layout (commit 4599343) gave::
+on the base's configuration and run 034's layout (commit c60cf65) gave::
 
    SIGNOFF FAIL misty_dc (not signed off): 23 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
 

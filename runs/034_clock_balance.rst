@@ -136,7 +136,7 @@ Revision B was not rebuilt with run 034's flow: its four-thread route takes
 about two hours, more than this session had left. Its figures stay those of
 run 033.
 
-Sign-off with ``--release`` on the same layout (commit 4599343, its own
+Sign-off with ``--release`` on the same layout (commit c60cf65, its own
 output folder)::
 
    SIGNOFF FAIL misty_dc (not signed off): 23 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
