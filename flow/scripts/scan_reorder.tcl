@@ -139,6 +139,41 @@ proc order_segment {flops bin} {
     return $order
 }
 
+# give every scan_in port a buffer of its own in front of its chain
+# The chains are stitched after global placement, when the flow has already buffered the ports, so each scan_in
+# port met its chain's first flip-flop with no buffer between (sign-off's port_buffers item, runs 031 to 034). The
+# buffer goes beside the port; detailed placement legalizes it after the repair.
+set port_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+set port_buffers_added 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        error "scan_reorder: no scan_in port net for chain $chain"
+    }
+    set port_net [$port getNet]
+    set loads [$port_net getITerms]
+    if {[llength $loads] == 1 && [is_plain_buffer [[lindex $loads 0] getInst]]} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$chain"]
+    set core [$block getCoreArea]
+    set port_box [$port getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [$port_buffer_master getWidth], \
+        ([$port_box xMin] + [$port_box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$port_buffer_master getHeight], \
+        ([$port_box yMin] + [$port_box yMax]) / 2))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    foreach load $loads {
+        $load connect $buffered
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $buffered
+    incr port_buffers_added
+}
+puts "scan_reorder: $port_buffers_added scan_in port buffers added"
+
 set report {}
 set moved 0
 set total 0
@@ -194,7 +229,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 
     # wire the new order
-    set driver [$scan_in getNet]
+    # The first element stays first, so it keeps the net that feeds it now: the scan_in port's buffer, and any
+    # repair buffers after it, stay in front of the chain's first flip-flop. (Starting from the port's own net
+    # bypassed that buffer, and the clean-up below then removed it: sign-off's port_buffers item, runs 031 to 034.)
+    set driver [[element_input [lindex $elements 0]] getNet]
+    if {[lindex $new_elements 0] ne [lindex $elements 0]} {
+        error "scan_reorder: chain $chain: the first element moved"
+    }
     set previous ""
     foreach element $new_elements {
         set input [element_input $element]
