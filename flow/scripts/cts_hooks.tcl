@@ -14,9 +14,6 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 
 # order the scan chains by clock arrival, then repair against the real tree
 source [file join [file dirname [info script]] scan_reorder.tcl]
-
-# bring the port buffers back beside their pins, ahead of the repair
-source [file join [file dirname [info script]] port_buffers.tcl]
 estimate_parasitics -placement
 
 # repair slew and capacitance, then setup and hold, against the real tree
