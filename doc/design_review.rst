@@ -224,7 +224,12 @@ DR-7     Open. Global route of the base with the tree (run 027) ends with
          the channel between the first and second macro and ends global route
          with 22,291 overflow in the base (run 031) and 17,510 with run 033's
          clock tree, most of it on tiles over the macros, where band nets
-         detour.
+         detour. Run 035 ends with 17,112 (base) and 20,508 (revision B);
+         on run 034's base 89% of the overflow lay on tiles over the macros,
+         from about 270 nets, most of them between the west band and the
+         strip above the CLUTs. 554 (base) and 576 (revision B) nets cross the
+         CLUT column's west edge, against about 680 tracks in the strip and
+         the CLUT channel (run 035).
 DR-8     Open. After the clock tree and repair the band west of the CLUTs
          holds 71.1% in the base and 81.7% in revision B (run 027), against
          about 68% that routes on sky130hd. On the second floorplan the
@@ -252,7 +257,12 @@ DR-11    Open. The stock tree with root buffers at the clock pins gives
          sized the leaf buffers for their load and brought clk_apb and
          clk_pix to the core clock's mean arrival: 3.94 and 0.84 ns placed
          and 6.43 and 2.54 ns with extraction on the base, whose shift-mode
-         hold misses fell from 239 to 10 endpoints.
+         hold misses fell from 239 to 10 endpoints. Run 035 (both revisions
+         on that tree): 3.94 and 0.84 ns (base) and 3.86 and 1.00 ns
+         (revision B) placed, 6.17 and 2.37 ns and 5.39 and 1.36 ns with
+         extraction; removal in shift passes after the tree stage's repair
+         under the shift constraints, and clk_pix's port registers spread by
+         0.52 ns (base) and 1.06 ns (revision B).
 DR-12    The floorplan check prints both definitions: 41.86% (base) and
          46.97% (revision B) by the specification's, counted on the
          scan-replaced netlist, and sign-off's utilisation_pct (82.7% on run
@@ -264,13 +274,19 @@ DR-13    Open. After the tree and repair the band holds 67.1% (base) and
          0.77 mm2, not the 0.79 to 0.83 mm2 of the finding. Global route of
          placed B ends with overflow (23,351, run 031; 18,662, run 033), so
          B's cap is not accepted. Run 033's tree, with 649 gate clones and
-         their buffers, brings the band to 72.1% and 75.7%.
+         their buffers, brings the band to 72.1% and 75.7%; 71.1% and 75.1%
+         in run 035.
 DR-14    Open. The CLUTs stand unrotated on the band's south edge with a
          45.56 um channel under them and a strip above them (87.16 um once
          the edge channels carry driver rows). Global route leaves overflow
          in the strip (782 in revision B, run 030's estimate) and the
          channel (173), and about 100 nets of the band detour over the
-         CLUTs (run 031).
+         CLUTs (run 031). The strip and the channel are the only ways across
+         the CLUT column's west edge, which 554 nets cross in the base and
+         576 in revision B, against about 680 tracks (run 035), so the strip
+         is the cut that binds; with the finding's strip of 115 um the two
+         would give about 780 tracks, 71% and 74% used before the cells' own
+         wiring, over the budgets' 70%.
 DR-15    The columns are derived together: riser 30.36 um, AXI channel
          57.96 um, row gap 9.20 um and at least 6.44 um at the row's east
          end, against B's free width of 104.88 um to 106.26 um; the floorplan
@@ -291,6 +307,9 @@ DR-17    Both SDCs hold clock paths to 0.24 ns, every SRAM clock pin has a
          routes it reaches 1.44 ns (base) and 2.11 ns (revision B), with 1,805
          and 1,606 of about 10,860 clock pins over 150 ps, and the project's
          check finds 2,291 (base) and 2,216 (revision B) clock-tree pins over
-         0.24 ns at the slow corner, against 6,543 and 6,707 in run 031.
+         0.24 ns at the slow corner, against 6,543 and 6,707 in run 031. Run
+         035: 1.73 ns (base) and 1.89 ns (revision B) at typical, 1,849 and
+         1,689 pins over 150 ps; 2,367 and 2,353 clock-tree pins over 0.24 ns
+         at the slow corner.
 R2-1..4  ``cutoff``, ``ramp``, ``workload`` and ``reset_pix`` pass.
 ======== =====================================================================

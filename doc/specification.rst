@@ -321,6 +321,34 @@ layout. scripts/clock_insertion.tcl measures insertion and skew over every
 core-clock sink, SRAM clock pins included, at each corner and mode.
 ``CLOCK_TRUNK=0`` builds the stock tree instead, for comparison.
 
+Repair after the tree
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage's hook (flow/scripts/cts_hooks.tcl) reads the constraints
+again with the tree built, balances ``clk_apb`` and ``clk_pix``, orders the
+scan chains, and then repairs design rules, setup and hold against the
+flow's functional constraints, with a hold margin of 0.15 ns. The port
+buffers stay where the placer put them, beside the cells they serve: on run
+035's base 84 of 239 ports have a cell more than 100 um from the pin, most
+of them AXI ports whose buffers stand at the AXI channel's mouth (about 500
+um, the channel's length, since the channel has no rows), and ``rst_pix_n``'s
+buffer stands 1,689 um from its pin, so the hand-off model gives that pin
+1.0 pF (run 034's base) and 0.72 pF (run 035's revision B). Moving the buffers beside their pins (run 036) did not help on
+the unfinished route and was not kept.
+
+Those constraints treat the three clocks as asynchronous and check no removal
+from the reset ports, so the stage ends with flow/scripts/shift_hold.tcl in
+a session of its own: it reads the database with the ``shift`` constraints
+at the slow and fast corners, adds the functional bounds on the same paths
+(5 ns from a reset port, counted here from the port's 10 ns input delay with
+the clock latencies, and 12.5 ns between clocks), leaves the ``scan_in``
+paths to the functional repair (they have 2.5 ns there), repairs hold, which
+covers removal, with the same margin, legalizes the new cells and writes the
+database back. The removal time of a synchronizer's flip-flop at the slow
+corner, about 0.7 ns, is longer than the path from its port, so without it
+removal failed by 0.7 to 0.9 ns however well the trees were balanced (run
+034). In run 035 it added 97 delay cells in the base and 77 in revision B.
+
 Resets
 ------
 
@@ -424,10 +452,13 @@ bin. A flip-flop then launches no earlier than the next one captures, less one
 bin, so shift needs few hold buffers even where the gated branches arrive up
 to 3 ns apart. The block's first unit stays first, so a synchronizer's first
 stage is still never fed by a port or a lockup latch, and each lockup latch is
-closed by the clock of its block's new last flip-flop. The script rewrites
-``scan_chains.txt`` with each chain's index, flip-flops, lockup latches,
-length, and first and last flip-flop. The order about doubles the chains'
-wire (run 023).
+closed by the clock of its block's new last flip-flop. The chain keeps the
+net that feeds its first element, and every ``scan_in`` port that meets logic
+directly gets a ``buf_2`` beside it (``scan_in_buffer_i``), since the chains
+are stitched after the flow has buffered the ports (run 035). The script
+rewrites ``scan_chains.txt`` with each chain's index, flip-flops, lockup
+latches, length, and first and last flip-flop. The order about doubles the
+chains' wire (run 023).
 
 ================ ====================================== ========
 Setting          Variable in ``flow/config.mk``          Script
@@ -566,6 +597,23 @@ CLUT channel          45.56 um  CLUT write buses, covered macros' captured  122 
                                 data and read address
 gap between the CLUTs 8.28 um   flanks of both CLUTs                        13     27         48%
 ===================== ========= =========================================== ====== ========== ======
+
+The table leaves out the one cut that binds: the CLUT column's west edge.
+Between the west part of the band and the logic north of the CLUTs (the
+strip, 94.06 um), in the CLUT channel (51.0 um with its capture rows) and in
+the east column, every net of the band that joins the two sides crosses
+that edge in the strip or in the channel, since the CLUTs block met1 to met4
+and the rows block them above and below. After the tree (run 035), 554 nets
+in the base and 576 in revision B join band cells on both sides of it,
+against about 680 horizontal tracks in the strip and the channel together
+(4.70 per um on met1, met3 and met5), which is 81% and 85% before the
+straps, the rails of the strip's rows and the local wiring of the cells in
+both. Plane 0's pixel buffer, which the placer spreads into the strip, gives
+about 160 of them, the line buffers' read multiplexers about 200 (base,
+run 034's tree). Run 034's global route put 89% of its overflow (15,200 of
+16,993) on tiles over the macros, where the direction has no track, from 273
+nets, most of them nets between the west band and the strip that found the
+strip full and went round over the north row or over the CLUTs.
 
 In revision B a macro row has 2,155.56 - 3 x 683.10 = 106.26 um of free
 width (run 030), which holds the riser, the AXI channel, the row gap and the

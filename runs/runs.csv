@@ -35,3 +35,6 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 033,2026-12-26,base,GDS and whole sign-off,-5.648,,-2.733,17510,27446,562675,trial 5 tree at e47590c with overflow allowed; 19409 router violations; SIGNOFF OPEN with 22 passed; func hold -0.38 ns; clock 6.08 and 2.10 ns with extraction; idle power 43.6%
 033,2026-12-26,b,GDS and whole sign-off,-6.180,,-2.423,18662,30013,556629,trial 5 tree at e47590c with overflow allowed (four threads); 35033 router violations; SIGNOFF OPEN with 22 passed; func hold -0.20 ns; clock 4.75 and 0.95 ns with extraction; idle power 44.6%
 034,2026-12-26,base,GDS and whole sign-off,-2.986,,-1.713,16993,26749,554532,leaf buffers sized for load and clk_apb and clk_pix balanced to the core clock at e63e499; 19865 router violations; SIGNOFF OPEN with 22 passed; shift hold 239 to 10 endpoints; clock 6.43 and 2.54 ns with extraction; idle power 41.7%
+035,2026-12-26,base,GDS and whole sign-off,-2.552,,-0.690,17112,26836,555027,scan_in port buffers kept and shift-mode hold and removal repaired after the tree at ad20982; 19615 router violations; SIGNOFF OPEN with 22 passed; removal in shift and port buffers pass; clock 6.17 and 2.37 ns with extraction; idle power 41.5%
+035,2026-12-26,b,GDS and whole sign-off,-3.414,,-0.810,20508,30945,551629,run 034's tree and run 035's tree-stage repair at ad20982 (four threads); 33985 router violations; SIGNOFF OPEN with 22 passed; removal in shift and port buffers pass; clock 5.39 and 1.36 ns with extraction; idle power 41.9%
+036,2026-12-26,base,GDS and whole sign-off,-8.236,,-0.605,16810,26378,556107,port buffers moved beside their pins after the tree at 2a167d2; 34344 router violations; rst_pix_n pin 1.0 to 0.007 pF but recovery still -2.53 ns; not kept
