@@ -8,14 +8,12 @@ decoder. You connect it to the memory fabric by an AXI4 read port, to the
 peripheral bus by APB3, and to the video encoder by 24-bit YCbCr with syncs.
 
 The block is not signed off. Both revisions have been through the whole
-sign-off on the second floorplan, each with SIGNOFF OPEN: the base in run 034
-(the flow at commit e63e499) and revision B in run 033 (the flow at commit
-e47590c, whose clock tree differs from run 034's only in the sizes of its
-leaf buffers and in the balance of ``clk_apb`` and ``clk_pix``). The views
-described below come from those layouts, which are unfinished routes. Global
-routing ended with 16,993 overflow in the base and 18,662 in revision B, the
-route went on with that overflow left in it (``ROUTE_WITH_OVERFLOW=1``), and
-detailed routing left 19,865 and 35,033 router violations. The figures in
+sign-off on the second floorplan in run 035, with the flow at commit
+ad20982, each with SIGNOFF OPEN. The views described below come from those
+layouts, which are unfinished routes. Global routing ended with 17,112
+overflow in the base and 20,508 in revision B, the route went on with that
+overflow left in it (``ROUTE_WITH_OVERFLOW=1``), and detailed routing left
+19,615 and 33,985 router violations. The figures in
 these notes (clock insertion, IR drop, idle power, the Liberty models and the
 scan chains) are those layouts', and they will change once the route is
 finished. The outline
@@ -64,10 +62,10 @@ The testbench's ``workload`` run holds both planes at full load (1,280
 pixels at 8 bits on each plane) against a fabric model whose first beat comes
 84 to 96 cycles after the address handshake and which returns at most 400
 beats per line. In sign-off's ``bench`` check, which ``make bench`` runs, it
-lost 0 of 30,720 checked pixels over three frames on the RTL, in runs 033
-and 034 as in runs 027 and 031. Sign-off's ``gatesim`` check passed it from
-four starts on the final netlist of each revision (the base's of run 034,
-revision B's of run 033), as it did in runs 027 and 031.
+lost 0 of 30,720 checked pixels over three frames on the RTL, in run 035
+as in runs 027 to 034. Sign-off's ``gatesim`` check passed it from four
+starts on the final netlist of each revision (run 035), as it did in runs
+027 to 034.
 
 APB port and interrupt
 ----------------------
@@ -109,55 +107,53 @@ registers and SRAM clock pins. The specification's limits are 3.5 ns of
 insertion and 0.6 ns of skew at ss_100C_1v60. With sign-off's extracted
 parasitics and the late derate, the project's clock check (``make
 flow-clock``) measured the following over every core-clock sink, the SRAM
-clock pins included, on the base of run 034 and revision B of run 033.
+clock pins included, on both revisions of run 035.
 
 =========== ===== ================ ============= ============= ==========
 Revision    Run   Corner           Earliest sink Insertion     Skew
 =========== ===== ================ ============= ============= ==========
-base        034   ss_100C_1v60     3.89 ns       6.43 ns       2.54 ns
-base        034   tt_025C_1v80     2.12 ns       3.56 ns       1.44 ns
-base        034   ff_n40C_1v95     1.35 ns       2.27 ns       0.92 ns
-B           033   ss_100C_1v60     3.80 ns       4.75 ns       0.95 ns
-B           033   tt_025C_1v80     2.04 ns       2.70 ns       0.65 ns
-B           033   ff_n40C_1v95     1.31 ns       1.77 ns       0.46 ns
+base        035   ss_100C_1v60     3.80 ns       6.17 ns       2.37 ns
+base        035   tt_025C_1v80     2.07 ns       3.45 ns       1.38 ns
+base        035   ff_n40C_1v95     1.34 ns       2.22 ns       0.88 ns
+B           035   ss_100C_1v60     4.04 ns       5.39 ns       1.36 ns
+B           035   tt_025C_1v80     2.17 ns       3.05 ns       0.88 ns
+B           035   ff_n40C_1v95     1.38 ns       1.99 ns       0.61 ns
 =========== ===== ================ ============= ============= ==========
 
 Both revisions miss the limits, so do not balance the fabric to the
 specification's figures. With placement parasitics the same trees reach
-3.94 and 0.84 ns (base, run 034) and 3.81 and 0.80 ns (revision B); the
-rest comes from nets that the unfinished routes detour. Sign-off's clock
-check puts the mean clock arrival at the registers behind the core clock's
-ports at the following times.
+3.94 and 0.84 ns (base) and 3.86 and 1.00 ns (revision B); the rest comes
+from nets that the unfinished routes detour. Sign-off's clock check puts the
+mean clock arrival at the registers behind the core clock's ports at the
+following times.
 
 =========== ========= ============ ============ ============ =====================
 Revision    Registers ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95 Over 0.5 ns (ss)
 =========== ========= ============ ============ ============ =====================
-base (034)  126       4.22 ns      2.31 ns      1.49 ns      1, farthest 0.501 ns
-B (033)     126       4.08 ns      2.23 ns      1.45 ns      0, farthest 0.43 ns
+base (035)  126       4.06 ns      2.22 ns      1.44 ns      0, farthest 0.45 ns
+B (035)     126       4.28 ns      2.34 ns      1.51 ns      0, farthest 0.44 ns
 =========== ========= ============ ============ ============ =====================
 
 The last column counts the registers more than 0.5 ns from that mean at
 ss_100C_1v60.
 
 The Liberty models carry the latency as built in every arc. Written by
-``make handoff`` from run 034's base database, the slow model gives 5.1 ns
-from ``clk_core`` to ``axi_arvalid`` at the 10 fF output load, and up to
-9.7 ns to the ``axi_araddr`` bits. The fast model gives 1.8 ns and 3.2 ns.
-Revision B's models, written in the same way from run 033's database, give
-5.5 ns and up to 11.3 ns in the slow model, and 1.9 ns and 3.7 ns in the fast
-one.
+``make handoff`` from run 035's base database, the slow model gives
+5.2 ns from ``clk_core`` to ``axi_arvalid`` at the 10 fF
+output load, and up to 9.5 ns to the ``axi_araddr`` bits. The
+fast model gives 1.8 ns and 3.1 ns. Revision
+B's models, written in the same way from run 035's database, give 5.8 ns and
+up to 10.6 ns in the slow model, and 1.9 ns and 3.4 ns in the fast one.
 
 The flow draws the core clock's trunk itself. Buffers run from the
 ``clk_core`` pin to the AXI channel's mouth and along the band, and each
 quarter of the band has a clone of each plane gate beside an ungated driver
 of the same delay, so every plane gate sits at the same depth. Below them four
 leaf levels are cut by place, and each inferred clock gate has a clone for
-each group of its registers, in place of the second leaf level. In run 034
-the ``clk_apb`` and ``clk_pix`` trees were brought to the core clock's mean
-arrival with delay cells at their pins (3.58 and 4.54 ns against 4.22 ns at
-ss_100C_1v60 with extraction); revision B of run 033 does not have that
-balance, and its ``clk_apb`` registers see their clock at 1.65 ns against the
-core clock's 4.08 ns. The AXI boundary registers hang on one leaf at
+each group of its registers, in place of the second leaf level. The
+``clk_apb`` and ``clk_pix`` trees are brought to the core clock's mean
+arrival with delay cells at their pins (in run 035's base 3.60 and 4.37 ns
+against 4.06 ns at ss_100C_1v60 with extraction). The AXI boundary registers hang on one leaf at
 the channel's mouth. The SRAM clock pins, the registers that capture the
 SRAMs' read data and every register bank with a clock gate of its own are on
 the ungated core clock (run 028), so no register sits behind two gates. Do not
@@ -201,6 +197,19 @@ clocks and resets included, and 10 fF on every output. Keep the SoC's drivers
 at least that strong and its loads no larger, or time the boundary with the
 SoC's own values from the Liberty models.
 
+Most inputs show a few femtofarads at the pin, but on run 035's unfinished
+routes some show far more, because the wire from the pin to the port's
+buffer is long and was detoured: ``rst_pix_n``, whose buffer stands beside
+the pixel domain's reset synchronizers in the west part of the band, 1.7 mm
+from its pin on the east edge (1.00 pF in the base's slow model,
+0.72 pF in revision B's), and the AXI inputs, whose buffers stand at the AXI
+channel's mouth, about 0.5 mm from their pins (up to 0.30 pF in
+the base, 0.42 pF in revision B). Read each pin's capacitance from the
+Liberty model of the revision you integrate. This is open: the wire from such
+a pin must be buffered along its length once the route is finished
+(run 036 tried moving the buffers to the pins, which did not help on the
+unfinished route).
+
 Power
 -----
 
@@ -217,10 +226,10 @@ feed points of the block's IR-drop analysis.
 The block takes 3% of the supply per rail as its share of the static IR drop,
 measured from the ring with 6 mW for each active SRAM. Keep the drop of the
 SoC's grid up to the ring within the rest of the SoC's budget, because the two
-add. On the second floorplan's unfinished routes, sign-off measured
-1.34% (24.1 mV) on ``VDD`` and 1.23% (22.2 mV) on ``VSS`` in the base (run
-034), and 1.65% (29.7 mV) on ``VDD`` and 1.61% (29.0 mV) on ``VSS`` in
-revision B (run 033). The
+add. On the second floorplan's unfinished routes of run 035, sign-off
+measured 1.34% (24.0 mV) on ``VDD`` and 1.23% (22.2 mV) on ``VSS`` in the
+base, and 1.59% (28.6 mV) on ``VDD`` and 1.55% (27.9 mV) on ``VSS`` in
+revision B. The
 SRAMs' power is taken as the 6 mW each, not from a model of the macro, so
 these figures are estimates.
 
@@ -234,21 +243,21 @@ table.
 =========== ===== ============ ============= ==========
 Revision    Run   Idle         Full load     Idle share
 =========== ===== ============ ============= ==========
-base        034   14.51 mW     34.77 mW      41.7%
-B           033   16.55 mW     37.06 mW      44.6%
+base        035   14.41 mW     34.71 mW      41.5%
+B           035   13.96 mW     33.33 mW      41.9%
 =========== ===== ============ ============= ==========
 
 Both miss the limit, and by more than run 031's 31.6% and 32.3%. The plane
 gates hang directly on the shared trunk, with no balancing buffers ahead of
 them, but the ungated part of the tree reaches the clones of the inferred
 gates of the register banks that run 028 moved to the ungated clock (about
-850 since run 033), the 256 capture registers and the 16 SRAM clock pins,
+900 since run 033), the 256 capture registers and the 16 SRAM clock pins,
 across the whole band, and all of it, the gates' clock pins included,
-toggles in idle. Run 034's smaller leaf buffers and the balance's six delay
-cells are in the base's figure. The netlist simulations
-behind both revisions' figures report four ``pix_hsync`` errors at h 1390 to
-1393 of line 0, as in run 027, while sign-off's gate-level simulation of each
-revision's final netlist (runs 034 and 033) passes every run.
+toggles in idle: in run 034's base the clock group took 11.7 of the 14.5 idle
+milliwatts. The netlist simulations behind both revisions' figures report
+four ``pix_hsync`` errors at h 1390 to 1393 of line 0, as in run 027, while
+sign-off's gate-level simulation of each revision's final netlist (run 035)
+passes every run.
 
 Test
 ----
@@ -264,9 +273,10 @@ Port          Dir   Use
 ============= ===== ===============================================================
 
 Every flip-flop is a scan flip-flop on one of eight chains, from
-``scan_in[i]`` to ``scan_out[i]``. In run 034's base each chain holds 1,355 or
-1,356 flip-flops (10,846 in all), with up to four lockup latches where the
-chain changes clock domain, 18 in all. Revision B's chains of run 033 have the
+``scan_in[i]`` to ``scan_out[i]``, each with a buffer beside its
+``scan_in`` port. In run 035's base each chain holds 1,355 or 1,356
+flip-flops (10,846 in all), with up to four lockup latches where the chain
+changes clock domain, 18 in all. Revision B's chains of run 035 have the
 same lengths, with 16 lockup latches in all. The latches add no cycle. To
 shift, hold ``scan_mode`` and ``scan_en`` at 1 and the three resets high, and
 drive the three clocks in phase at 25 MHz. A bit appears at ``scan_out[i]``
@@ -279,7 +289,7 @@ Outline and pins
 The outline and the pins below are those of the second floorplan, read from
 run 030's databases after the clock tree. They are fixed from the floorplan
 stage on, so the routed databases keep them. The final databases of both
-revisions (runs 034 and 033) have the same outlines in sign-off's figures and the same
+revisions (run 035) have the same outlines in sign-off's figures and the same
 pins in the pin order that ``make handoff`` wrote from them.
 
 ============= =================== ==================== ==============
@@ -360,8 +370,8 @@ north and west. ``make pin-check`` compares the two revisions' files: north
 and west pins in the same place, no north pin in the eastmost 5% of revision
 B's north edge, and the east pins in the base's order on revision B's edge.
 It passes on the pin order that ``make handoff`` wrote from the final
-databases of both revisions (runs 034 and 033), as it did on run 031's, run
-030's and run 027's databases,
+databases of both revisions (run 035), as it did on run 034's and 033's, run
+031's, run 030's and run 027's databases,
 and ``make pin-check-bad`` shows it failing on a moved west pin, a north pin
 near B's east edge and two east pins exchanged. To write the pin order from
 a database before the final one, give it as ``HANDOFF_ODB``
@@ -411,8 +421,8 @@ budgets at the boundary and for the clocks, case analysis and crossing
 exceptions of each mode. Use the Liberty models, or the netlist with the SPEF
 of each corner, for the block's own delays.
 
-Each revision's views come from its final database (the base's of run 034,
-revision B's of run 033) and carry its unfinished route's faults. The GDS holds the shorts, the DRC violations
+Each revision's views come from its final database (run 035) and carry its
+unfinished route's faults. The GDS holds the shorts, the DRC violations
 and the wires that touch the SRAMs' inner met2 that the release note lists.
 The SPEF files and the Liberty models are extracted from that layout, so
 their delays include the router's detours. The abstract has the second

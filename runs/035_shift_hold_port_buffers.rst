@@ -74,16 +74,32 @@ The tree stage's own lines::
 Global route ended with 17,112 overflow in the base (run 034: 16,993) and
 20,508 in revision B (run 033: 18,662)::
 
-   base:  Total           752137        495198           65.84%            13 /  7 / 17112
-   B:     Total           665912        477637           71.73%            15 /  8 / 20508
+   base:
+   met1            186488        126958           68.08%             4 /  1 / 5478
+   met2            194611        146856           75.46%             1 /  3 / 6959
+   met3            211823        142693           67.36%             5 /  1 / 2021
+   met4            128598         63116           49.08%             1 /  2 / 2175
+   met5             30617         15575           50.87%             2 /  0 / 479
+   Total           752137        495198           65.84%            13 /  7 / 17112
+   B:
+   met1            161939        119350           73.70%             5 /  1 / 6645
+   met2            172783        142395           82.41%             1 /  3 / 7798
+   met3            189734        136240           71.81%             6 /  1 / 2162
+   met4            114379         65301           57.09%             1 /  3 / 3619
+   met5             27077         14351           53.00%             2 /  0 / 284
+   Total           665912        477637           71.73%            15 /  8 / 20508
 
 Where the overflow lies
 -----------------------
 
-The congestion report of run 034's global route (base) puts 15,200 of its
-16,993 overflow on tiles over the macros, where the direction has no track:
+Run 035's congestion reports put 91% of the reported overflow on tiles where
+the direction has no track: 15,417 of 16,964 in the base (8,216 over the
+north row, 4,772 over the CLUTs, 2,193 over the south row) from 262 nets, and
+17,918 of 19,708 in revision B (7,282, 5,052 and 5,368) from 301 nets. The
+congestion report of run 034's global route (base), read net by net, put
+15,200 of its 16,993 overflow on tiles over the macros:
 8,060 over the north row, 4,750 over the CLUTs and 2,350 over the south row,
-and only about 2,000 in the band and the channels. 273 nets make all of it;
+and only about 2,000 in the band and the channels. 273 nets make the part over the macros;
 most join a cell in the west part of the band (x 800 to 1,000 um) to one in
 the strip north of the CLUTs (x 1,500 to 1,650 um), both at y 850 to 920 um,
 and went round over the north row because the strip had no track left. The
@@ -245,3 +261,26 @@ Scan flush                     pass, 8 chains
 On revision B run 034's leaf sizing costs 0.20 ns of placed skew (0.80 to
 1.00 ns) and 0.64 ns of extracted insertion, and saves 2.7 points of idle
 power, as it did on the base.
+
+The base rebuilt
+----------------
+
+After run 036 the base was built again from run 030's placement with the
+tree stage of commit ad20982 (the flow at d50625b, eight threads). Global
+route (17,112) and the three passes of detailed routing (152,599, 108,467
+and 104,033) came out as in run 035, and the whole sign-off at commit
+6074e73 gave the same verdict and the same figures as at ad20982, but for
+the time that the RTL simulation took, so the results repeat at a fixed
+thread count. The hand-off views and the base's figures in the documents come
+from that rebuild. Its slow Liberty model gives ``rst_pix_n`` 1.0046 pF, as
+in run 034, and the AXI inputs up to 0.30 pF (``axi_arready``).
+
+Sign-off with ``--release`` on both revisions' layouts, each in its own
+output folder::
+
+   revision B, commit d50625b: SIGNOFF FAIL misty_dc_b (not signed off): 23 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+   base, commit 6074e73: SIGNOFF FAIL misty_dc (not signed off): 23 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Not checked in this run: the hand-off models of run 035's first base build
+were overwritten by run 036's before they were read; the rebuild's stand in
+for them.

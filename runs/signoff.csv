@@ -1,29 +1,29 @@
 name,figure,value
 misty_dc,bench_lost_pixels,0
-misty_dc,cell_area_um2,554532
+misty_dc,cell_area_um2,555027
 misty_dc,core_area_um2,3.19901e+06
 misty_dc,die_area_um2,3.30278e+06
-misty_dc,excepted_endpoints,1038
+misty_dc,excepted_endpoints,1022
 misty_dc,exceptions,12
-misty_dc,hold_slack_ns,-1.71346
+misty_dc,hold_slack_ns,-0.690079
 misty_dc,max_delays_ns,17.5
 misty_dc,period_ns,12.5
-misty_dc,power_mw,106.278
-misty_dc,setup_slack_ns,-2.98639
+misty_dc,power_mw,106.223
+misty_dc,setup_slack_ns,-2.55174
 misty_dc,synth_cells,46105
-misty_dc,timed_endpoints,50908
-misty_dc,wire_length_um,3.52509e+06
+misty_dc,timed_endpoints,50900
+misty_dc,wire_length_um,3.52794e+06
 misty_dc_b,bench_lost_pixels,0
-misty_dc_b,cell_area_um2,556629
+misty_dc_b,cell_area_um2,551629
 misty_dc_b,core_area_um2,3.07814e+06
 misty_dc_b,die_area_um2,3.17961e+06
-misty_dc_b,excepted_endpoints,1010
+misty_dc_b,excepted_endpoints,988
 misty_dc_b,exceptions,12
-misty_dc_b,hold_slack_ns,-2.42273
+misty_dc_b,hold_slack_ns,-0.810402
 misty_dc_b,max_delays_ns,17.5
 misty_dc_b,period_ns,12.5
-misty_dc_b,power_mw,108.664
-misty_dc_b,setup_slack_ns,-6.17994
+misty_dc_b,power_mw,105.346
+misty_dc_b,setup_slack_ns,-3.41448
 misty_dc_b,synth_cells,46105
-misty_dc_b,timed_endpoints,50788
-misty_dc_b,wire_length_um,3.42802e+06
+misty_dc_b,timed_endpoints,50777
+misty_dc_b,wire_length_um,3.40266e+06
