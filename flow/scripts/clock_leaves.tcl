@@ -16,9 +16,26 @@
 
 # split a list of {x y item} into groups of at most size items, each no wider or taller than span um, by halving
 # the longer side at the median
+# Items on the two sides of the CLUT column's west edge (::door_x) never share a group, so that no clock net of a
+# level joins them: every net that crosses that edge takes one of the few horizontal tracks in the strip above the
+# CLUTs and the channel under them (specification, Wire budgets). In run 035, 74 clock nets of revision B crossed it.
 proc leaf_groups {items size {span 1e9}} {
     if {[llength $items] < 2} {
         return [list $items]
+    }
+    if {[info exists ::door_x]} {
+        set west {}
+        set east {}
+        foreach item $items {
+            if {[lindex $item 0] < $::door_x} {
+                lappend west $item
+            } else {
+                lappend east $item
+            }
+        }
+        if {[llength $west] && [llength $east]} {
+            return [concat [leaf_groups $west $size $span] [leaf_groups $east $size $span]]
+        }
     }
     set xs [lmap item $items {lindex $item 0}]
     set ys [lmap item $items {lindex $item 1}]
@@ -248,6 +265,7 @@ proc build_leaves {net prefix} {
 # group limits: a leaf takes at most 24 registers within 150 um, a gate's buffer at most 32 within 200 um; L2 and L1
 # buffers take at most 6 loads within 200 and 300 um, and an L0 buffer at most 6
 set ::leaf_span 150.0
+set ::door_x $clut0_x
 set ::gate_size 32
 set ::gate_span 200.0
 set ::gate_leaves 0

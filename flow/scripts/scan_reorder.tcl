@@ -9,6 +9,14 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count 8
 set arrival_bin 0.2
 
+# The CLUT column's west edge, in database units. Within a bin the next flip-flop is found on the same side of it
+# while one is left there, so that each bin crosses it at most once: every chain net that crosses it takes one of
+# the few horizontal tracks in the strip above the CLUTs and the channel under them (specification, Wire budgets).
+# In run 035, 41 scan nets of revision B crossed it.
+source [file join [file dirname [info script]] floorplan_plan.tcl]
+set ::reorder_door_x [expr {round($clut0_x * $dbu)}]
+set ::reorder_door_cost [expr {round(5000.0 * $dbu)}]
+
 proc reorder_center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -16,6 +24,15 @@ proc reorder_center {inst} {
 
 proc reorder_distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# the distance, with a cost for crossing the CLUT column's west edge
+proc reorder_cost {a b} {
+    set cost [reorder_distance $a $b]
+    if {([lindex $a 0] < $::reorder_door_x) != ([lindex $b 0] < $::reorder_door_x)} {
+        incr cost $::reorder_door_cost
+    }
+    return $cost
 }
 
 proc is_scan_flop {inst} {
@@ -124,7 +141,7 @@ proc order_segment {flops bin} {
             set best 0
             set best_distance -1
             for {set k 0} {$k < [llength $members]} {incr k} {
-                set distance [reorder_distance $position [reorder_center [lindex $members $k 0]]]
+                set distance [reorder_cost $position [reorder_center [lindex $members $k 0]]]
                 if {$best_distance < 0 || $distance < $best_distance} {
                     set best $k
                     set best_distance $distance
