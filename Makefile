@@ -58,6 +58,12 @@ SIGNOFF_PARASITICS ?= $(FLOW_ROOT)/build/signoff/$(SIGNOFF_LEVEL)/parasitics
 DENSITY_STAGE ?= 4_cts
 .PHONY: density density-bad clock-slew clock-slew-bad
 
+# the nets that cross the CLUT column's west edge, by kind, after the tree or at a later stage (a report)
+.PHONY: door-cut
+door-cut:
+	$(LOGGED) 'DOOR_ODB=$(FLOW_RESULTS)/$(DENSITY_STAGE).odb $(OPENROAD_RUN) scripts/door_cut.tcl 2>&1 \
+	    | tee $(FLOW_LOGS)/door_cut_$(DENSITY_STAGE).log'
+
 # cell density on a 100 um grid over the band, after the tree and repair or at a later stage
 density:
 	$(LOGGED) 'DENSITY_ODB=$(FLOW_RESULTS)/$(DENSITY_STAGE).odb DENSITY_REVISION=$(REVISION) \
