@@ -1,8 +1,9 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements before any design
-work, by engineers who had no part in it. Each row below is a failing case
+The first architecture was read against the requirements before any design
+work, in one round, from three sides: ordinary operation, limits with errors
+and mode changes, and the budgets. Each row below is a failing case
 that the review showed, with its severity, the fix that the specification now
 carries, and the test or run that covers it. A second reading of the plan
 added the cases R2-1 to R2-4. The revision of the utilization definition,
@@ -229,7 +230,10 @@ DR-7     Open. Global route of the base with the tree (run 027) ends with
          from about 270 nets, most of them between the west band and the
          strip above the CLUTs. 554 (base) and 576 (revision B) nets cross the
          CLUT column's west edge, against about 680 tracks in the strip and
-         the CLUT channel (run 035).
+         the CLUT channel (run 035). Run 037 keeps the tree's groups and the
+         scan order's bins on one side of that edge and derates met1 over the
+         rows only: 510 and 504 nets cross it (``make door-cut``), and global
+         route ends with 13,374 (base) and 15,490 (revision B).
 DR-8     Open. After the clock tree and repair the band west of the CLUTs
          holds 71.1% in the base and 81.7% in revision B (run 027), against
          about 68% that routes on sky130hd. On the second floorplan the
@@ -262,7 +266,10 @@ DR-11    Open. The stock tree with root buffers at the clock pins gives
          (revision B) placed, 6.17 and 2.37 ns and 5.39 and 1.36 ns with
          extraction; removal in shift passes after the tree stage's repair
          under the shift constraints, and clk_pix's port registers spread by
-         0.52 ns (base) and 1.06 ns (revision B).
+         0.52 ns (base) and 1.06 ns (revision B). Run 037 (groups cut at the
+         CLUT column's west edge): 3.95 and 0.95 ns (base) and 3.88 and
+         1.01 ns (revision B) placed, 5.93 and 2.23 ns and 5.33 and 1.75 ns
+         with extraction.
 DR-12    The floorplan check prints both definitions: 41.86% (base) and
          46.97% (revision B) by the specification's, counted on the
          scan-replaced netlist, and sign-off's utilisation_pct (82.7% on run
@@ -275,7 +282,7 @@ DR-13    Open. After the tree and repair the band holds 67.1% (base) and
          placed B ends with overflow (23,351, run 031; 18,662, run 033), so
          B's cap is not accepted. Run 033's tree, with 649 gate clones and
          their buffers, brings the band to 72.1% and 75.7%; 71.1% and 75.1%
-         in run 035.
+         in run 035, 71.2% and 74.9% in run 037.
 DR-14    Open. The CLUTs stand unrotated on the band's south edge with a
          45.56 um channel under them and a strip above them (87.16 um once
          the edge channels carry driver rows). Global route leaves overflow
@@ -283,8 +290,8 @@ DR-14    Open. The CLUTs stand unrotated on the band's south edge with a
          channel (173), and about 100 nets of the band detour over the
          CLUTs (run 031). The strip and the channel are the only ways across
          the CLUT column's west edge, which 554 nets cross in the base and
-         576 in revision B, against about 680 tracks (run 035), so the strip
-         is the cut that binds; with the finding's strip of 115 um the two
+         576 in revision B, against about 680 tracks (run 035; 510 and 504
+         in run 037), so the strip is the cut that binds; with the finding's strip of 115 um the two
          would give about 780 tracks, 71% and 74% used before the cells' own
          wiring, over the budgets' 70%.
 DR-15    The columns are derived together: riser 30.36 um, AXI channel
@@ -310,6 +317,8 @@ DR-17    Both SDCs hold clock paths to 0.24 ns, every SRAM clock pin has a
          0.24 ns at the slow corner, against 6,543 and 6,707 in run 031. Run
          035: 1.73 ns (base) and 1.89 ns (revision B) at typical, 1,849 and
          1,689 pins over 150 ps; 2,367 and 2,353 clock-tree pins over 0.24 ns
-         at the slow corner.
+         at the slow corner. Run 037: 1.92 ns and 2.11 ns at typical, 1,868
+         and 1,752 pins over 150 ps; 2,518 and 2,444 clock-tree pins over
+         0.24 ns at the slow corner.
 R2-1..4  ``cutoff``, ``ramp``, ``workload`` and ``reset_pix`` pass.
 ======== =====================================================================

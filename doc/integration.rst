@@ -8,12 +8,12 @@ decoder. You connect it to the memory fabric by an AXI4 read port, to the
 peripheral bus by APB3, and to the video encoder by 24-bit YCbCr with syncs.
 
 The block is not signed off. Both revisions have been through the whole
-sign-off on the second floorplan in run 035, with the flow at commit
-ad20982, each with SIGNOFF OPEN. The views described below come from those
-layouts, which are unfinished routes. Global routing ended with 17,112
-overflow in the base and 20,508 in revision B, the route went on with that
+sign-off on the second floorplan in run 037, with the flow at commit
+90998ff, each with SIGNOFF OPEN. The views described below come from those
+layouts, which are unfinished routes. Global routing ended with 13,374
+overflow in the base and 15,490 in revision B, the route went on with that
 overflow left in it (``ROUTE_WITH_OVERFLOW=1``), and detailed routing left
-19,615 and 33,985 router violations. The figures in
+19,140 and 19,295 router violations. The figures in
 these notes (clock insertion, IR drop, idle power, the Liberty models and the
 scan chains) are those layouts', and they will change once the route is
 finished. The outline
@@ -62,10 +62,10 @@ The testbench's ``workload`` run holds both planes at full load (1,280
 pixels at 8 bits on each plane) against a fabric model whose first beat comes
 84 to 96 cycles after the address handshake and which returns at most 400
 beats per line. In sign-off's ``bench`` check, which ``make bench`` runs, it
-lost 0 of 30,720 checked pixels over three frames on the RTL, in run 035
-as in runs 027 to 034. Sign-off's ``gatesim`` check passed it from four
-starts on the final netlist of each revision (run 035), as it did in runs
-027 to 034.
+lost 0 of 30,720 checked pixels over three frames on the RTL, in run 037
+as in runs 027 to 035. Sign-off's ``gatesim`` check passed it from four
+starts on the final netlist of each revision (run 037), as it did in runs
+027 to 035.
 
 APB port and interrupt
 ----------------------
@@ -107,22 +107,22 @@ registers and SRAM clock pins. The specification's limits are 3.5 ns of
 insertion and 0.6 ns of skew at ss_100C_1v60. With sign-off's extracted
 parasitics and the late derate, the project's clock check (``make
 flow-clock``) measured the following over every core-clock sink, the SRAM
-clock pins included, on both revisions of run 035.
+clock pins included, on both revisions of run 037.
 
 =========== ===== ================ ============= ============= ==========
 Revision    Run   Corner           Earliest sink Insertion     Skew
 =========== ===== ================ ============= ============= ==========
-base        035   ss_100C_1v60     3.80 ns       6.17 ns       2.37 ns
-base        035   tt_025C_1v80     2.07 ns       3.45 ns       1.38 ns
-base        035   ff_n40C_1v95     1.34 ns       2.22 ns       0.88 ns
-B           035   ss_100C_1v60     4.04 ns       5.39 ns       1.36 ns
-B           035   tt_025C_1v80     2.17 ns       3.05 ns       0.88 ns
-B           035   ff_n40C_1v95     1.38 ns       1.99 ns       0.61 ns
+base        037   ss_100C_1v60     3.70 ns       5.93 ns       2.23 ns
+base        037   tt_025C_1v80     2.00 ns       3.36 ns       1.37 ns
+base        037   ff_n40C_1v95     1.27 ns       2.16 ns       0.89 ns
+B           037   ss_100C_1v60     3.58 ns       5.33 ns       1.75 ns
+B           037   tt_025C_1v80     1.99 ns       3.05 ns       1.06 ns
+B           037   ff_n40C_1v95     1.28 ns       1.99 ns       0.70 ns
 =========== ===== ================ ============= ============= ==========
 
 Both revisions miss the limits, so do not balance the fabric to the
 specification's figures. With placement parasitics the same trees reach
-3.94 and 0.84 ns (base) and 3.86 and 1.00 ns (revision B); the rest comes
+3.95 and 0.95 ns (base) and 3.88 and 1.01 ns (revision B); the rest comes
 from nets that the unfinished routes detour. Sign-off's clock check puts the
 mean clock arrival at the registers behind the core clock's ports at the
 following times.
@@ -130,20 +130,20 @@ following times.
 =========== ========= ============ ============ ============ =====================
 Revision    Registers ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95 Over 0.5 ns (ss)
 =========== ========= ============ ============ ============ =====================
-base (035)  126       4.06 ns      2.22 ns      1.44 ns      0, farthest 0.45 ns
-B (035)     126       4.28 ns      2.34 ns      1.51 ns      0, farthest 0.44 ns
+base (037)  125       4.16 ns      2.29 ns      1.48 ns      1, farthest 0.53 ns
+B (037)     126       4.10 ns      2.24 ns      1.45 ns      2, farthest 0.69 ns
 =========== ========= ============ ============ ============ =====================
 
 The last column counts the registers more than 0.5 ns from that mean at
 ss_100C_1v60.
 
 The Liberty models carry the latency as built in every arc. Written by
-``make handoff`` from run 035's base database, the slow model gives
+``make handoff`` from run 037's base database, the slow model gives
 5.2 ns from ``clk_core`` to ``axi_arvalid`` at the 10 fF
-output load, and up to 9.5 ns to the ``axi_araddr`` bits. The
-fast model gives 1.8 ns and 3.1 ns. Revision
-B's models, written in the same way from run 035's database, give 5.8 ns and
-up to 10.6 ns in the slow model, and 1.9 ns and 3.4 ns in the fast one.
+output load, and up to 9.7 ns to the ``axi_araddr`` bits. The
+fast model gives 1.8 ns and 3.2 ns. Revision
+B's models, written in the same way from run 037's database, give 5.9 ns and
+up to 10.5 ns in the slow model, and 2.0 ns and 3.4 ns in the fast one.
 
 The flow draws the core clock's trunk itself. Buffers run from the
 ``clk_core`` pin to the AXI channel's mouth and along the band, and each
@@ -152,8 +152,8 @@ of the same delay, so every plane gate sits at the same depth. Below them four
 leaf levels are cut by place, and each inferred clock gate has a clone for
 each group of its registers, in place of the second leaf level. The
 ``clk_apb`` and ``clk_pix`` trees are brought to the core clock's mean
-arrival with delay cells at their pins (in run 035's base 3.60 and 4.37 ns
-against 4.06 ns at ss_100C_1v60 with extraction). The AXI boundary registers hang on one leaf at
+arrival with delay cells at their pins (in run 037's base 3.58 and 4.77 ns
+against 4.16 ns at ss_100C_1v60 with extraction). The AXI boundary registers hang on one leaf at
 the channel's mouth. The SRAM clock pins, the registers that capture the
 SRAMs' read data and every register bank with a clock gate of its own are on
 the ungated core clock (run 028), so no register sits behind two gates. Do not
@@ -197,14 +197,14 @@ clocks and resets included, and 10 fF on every output. Keep the SoC's drivers
 at least that strong and its loads no larger, or time the boundary with the
 SoC's own values from the Liberty models.
 
-Most inputs show a few femtofarads at the pin, but on run 035's unfinished
+Most inputs show a few femtofarads at the pin, but on run 037's unfinished
 routes some show far more, because the wire from the pin to the port's
 buffer is long and was detoured: ``rst_pix_n``, whose buffer stands beside
-the pixel domain's reset synchronizers in the west part of the band, 1.7 mm
-from its pin on the east edge (1.00 pF in the base's slow model,
-0.72 pF in revision B's), and the AXI inputs, whose buffers stand at the AXI
-channel's mouth, about 0.5 mm from their pins (up to 0.30 pF in
-the base, 0.42 pF in revision B). Read each pin's capacitance from the
+the pixel domain's reset synchronizers in the west part of the band, far
+from its pin on the east edge (0.96 pF in the base's slow model,
+0.45 pF in revision B's), and the AXI inputs, whose buffers stand at the AXI
+channel's mouth, about 0.5 mm from their pins (up to 0.27 pF in
+the base, 0.30 pF in revision B). Read each pin's capacitance from the
 Liberty model of the revision you integrate. This is open: the wire from such
 a pin must be buffered along its length once the route is finished
 (run 036 tried moving the buffers to the pins, which did not help on the
@@ -226,9 +226,9 @@ feed points of the block's IR-drop analysis.
 The block takes 3% of the supply per rail as its share of the static IR drop,
 measured from the ring with 6 mW for each active SRAM. Keep the drop of the
 SoC's grid up to the ring within the rest of the SoC's budget, because the two
-add. On the second floorplan's unfinished routes of run 035, sign-off
-measured 1.34% (24.0 mV) on ``VDD`` and 1.23% (22.2 mV) on ``VSS`` in the
-base, and 1.59% (28.6 mV) on ``VDD`` and 1.55% (27.9 mV) on ``VSS`` in
+add. On the second floorplan's unfinished routes of run 037, sign-off
+measured 1.33% (24.0 mV) on ``VDD`` and 1.23% (22.2 mV) on ``VSS`` in the
+base, and 1.58% (28.5 mV) on ``VDD`` and 1.55% (27.8 mV) on ``VSS`` in
 revision B. The
 SRAMs' power is taken as the 6 mW each, not from a model of the macro, so
 these figures are estimates.
@@ -243,20 +243,20 @@ table.
 =========== ===== ============ ============= ==========
 Revision    Run   Idle         Full load     Idle share
 =========== ===== ============ ============= ==========
-base        035   14.41 mW     34.71 mW      41.5%
-B           035   13.96 mW     33.33 mW      41.9%
+base        037   14.48 mW     34.57 mW      41.9%
+B           037   13.74 mW     33.18 mW      41.4%
 =========== ===== ============ ============= ==========
 
 Both miss the limit, and by more than run 031's 31.6% and 32.3%. The plane
 gates hang directly on the shared trunk, with no balancing buffers ahead of
 them, but the ungated part of the tree reaches the clones of the inferred
 gates of the register banks that run 028 moved to the ungated clock (about
-900 since run 033), the 256 capture registers and the 16 SRAM clock pins,
+800 to 900 since run 033), the 256 capture registers and the 16 SRAM clock pins,
 across the whole band, and all of it, the gates' clock pins included,
 toggles in idle: in run 034's base the clock group took 11.7 of the 14.5 idle
 milliwatts. The netlist simulations behind both revisions' figures report
 four ``pix_hsync`` errors at h 1390 to 1393 of line 0, as in run 027, while
-sign-off's gate-level simulation of each revision's final netlist (run 035)
+sign-off's gate-level simulation of each revision's final netlist (run 037)
 passes every run.
 
 Test
@@ -274,9 +274,9 @@ Port          Dir   Use
 
 Every flip-flop is a scan flip-flop on one of eight chains, from
 ``scan_in[i]`` to ``scan_out[i]``, each with a buffer beside its
-``scan_in`` port. In run 035's base each chain holds 1,355 or 1,356
+``scan_in`` port. In run 037's base each chain holds 1,355 or 1,356
 flip-flops (10,846 in all), with up to four lockup latches where the chain
-changes clock domain, 18 in all. Revision B's chains of run 035 have the
+changes clock domain, 18 in all. Revision B's chains of run 037 have the
 same lengths, with 16 lockup latches in all. The latches add no cycle. To
 shift, hold ``scan_mode`` and ``scan_en`` at 1 and the three resets high, and
 drive the three clocks in phase at 25 MHz. A bit appears at ``scan_out[i]``
@@ -289,7 +289,7 @@ Outline and pins
 The outline and the pins below are those of the second floorplan, read from
 run 030's databases after the clock tree. They are fixed from the floorplan
 stage on, so the routed databases keep them. The final databases of both
-revisions (run 035) have the same outlines in sign-off's figures and the same
+revisions (run 037) have the same outlines in sign-off's figures and the same
 pins in the pin order that ``make handoff`` wrote from them.
 
 ============= =================== ==================== ==============
@@ -370,7 +370,7 @@ north and west. ``make pin-check`` compares the two revisions' files: north
 and west pins in the same place, no north pin in the eastmost 5% of revision
 B's north edge, and the east pins in the base's order on revision B's edge.
 It passes on the pin order that ``make handoff`` wrote from the final
-databases of both revisions (run 035), as it did on run 034's and 033's, run
+databases of both revisions (run 037), as it did on run 035's, 034's and 033's, run
 031's, run 030's and run 027's databases,
 and ``make pin-check-bad`` shows it failing on a moved west pin, a north pin
 near B's east edge and two east pins exchanged. To write the pin order from
@@ -421,7 +421,7 @@ budgets at the boundary and for the clocks, case analysis and crossing
 exceptions of each mode. Use the Liberty models, or the netlist with the SPEF
 of each corner, for the block's own delays.
 
-Each revision's views come from its final database (run 035) and carry its
+Each revision's views come from its final database (run 037) and carry its
 unfinished route's faults. The GDS holds the shorts, the DRC violations
 and the wires that touch the SRAMs' inner met2 that the release note lists.
 The SPEF files and the Liberty models are extracted from that layout, so

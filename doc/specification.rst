@@ -266,7 +266,11 @@ flow/scripts/clock_trunk.tcl draws its trunk before the tree builder runs:
 flow/scripts/clock_leaves.tcl then draws the same four levels below every
 driver, each group cut from its sinks by halving the longer side of their
 spread at the median until it holds few enough sinks within a small enough
-square:
+square. Every level is first cut at the CLUT column's west edge, so that no
+clock net of a level joins sinks on both sides of it, where every net takes
+one of the few horizontal tracks of the strip and the CLUT channel (Wire
+budgets; run 037: the clock nets across the edge went from 74 to 28 in
+revision B):
 
 ============ ============================== ===================================
 Level        Cell                           Loads
@@ -448,7 +452,8 @@ Ordering after the tree
 is built and before the repair. Each chain keeps its flip-flops, domain blocks
 and lockup latches. Within a block the flip-flops are put in order of falling
 clock arrival at the slow corner, in bins of 0.2 ns, nearest first within a
-bin. A flip-flop then launches no earlier than the next one captures, less one
+bin, a step across the CLUT column's west edge counting 5,000 um more, so
+that each bin crosses the edge at most once (run 037). A flip-flop then launches no earlier than the next one captures, less one
 bin, so shift needs few hold buffers even where the gated branches arrive up
 to 3 ns apart. The block's first unit stays first, so a synchronizer's first
 stage is still never fed by a port or a lockup latch, and each lockup latch is
@@ -614,6 +619,21 @@ run 034's tree). Run 034's global route put 89% of its overflow (15,200 of
 16,993) on tiles over the macros, where the direction has no track, from 273
 nets, most of them nets between the west band and the strip that found the
 strip full and went round over the north row or over the CLUTs.
+
+Run 037 read the crossing nets of revision B stage by stage: 430 at global
+placement (166 from logic, 264 from the placer's repair buffers, which take
+nothing away from or add nothing to the logic's cut: the signal nets after
+the tree trace back to 430 distinct nets), and, after run 035's tree, 74
+clock nets and 41 scan nets more. The placer's cut is already about three
+times smaller than the boundary between the units that work on each side
+(1,370 nets), so a placement region for those units would make it worse. The
+tree stage now keeps every clock group and every scan-order bin on one side
+of the edge (Clock tree; Ordering after the tree), and the global route
+derates met1 for rails and pins over the rows only, since the channels have
+no cells and this table counts their met1 tracks in full. On revision B's
+placement the crossing nets after the tree went from 577 to 504 and the
+global route's overflow from 20,508 to 15,490, and on the base's from 554 to
+510 and from 17,112 to 13,374 (run 037; ``make door-cut`` counts them).
 
 In revision B a macro row has 2,155.56 - 3 x 683.10 = 106.26 um of free
 width (run 030), which holds the riser, the AXI channel, the row gap and the

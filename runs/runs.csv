@@ -38,3 +38,6 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 035,2026-12-26,base,GDS and whole sign-off,-2.552,,-0.690,17112,26836,555027,scan_in port buffers kept and shift-mode hold and removal repaired after the tree at ad20982; 19615 router violations; SIGNOFF OPEN with 22 passed; removal in shift and port buffers pass; clock 6.17 and 2.37 ns with extraction; idle power 41.5%
 035,2026-12-26,b,GDS and whole sign-off,-3.414,,-0.810,20508,30945,551629,run 034's tree and run 035's tree-stage repair at ad20982 (four threads); 33985 router violations; SIGNOFF OPEN with 22 passed; removal in shift and port buffers pass; clock 5.39 and 1.36 ns with extraction; idle power 41.9%
 036,2026-12-26,base,GDS and whole sign-off,-8.236,,-0.605,16810,26378,556107,port buffers moved beside their pins after the tree at 2a167d2; 34344 router violations; rst_pix_n pin 1.0 to 0.007 pF but recovery still -2.53 ns; not kept
+037,2026-12-26,b,global route (trials),,,,15490,,,trials on run 035's placement: clock groups and scan-order bins kept on one side of the CLUT column's west edge 20508 to 19221; with met1 derated over the rows only 15490; met2 by region wrapped the router's capacity and was dropped
+037,2026-12-26,base,GDS and whole sign-off,-3.719,,-0.565,13374,24045,555326,door-aware tree stage and met1 derated over the rows only at 90998ff; 19140 router violations; SIGNOFF OPEN with 22 passed; door nets 554 to 510; clock 5.93 and 2.23 ns with extraction; idle power 41.9%
+037,2026-12-26,b,GDS and whole sign-off,-7.099,,-1.011,15490,26762,548945,same flow at 90998ff (four threads); 19295 router violations; SIGNOFF OPEN with 22 passed; recovery passes; door nets 577 to 504; clock 5.33 and 1.75 ns with extraction; idle power 41.4%
