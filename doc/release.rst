@@ -132,7 +132,7 @@ Clock-tree slew at     2,518 of 15,731 pins over,      2,444 of 15,283 pins over
 ss_100C_1v60 (limit    worst 2.78 ns                   worst 3.06 ns
 0.24 ns)
 Idle power (limit 15%) 41.9% (14.48 of 34.57 mW)       41.4% (13.74 of 33.18 mW)
-Band density (caps 62% 71.2% after the tree,         74.9% after the tree,
+Band density (caps 62% 71.2% after the tree,           74.9% after the tree,
 and 66%)               72.6% final                     76.4% final
 ====================== =============================== ===============================
 

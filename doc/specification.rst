@@ -326,7 +326,7 @@ core-clock sink, SRAM clock pins included, at each corner and mode.
 ``CLOCK_TRUNK=0`` builds the stock tree instead, for comparison.
 
 Repair after the tree
-~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^
 
 The tree stage's hook (flow/scripts/cts_hooks.tcl) reads the constraints
 again with the tree built, balances ``clk_apb`` and ``clk_pix``, orders the
@@ -578,7 +578,7 @@ CLUTs' own write pins. The mixer, output FIFO and timing generator sit in the
 band's east column, 210 um wide in revision B.
 
 Wire budgets
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 Each channel and gap is sized from the nets that run along or through it
 against its tracks, at most 70% used. Tracks per um of width are 2.94 on met1,
@@ -654,7 +654,7 @@ the capture rows are blocked for the placer until global placement ends, and
 then opened for legalization and repair.
 
 Read path and placement
-~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^
 
 Every SRAM gives its read data after the falling edge, so
 flow/scripts/read_path.tcl places each capture register on one of the three

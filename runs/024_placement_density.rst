@@ -23,7 +23,7 @@ the placer spreads the cells to its target::
 
 ==================== ========= =========== ============ ========== =========== =========
 Try (base)           Density   Routability Band west    East       Setup after Cell area
-                                            of the CLUTs column     the tree    um2
+                                           of the CLUTs column     the tree    um2
 ==================== ========= =========== ============ ========== =========== =========
 p1                   0.65      on          78.1%        52.9%      -1.25 ns    589,206
 p2                   0.62      on          77.1%        52.5%      -0.87 ns    588,180

@@ -1,5 +1,5 @@
 Run 027: the committed flow from RTL to GDS and the whole sign-off
-=================================================================
+==================================================================
 
 Both revisions were built by the committed flow in an emptied build folder
 (``make flow-final``, synthesis with ``-nofsm -nordff``, placement at 0.62

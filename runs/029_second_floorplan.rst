@@ -1,5 +1,5 @@
 Run 029: the second floorplan and the drawn clock tree, judged at global route
-=============================================================================
+==============================================================================
 
 The second floorplan keeps the first one's topology and removes the causes
 that run 027 found (specification, Floorplan). Each attempt below was taken

@@ -1,5 +1,5 @@
 Run 033: the core clock's leaves in geometric levels, with a gate clone per register group
-=========================================================================================
+==========================================================================================
 
 Run 032 found that three fixed leaf levels over a slice of about 540 x 536 um
 are too long a reach for the 0.24 ns clock slew limit, and run 030 that one

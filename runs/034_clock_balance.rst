@@ -1,5 +1,5 @@
 Run 034: clk_apb and clk_pix balanced to the core clock, and the leaf buffers sized for their load
-=================================================================================================
+==================================================================================================
 
 Run 033's sign-off found the paths from the APB domain into the core short
 of hold in scan shift (239 endpoints, -1.91 ns in the base) and the core's

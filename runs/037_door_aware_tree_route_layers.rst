@@ -1,5 +1,5 @@
 Run 037: clock leaves and scan order kept on one side of the CLUT column's west edge, met1 derated over the rows only
-====================================================================================================================
+=====================================================================================================================
 
 Run 035 left global routing with 17,112 (base) and 20,508 (revision B)
 overflow, 91% of it on tiles over the macros, from nets that join band cells
