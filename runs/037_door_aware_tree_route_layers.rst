@@ -250,6 +250,6 @@ follow the detours and the smaller groups at the edge, and stay open with
 their figures.
 
 Not done: the scan chains' ends, which the arrival-bin order puts east of
-the CLUTs for five chains, so ``scan_out`` misses the tester's budget in
-``func``; a chain that ends beside its port needs the last bin ordered
-toward it.
+the CLUTs for five chains in the base and four in revision B, so
+``scan_out`` misses the tester's budget in ``func``; a chain that ends
+beside its port needs its last bin ordered toward the port.

@@ -143,9 +143,11 @@ Open, each with its figure in `signoff/pending`:
   synchronizers in the west part of the band, far from its pin on the east
   edge, so the hand-off model gives that pin a large input capacitance and
   the recovery check from it fails on the base's detoured route (-1.08 ns).
-- **Scan outputs.** Five of the eight chains end in the mixer, the output
-  FIFO or CLUT 1's queue, east of the CLUTs, so `scan_out` at the tester's
-  budget in `func` misses by up to 2.93 ns (base) and 1.53 ns (revision B).
+- **Scan outputs.** A chain ends where the scan order's last arrival bin
+  leaves it, often east of the CLUTs (five chains in the base, four in
+  revision B), far from the `scan_out` pins on the west edge, so `scan_out`
+  at the tester's budget in `func` misses by up to 2.93 ns (base) and
+  1.53 ns (revision B).
 - **Cell count.** 46,105 synthesized cells against a plan of about 37,000,
   within sign-off's size limit.
 
@@ -154,9 +156,9 @@ gatesim, size, equivalence, `rtl`, structure, crossings, placement, macros,
 grid, power, IR drop, corners, parasitics, SDC, constraints, exceptions and
 goals (run 037), and the scan flush passes through all eight chains.
 Sign-off with `--release` gives SIGNOFF FAIL on both revisions (run 037, 23
-checks passed on each), so release 1.0 is not declared (`doc/release.rst`). The fabric's read latency of
-96 core cycles to the first beat at the 400-beat grant is the block's stated
-tolerance, which the integration notes give as a requirement on the SoC, with
+checks passed on each), so release 1.0 is not declared (`doc/release.rst`).
+The fabric's read latency of 96 core cycles to the first beat at the
+400-beat grant is the block's stated tolerance, which the integration notes give as a requirement on the SoC, with
 the bench's `workload` run at it.
 
 ## RTL freeze
