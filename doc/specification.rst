@@ -626,7 +626,8 @@ nothing away from or add nothing to the logic's cut: the signal nets after
 the tree trace back to 430 distinct nets), and, after run 035's tree, 74
 clock nets and 41 scan nets more. The placer's cut is already about three
 times smaller than the boundary between the units that work on each side
-(1,370 nets), so a placement region for those units would make it worse. The
+(1,370 nets), so a placement region for those units would cut more nets; it
+was counted on the placement, not tried. The
 tree stage now keeps every clock group and every scan-order bin on one side
 of the edge (Clock tree; Ordering after the tree), and the global route
 derates met1 for rails and pins over the rows only, since the channels have

@@ -24,8 +24,9 @@ The cut that binds is the CLUT column's west edge: after the tree, 510 nets
 door-cut`), against about 680 horizontal tracks in the strip above the CLUTs
 and the channel under them, so the router sends the rest round over the
 macros, where most of the overflow lies (specification, Wire budgets). Of
-those nets about 430 are the placer's cut through the logic, which a
-placement region by unit would make about three times larger (run 037).
+those nets about 430 are the placer's cut through the logic; the boundary
+between the units on the two sides would cut about three times as many
+(counted on run 035's placement of revision B in run 037, not tried).
 
 Run 037 built both revisions with the flow at commit 90998ff. Its tree stage
 keeps every clock group and every scan-order bin on one side of that edge
@@ -117,9 +118,9 @@ Open, each with its figure in `signoff/pending`:
   CLUT column's west edge, in the strip or the channel under the CLUTs: 510
   nets in the base and 504 in revision B after run 037's tree, against about
   680 tracks, before the cells' own wiring there. About 430 of them are the
-  placer's cut through the logic; a placement region by unit would cut about
-  1,370 (run 037), and a region to keep plane 0's pixel buffer west stops the
-  placer (GPL-0301, run 035). The route with overflow leaves 19,140 router
+  placer's cut through the logic; the boundary between the units on the two
+  sides would cut about 1,370 (counted in run 037, not tried), and a region
+  to keep plane 0's pixel buffer west stops the placer (GPL-0301, run 035). The route with overflow leaves 19,140 router
   violations in the base and 19,295 in revision B (run 037), and the DRC,
   LVS, antenna, timing and electrical misses follow from it.
 - **Cell density.** After the tree and repair the band holds 71.2% (base) and
