@@ -234,6 +234,22 @@ its own output folder, at commit d520e7b (the flow unchanged)::
    SIGNOFF FAIL misty_dc (not signed off): 23 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF FAIL misty_dc_b (not signed off): 23 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
 
+Detailed routing without the pass limit (trial)
+-----------------------------------------------
+
+``ROUTE_WITH_OVERFLOW=1`` stops detailed routing after three passes. To see
+whether more passes would clear the route, ORFS's detailed-route step ran
+again on the base's global route of this run, in a folder of its own, at
+six threads and without the limit. The violations after each pass::
+
+   pass   0        1       2       3       4       5       6       7       8
+        137,386  95,336  93,124  70,784  61,811  58,635  57,086  55,778  54,895
+
+The first three repeat the flow's run. From the sixth pass on each pass
+removed about 2% of what was left, so the run was stopped during the tenth
+pass (2 h 12 min): the violations lie where the global route's guides cross
+the macros, which no number of passes clears. Not in the flow.
+
 Result
 ------
 
