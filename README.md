@@ -120,9 +120,12 @@ Open, each with its figure in `signoff/pending`:
   680 tracks, before the cells' own wiring there. About 430 of them are the
   placer's cut through the logic; the boundary between the units on the two
   sides would cut about 1,370 (counted in run 037, not tried), and a region
-  to keep plane 0's pixel buffer west stops the placer (GPL-0301, run 035). The route with overflow leaves 19,140 router
-  violations in the base and 19,295 in revision B (run 037), and the DRC,
-  LVS, antenna, timing and electrical misses follow from it.
+  to keep plane 0's pixel buffer west stops the placer (GPL-0301, run 035).
+  The route with overflow leaves 19,140 router violations in the base and
+  19,295 in revision B (run 037), and the DRC, LVS, antenna, timing and
+  electrical misses follow from it. Without its three-pass limit, detailed
+  routing of the base went from 93,124 violations to 54,895 in nine passes,
+  about 2% a pass by then, and was stopped (run 037).
 - **Cell density.** After the tree and repair the band holds 71.2% (base) and
   74.9% (revision B) of its free area in cells on average, over the caps of
   62% and 66%, because the CLUT channel and the halos are not placement area,
