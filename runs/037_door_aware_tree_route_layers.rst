@@ -265,7 +265,12 @@ revision B, and the clock tree's placed skew rose by 0.11 ns (base); these
 follow the detours and the smaller groups at the edge, and stay open with
 their figures.
 
-Not done: the scan chains' ends, which the arrival-bin order puts east of
-the CLUTs for five chains in the base and four in revision B, so
-``scan_out`` misses the tester's budget in ``func``; a chain that ends
-beside its port needs its last bin ordered toward the port.
+The scan chains' ends: the arrival-bin order puts them east of the CLUTs
+for five chains in the base and four in revision B, and ``scan_out`` misses
+the tester's budget in ``func`` on the unfinished routes. With placement
+parasitics every ``scan_out`` path of revision B meets it (slack +0.07 to
++1.00 ns on this run's tree), so the misses come from the detoured routes.
+A trial tree stage that ended each chain with the member of its last bin
+nearest the chain's ``scan_out`` pin changed little (+0.04 to +1.00 ns;
+chains 1, 4, 5 and 6 still end in the mixer, whose registers alone fill
+their last bins) and is not in the flow.

@@ -149,9 +149,10 @@ Open, each with its figure in `signoff/pending`:
   the recovery check from it fails on the base's detoured route (-1.08 ns).
 - **Scan outputs.** A chain ends where the scan order's last arrival bin
   leaves it, often east of the CLUTs (five chains in the base, four in
-  revision B), far from the `scan_out` pins on the west edge, so `scan_out`
-  at the tester's budget in `func` misses by up to 2.93 ns (base) and
-  1.53 ns (revision B).
+  revision B), far from the `scan_out` pins on the west edge. With placement
+  parasitics every `scan_out` path meets the tester's budget in `func`; on
+  the detoured routes they miss by up to 2.93 ns (base) and 1.53 ns
+  (revision B).
 - **Cell count.** 46,105 synthesized cells against a plan of about 37,000,
   within sign-off's size limit.
 
