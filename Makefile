@@ -61,17 +61,17 @@ DENSITY_STAGE ?= 4_cts
 # the nets that cross the CLUT column's west edge, by kind, after the tree or at a later stage (a report)
 .PHONY: door-cut
 door-cut:
-	$(LOGGED) 'DOOR_ODB=$(FLOW_RESULTS)/$(DENSITY_STAGE).odb $(OPENROAD_RUN) scripts/door_cut.tcl 2>&1 \
+	$(LOGGED) 'DOOR_ODB=$(call stage_odb,$(DENSITY_STAGE)) $(OPENROAD_RUN) scripts/door_cut.tcl 2>&1 \
 	    | tee $(FLOW_LOGS)/door_cut_$(DENSITY_STAGE).log'
 
 # cell density on a 100 um grid over the band, after the tree and repair or at a later stage
 density:
-	$(LOGGED) 'DENSITY_ODB=$(FLOW_RESULTS)/$(DENSITY_STAGE).odb DENSITY_REVISION=$(REVISION) \
+	$(LOGGED) 'DENSITY_ODB=$(call stage_odb,$(DENSITY_STAGE)) DENSITY_REVISION=$(REVISION) \
 	    $(OPENROAD_RUN) scripts/cell_density.tcl 2>&1 | tee $(FLOW_LOGS)/density_$(DENSITY_STAGE).log'
 
 # the density check must fail on the square that tests/cases/density_bad.tcl overfills
 density-bad:
-	cd $(FLOW_ROOT) && GOOD_ODB=$(FLOW_RESULTS)/$(DENSITY_STAGE).odb BAD_ODB=$(FLOW_BUILD)/density_bad.odb \
+	cd $(FLOW_ROOT) && GOOD_ODB=$(call stage_odb,$(DENSITY_STAGE)) BAD_ODB=$(FLOW_BUILD)/density_bad.odb \
 	    $(OPENROAD_RUN) tests/cases/density_bad.tcl
 	$(LOGGED) 'if DENSITY_ODB=$(FLOW_BUILD)/density_bad.odb DENSITY_REVISION=$(REVISION) \
 	    $(OPENROAD_RUN) scripts/cell_density.tcl 2>&1 | tee $(FLOW_BUILD)/density_bad.log; then \
@@ -83,12 +83,12 @@ density-bad:
 
 # clock-path slew at every clock pin of the final layout, at each corner and mode, with sign-off's parasitics
 clock-slew:
-	$(LOGGED) 'SLEW_ODB=$(FLOW_RESULTS)/6_final.odb SLEW_SPEF_DIR=$(SIGNOFF_PARASITICS) \
+	$(LOGGED) 'SLEW_ODB=$(FINAL_RESULTS)/6_final.odb SLEW_SPEF_DIR=$(SIGNOFF_PARASITICS) \
 	    $(OPENROAD_RUN) scripts/clock_slew.tcl 2>&1 | tee $(FLOW_LOGS)/clock_slew.log'
 
 # the slew check must fail at the SRAM clock pins behind the drivers that tests/cases/clock_slew_bad.tcl weakens
 clock-slew-bad:
-	cd $(FLOW_ROOT) && GOOD_ODB=$(FLOW_RESULTS)/6_final.odb BAD_ODB=$(FLOW_BUILD)/clock_slew_bad.odb \
+	cd $(FLOW_ROOT) && GOOD_ODB=$(FINAL_RESULTS)/6_final.odb BAD_ODB=$(FLOW_BUILD)/clock_slew_bad.odb \
 	    $(OPENROAD_RUN) tests/cases/clock_slew_bad.tcl
 	$(LOGGED) 'if SLEW_ODB=$(FLOW_BUILD)/clock_slew_bad.odb SLEW_SPEF_DIR=$(SIGNOFF_PARASITICS) \
 	    $(OPENROAD_RUN) scripts/clock_slew.tcl 2>&1 | tee $(FLOW_BUILD)/clock_slew_bad.log; then \
@@ -100,7 +100,7 @@ clock-slew-bad:
 # hand-off views of one revision, from its final database as it stands
 # The Liberty models and the SPEF copies take sign-off's extracted parasitics, so sign-off runs on the revision first.
 HANDOFF_DIR = build/handoff/$(REVISION)
-HANDOFF_ODB ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_ODB ?= $(FINAL_RESULTS)/6_final.odb
 HANDOFF_SPEF_DIR ?= $(SIGNOFF_PARASITICS)
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 handoff_run = $(LOGGED) 'HANDOFF_STEP=$(1) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF_DIR=$(HANDOFF_SPEF_DIR) \
@@ -108,9 +108,9 @@ handoff_run = $(LOGGED) 'HANDOFF_STEP=$(1) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SP
 
 .PHONY: handoff pin-order pin-check pin-check-bad pin-table
 handoff:
-	$(if $(filter $(FLOW_RESULTS)/6_final.odb,$(HANDOFF_ODB)),$(info handoff: the final stage is \
-	    $(or $(call stage_reason,final,$(call stage_key,final)),current with this checkout)))
-	@test -f $(HANDOFF_ODB) || { echo "handoff: missing $(HANDOFF_ODB) (make flow-final REVISION=$(REVISION))"; exit 1; }
+	$(if $(filter $(FINAL_RESULTS)/6_final.odb,$(HANDOFF_ODB)),$(info handoff: the ECO stage is \
+	    $(or $(call stage_reason,eco,$(call stage_key,eco)),current with this checkout)))
+	@test -f $(HANDOFF_ODB) || { echo "handoff: missing $(HANDOFF_ODB) (make flow-eco REVISION=$(REVISION))"; exit 1; }
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	$(call handoff_run,views)
 	$(call handoff_run,func)
@@ -157,12 +157,12 @@ pin-table:
 signoff: signoff-base signoff-b own-checks
 
 signoff-base:
-	$(MAKE) flow-final REVISION=base
+	$(MAKE) flow-eco REVISION=base
 	$(SIGNOFF) run $(CONFIG) --record --out build/signoff/misty_dc
 	$(MAKE) handoff REVISION=base
 
 signoff-b:
-	$(MAKE) flow-final REVISION=b
+	$(MAKE) flow-eco REVISION=b
 	$(SIGNOFF) run $(CONFIG_B) --record --out build/signoff/misty_dc_b
 	$(MAKE) handoff REVISION=b
 
@@ -178,11 +178,11 @@ own-checks: xcheck
 	@failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed; $$check"; done; \
 	scripts/scan_flush.sh || failed="$$failed; scan flush base"; \
-	scripts/scan_flush.sh build/flow/b/results/sky130hd/misty_dc_b/b/6_final.v \
-	    build/flow/b/results/sky130hd/misty_dc_b/b/scan_chains.txt || failed="$$failed; scan flush b"; \
-	POWER_ODB=build/flow/base/results/sky130hd/misty_dc/base/6_final.odb \
+	scripts/scan_flush.sh build/flow/b/results/sky130hd/misty_dc_b/b_eco/6_final.v \
+	    build/flow/b/results/sky130hd/misty_dc_b/b_eco/scan_chains.txt || failed="$$failed; scan flush b"; \
+	POWER_ODB=build/flow/base/results/sky130hd/misty_dc/base_eco/6_final.odb \
 	    POWER_SPEF=build/signoff/misty_dc/parasitics/tt_025C_1v80.spef scripts/idle_power.sh || failed="$$failed; idle power base"; \
-	POWER_ODB=build/flow/b/results/sky130hd/misty_dc_b/b/6_final.odb \
+	POWER_ODB=build/flow/b/results/sky130hd/misty_dc_b/b_eco/6_final.odb \
 	    POWER_SPEF=build/signoff/misty_dc_b/parasitics/tt_025C_1v80.spef scripts/idle_power.sh || failed="$$failed; idle power b"; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; echo "own-checks: pass"
 
@@ -191,6 +191,6 @@ PICTURE_STAGE ?= 6_final
 PICTURE_ROUTES ?= 1
 .PHONY: picture
 picture:
-	PICTURE_ODB=$(FLOW_RESULTS)/$(PICTURE_STAGE).odb PICTURE_PNG=$(FLOW_ROOT)/build/layout_full.png PICTURE_RESOLUTION=1.5 \
+	PICTURE_ODB=$(call stage_odb,$(PICTURE_STAGE)) PICTURE_PNG=$(FLOW_ROOT)/build/layout_full.png PICTURE_RESOLUTION=1.5 \
 	    PICTURE_ROUTES=$(PICTURE_ROUTES) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 	convert build/layout_full.png -resize 640x doc/images/layout_$(REVISION).png

@@ -382,8 +382,8 @@ Hand-off views
 --------------
 
 ``make handoff REVISION=base`` (or ``b``) writes the views of one revision to
-``build/handoff/REVISION/`` from its final database as it stands, without
-running the flow. The Liberty models and the SPEF files take sign-off's
+``build/handoff/REVISION/`` from its final database as it stands, the one
+after the flow's ECO round, without running the flow. The Liberty models and the SPEF files take sign-off's
 extracted parasitics, so the revision must have been through
 ``signoff run`` first. ``make signoff`` runs the flow, the sign-off and the
 hand-off of both revisions in that order.
@@ -391,7 +391,7 @@ hand-off of both revisions in that order.
 =================================== ========================================== =========================
 File                                Content                                    Made by
 =================================== ========================================== =========================
-``misty_dc.gds``                    the layout with the SRAMs' layout merged,  ``make flow-final``
+``misty_dc.gds``                    the layout with the SRAMs' layout merged,  ``make flow-eco``
                                     as sign-off's decks read it
 ``misty_dc.lef``                    abstract: size, pins with layers and       ``make handoff``
                                     places, supply rings, and obstructions on

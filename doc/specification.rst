@@ -353,6 +353,25 @@ corner, about 0.7 ns, is longer than the path from its port, so without it
 removal failed by 0.7 to 0.9 ns however well the trees were balanced (run
 034). In run 035 it added 97 delay cells in the base and 77 in revision B.
 
+ECO on the routed database
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The last stage of the flow (``make flow-eco``) is one ECO round on the
+final database of a revision, in the ORFS variant ``base_eco`` or ``b_eco``,
+which sign-off and the hand-off read. Sign-off first extracts that database's
+parasitics at both corners (``signoff run --only parasitics``), and
+flow/scripts/eco.tcl reads them with the ``func`` constraints, which hold
+``scan_en`` and ``scan_mode`` at 0 as sign-off does. It removes the fill
+cells, repairs slew and capacitance, then setup and hold with the flow's hold
+margin, and legalizes only the new and resized cells. It then removes every
+signal wire, and ORFS's global route, detailed route, final report and GDS
+steps route the block again with the flow's own settings and hooks (layer
+adjustments, antenna diodes, the pass limit). An incremental global route of
+only the touched nets was tried first and ended with more overflow than the
+whole first route (run 038). Hold in ``shift`` is not repaired there:
+sign-off's port-delay helper, which the ``shift`` constraints use, accepts
+one set of constraints a session.
+
 Resets
 ------
 

@@ -7,8 +7,8 @@ related_clocks = [["clk_core", "clk_apb", "clk_pix"]]
 
 [files]
 synth = "build/flow/$synthesis/results/sky130hd/misty_dc/$synthesis/1_2_yosys.v"
-odb = "build/flow/$revision/results/sky130hd/$level/$revision/$stage.odb"
-gds = "build/flow/$revision/results/sky130hd/$level/$revision/6_final.gds"
+odb = "build/flow/$revision/results/sky130hd/$level/$variant/$stage.odb"
+gds = "build/flow/$revision/results/sky130hd/$level/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -6,4 +6,6 @@ name = "$level"
 level = "misty_dc_b"
 revision = "b"
 stage = "6_final"
+# the routed database after the ECO round; the ECO stage reads the final database before it with -D variant=REVISION
+variant = "b_eco"
 synthesis = "base"
