@@ -108,9 +108,9 @@ handoff_run = $(LOGGED) 'HANDOFF_STEP=$(1) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SP
 
 .PHONY: handoff pin-order pin-check pin-check-bad pin-table
 handoff:
-	$(if $(filter $(FINAL_RESULTS)/6_final.odb,$(HANDOFF_ODB)),$(info handoff: the ECO stage is \
-	    $(or $(call stage_reason,eco,$(call stage_key,eco)),current with this checkout)))
-	@test -f $(HANDOFF_ODB) || { echo "handoff: missing $(HANDOFF_ODB) (make flow-eco REVISION=$(REVISION))"; exit 1; }
+	$(if $(filter $(FINAL_RESULTS)/6_final.odb,$(HANDOFF_ODB)),$(info handoff: the $(if $(filter 1,$(ECO)),ECO,final) stage is \
+	    $(or $(call stage_reason,$(if $(filter 1,$(ECO)),eco,final),$(call stage_key,$(if $(filter 1,$(ECO)),eco,final))),current with this checkout)))
+	@test -f $(HANDOFF_ODB) || { echo "handoff: missing $(HANDOFF_ODB) (make $(FLOW_LAST) REVISION=$(REVISION))"; exit 1; }
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	$(call handoff_run,views)
 	$(call handoff_run,func)
@@ -157,13 +157,13 @@ pin-table:
 signoff: signoff-base signoff-b own-checks
 
 signoff-base:
-	$(MAKE) flow-eco REVISION=base
-	$(SIGNOFF) run $(CONFIG) --record --out build/signoff/misty_dc
+	$(MAKE) $(FLOW_LAST) REVISION=base
+	$(SIGNOFF) run $(CONFIG) -D variant=$(notdir $(call final_results_of,base)) --record --out build/signoff/misty_dc
 	$(MAKE) handoff REVISION=base
 
 signoff-b:
-	$(MAKE) flow-eco REVISION=b
-	$(SIGNOFF) run $(CONFIG_B) --record --out build/signoff/misty_dc_b
+	$(MAKE) $(FLOW_LAST) REVISION=b
+	$(SIGNOFF) run $(CONFIG_B) -D variant=$(notdir $(call final_results_of,b)) --record --out build/signoff/misty_dc_b
 	$(MAKE) handoff REVISION=b
 
 # The clock and power scripts read the parasitics that the whole sign-off run extracted.
@@ -177,12 +177,11 @@ OWN_CHECKS = "flow-check REVISION=base" "flow-check REVISION=b" \
 own-checks: xcheck
 	@failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed; $$check"; done; \
-	scripts/scan_flush.sh || failed="$$failed; scan flush base"; \
-	scripts/scan_flush.sh build/flow/b/results/sky130hd/misty_dc_b/b_eco/6_final.v \
-	    build/flow/b/results/sky130hd/misty_dc_b/b_eco/scan_chains.txt || failed="$$failed; scan flush b"; \
-	POWER_ODB=build/flow/base/results/sky130hd/misty_dc/base_eco/6_final.odb \
+	scripts/scan_flush.sh $(call final_results_of,base)/6_final.v || failed="$$failed; scan flush base"; \
+	scripts/scan_flush.sh $(call final_results_of,b)/6_final.v || failed="$$failed; scan flush b"; \
+	POWER_ODB=$(call final_results_of,base)/6_final.odb \
 	    POWER_SPEF=build/signoff/misty_dc/parasitics/tt_025C_1v80.spef scripts/idle_power.sh || failed="$$failed; idle power base"; \
-	POWER_ODB=build/flow/b/results/sky130hd/misty_dc_b/b_eco/6_final.odb \
+	POWER_ODB=$(call final_results_of,b)/6_final.odb \
 	    POWER_SPEF=build/signoff/misty_dc_b/parasitics/tt_025C_1v80.spef scripts/idle_power.sh || failed="$$failed; idle power b"; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; echo "own-checks: pass"
 

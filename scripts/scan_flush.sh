@@ -5,7 +5,7 @@
 set -u -o pipefail
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
-NETLIST=${1:-$ROOT/build/flow/base/results/sky130hd/misty_dc/base_eco/6_final.v}
+NETLIST=${1:-$ROOT/build/flow/base/results/sky130hd/misty_dc/base/6_final.v}
 CHAINS_FILE=${2:-$(dirname "$NETLIST")/scan_chains.txt}
 BUILD=${SCAN_FLUSH_BUILD:-$ROOT/build/scan_flush}
 IVERILOG=${IVERILOG:-iverilog}

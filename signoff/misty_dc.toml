@@ -6,6 +6,6 @@ name = "$level"
 level = "misty_dc"
 revision = "base"
 stage = "6_final"
-# the routed database after the ECO round; the ECO stage reads the final database before it with -D variant=REVISION
-variant = "base_eco"
+# the final stage's variant; make signoff ECO=1 gives the ECO round's (base_eco) with -D
+variant = "base"
 synthesis = "base"

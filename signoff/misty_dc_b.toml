@@ -6,6 +6,6 @@ name = "$level"
 level = "misty_dc_b"
 revision = "b"
 stage = "6_final"
-# the routed database after the ECO round; the ECO stage reads the final database before it with -D variant=REVISION
-variant = "b_eco"
+# the final stage's variant; make signoff ECO=1 gives the ECO round's (b_eco) with -D
+variant = "b"
 synthesis = "base"

@@ -5,6 +5,10 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE_DIR)/6_final.odb
 
+# keep the repair to the cells that the flow uses
+# Without the platform's list the repair sized a buffer to a probe cell, whose met5 pad broke the grid check.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # time with sign-off's func mode, in which scan_en and scan_mode are held at 0
 # Hold in shift is left to the tree stage: sign-off's port-delay helper takes one set of constraints a session.
 set ::clock_tree_built 1
@@ -77,6 +81,16 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: $added cells added, $resized resized"
+
+# remove the antenna diodes, which the global route stage inserts again for the new routes
+set diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        odb::dbInst_destroy $inst
+        incr diodes
+    }
+}
+puts "eco: $diodes antenna diodes removed"
 
 # remove the signal wires, so that the flow's route stages route the block again
 # An incremental global route of only the touched nets (about 1,700 in the base) ended with 19,696 overflow and
