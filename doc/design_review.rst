@@ -233,7 +233,9 @@ DR-7     Open. Global route of the base with the tree (run 027) ends with
          the CLUT channel (run 035). Run 037 keeps the tree's groups and the
          scan order's bins on one side of that edge and derates met1 over the
          rows only: 510 and 504 nets cross it (``make door-cut``), and global
-         route ends with 13,374 (base) and 15,490 (revision B).
+         route ends with 13,374 (base) and 15,490 (revision B). Run 038's ECO
+         round, which routes the repaired block again, ends global route with
+         14,947 and 18,665 and is opt-in.
 DR-8     Open. After the clock tree and repair the band west of the CLUTs
          holds 71.1% in the base and 81.7% in revision B (run 027), against
          about 68% that routes on sky130hd. On the second floorplan the

@@ -9,8 +9,9 @@ peripheral bus by APB3, and to the video encoder by 24-bit YCbCr with syncs.
 
 The block is not signed off. Both revisions have been through the whole
 sign-off on the second floorplan in run 037, with the flow at commit
-90998ff, each with SIGNOFF OPEN. The views described below come from those
-layouts, which are unfinished routes. Global routing ended with 13,374
+90998ff, each with SIGNOFF OPEN, and again at commit 4c95ebf with the same
+figures. The views described below were written from those layouts at
+commit 4c95ebf for release 1.0, and the layouts are unfinished routes. Global routing ended with 13,374
 overflow in the base and 15,490 in revision B, the route went on with that
 overflow left in it (``ROUTE_WITH_OVERFLOW=1``), and detailed routing left
 19,140 and 19,295 router violations. The figures in
@@ -382,8 +383,9 @@ Hand-off views
 --------------
 
 ``make handoff REVISION=base`` (or ``b``) writes the views of one revision to
-``build/handoff/REVISION/`` from its final database as it stands, the one
-after the flow's ECO round, without running the flow. The Liberty models and the SPEF files take sign-off's
+``build/handoff/REVISION/`` from its final database as it stands, without
+running the flow (with ``ECO=1``, from the database after the flow's ECO
+round). The Liberty models and the SPEF files take sign-off's
 extracted parasitics, so the revision must have been through
 ``signoff run`` first. ``make signoff`` runs the flow, the sign-off and the
 hand-off of both revisions in that order.
@@ -391,7 +393,7 @@ hand-off of both revisions in that order.
 =================================== ========================================== =========================
 File                                Content                                    Made by
 =================================== ========================================== =========================
-``misty_dc.gds``                    the layout with the SRAMs' layout merged,  ``make flow-eco``
+``misty_dc.gds``                    the layout with the SRAMs' layout merged,  ``make flow-final``
                                     as sign-off's decks read it
 ``misty_dc.lef``                    abstract: size, pins with layers and       ``make handoff``
                                     places, supply rings, and obstructions on

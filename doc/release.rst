@@ -1,12 +1,22 @@
 Release 1.0
 ===========
 
-Release 1.0 of Misty-DC covers both revisions of the block: the base outline
-and revision B, which is 84.64 um narrower along the east edge (run 030) and
-has the same netlist. Release 1.0 is not declared yet, because sign-off is
-still open on both revisions. This note gives the state of both revisions at
-run 037, each through the whole sign-off on the second floorplan. The design
-is not signed off.
+Release 1.0 of Misty-DC is built from commit 4c95ebf and covers both
+revisions of the block: the base outline and revision B, which is 84.64 um
+narrower along the east edge (run 030) and has the same netlist. **It is not
+signed off.** Sign-off with ``--release`` gives SIGNOFF FAIL on both
+revisions, because global routing still ends with overflow and the route
+that goes on with it is unfinished. Each target that is still missed stands
+in ``signoff/pending`` with its figure and cause, and the release is made
+from the best routed databases that the flow gives, those of run 037. From a
+clean checkout of commit 4c95ebf, ``make signoff ROUTE_WITH_OVERFLOW=1``
+runs the flow that made them (its stages are unchanged since commit 90998ff,
+as ``make -n flow-final`` shows), the whole sign-off, the hand-off views and
+the project's own checks. That whole target has not been run from a clean
+checkout at this commit: the sign-off, hand-off and own checks below were
+run at commit 4c95ebf on run 037's databases. The flow's ECO round (run 038)
+is left out of the release, because on these unfinished routes it made the
+layout worse.
 
 Run 027 was built from the RTL frozen at 656b1d5, on the first floorplan and
 with the tree builder's clock tree. The flow now builds the second floorplan,

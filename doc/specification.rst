@@ -356,21 +356,29 @@ removal failed by 0.7 to 0.9 ns however well the trees were balanced (run
 ECO on the routed database
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The last stage of the flow (``make flow-eco``) is one ECO round on the
-final database of a revision, in the ORFS variant ``base_eco`` or ``b_eco``,
-which sign-off and the hand-off read. Sign-off first extracts that database's
-parasitics at both corners (``signoff run --only parasitics``), and
-flow/scripts/eco.tcl reads them with the ``func`` constraints, which hold
-``scan_en`` and ``scan_mode`` at 0 as sign-off does. It removes the fill
-cells, repairs slew and capacitance, then setup and hold with the flow's hold
-margin, and legalizes only the new and resized cells. It then removes every
-signal wire, and ORFS's global route, detailed route, final report and GDS
-steps route the block again with the flow's own settings and hooks (layer
-adjustments, antenna diodes, the pass limit). An incremental global route of
-only the touched nets was tried first and ended with more overflow than the
-whole first route (run 038). Hold in ``shift`` is not repaired there:
-sign-off's port-delay helper, which the ``shift`` constraints use, accepts
-one set of constraints a session.
+The flow's last stage (``make flow-eco ECO=1``) is one ECO round on the
+final database of a revision, in the ORFS variant ``base_eco`` or ``b_eco``.
+Sign-off first extracts that database's parasitics at both corners
+(``signoff run --only parasitics``), and flow/scripts/eco.tcl reads them with
+the ``func`` constraints, which hold ``scan_en`` and ``scan_mode`` at 0 as
+sign-off does. It removes the fill cells, repairs slew and capacitance, then
+setup and hold with the flow's hold margin, and legalizes only the new and
+resized cells. It then removes the antenna diodes and every signal wire, and
+ORFS's global route, detailed route, final report and GDS steps route the
+block again with the flow's own settings and hooks. An incremental global
+route of only the touched nets cannot serve while the first route leaves the
+grid full: it ended with more overflow than the whole first route (run 038).
+Hold in ``shift`` is not repaired there, because sign-off's port-delay
+helper, which the ``shift`` constraints use, accepts one set of constraints a
+session.
+
+On the unfinished routes the round trades routing for timing: it cut the
+total negative setup slack by a third (base) and by more than half (revision
+B), but global routing ended with 12% and 20% more overflow and the repairs,
+made against the first route's detours, met new detours (run 038). So
+``make signoff`` and ``make handoff`` read the final stage's database, and
+read the round's only with ``ECO=1``. No route without overflow exists yet
+to run the round on.
 
 Resets
 ------

@@ -41,3 +41,5 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 037,2026-12-26,b,global route (trials),,,,15490,,,trials on run 035's placement: clock groups and scan-order bins kept on one side of the CLUT column's west edge 20508 to 19221; with met1 derated over the rows only 15490; met2 by region wrapped the router's capacity and was dropped
 037,2026-12-26,base,GDS and whole sign-off,-3.719,,-0.565,13374,24045,555326,door-aware tree stage and met1 derated over the rows only at 90998ff; 19140 router violations; SIGNOFF OPEN with 22 passed; door nets 554 to 510; clock 5.93 and 2.23 ns with extraction; idle power 41.9%
 037,2026-12-26,b,GDS and whole sign-off,-7.099,,-1.011,15490,26762,548945,same flow at 90998ff (four threads); 19295 router violations; SIGNOFF OPEN with 22 passed; recovery passes; door nets 577 to 504; clock 5.33 and 1.75 ns with extraction; idle power 41.4%
+038,2026-12-26,base,ECO round and whole sign-off (not kept),-17.693,-506.3,-1.256,14947,25507,561681,ECO round on run 037's final database at 4c95ebf: repair against sign-off's parasitics then the block routed again; setup TNS 777 to 506 ns and slew pins 3540 to 2237 but 19370 router violations and rst_pix_n recovery -18.2 ns from a repair buffer sized for the old route; opt-in (ECO=1)
+038,2026-12-26,b,ECO round and whole sign-off (not kept),-15.645,-288.6,-1.031,18665,32046,554703,same round at seven threads; setup TNS 669 to 289 ns but 35517 router violations against 19295; opt-in (ECO=1)

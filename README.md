@@ -28,6 +28,10 @@ those nets about 430 are the placer's cut through the logic; the boundary
 between the units on the two sides would cut about three times as many
 (counted on run 035's placement of revision B in run 037, not tried).
 
+Release 1.0 is built from commit 4c95ebf, from the databases of run 037, and
+is not signed off: sign-off with `--release` gives SIGNOFF FAIL on both
+revisions (`doc/release.rst`).
+
 Run 037 built both revisions with the flow at commit 90998ff. Its tree stage
 keeps every clock group and every scan-order bin on one side of that edge
 (clock nets across it 57 to 23 in the base, 74 to 28 in revision B), and the
@@ -37,6 +41,16 @@ channels have no cells. Against run 035 the global-route overflow fell by
 DRC violations by 10% and 14%; setup on the unfinished routes got worse
 (revision B: -3.41 to -7.10 ns), and recovery from `rst_pix_n` improved
 (revision B now passes).
+
+Run 038 added an ECO round on the routed database (`make flow-eco ECO=1`):
+it repairs slew, capacitance, setup and hold against sign-off's own
+extraction and routes the block again. On run 037's unfinished routes it cut
+the total negative setup slack from 777 to 506 ns (base) and from 669 to 289
+ns (revision B), but global routing ended with 12% and 20% more overflow, the
+router's violations rose (revision B: 19,295 to 35,517), and a repair buffer
+made for the old route left `rst_pix_n`'s recovery at -18.2 ns in the base.
+The round is therefore opt-in, and sign-off, the hand-off and the release
+read run 037's databases.
 
 ![Base revision of run 037 after detailed routing](doc/images/layout_base.png)
 
@@ -53,7 +67,8 @@ Revision B's layout of run 037 is in `doc/images/layout_b.png`.
 
 Every figure is from run 037, unless the row names another run: the flow at
 commit 90998ff (base at eight threads, revision B at four) from run 030's
-placements, and the whole sign-off of each revision at commit 90998ff; the
+placements, and the whole sign-off of each revision at commit 90998ff, run
+again at commit 4c95ebf on the same databases with the same figures; the
 hand-off views come from the same databases
 (`runs/037_door_aware_tree_route_layers.rst`, sign-off's figures in
 `runs/signoff.csv`).
@@ -108,7 +123,10 @@ Closed:
   tree stage's own repair under the `shift` constraints closes (run 035);
 - stages that are redone only when their inputs' content changes
   (`make -n flow-final` says which); the hand-off views, pin order and pin
-  check (`make handoff`, `make pin-check`).
+  check (`make handoff`, `make pin-check`);
+- an ECO round on the routed database against sign-off's extraction
+  (`make flow-eco ECO=1`, run 038), opt-in until a route without overflow
+  exists, because on the unfinished routes it made the layout worse.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -161,7 +179,9 @@ gatesim, size, equivalence, `rtl`, structure, crossings, placement, macros,
 grid, power, IR drop, corners, parasitics, SDC, constraints, exceptions and
 goals (run 037), and the scan flush passes through all eight chains.
 Sign-off with `--release` gives SIGNOFF FAIL on both revisions (run 037, 23
-checks passed on each), so release 1.0 is not declared (`doc/release.rst`).
+checks passed on each). Release 1.0 is declared from commit 4c95ebf without
+sign-off, on run 037's databases, with every miss listed
+(`doc/release.rst`).
 The fabric's read latency of 96 core cycles to the first beat at the
 400-beat grant is the block's stated tolerance, which the integration notes give as a requirement on the SoC, with
 the bench's `workload` run at it.
