@@ -71,9 +71,10 @@ Sign-off verdict
 ----------------
 
 Both revisions went through the whole sign-off in both modes with
-``--record`` on run 037's layouts, at commit 90998ff. Sign-off with
-``--release`` on the same layouts and configurations, each in its own output
-folder, at commit d520e7b (the flow unchanged since 90998ff), gave::
+``--record`` on run 037's layouts, at commit 90998ff, and again at commit
+4c95ebf for this release, with the same figures. Sign-off with ``--release``
+on the same layouts and configurations, each in its own output folder, at
+commit 4c95ebf, gave::
 
    SIGNOFF FAIL misty_dc (not signed off): 23 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF FAIL misty_dc_b (not signed off): 23 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults

@@ -145,8 +145,10 @@ without that it changes the route that its repairs were made for; it belongs
 after a route without overflow, which does not exist yet.
 
 Sign-off of run 037's databases was run again at commit 4c95ebf (both
-modes, ``--record``) so that the sign-off folders, the hand-off views and
-the own checks come from the default flow's databases.
+modes, ``--record``), and gave every figure of run 037 again on both
+revisions (only the simulation times differ). The hand-off views, the own
+checks and ``--release`` (SIGNOFF FAIL, 23 passed on each) were run on them
+at the same commit, for release 1.0.
 
 Not run
 -------
@@ -180,14 +182,16 @@ not in the ECO.
 
 **An area-oriented mapping.** The synthesis maps with ABC's ``map`` for
 delay and then buffers and sizes. On the frozen RTL, ABC's ``amap`` gives
-30,893 cells and 350,993 um2 of standard cells, against 46,404 and 398,827
-um2, with 31,625 nets against 47,113 (``map -a``: 38,203 cells, 364,860
-um2; ``map`` without the buffering and sizing: 44,049 cells, 382,560 um2).
-The outline follows the scan-replaced netlist at 42% and 47%, and revision
-B's width cannot shrink below the macros and the row's channels, so the
-amap netlist would make the core about 47 um lower (about 1,378 um in place
-of 1,425 um). The band would lose the same height, and the strip and channel
-beside the CLUTs, which carry the binding cut, would go from about 140 to
-about 95 um. The nets of that cut come from the data flow (line-buffer
-capture, the mixer's inputs, CLUT loads and timing registers) and would not
-fall with the mapping, so the trade was counted and not tried.
+30,885 standard cells and 350,993 um2, against the flow's 46,105 and 396,985
+um2, with 31,625 nets against 46,845 (``map -a``: 38,195 cells, 364,860 um2;
+``map`` without the buffering and sizing: 44,041 cells, 382,560 um2;
+synthesis only, in folders of their own). The outline follows the
+scan-replaced netlist at 42% and 47%, and revision B's width cannot shrink
+below the macros and the row's channels, so the ``amap`` netlist, about
+419,000 um2 once scan-replaced, would make the core about 50 um lower
+(about 1,378 um in place of 1,428 um). The band would lose the same height,
+and the strip and channel beside the CLUTs, 133 um together, which carry the
+binding cut, would keep about 83 um. The nets of that cut come from the data
+flow (line-buffer capture, the mixer's inputs, CLUT loads and timing
+registers) and would not fall with the mapping, so the trade was counted and
+not tried.

@@ -30,7 +30,10 @@ between the units on the two sides would cut about three times as many
 
 Release 1.0 is built from commit 4c95ebf, from the databases of run 037, and
 is not signed off: sign-off with `--release` gives SIGNOFF FAIL on both
-revisions (`doc/release.rst`).
+revisions (`doc/release.rst`). Its sign-off, hand-off views and own checks
+were run at that commit on those databases, whose flow stages are unchanged
+since 90998ff; `make signoff ROUTE_WITH_OVERFLOW=1` has not been run from a
+clean checkout of that commit.
 
 Run 037 built both revisions with the flow at commit 90998ff. Its tree stage
 keeps every clock group and every scan-order bin on one side of that edge
