@@ -70,9 +70,9 @@ the repair's estimate for the nets it touched)::
 
 The slew counts include clock-path pins against the 0.24 ns limit, which the
 design-rule repair does not touch. The hold misses left in revision B
-(RSZ-0064) are at the first flip-flops of two scan chains, behind
-``scan_in``, where the tester's 10 ns input budget leaves the path little
-setup slack to give::
+(RSZ-0064) are at scan inputs of pixel-buffer words; the worst is the first
+flip-flop of chain 5, straight behind ``scan_in[5]``, where the tester's 10
+ns input budget leaves the path little setup slack to give::
 
    u_pixel_buffer0/memory[1][47]$_DFFE_PP_/SCD (sky130_fd_sc_hd__sdfxtp_1)    4.28    3.99   -0.29 (VIOLATED)
    u_pixel_buffer0/memory[4][26]$_DFFE_PP_/SCD (sky130_fd_sc_hd__sdfxtp_1)    4.31    4.07   -0.24 (VIOLATED)
@@ -125,11 +125,13 @@ Cell area                         555,326 -> 561,681    548,945 -> 554,703
 
 The round did what it was built to do on the database it read: the total
 negative setup slack fell by a third in the base and by more than half in
-revision B, and the electrical misses by a third or more. But the block had
+revision B, the pins over the slew limit by a quarter to a third, and those
+over their capacitance limit by more than half. But the block had
 to be routed again, and the new route, with 12% and 20% more global-route
 overflow, detoured other nets. The worst paths are new detours: in the base
-``rst_pix_n`` now meets a buffer (``wire8329``) that the design-rule repair
-put halfway along the port's wire for the old route, and which on the new
+``rst_pix_n`` now drives a clkbuf_1 (``wire8329``) that the design-rule
+repair put on the port's wire ahead of its input buffer for the old route,
+and which on the new
 route drives 1,185 fF against its 81 fF limit (22.4 ns of slew at its
 load). In revision B the router's violations nearly doubled.
 
@@ -153,7 +155,11 @@ at the same commit, for release 1.0.
 Not run
 -------
 
-Hold in ``shift`` is not in the round (above). The own checks (clock
+Hold in ``shift`` is not in the round (above). ``make flow-status ECO=1``
+now reports the round as changed, because the sign-off configurations'
+default variant went back from the round's to the final stage's after the
+run (the round passes its own with ``-D``); its scripts are unchanged since
+the run. The own checks (clock
 insertion, clock-tree slew, band density, idle power, scan flush) and the
 hand-off were not run on the round's databases. The trials on the synthesis
 mapping and the clock drivers below did not go through the flow.
