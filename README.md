@@ -9,6 +9,17 @@ sky130hd at 80 MHz with OpenROAD-flow-scripts, with 46,105 synthesized cells
 and eight SRAMs, in a base outline and in revision B, which is 84.64 um
 narrower on the east side.
 
+![Base revision of run 037 after detailed routing](doc/images/layout_base.png)
+
+The base revision of run 037 after three passes of detailed routing with the
+global route's overflow left in it, drawn by `make picture`: plane 0's line
+buffers in the north row, mirrored so that their read ports face the band,
+with the AXI channel between the first two; plane 1's in the south row; the
+two CLUTs on the band's south edge with the capture rows under them; the
+routing channels without rows; and the logic in the band. The wires drawn
+over the macros are the nets that the router could not fit into the band.
+Revision B's layout of run 037 is in `doc/images/layout_b.png`.
+
 **The design is not signed off.** The second floorplan (runs 029 to 037)
 takes both revisions through placement and the drawn clock tree, but global
 routing still ends with overflow (13,374 in the base and 15,490 in revision
@@ -54,17 +65,6 @@ router's violations rose (revision B: 19,295 to 35,517), and a repair buffer
 made for the old route left `rst_pix_n`'s recovery at -18.2 ns in the base.
 The round is therefore opt-in, and sign-off, the hand-off and the release
 read run 037's databases.
-
-![Base revision of run 037 after detailed routing](doc/images/layout_base.png)
-
-The base revision of run 037 after three passes of detailed routing with the
-global route's overflow left in it, drawn by `make picture`: plane 0's line
-buffers in the north row, mirrored so that their read ports face the band,
-with the AXI channel between the first two; plane 1's in the south row; the
-two CLUTs on the band's south edge with the capture rows under them; the
-routing channels without rows; and the logic in the band. The wires drawn
-over the macros are the nets that the router could not fit into the band.
-Revision B's layout of run 037 is in `doc/images/layout_b.png`.
 
 ## Targets
 
