@@ -211,14 +211,14 @@ Icarus Verilog, Python 3, ImageMagick for the picture, `bc` and GNU make.
 | `make flow-cts REVISION=b` | synthesis through the clock tree (`REVISION=base` for the base) |
 | `make flow-final REVISION=b` | on through routing, fill and GDS; stops at global routing while overflow remains |
 | `make flow-final REVISION=b ROUTE_WITH_OVERFLOW=1` | the same with the overflow left in the route, for sign-off's figures and the hand-off |
-| `make flow-eco REVISION=b ROUTE_WITH_OVERFLOW=1` | one ECO round on the final database against sign-off's parasitics (repair of slew, capacitance, setup and hold, then the touched nets routed again), whose views sign-off and the hand-off read |
-| `make -n flow-eco`, `make flow-status` | which stages would be redone, and why |
+| `make flow-eco REVISION=b ROUTE_WITH_OVERFLOW=1` | one ECO round on the final database against sign-off's parasitics (repair of slew, capacitance, setup and hold, then the block routed again); sign-off and the hand-off read its views only with `ECO=1` (run 038) |
+| `make -n flow-final`, `make flow-status` | which stages would be redone, and why |
 | `make flow-estimate ESTIMATE_STAGE=4_cts` | global-route overflow by region and the nets that cross a macro |
 | `make density`, `make flow-clock`, `make clock-slew` | the band density, clock insertion and skew, and clock-tree slew checks |
 | `make door-cut` | the nets that cross the CLUT column's west edge, by kind (a report) |
 | `make handoff REVISION=b` | the hand-off views of one revision in `build/handoff/`, from its final database and sign-off's parasitics |
 | `make pin-check` | north and west pins kept between revisions, east pins in order |
-| `make signoff ROUTE_WITH_OVERFLOW=1` | both revisions to GDS and through the ECO round, the whole sign-off with its record, the hand-off views and the own checks (without the setting it stops at global routing while overflow remains) |
+| `make signoff ROUTE_WITH_OVERFLOW=1` | both revisions to GDS, the whole sign-off with its record, the hand-off views and the own checks (without the setting it stops at global routing while overflow remains; with `ECO=1` through the ECO round) |
 | `make xcheck`, `make idle-power` | the reset X-check and the idle-power figure |
 
 The base runs at eight threads and revision B at four; the results repeat at
