@@ -153,18 +153,24 @@ pin-table:
 	tclsh scripts/pin_table.tcl $(HANDOFF_DIR)/misty_dc_pins.csv
 
 # the whole sign-off of both revisions, with the project's own checks
+# The two revisions run side by side (eight threads for the base, four for revision B), once the base's synthesis,
+# which revision B copies, is up to date; each revision's own steps run one at a time, and the own checks, which
+# read both, run last. In sequence the whole takes about six and a half hours, side by side about four and a half.
 .PHONY: signoff signoff-base signoff-b own-checks
-signoff: signoff-base signoff-b own-checks
+signoff:
+	$(MAKE) -j1 flow-synth REVISION=base
+	$(MAKE) -j2 signoff-base signoff-b
+	$(MAKE) -j1 own-checks
 
 signoff-base:
-	$(MAKE) $(FLOW_LAST) REVISION=base
+	$(MAKE) -j1 $(FLOW_LAST) REVISION=base
 	$(SIGNOFF) run $(CONFIG) -D variant=$(notdir $(call final_results_of,base)) --record --out build/signoff/misty_dc
-	$(MAKE) handoff REVISION=base
+	$(MAKE) -j1 handoff REVISION=base
 
 signoff-b:
-	$(MAKE) $(FLOW_LAST) REVISION=b
+	$(MAKE) -j1 $(FLOW_LAST) REVISION=b
 	$(SIGNOFF) run $(CONFIG_B) -D variant=$(notdir $(call final_results_of,b)) --record --out build/signoff/misty_dc_b
-	$(MAKE) handoff REVISION=b
+	$(MAKE) -j1 handoff REVISION=b
 
 # The clock and power scripts read the parasitics that the whole sign-off run extracted.
 # Every own check runs, and the target fails at the end if any of them failed.
