@@ -17,6 +17,9 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
+# keep the repair to the cells that the flow uses, as ORFS's own stages do
+# The platform's list bars the probe cells, whose met5 pad breaks the grid check (run 038), and the low-power cells.
+set_dont_use $::env(DONT_USE_CELLS)
 
 set ::clock_tree_built 1
 source [file normalize [file join [file dirname [info script]] .. .. constraints misty_dc_shift.sdc]]
