@@ -346,9 +346,10 @@ a session of its own: it reads the database with the ``shift`` constraints
 at the slow and fast corners, adds the functional bounds on the same paths
 (5 ns from a reset port, counted here from the port's 10 ns input delay with
 the clock latencies, and 12.5 ns between clocks), leaves the ``scan_in``
-paths to the functional repair (they have 2.5 ns there), repairs hold, which
-covers removal, with the same margin, legalizes the new cells and writes the
-database back. The removal time of a synchronizer's flip-flop at the slow
+paths to the functional repair (they have 2.5 ns there), keeps the repair to
+the cells outside the platform's dont-use list, as the flow's own stages do,
+repairs hold, which covers removal, with the same margin, legalizes the new
+cells and writes the database back. The removal time of a synchronizer's flip-flop at the slow
 corner, about 0.7 ns, is longer than the path from its port, so without it
 removal failed by 0.7 to 0.9 ns however well the trees were balanced (run
 034). In run 035 it added 97 delay cells in the base and 77 in revision B.

@@ -218,7 +218,7 @@ Icarus Verilog, Python 3, ImageMagick for the picture, `bc` and GNU make.
 | `make door-cut` | the nets that cross the CLUT column's west edge, by kind (a report) |
 | `make handoff REVISION=b` | the hand-off views of one revision in `build/handoff/`, from its final database and sign-off's parasitics |
 | `make pin-check` | north and west pins kept between revisions, east pins in order |
-| `make signoff ROUTE_WITH_OVERFLOW=1` | both revisions to GDS, the whole sign-off with its record, the hand-off views and the own checks (without the setting it stops at global routing while overflow remains; with `ECO=1` through the ECO round) |
+| `make signoff ROUTE_WITH_OVERFLOW=1` | both revisions to GDS side by side (twelve threads), the whole sign-off of each with its record, the hand-off views and then the own checks (without the setting it stops at global routing while overflow remains; with `ECO=1` through the ECO round) |
 | `make xcheck`, `make idle-power` | the reset X-check and the idle-power figure |
 
 The base runs at eight threads and revision B at four; the results repeat at
