@@ -8,7 +8,9 @@
 # nets other than clock nets by unit: each net is traced back through buffers to the cell that drives it and forward
 # through buffers to the cells that read it, and counts once for each pair of the driver's unit and a reader's unit
 # (so one net can count for several pairs); a unit is the first level of the instance name, and a cell without one
-# counts as top. It is a report, not a check: it fails only when it cannot read the database.
+# counts as top. Last it gives each unit's cell area in the band west of the edge, in the strip above the CLUTs, in
+# the CLUT channel and in the east column (taps, fill, decap and diodes left out). It is a report, not a check: it
+# fails only when it cannot read the database.
 
 if {![info exists ::env(DOOR_ODB)] || ![file exists $::env(DOOR_ODB)]} {
     puts "door_cut: FAIL: no database (DOOR_ODB)"
@@ -161,4 +163,45 @@ dict for {pair count} $pairs {
 }
 foreach entry [lsort -index 1 -integer -decreasing $listed] {
     puts [format "door_cut: %5d  %s" [lindex $entry 1] [lindex $entry 0]]
+}
+
+# cell area by unit and part of the band
+set areas [dict create]
+set parts {west strip channel east}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {tap|fill|decap|ANTENNA|diode} [$master getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {$y < $band_bottom - 2.0 || $y > $band_top + 2.0} {
+        continue
+    }
+    if {$x < $clut0_x} {
+        set part west
+    } elseif {$x >= $clut_x1} {
+        set part east
+    } elseif {$y > $clut_top} {
+        set part strip
+    } else {
+        set part channel
+    }
+    set unit [door_unit $inst]
+    set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+    foreach key [list "$unit $part" "all $part"] {
+        dict set areas $key [expr {([dict exists $areas $key] ? [dict get $areas $key] : 0.0) + $area}]
+    }
+}
+puts "door_cut: cell area in um2 by unit: west of the edge, strip above the CLUTs, CLUT channel, east column"
+set units [lsort -unique [lmap key [dict keys $areas] {lindex $key 0}]]
+foreach unit [concat [lsearch -all -inline -not $units all] all] {
+    set row {}
+    foreach part $parts {
+        lappend row [expr {[dict exists $areas "$unit $part"] ? [dict get $areas "$unit $part"] : 0.0}]
+    }
+    if {[tcl::mathop::+ {*}$row] >= 500.0 || $unit eq "all"} {
+        puts [format "door_cut: %-22s %9.0f %9.0f %9.0f %9.0f" $unit {*}$row]
+    }
 }
