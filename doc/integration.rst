@@ -11,7 +11,9 @@ The block is not signed off. Both revisions have been through the whole
 sign-off on the second floorplan in run 037, with the flow at commit
 90998ff, each with SIGNOFF OPEN, and again at commit 4c95ebf with the same
 figures. The views described below were written from those layouts at
-commit 4c95ebf for release 1.0, and the layouts are unfinished routes. Global routing ended with 13,374
+commit 4c95ebf for release 1.0, and written again, with the same content,
+by ``make signoff`` from a clean checkout of commit d05a093 (run 039); the
+layouts are unfinished routes. Global routing ended with 13,374
 overflow in the base and 15,490 in revision B, the route went on with that
 overflow left in it (``ROUTE_WITH_OVERFLOW=1``), and detailed routing left
 19,140 and 19,295 router violations. The figures in

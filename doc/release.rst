@@ -12,9 +12,16 @@ from the best routed databases that the flow gives, those of run 037. From a
 clean checkout of commit 4c95ebf, ``make signoff ROUTE_WITH_OVERFLOW=1``
 runs the flow that made them (its stages are unchanged since commit 90998ff,
 as ``make -n flow-final`` shows), the whole sign-off, the hand-off views and
-the project's own checks. That whole target has not been run from a clean
-checkout at this commit: the sign-off, hand-off and own checks below were
-run at commit 4c95ebf on run 037's databases. The flow's ECO round (run 038)
+the project's own checks. The sign-off, hand-off and own checks below were
+run at commit 4c95ebf on run 037's databases. Run 039 then ran that whole
+target from a clean checkout of commit d05a093 (the same flow, with the
+tree stage's shift hold repair now keeping to the platform's dont-use list,
+which changed no cell) and an empty build folder, and gave back the same
+layouts and figures: the GDS files equal apart from their timestamps, the
+LEF, netlists, slow Liberty models, SDCs, pin order and power figures byte
+for byte, the SPEF copies apart from their date line, and the base's fast
+Liberty model with two of a pin's arcs in the other order
+(``runs/039_clean_checkout_signoff.rst``). The flow's ECO round (run 038)
 is left out of the release, because on these unfinished routes it made the
 layout worse.
 
@@ -86,7 +93,14 @@ Revision    Run   Configuration                  Verdict         Checks passed
 =========== ===== ============================== =============== ============
 base        037   ``signoff/misty_dc.toml``      SIGNOFF OPEN    22
 B           037   ``signoff/misty_dc_b.toml``    SIGNOFF OPEN    22
+base        039   ``signoff/misty_dc.toml``      SIGNOFF OPEN    21
+B           039   ``signoff/misty_dc_b.toml``    SIGNOFF OPEN    21
 =========== ===== ============================== =============== ============
+
+Run 039 ran in a clone outside the project's workspace, where the
+specification's locked originals are not beside it, so its ``lock`` check
+had nothing to compare and gave N/A; every other check gave run 037's result
+with the same figures.
 
 On both revisions sign-off passes the bench, coverage, mutants, gate-level
 simulation of both netlists, size, equivalence, ``rtl``, structure,

@@ -12,7 +12,7 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 007,2026-12-25,b,detailed placement,0.142,0.000,,47629,,432525,AXI channel without rows; overflow 25809 with adjustments 0.15/0.15/0/0/0; most of it on unbuilt clock nets over the macros
 007,2026-12-25,b,clock tree (stock without dummy loads),-0.608,-6.355,0.129,,,494933,insertion 8.173 ns and skew 2.267 ns at ss_100C_1v60; band west of the CLUTs 78.5%
 007,2026-12-25,b,global route estimate after the tree (stopped),,,,,,494933,did not converge in 42 minutes (313 iterations of clock-NDR relaxation); no overflow figure
-021,2026-12-25,base,clock tree (whole sign-off),0.198,,0.150,,,495326,whole signoff run on run 006's database: 12 checks pass; rtl, structure and grid fail for an older, scan-less database; the rest wait for routing
+021,2026-12-25,base,clock tree (whole sign-off),0.198,,0.150,,,495326,"whole signoff run on run 006's database: 12 checks pass; rtl, structure and grid fail for an older, scan-less database; the rest wait for routing"
 022,2026-12-25,base,clock tree (stock),-6.500,-275.458,-0.966,,,604891,committed flow with scan; insertion 9.191 ns and skew 2.916 ns; band west of the CLUTs 81.1%
 023,2026-12-25,base,clock tree (tries),-0.963,,,,,599974,tree settings and scan order on run 022's placement; root buffers at the clock pins; clkbuf_4 and clkbuf_8 leaves; chains ordered by clock arrival (try c4)
 024,2026-12-25,base,global route (placement tries),-1.252,,,129450,,589206,routability mode off spreads cells; placement density 0.62 from here on; global route of p1 (0.65 with routability; 10 extra iterations) shows 95% of the derated track supply used
@@ -43,3 +43,5 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 037,2026-12-26,b,GDS and whole sign-off,-7.099,,-1.011,15490,26762,548945,same flow at 90998ff (four threads); 19295 router violations; SIGNOFF OPEN with 22 passed; recovery passes; door nets 577 to 504; clock 5.33 and 1.75 ns with extraction; idle power 41.4%
 038,2026-12-26,base,ECO round and whole sign-off (not kept),-17.693,-506.3,-1.256,14947,25507,561681,ECO round on run 037's final database at 4c95ebf: repair against sign-off's parasitics then the block routed again; setup TNS 777 to 506 ns and slew pins 3540 to 2237 but 19370 router violations and rst_pix_n recovery -18.2 ns from a repair buffer sized for the old route; opt-in (ECO=1)
 038,2026-12-26,b,ECO round and whole sign-off (not kept),-15.645,-288.6,-1.031,18665,32046,554703,same round at seven threads; setup TNS 669 to 289 ns but 35517 router violations against 19295; opt-in (ECO=1)
+039,2026-12-26,base,GDS whole sign-off hand-off and own checks from a clean checkout,-3.719,,-0.565,13374,24045,555326,make signoff ROUTE_WITH_OVERFLOW=1 in a fresh clone of d05a093 with an empty build folder (both revisions side by side; 2 h 44 min); every sign-off and own-check figure equal to run 037's; GDS equal apart from timestamps; SIGNOFF OPEN with 21 passed (lock N/A outside the workspace)
+039,2026-12-26,b,GDS whole sign-off hand-off and own checks from a clean checkout,-7.099,,-1.011,15490,26762,548945,same run (four threads); every figure equal to run 037's; SIGNOFF OPEN with 21 passed (lock N/A outside the workspace)

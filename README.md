@@ -41,10 +41,15 @@ between the units on the two sides would cut about three times as many
 
 Release 1.0 is built from commit 4c95ebf, from the databases of run 037, and
 is not signed off: sign-off with `--release` gives SIGNOFF FAIL on both
-revisions (`doc/release.rst`). Its sign-off, hand-off views and own checks
-were run at that commit on those databases, whose flow stages are unchanged
-since 90998ff; `make signoff ROUTE_WITH_OVERFLOW=1` has not been run from a
-clean checkout of that commit.
+revisions (`doc/release.rst`). Run 039 then ran `make signoff
+ROUTE_WITH_OVERFLOW=1` from a clean checkout of commit d05a093, with an
+empty build folder: in 2 h 44 min it rebuilt both revisions from synthesis
+to GDS, signed them off, wrote the hand-off views and ran the own checks, and
+gave back run 037's layouts and figures exactly (the GDS files equal apart
+from their timestamps, every sign-off and own-check figure the same;
+`runs/039_clean_checkout_signoff.rst`). The build folder now holds run 039's
+databases, and `make -n flow-final` says that every stage is up to date with
+the committed flow.
 
 Run 037 built both revisions with the flow at commit 90998ff. Its tree stage
 keeps every clock group and every scan-order bin on one side of that edge
@@ -71,10 +76,11 @@ read run 037's databases.
 Every figure is from run 037, unless the row names another run: the flow at
 commit 90998ff (base at eight threads, revision B at four) from run 030's
 placements, and the whole sign-off of each revision at commit 90998ff, run
-again at commit 4c95ebf on the same databases with the same figures; the
-hand-off views come from the same databases
+again at commit 4c95ebf on the same databases with the same figures
 (`runs/037_door_aware_tree_route_layers.rst`, sign-off's figures in
-`runs/signoff.csv`).
+`runs/signoff.csv`). Run 039, `make signoff ROUTE_WITH_OVERFLOW=1` from a
+clean checkout of commit d05a093, gave every figure in this table again,
+unchanged, and the hand-off views in `build/handoff` are run 039's.
 
 | Target | Limit | Base | Revision B | Source |
 |---|---|---|---|---|
