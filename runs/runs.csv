@@ -45,3 +45,5 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 038,2026-12-26,b,ECO round and whole sign-off (not kept),-15.645,-288.6,-1.031,18665,32046,554703,same round at seven threads; setup TNS 669 to 289 ns but 35517 router violations against 19295; opt-in (ECO=1)
 039,2026-12-26,base,GDS whole sign-off hand-off and own checks from a clean checkout,-3.719,,-0.565,13374,24045,555326,make signoff ROUTE_WITH_OVERFLOW=1 in a fresh clone of d05a093 with an empty build folder (both revisions side by side; 2 h 44 min); every sign-off and own-check figure equal to run 037's; GDS equal apart from timestamps; SIGNOFF OPEN with 21 passed (lock N/A outside the workspace)
 039,2026-12-26,b,GDS whole sign-off hand-off and own checks from a clean checkout,-7.099,,-1.011,15490,26762,548945,same run (four threads); every figure equal to run 037's; SIGNOFF OPEN with 21 passed (lock N/A outside the workspace)
+040,2026-12-27,base,global route (trial; not kept),,,,16029,,,"strip above CLUT 0 blocked for global placement only, to keep plane 0's pixel buffer west of the CLUT column: door nets 510 to 460 but wire length +2.6%, cells west of the edge +13,000 um2, overflow 13374 to 16029"
+040,2026-12-27,b,global route (trial; not kept),,,,24538,,,"same trial: door nets 504 to 444, wire length +4.8%, overflow 15490 to 24538"

@@ -148,6 +148,11 @@ Open, each with its figure in `signoff/pending`:
   placer's cut through the logic; the boundary between the units on the two
   sides would cut about 1,370 (counted in run 037, not tried), and a region
   to keep plane 0's pixel buffer west stops the placer (GPL-0301, run 035).
+  Keeping the strip above CLUT 0 free during global placement instead kept
+  that unit west and cut the nets across the edge to 460 and 444, but the
+  west band took 13,000 um2 more, the wires grew by 2.6% and 4.8%, and the
+  overflow rose to 16,029 and 24,538 (run 040, not kept): the band's tracks,
+  not the placer's cut, set the limit.
   The route with overflow leaves 19,140 router violations in the base and
   19,295 in revision B (run 037), and the DRC, LVS, antenna, timing and
   electrical misses follow from it. Without its three-pass limit, detailed
@@ -221,7 +226,7 @@ Icarus Verilog, Python 3, ImageMagick for the picture, `bc` and GNU make.
 | `make -n flow-final`, `make flow-status` | which stages would be redone, and why |
 | `make flow-estimate ESTIMATE_STAGE=4_cts` | global-route overflow by region and the nets that cross a macro |
 | `make density`, `make flow-clock`, `make clock-slew` | the band density, clock insertion and skew, and clock-tree slew checks |
-| `make door-cut` | the nets that cross the CLUT column's west edge, by kind (a report) |
+| `make door-cut` | the nets that cross the CLUT column's west edge, by kind and by driving and reading unit, and each unit's cell area on the two sides (a report) |
 | `make handoff REVISION=b` | the hand-off views of one revision in `build/handoff/`, from its final database and sign-off's parasitics |
 | `make pin-check` | north and west pins kept between revisions, east pins in order |
 | `make signoff ROUTE_WITH_OVERFLOW=1` | both revisions to GDS side by side (twelve threads), the whole sign-off of each with its record, the hand-off views and then the own checks (without the setting it stops at global routing while overflow remains; with `ECO=1` through the ECO round) |
