@@ -235,7 +235,11 @@ DR-7     Open. Global route of the base with the tree (run 027) ends with
          rows only: 510 and 504 nets cross it (``make door-cut``), and global
          route ends with 13,374 (base) and 15,490 (revision B). Run 038's ECO
          round, which routes the repaired block again, ends global route with
-         14,947 and 18,665 and is opt-in.
+         14,947 and 18,665 and is opt-in. Run 039 rebuilt both revisions
+         from a clean checkout with the same figures. Run 040 kept the strip
+         above CLUT 0 free during global placement: 460 and 444 nets cross
+         the edge, but the denser west band ends global route with 16,029
+         (base) and 24,538 (revision B) overflow, so it was not kept.
 DR-8     Open. After the clock tree and repair the band west of the CLUTs
          holds 71.1% in the base and 81.7% in revision B (run 027), against
          about 68% that routes on sky130hd. On the second floorplan the
