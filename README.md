@@ -133,6 +133,11 @@ Closed:
 - stages that are redone only when their inputs' content changes
   (`make -n flow-final` says which); the hand-off views, pin order and pin
   check (`make handoff`, `make pin-check`);
+- `make signoff ROUTE_WITH_OVERFLOW=1` from a clean checkout, which rebuilt
+  both revisions side by side, signed them off, wrote the hand-off views and
+  ran the own checks in 2 h 44 min, and gave back run 037's layouts and
+  figures exactly (run 039; the verdicts stay SIGNOFF OPEN and the own checks
+  fail where the table says);
 - an ECO round on the routed database against sign-off's extraction
   (`make flow-eco ECO=1`, run 038), opt-in until a route without overflow
   exists, because on the unfinished routes it made the layout worse.
