@@ -26,7 +26,8 @@ routing still ends with overflow (13,374 in the base and 15,490 in revision
 B, run 037), so the committed flow stops there. To get sign-off's figures and
 the hand-off views, `ROUTE_WITH_OVERFLOW=1` lets the route go on to GDS with
 the overflow left in it; the whole sign-off of those layouts gives SIGNOFF
-OPEN on both revisions, 22 checks passed on each, with the routing, DRC, LVS,
+OPEN on both revisions, 22 checks passed on each (21 in run 039's clean
+checkout, where the lock check had no locked originals to compare), with the routing, DRC, LVS,
 antenna, timing, clock and electrical misses that an unfinished route brings.
 Every miss stands in `signoff/pending` with its figure.
 
@@ -37,7 +38,12 @@ and the channel under them, so the router sends the rest round over the
 macros, where most of the overflow lies (specification, Wire budgets). Of
 those nets about 430 are the placer's cut through the logic; the boundary
 between the units on the two sides would cut about three times as many
-(counted on run 035's placement of revision B in run 037, not tried).
+(counted on run 035's placement of revision B in run 037, not tried). The
+largest groups lie inside single units: plane 0's pixel buffer, which the
+placer spreads into the strip (94 nets in the base, 76 in revision B), and
+the line buffers' and CLUTs' own logic, whose SRAMs stand on both sides.
+Keeping the strip above CLUT 0 free during global placement kept the pixel
+buffer west, but the denser west band then overflowed more (run 040).
 
 Release 1.0 is built from commit 4c95ebf, from the databases of run 037, and
 is not signed off: sign-off with `--release` gives SIGNOFF FAIL on both
