@@ -197,7 +197,10 @@ Open, each with its figure in `signoff/pending`:
   the detoured routes they miss by up to 2.93 ns (base) and 1.53 ns
   (revision B).
 - **Cell count.** 46,105 synthesized cells against a plan of about 37,000,
-  within sign-off's size limit.
+  within sign-off's size limit. The locked limits set `cells` to 74,000 as a
+  ceiling at twice the plan, but sign-off takes that setting as the plan and
+  allows 1.5 times it, 111,000 cells; the limit is kept as locked and listed
+  in `signoff/pending` (the netlist is within 1.5 times 37,000 as well).
 
 On both revisions, sign-off passes for the bench, coverage, mutants,
 gatesim, size, equivalence, `rtl`, structure, crossings, placement, macros,
