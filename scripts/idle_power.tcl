@@ -122,3 +122,27 @@ puts "standard-cell power per unit (mW)"
 foreach {unit power} [lsort -stride 2 -index 1 -real -decreasing $unit_power] {
     puts [format "unit %-24s %8.4f" $unit [expr {$power * 1000.0}]]
 }
+
+# standard-cell power per cell type, the ten largest
+set type_power [dict create]
+foreach inst [get_cells *] {
+    set master [[sta::sta_to_db_inst $inst] getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set type [$master getName]
+    set power [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]
+    if {![dict exists $type_power $type]} {
+        dict set type_power $type [list 0 0.0]
+    }
+    lassign [dict get $type_power $type] count total
+    dict set type_power $type [list [incr count] [expr {$total + $power}]]
+}
+set listed {}
+dict for {type entry} $type_power {
+    lappend listed [list $type {*}$entry]
+}
+puts "standard-cell power per cell type (mW), the ten largest"
+foreach entry [lrange [lsort -index 2 -real -decreasing $listed] 0 9] {
+    puts [format "type %-36s %6d cells %8.4f" [lindex $entry 0] [lindex $entry 1] [expr {[lindex $entry 2] * 1000.0}]]
+}

@@ -185,7 +185,10 @@ Open, each with its figure in `signoff/pending`:
   037; 22.0% on the first floorplan, run 027). The clock group takes about
   11.7 of the 14.5 idle milliwatts (run 034): every inferred gate hangs on the
   ungated tree (DR-16), so that tree, about 13.8 pF switched at 80 MHz, and
-  the clock pins of its roughly 800 to 900 gate clones run in idle.
+  the clock pins of its roughly 800 to 900 gate clones run in idle. By cell
+  type (run 039, `make idle-power`), the base's clock buffers take 9.5 mW
+  in idle and its 914 gate clones 2.1 mW, against the 5.2 mW that 15%
+  allows.
 - **Reset pins.** `rst_pix_n`'s buffer stands beside the pixel domain's reset
   synchronizers in the west part of the band, far from its pin on the east
   edge, so the hand-off model gives that pin a large input capacitance and
