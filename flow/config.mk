@@ -117,7 +117,10 @@ export HOLD_SLACK_MARGIN = 0.15
 
 # routing
 # Antennas are repaired with diodes in the hook after global routing, with a margin, in place of the stock repair.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# The router's extra iterations bring the overflow down to a plateau by the tenth or eleventh and then let it climb
+# again (from about 8,500 to 13,000 to 17,000 on both revisions by the 25th and 30th, run 042), and the router keeps
+# its last solution, so it stops at the eleventh.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 11 -congestion_report_iter_step 1 -verbose
 # ROUTE_WITH_OVERFLOW = 1 lets global routing end with overflow and stops detailed routing after three passes, so
 # that a layout that does not route yet still reaches GDS for sign-off's figures and the hand-off views. It is
 # off by default: the flow then stops at global routing while overflow remains.

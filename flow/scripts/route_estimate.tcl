@@ -10,10 +10,10 @@ set ::env(MAX_ROUTING_LAYER) met5
 set_routing_layers -signal met1-met5 -clock met1-met5
 source [file join $scripts route_layers.tcl]
 
-# route, keeping the congestion
+# route, keeping the congestion, with the flow's count of extra iterations
 file mkdir $::env(ESTIMATE_DIR)
 set report [file join $::env(ESTIMATE_DIR) congestion.rpt]
-set iterations [expr {[info exists ::env(ESTIMATE_ITERATIONS)] ? $::env(ESTIMATE_ITERATIONS) : 50}]
+set iterations [expr {[info exists ::env(ESTIMATE_ITERATIONS)] ? $::env(ESTIMATE_ITERATIONS) : 11}]
 global_route -allow_congestion -verbose -congestion_iterations $iterations -congestion_report_file $report
 
 # sum the overflow of each marker into the region that holds its centre
