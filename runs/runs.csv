@@ -47,3 +47,5 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 039,2026-12-26,b,GDS whole sign-off hand-off and own checks from a clean checkout,-7.099,,-1.011,15490,26762,548945,same run (four threads); every figure equal to run 037's; SIGNOFF OPEN with 21 passed (lock N/A outside the workspace)
 040,2026-12-27,base,global route (trial; not kept),,,,16029,,,"strip above CLUT 0 blocked for global placement only, to keep plane 0's pixel buffer west of the CLUT column: door nets 510 to 460 but wire length +2.6%, cells west of the edge +13,000 um2, overflow 13374 to 16029"
 040,2026-12-27,b,global route (trial; not kept),,,,24538,,,"same trial: door nets 504 to 444, wire length +4.8%, overflow 15490 to 24538"
+041,2026-12-27,base,global route (trial; not kept),0.006,,-0.273,24275,,,"netlist mapped with ABC's other script (ABC_AREA=0), slacks the flow's after the tree: 29,798 cells against 46,105 and 3.5% less area, but the outline shrinks with it; band density after the tree 71.2% to 73.4%, wire length +1.4%, overflow 13374 to 24275"
+041,2026-12-27,b,global route (trial; not kept),-0.237,,-0.154,46137,,,"same trial: band density 74.9% to 77.7%, wire length +12.6%, overflow 15490 to 46137 (GRT-0113 capacity underflow in one tile)"
