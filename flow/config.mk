@@ -117,10 +117,10 @@ export HOLD_SLACK_MARGIN = 0.15
 
 # routing
 # Antennas are repaired with diodes in the hook after global routing, with a margin, in place of the stock repair.
-# The router's extra iterations bring the overflow down to a plateau by the tenth or eleventh and then let it climb
-# again (from about 8,500 to 13,000 to 17,000 on both revisions by the 25th and 30th, run 042), and the router keeps
-# its last solution, so it stops at the eleventh.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 11 -congestion_report_iter_step 1 -verbose
+# The router keeps the solution of its last extra iteration, and more iterations left more overflow on revision B
+# after the tree: 8,653 after ten, 9,481 after fifteen, 34,878 after twenty and 15,490 after thirty (run 042), so it
+# stops at the tenth.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 1 -verbose
 # ROUTE_WITH_OVERFLOW = 1 lets global routing end with overflow and stops detailed routing after three passes, so
 # that a layout that does not route yet still reaches GDS for sign-off's figures and the hand-off views. It is
 # off by default: the flow then stops at global routing while overflow remains.

@@ -13,7 +13,7 @@ source [file join $scripts route_layers.tcl]
 # route, keeping the congestion, with the flow's count of extra iterations
 file mkdir $::env(ESTIMATE_DIR)
 set report [file join $::env(ESTIMATE_DIR) congestion.rpt]
-set iterations [expr {[info exists ::env(ESTIMATE_ITERATIONS)] ? $::env(ESTIMATE_ITERATIONS) : 11}]
+set iterations [expr {[info exists ::env(ESTIMATE_ITERATIONS)] ? $::env(ESTIMATE_ITERATIONS) : 10}]
 global_route -allow_congestion -verbose -congestion_iterations $iterations -congestion_report_file $report
 
 # sum the overflow of each marker into the region that holds its centre
