@@ -191,6 +191,14 @@ awk '$1 == "unit" { print $2, $3 }' "$BUILD/workload.power.log" | sort > "$BUILD
 awk '$1 == "unit" { print $2, $3 }' "$BUILD/idle.power.log" | sort > "$BUILD/idle.units"
 join "$BUILD/workload.units" "$BUILD/idle.units" | sort -k3 -g -r | awk '{ printf "  %-24s %10s %10s\n", $1, $2, $3 }'
 
+# list the parts of the clock tree, the registers and the logic
+echo "idle_power: standard-cell power per part of the clock tree (mW)"
+printf '  %-24s %10s %10s\n' part workload idle
+awk '$1 == "part" { print $2, $5 }' "$BUILD/workload.power.log" | sort > "$BUILD/workload.parts"
+awk '$1 == "part" { print $2, $5 }' "$BUILD/idle.power.log" | sort > "$BUILD/idle.parts"
+[ -s "$BUILD/idle.parts" ] || fail "no clock-tree parts in $BUILD/idle.power.log"
+join "$BUILD/workload.parts" "$BUILD/idle.parts" | sort -k3 -g -r | awk '{ printf "  %-24s %10s %10s\n", $1, $2, $3 }'
+
 grep -E '^idle_power: parasitics|^Annotated' "$BUILD/workload.power.log"
 workload_line=$(report workload) || fail "no power report in $BUILD/workload.power.log"
 idle_line=$(report idle) || fail "no power report in $BUILD/idle.power.log"

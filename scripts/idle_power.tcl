@@ -146,3 +146,50 @@ puts "standard-cell power per cell type (mW), the ten largest"
 foreach entry [lrange [lsort -index 2 -real -decreasing $listed] 0 9] {
     puts [format "type %-36s %6d cells %8.4f" [lindex $entry 0] [lindex $entry 1] [expr {[lindex $entry 2] * 1000.0}]]
 }
+
+# standard-cell power per part of the core clock's tree, by the names that the tree stage gives its cells
+# Levels below a plane-gate clone are gated, those below an ungated driver are not. Registers, logic and the
+# other clocks' trees are listed apart.
+proc tree_part {name master} {
+    if {[string match clock_trunk* $name]} {
+        return trunk
+    }
+    if {[regexp {_gate_tap[0-9]+$} $name]} {
+        return plane_gate_clones
+    }
+    if {[regexp {^clock_leaf_(.*)_(l0|l1|l2|leaf)_[0-9]+$} $name -> driver level]} {
+        return [expr {[string match *_gate_tap* $driver] ? "gated_$level" : "ungated_$level"}]
+    }
+    if {[regexp {^clock_gate_[0-9]+_leaf} $name]} {
+        return inferred_gate_buffers
+    }
+    if {[string match *sdlclkp* $master]} {
+        return inferred_gates
+    }
+    if {[string match *clkbuf* $master] || [string match *clkdly* $master]} {
+        return other_clock_buffers
+    }
+    if {[string match *df* $master] || [string match *dlx* $master]} {
+        return registers
+    }
+    return logic
+}
+set part_power [dict create]
+foreach inst [get_cells *] {
+    set master [[sta::sta_to_db_inst $inst] getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set part [tree_part [get_full_name $inst] [$master getName]]
+    set power [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]
+    if {![dict exists $part_power $part]} {
+        dict set part_power $part [list 0 0.0]
+    }
+    lassign [dict get $part_power $part] count total
+    dict set part_power $part [list [incr count] [expr {$total + $power}]]
+}
+puts "standard-cell power per part of the clock tree (mW)"
+foreach part [lsort [dict keys $part_power]] {
+    lassign [dict get $part_power $part] count total
+    puts [format "part %-36s %6d cells %8.4f" $part $count [expr {$total * 1000.0}]]
+}
