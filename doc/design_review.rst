@@ -240,6 +240,12 @@ DR-7     Open. Global route of the base with the tree (run 027) ends with
          above CLUT 0 free during global placement: 460 and 444 nets cross
          the edge, but the denser west band ends global route with 16,029
          (base) and 24,538 (revision B) overflow, so it was not kept.
+         Run 041 mapped the netlist with ABC's other script, 35% fewer
+         cells, but the outline shrank with it at the same utilization and
+         global route ended with 24,275 and 46,137, so it was not kept.
+         Run 042 stops the router at its tenth extra iteration, whose final
+         overflow was the lowest measured: 8,887 (base) and 8,653
+         (revision B), about 120 nets still over the macros.
 DR-8     Open. After the clock tree and repair the band west of the CLUTs
          holds 71.1% in the base and 81.7% in revision B (run 027), against
          about 68% that routes on sky130hd. On the second floorplan the
@@ -275,7 +281,9 @@ DR-11    Open. The stock tree with root buffers at the clock pins gives
          0.52 ns (base) and 1.06 ns (revision B). Run 037 (groups cut at the
          CLUT column's west edge): 3.95 and 0.95 ns (base) and 3.88 and
          1.01 ns (revision B) placed, 5.93 and 2.23 ns and 5.33 and 1.75 ns
-         with extraction.
+         with extraction. Run 042 (same tree, global route stopped at its
+         tenth iteration): 5.38 and 1.45 ns and 5.47 and 1.47 ns with
+         extraction.
 DR-12    The floorplan check prints both definitions: 41.86% (base) and
          46.97% (revision B) by the specification's, counted on the
          scan-replaced netlist, and sign-off's utilisation_pct (82.7% on run
@@ -288,7 +296,7 @@ DR-13    Open. After the tree and repair the band holds 67.1% (base) and
          placed B ends with overflow (23,351, run 031; 18,662, run 033), so
          B's cap is not accepted. Run 033's tree, with 649 gate clones and
          their buffers, brings the band to 72.1% and 75.7%; 71.1% and 75.1%
-         in run 035, 71.2% and 74.9% in run 037.
+         in run 035, 71.2% and 74.9% in run 037 and run 042.
 DR-14    Open. The CLUTs stand unrotated on the band's south edge with a
          45.56 um channel under them and a strip above them (87.16 um once
          the edge channels carry driver rows). Global route leaves overflow
@@ -325,6 +333,8 @@ DR-17    Both SDCs hold clock paths to 0.24 ns, every SRAM clock pin has a
          1,689 pins over 150 ps; 2,367 and 2,353 clock-tree pins over 0.24 ns
          at the slow corner. Run 037: 1.92 ns and 2.11 ns at typical, 1,868
          and 1,752 pins over 150 ps; 2,518 and 2,444 clock-tree pins over
-         0.24 ns at the slow corner.
+         0.24 ns at the slow corner. Run 042: 1.61 ns and 2.23 ns at
+         typical, 1,888 and 1,611 pins over 150 ps; 2,423 and 2,248
+         clock-tree pins over 0.24 ns at the slow corner.
 R2-1..4  ``cutoff``, ``ramp``, ``workload`` and ``reset_pix`` pass.
 ======== =====================================================================

@@ -16,10 +16,13 @@ by ``make signoff`` from a clean checkout of commit d05a093 (run 039); the
 layouts are unfinished routes. Global routing ended with 13,374
 overflow in the base and 15,490 in revision B, the route went on with that
 overflow left in it (``ROUTE_WITH_OVERFLOW=1``), and detailed routing left
-19,140 and 19,295 router violations. The figures in
-these notes (clock insertion, IR drop, idle power, the Liberty models and the
-scan chains) are those layouts', and they will change once the route is
-finished. The outline
+19,140 and 19,295 router violations. Run 042 (commit 1d56095) stops global
+routing at its tenth extra iteration and ends it with 8,887 and 8,653
+overflow, and ``make signoff`` wrote the views again from its layouts, with
+18,779 and 18,988 router violations left; the tables below give its clock
+and idle-power figures beside run 037's. The other figures in these notes
+(IR drop, the Liberty models and the scan chains) are run 037's layouts',
+and all of them will change once the route is finished. The outline
 and the pins are the second floorplan's for both revisions (specification,
 Floorplan, and Clock gating and the clock tree). The runs records give the
 current flow's figures, and the release note lists what is still open.
@@ -110,7 +113,7 @@ registers and SRAM clock pins. The specification's limits are 3.5 ns of
 insertion and 0.6 ns of skew at ss_100C_1v60. With sign-off's extracted
 parasitics and the late derate, the project's clock check (``make
 flow-clock``) measured the following over every core-clock sink, the SRAM
-clock pins included, on both revisions of run 037.
+clock pins included, on both revisions of runs 037 and 042.
 
 =========== ===== ================ ============= ============= ==========
 Revision    Run   Corner           Earliest sink Insertion     Skew
@@ -121,6 +124,12 @@ base        037   ff_n40C_1v95     1.27 ns       2.16 ns       0.89 ns
 B           037   ss_100C_1v60     3.58 ns       5.33 ns       1.75 ns
 B           037   tt_025C_1v80     1.99 ns       3.05 ns       1.06 ns
 B           037   ff_n40C_1v95     1.28 ns       1.99 ns       0.70 ns
+base        042   ss_100C_1v60     3.93 ns       5.38 ns       1.45 ns
+base        042   tt_025C_1v80     2.12 ns       3.03 ns       0.91 ns
+base        042   ff_n40C_1v95     1.34 ns       1.93 ns       0.59 ns
+B           042   ss_100C_1v60     4.00 ns       5.47 ns       1.47 ns
+B           042   tt_025C_1v80     2.15 ns       3.09 ns       0.94 ns
+B           042   ff_n40C_1v95     1.35 ns       1.97 ns       0.61 ns
 =========== ===== ================ ============= ============= ==========
 
 Both revisions miss the limits, so do not balance the fabric to the
@@ -135,6 +144,8 @@ Revision    Registers ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95 Over 0.5 ns (ss)
 =========== ========= ============ ============ ============ =====================
 base (037)  125       4.16 ns      2.29 ns      1.48 ns      1, farthest 0.53 ns
 B (037)     126       4.10 ns      2.24 ns      1.45 ns      2, farthest 0.69 ns
+base (042)  125       4.27 ns      2.34 ns      1.51 ns      none
+B (042)     126       4.39 ns      2.40 ns      1.54 ns      2, farthest 0.56 ns
 =========== ========= ============ ============ ============ =====================
 
 The last column counts the registers more than 0.5 ns from that mean at
@@ -248,6 +259,8 @@ Revision    Run   Idle         Full load     Idle share
 =========== ===== ============ ============= ==========
 base        037   14.48 mW     34.57 mW      41.9%
 B           037   13.74 mW     33.18 mW      41.4%
+base        042   14.24 mW     34.26 mW      41.6%
+B           042   13.81 mW     32.88 mW      42.0%
 =========== ===== ============ ============= ==========
 
 Both miss the limit, and by more than run 031's 31.6% and 32.3%. The plane

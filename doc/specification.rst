@@ -664,6 +664,16 @@ placement the crossing nets after the tree went from 577 to 504 and the
 global route's overflow from 20,508 to 15,490, and on the base's from 554 to
 510 and from 17,112 to 13,374 (run 037; ``make door-cut`` counts them).
 
+The global router keeps the solution of its last extra iteration, not its
+best, and on this band more iterations leave more overflow: on revision B
+after the tree the final overflow was 8,653 after ten, 9,481 after fifteen,
+34,878 after twenty and 15,490 after thirty (run 042). The flow therefore
+stops at the tenth, which brought the overflow to 8,887 (base) and 8,653
+(revision B) and the global wire length down by 9% and 11%. About 120 nets
+of the band still run over the macros, 58 of them over CLUT 0 in revision B
+(plane 1's alpha and CLUT write data among them), where the tiles have no
+capacity below met5.
+
 In revision B a macro row has 2,155.56 - 3 x 683.10 = 106.26 um of free
 width (run 030), which holds the riser, the AXI channel, the row gap and the
 east row end (the east end taking what is left, at least 6.44 um). The

@@ -49,3 +49,5 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 040,2026-12-27,b,global route (trial; not kept),,,,24538,,,"same trial: door nets 504 to 444, wire length +4.8%, overflow 15490 to 24538"
 041,2026-12-27,base,global route (trial; not kept),0.006,,-0.273,24275,,,"netlist mapped with ABC's other script (ABC_AREA=0), slacks the flow's after the tree: 29,798 cells against 46,105 and 3.5% less area, but the outline shrinks with it; band density after the tree 71.2% to 73.4%, wire length +1.4%, overflow 13374 to 24275"
 041,2026-12-27,b,global route (trial; not kept),-0.237,,-0.154,46137,,,"same trial: band density 74.9% to 77.7%, wire length +12.6%, overflow 15490 to 46137 (GRT-0113 capacity underflow in one tile)"
+042,2026-12-27,base,GDS whole sign-off hand-off and own checks,-3.264,-165.1,-0.314,8887,20071,560932,"global routing stopped at its tenth extra iteration and antenna repair in five rounds; SIGNOFF OPEN with 22 passed; router violations 18779, recovery passes"
+042,2026-12-27,b,GDS whole sign-off hand-off and own checks,-2.897,-113.0,-0.741,8653,17618,554388,"same run (four threads); SIGNOFF OPEN with 22 passed; router violations 18988"

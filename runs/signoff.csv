@@ -1,29 +1,29 @@
 name,figure,value
 misty_dc,bench_lost_pixels,0
-misty_dc,cell_area_um2,555326
+misty_dc,cell_area_um2,560932
 misty_dc,core_area_um2,3.19901e+06
 misty_dc,die_area_um2,3.30278e+06
-misty_dc,excepted_endpoints,978
+misty_dc,excepted_endpoints,1016
 misty_dc,exceptions,12
-misty_dc,hold_slack_ns,-0.564964
+misty_dc,hold_slack_ns,-0.313772
 misty_dc,max_delays_ns,17.5
 misty_dc,period_ns,12.5
-misty_dc,power_mw,106.152
-misty_dc,setup_slack_ns,-3.71896
+misty_dc,power_mw,105.851
+misty_dc,setup_slack_ns,-3.26415
 misty_dc,synth_cells,46105
-misty_dc,timed_endpoints,50888
-misty_dc,wire_length_um,3.52794e+06
+misty_dc,timed_endpoints,50907
+misty_dc,wire_length_um,3.37479e+06
 misty_dc_b,bench_lost_pixels,0
-misty_dc_b,cell_area_um2,548945
+misty_dc_b,cell_area_um2,554388
 misty_dc_b,core_area_um2,3.07814e+06
 misty_dc_b,die_area_um2,3.17961e+06
-misty_dc_b,excepted_endpoints,1002
+misty_dc_b,excepted_endpoints,1000
 misty_dc_b,exceptions,12
-misty_dc_b,hold_slack_ns,-1.01074
+misty_dc_b,hold_slack_ns,-0.741458
 misty_dc_b,max_delays_ns,17.5
 misty_dc_b,period_ns,12.5
-misty_dc_b,power_mw,105.157
-misty_dc_b,setup_slack_ns,-7.09893
+misty_dc_b,power_mw,105.056
+misty_dc_b,setup_slack_ns,-2.89699
 misty_dc_b,synth_cells,46105
-misty_dc_b,timed_endpoints,50718
-misty_dc_b,wire_length_um,3.39865e+06
+misty_dc_b,timed_endpoints,50717
+misty_dc_b,wire_length_um,3.18935e+06

@@ -9,102 +9,99 @@ sky130hd at 80 MHz with OpenROAD-flow-scripts, with 46,105 synthesized cells
 and eight SRAMs, in a base outline and in revision B, which is 84.64 um
 narrower on the east side.
 
-![Base revision of run 037 after detailed routing](doc/images/layout_base.png)
+![Base revision of run 042 after detailed routing](doc/images/layout_base.png)
 
-The base revision of run 037 after three passes of detailed routing with the
+The base revision of run 042 after three passes of detailed routing with the
 global route's overflow left in it, drawn by `make picture`: plane 0's line
 buffers in the north row, mirrored so that their read ports face the band,
 with the AXI channel between the first two; plane 1's in the south row; the
 two CLUTs on the band's south edge with the capture rows under them; the
 routing channels without rows; and the logic in the band. The wires drawn
 over the macros are the nets that the router could not fit into the band.
-Revision B's layout of run 037 is in `doc/images/layout_b.png`.
+Revision B's layout of run 042 is in `doc/images/layout_b.png`.
 
-**The design is not signed off.** The second floorplan (runs 029 to 037)
+**The design is not signed off.** The second floorplan (runs 029 to 042)
 takes both revisions through placement and the drawn clock tree, but global
-routing still ends with overflow (13,374 in the base and 15,490 in revision
-B, run 037), so the committed flow stops there. To get sign-off's figures and
+routing still ends with overflow (8,887 in the base and 8,653 in revision B,
+run 042), so the committed flow stops there. To get sign-off's figures and
 the hand-off views, `ROUTE_WITH_OVERFLOW=1` lets the route go on to GDS with
 the overflow left in it; the whole sign-off of those layouts gives SIGNOFF
-OPEN on both revisions, 22 checks passed on each (21 in run 039's clean
-checkout, where the lock check had no locked originals to compare), with the routing, DRC, LVS,
+OPEN on both revisions, 22 checks passed on each, with the routing, DRC, LVS,
 antenna, timing, clock and electrical misses that an unfinished route brings.
 Every miss stands in `signoff/pending` with its figure.
 
 The cut that binds is the CLUT column's west edge: after the tree, 510 nets
 (base) and 504 (revision B) join band cells on its two sides (`make
 door-cut`), against about 680 horizontal tracks in the strip above the CLUTs
-and the channel under them, so the router sends the rest round over the
+and the channel under them, so the router sends about 120 nets round over the
 macros, where most of the overflow lies (specification, Wire budgets). Of
-those nets about 430 are the placer's cut through the logic; the boundary
+the nets across the edge about 430 are the placer's cut through the logic; the boundary
 between the units on the two sides would cut about three times as many
 (counted on run 035's placement of revision B in run 037, not tried). The
 largest groups lie inside single units: plane 0's pixel buffer, which the
 placer spreads into the strip (94 nets in the base, 76 in revision B), and
 the line buffers' and CLUTs' own logic, whose SRAMs stand on both sides.
 Keeping the strip above CLUT 0 free during global placement kept the pixel
-buffer west, but the denser west band then overflowed more (run 040).
+buffer west, but the denser west band then overflowed more (run 040). A
+netlist with 35% fewer cells, mapped with ABC's other script, got a smaller
+outline at the same starting utilization and the same wire length, and
+overflowed more (run 041).
 
-Release 1.0 is built from commit 4c95ebf, from the databases of run 037, and
-is not signed off: sign-off with `--release` gives SIGNOFF FAIL on both
-revisions (`doc/release.rst`). Run 039 then ran `make signoff
-ROUTE_WITH_OVERFLOW=1` from a clean checkout of commit d05a093, with an
-empty build folder: in 2 h 44 min it rebuilt both revisions from synthesis
-to GDS, signed them off, wrote the hand-off views and ran the own checks, and
-gave back run 037's layouts and figures exactly (the GDS files equal apart
-from their timestamps, every sign-off and own-check figure the same;
-`runs/039_clean_checkout_signoff.rst`). The build folder now holds run 039's
-databases, and `make -n flow-final` says that every stage is up to date with
-the committed flow.
+Run 042 is the current build: `make signoff ROUTE_WITH_OVERFLOW=1` at commit
+1d56095 in the project's build folder, which holds its databases and
+hand-off views. The global router keeps the solution of its last extra
+iteration, and on this band more iterations left more overflow (revision B:
+8,653 after ten, 9,481 after fifteen, 34,878 after twenty, 15,490 after
+thirty), so the flow stops at the tenth; antenna repair now runs five rounds.
+Against run 039 the overflow fell by 34% (base) and 44% (revision B), the
+global wire by 9% and 11%, DRC violations by 17% and 34%, and setup at the
+slow corner went from -3.72 to -3.26 ns (base) and from -7.10 to -2.90 ns
+(revision B); the router's shorts, the pins over the slew limit and the
+base's func hold got worse (`runs/042_route_iterations.rst`). Every stage
+ran again, since the flow's configuration changed, and synthesis, placement
+and the tree gave run 039's databases exactly.
 
-Run 037 built both revisions with the flow at commit 90998ff. Its tree stage
-keeps every clock group and every scan-order bin on one side of that edge
-(clock nets across it 57 to 23 in the base, 74 to 28 in revision B), and the
-global route derates met1 for rails and pins over the rows only, since the
-channels have no cells. Against run 035 the global-route overflow fell by
-22% (base) and 24% (revision B), the router's violations by 2% and 43%, and
-DRC violations by 10% and 14%; setup on the unfinished routes got worse
-(revision B: -3.41 to -7.10 ns), and recovery from `rst_pix_n` improved
-(revision B now passes).
+Run 039 ran `make signoff ROUTE_WITH_OVERFLOW=1` from a clean checkout of
+commit d05a093, with an empty build folder: in 2 h 44 min it rebuilt both
+revisions from synthesis to GDS, signed them off, wrote the hand-off views
+and ran the own checks, and gave back run 037's layouts and figures exactly
+(`runs/039_clean_checkout_signoff.rst`). Release 1.0 is built from commit
+4c95ebf, from the databases of run 037, and is not signed off: sign-off with
+`--release` gives SIGNOFF FAIL on both revisions (`doc/release.rst`).
 
 Run 038 added an ECO round on the routed database (`make flow-eco ECO=1`):
 it repairs slew, capacitance, setup and hold against sign-off's own
 extraction and routes the block again. On run 037's unfinished routes it cut
-the total negative setup slack from 777 to 506 ns (base) and from 669 to 289
-ns (revision B), but global routing ended with 12% and 20% more overflow, the
-router's violations rose (revision B: 19,295 to 35,517), and a repair buffer
-made for the old route left `rst_pix_n`'s recovery at -18.2 ns in the base.
-The round is therefore opt-in, and sign-off, the hand-off and the release
-read run 037's databases.
+the total negative setup slack, but global routing ended with more overflow,
+the router's violations rose and a repair buffer made for the old route left
+`rst_pix_n`'s recovery at -18.2 ns in the base. The round is therefore
+opt-in, and sign-off and the hand-off read the final databases.
 
 ## Targets
 
-Every figure is from run 037, unless the row names another run: the flow at
-commit 90998ff (base at eight threads, revision B at four) from run 030's
-placements, and the whole sign-off of each revision at commit 90998ff, run
-again at commit 4c95ebf on the same databases with the same figures
-(`runs/037_door_aware_tree_route_layers.rst`, sign-off's figures in
-`runs/signoff.csv`). Run 039, `make signoff ROUTE_WITH_OVERFLOW=1` from a
-clean checkout of commit d05a093, gave every figure in this table again,
-unchanged, and the hand-off views in `build/handoff` are run 039's.
+Every figure is from run 042, unless the row names another run:
+`make signoff ROUTE_WITH_OVERFLOW=1` at commit 1d56095 (base at eight
+threads, revision B at four), with the whole sign-off of each revision and
+the own checks (`runs/042_route_iterations.rst`, sign-off's figures in
+`runs/signoff.csv`). The hand-off views in `build/handoff` are run 042's.
 
 | Target | Limit | Base | Revision B | Source |
 |---|---|---|---|---|
 | Lost pixels at full load | 0 | 0 | 0 | sign-off `bench` |
 | Starting utilization | 42% base, 47% B | 41.86% | 46.97% | floorplan check, run 030 |
 | Die area | 3,316,000 and 3,190,000 um2 | 3,302,780 um2 | 3,179,612 um2 | sign-off `goals` |
-| Global-route overflow | none | 13,374 | 15,490 | flow |
+| Global-route overflow | none | 8,887 | 8,653 | flow |
 | Band density after tree and repair | 62% base, 66% B | 71.2% | 74.9% | `make density` |
-| Router violations | none | 19,140 | 19,295 | sign-off `routing` |
-| DRC violations | none | 24,045 | 26,762 | sign-off `drc` |
-| Setup, func, ss_100C_1v60 | no negative slack | -3.72 ns, 908 endpoints | -7.10 ns, 821 endpoints | sign-off `slack` |
-| Hold, func, ss / ff | no negative slack | -0.21 / -0.16 ns | -0.20 / -0.10 ns | sign-off `slack` |
-| Recovery, func, ss_100C_1v60 | no negative slack | -1.08 ns, 6 endpoints | passes | sign-off `slack` |
-| Hold and removal, shift, ss | no negative slack | hold -0.56 ns (23 endpoints), removal passes | hold -1.01 ns (33), removal passes | sign-off `slack` |
-| Core clock insertion, skew, ss_100C_1v60 | 3.5 ns, 0.6 ns | 5.93, 2.23 ns; 3.95, 0.95 ns placed | 5.33, 1.75 ns; 3.88, 1.01 ns placed | own check |
-| Clock-tree slew, ss_100C_1v60 | 0.24 ns | 2,518 of 15,731 pins over, worst 2.78 ns | 2,444 of 15,283 pins over, worst 3.06 ns | own check |
-| Standard-cell idle power | 15% of full load | 41.9% (14.48 of 34.57 mW) | 41.4% (13.74 of 33.18 mW) | own check |
-| Static IR drop | 3% per rail | 1.33% (24.0 mV) | 1.58% (28.5 mV) | sign-off `ir` |
+| Router violations | none | 18,779 | 18,988 | sign-off `routing` |
+| DRC violations | none | 20,071 | 17,618 | sign-off `drc` |
+| Setup, func, ss_100C_1v60 | no negative slack | -3.26 ns, 329 endpoints | -2.90 ns, 123 endpoints | sign-off `slack` |
+| Hold, func, ss / ff | no negative slack | -0.31 / -0.15 ns | -0.20 / -0.10 ns | sign-off `slack` |
+| Recovery, func, ss_100C_1v60 | no negative slack | passes | passes | sign-off `slack` |
+| Hold and removal, shift | no negative slack | hold -0.31 ns at ss (3 endpoints), removal -0.05 ns at tt (2) | hold -0.74 ns at ss (28), removal passes | sign-off `slack` |
+| Core clock insertion, skew, ss_100C_1v60 | 3.5 ns, 0.6 ns | 5.38, 1.45 ns; 3.95, 0.95 ns placed | 5.47, 1.47 ns; 3.88, 1.01 ns placed | own check |
+| Clock-tree slew, ss_100C_1v60 | 0.24 ns | 2,423 of 15,731 pins over, worst 2.42 ns | 2,248 of 15,283 pins over, worst 3.27 ns | own check |
+| Standard-cell idle power | 15% of full load | 41.6% (14.24 of 34.26 mW) | 42.0% (13.81 of 32.88 mW) | own check |
+| Static IR drop | 3% per rail | 1.33% (23.9 mV) | 1.58% (28.5 mV) | sign-off `ir` |
 | Scan flush, 8 chains | every chain | pass | pass | own check |
 | Synthesized cells | about 37,000 planned | 46,105 at `DECODE_WIDTH` 1 | same netlist | run 028 |
 
@@ -144,6 +141,8 @@ Closed:
   ran the own checks in 2 h 44 min, and gave back run 037's layouts and
   figures exactly (run 039; the verdicts stay SIGNOFF OPEN and the own checks
   fail where the table says);
+- global routing stopped at the extra iteration whose final overflow was
+  lowest, and antenna repair in five rounds (run 042);
 - an ECO round on the routed database against sign-off's extraction
   (`make flow-eco ECO=1`, run 038), opt-in until a route without overflow
   exists, because on the unfinished routes it made the layout worse.
@@ -154,8 +153,10 @@ Open, each with its figure in `signoff/pending`:
   met4, so the logic's wires must fit in the band, and every net between the
   west part of the band and the logic north and east of the CLUTs crosses the
   CLUT column's west edge, in the strip or the channel under the CLUTs: 510
-  nets in the base and 504 in revision B after run 037's tree, against about
-  680 tracks, before the cells' own wiring there. About 430 of them are the
+  nets in the base and 504 in revision B after the tree, against about
+  680 tracks, before the cells' own wiring there. About 120 nets of the band
+  run over the macros after global routing (run 042), 58 of them over CLUT 0
+  in revision B. About 430 of them are the
   placer's cut through the logic; the boundary between the units on the two
   sides would cut about 1,370 (counted in run 037, not tried), and a region
   to keep plane 0's pixel buffer west stops the placer (GPL-0301, run 035).
@@ -164,41 +165,49 @@ Open, each with its figure in `signoff/pending`:
   west band took 13,000 um2 more, the wires grew by 2.6% and 4.8%, and the
   overflow rose to 16,029 and 24,538 (run 040, not kept): the band's tracks,
   not the placer's cut, set the limit.
-  The route with overflow leaves 19,140 router violations in the base and
-  19,295 in revision B (run 037), and the DRC, LVS, antenna, timing and
+  The route with overflow leaves 18,779 router violations in the base and
+  18,988 in revision B (run 042), and the DRC, LVS, antenna, timing and
   electrical misses follow from it. Without its three-pass limit, detailed
-  routing of the base went from 93,124 violations to 54,895 in nine passes,
-  about 2% a pass by then, and was stopped (run 037).
+  routing of run 037's base went from 93,124 violations to 54,895 in nine
+  passes, about 2% a pass by then, and was stopped (run 037).
 - **Cell density.** After the tree and repair the band holds 71.2% (base) and
   74.9% (revision B) of its free area in cells on average, over the caps of
   62% and 66%, because the CLUT channel and the halos are not placement area,
-  and run 033's gate clones add about 17,000 um2.
+  and run 033's gate clones add about 17,000 um2 (73.2% and 76.9% on the
+  final layouts of run 042, with the antenna diodes).
 - **Clock tree.** 3.95 and 0.95 ns (base) and 3.88 and 1.01 ns (revision B)
-  of insertion and skew placed, 5.93 and 2.23 ns and 5.33 and 1.75 ns with
-  extraction (run 037), against 3.5 and 0.6 ns; best placed 3.81 and 0.80 ns
+  of insertion and skew placed, 5.38 and 1.45 ns and 5.47 and 1.47 ns with
+  extraction (run 042), against 3.5 and 0.6 ns; best placed 3.81 and 0.80 ns
   (revision B, run 033, before its leaf buffers were sized). The trunk takes
   about 1.6 ns to its half buffers and the four leaf levels about 2.2 ns; the
   extracted figures carry the detoured routes. About one in six clock-tree
   pins is over the 0.24 ns slew limit on those routes; the SRAM clock pins
   are not.
-- **Idle power.** 41.9% (base) and 41.4% (revision B) of full load (run
-  037; 22.0% on the first floorplan, run 027). The clock group takes about
+- **Idle power.** 41.6% (base) and 42.0% (revision B) of full load (run
+  042; 22.0% on the first floorplan, run 027). The clock group takes about
   11.7 of the 14.5 idle milliwatts (run 034): every inferred gate hangs on the
   ungated tree (DR-16), so that tree, about 13.8 pF switched at 80 MHz, and
   the clock pins of its roughly 800 to 900 gate clones run in idle. By cell
   type (run 039, `make idle-power`), the base's clock buffers take 9.5 mW
   in idle and its 914 gate clones 2.1 mW, against the 5.2 mW that 15%
-  allows.
+  allows. The cells that the architecture keeps clocked in idle (the trunk,
+  the ungated registers with their L2 and leaf buffers and the SRAM clock
+  leaves, the `clk_apb` and `clk_pix` trees, the clocked flip-flops and the
+  logic) take 6.98 mW of them, 20.2% of full load, before any gate clone
+  (run 039's base, `make idle-power` lists the parts of the tree), so by
+  this estimate no gate tree that keeps those sinks clocked reaches 15%.
 - **Reset pins.** `rst_pix_n`'s buffer stands beside the pixel domain's reset
   synchronizers in the west part of the band, far from its pin on the east
-  edge, so the hand-off model gives that pin a large input capacitance and
-  the recovery check from it fails on the base's detoured route (-1.08 ns).
+  edge, so the hand-off model gives that pin a large input capacitance; the
+  recovery check from it failed on run 039's base (-1.08 ns) and passes on
+  run 042's. Removal in `shift` at the typical corner misses by 0.05 ns at
+  two endpoints of `rst_apb_n`'s synchronizer in run 042's base.
 - **Scan outputs.** A chain ends where the scan order's last arrival bin
   leaves it, often east of the CLUTs (five chains in the base, four in
   revision B), far from the `scan_out` pins on the west edge. With placement
   parasitics every `scan_out` path meets the tester's budget in `func`; on
-  the detoured routes they miss by up to 2.93 ns (base) and 1.53 ns
-  (revision B).
+  the detoured routes they miss by up to 2.36 ns (base) and 1.04 ns
+  (revision B, run 042).
 - **Cell count.** 46,105 synthesized cells against a plan of about 37,000,
   within sign-off's size limit. The locked limits set `cells` to 74,000 as a
   ceiling at twice the plan, but sign-off takes that setting as the plan and
@@ -208,7 +217,7 @@ Open, each with its figure in `signoff/pending`:
 On both revisions, sign-off passes for the bench, coverage, mutants,
 gatesim, size, equivalence, `rtl`, structure, crossings, placement, macros,
 grid, power, IR drop, corners, parasitics, SDC, constraints, exceptions and
-goals (run 037), and the scan flush passes through all eight chains.
+goals (run 042), and the scan flush passes through all eight chains.
 Sign-off with `--release` gives SIGNOFF FAIL on both revisions (run 037, 23
 checks passed on each). Release 1.0 is declared from commit 4c95ebf without
 sign-off, on run 037's databases, with every miss listed
