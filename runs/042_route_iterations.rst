@@ -86,7 +86,9 @@ the five antenna rounds' diodes raise (5,357 to 7,597 diodes in the base,
 the typical corner in the base, 2 endpoints by -0.05 ns at a reset
 synchronizer of ``rst_apb_n``.
 
-The verdicts stay SIGNOFF OPEN on both revisions, 22 checks passed on each,
+``make signoff`` took 3 h 8 min, with trial runs and a CI run beside it
+for part of the time. The verdicts stay SIGNOFF OPEN on both revisions, 22
+checks passed on each,
 with the same open checks as run 039 (routing, antenna, DRC, LVS, slack,
 clocks, electrical). The own checks fail where they failed before (band
 density, clock insertion and skew, clock-tree slew, idle power); scan flush
