@@ -4,14 +4,17 @@ Run 042: global routing stopped at its tenth extra iteration, antenna repair in 
 Run 039's global routes ended with 13,374 (base) and 15,490 (revision B)
 overflow after the 30 extra iterations that the flow asked for. The router
 writes a congestion report every few iterations, and those reports showed
-the overflow at its lowest near the tenth iteration, rising again towards
-the end (the overflow summed over each report's markers)::
+the overflow falling to a plateau from the tenth to the twentieth iteration
+and rising again by the 25th (the overflow summed over each report's
+markers)::
 
    iteration       5       10      15      20      25      30
    base       15,872    8,736   9,292   8,671  16,870  13,561
    B          14,810    8,615   9,275   9,078  17,276  15,621
 
-The router keeps the solution of its last iteration, not its best. On run
+The router ends with the solution that its last iteration leaves, not with
+the best one that it saw: after thirty iterations the final 15,490 of
+revision B is near the last report's 15,621, not the tenth's 8,615. On run
 039's databases after the tree, ORFS's global route with overflow allowed
 was run again with other iteration counts (four threads, each in a folder
 of its own), and the final overflow after layer assignment read::
@@ -37,9 +40,11 @@ trials. The hook now allows five rounds, as the kit's notes advise for
 sky130hd.
 
 Both revisions were then built by ``make signoff ROUTE_WITH_OVERFLOW=1`` in
-the project's build folder at commit 1d56095. Synthesis, floorplan,
-placement and the tree gave the same databases as run 039, since only the
-routing settings changed.
+the project's build folder at commit 1d56095. Every stage ran again, since
+the flow's configuration file changed, and synthesis, placement and the tree
+gave run 039's files exactly (the same checksums of the netlist,
+``3_place.odb`` and ``4_cts.odb`` on both revisions). The base's global
+route at eight threads ended with the 8,887 of the four-thread trial.
 
 Result
 ------
