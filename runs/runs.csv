@@ -51,3 +51,5 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 041,2026-12-27,b,global route (trial; not kept),-0.237,,-0.154,46137,,,"same trial: band density 74.9% to 77.7%, wire length +12.6%, overflow 15490 to 46137 (GRT-0113 capacity underflow in one tile)"
 042,2026-12-27,base,GDS whole sign-off hand-off and own checks,-3.264,-165.1,-0.314,8887,20071,560932,"global routing stopped at its tenth extra iteration and antenna repair in five rounds; SIGNOFF OPEN with 22 passed; router violations 18779, recovery passes"
 042,2026-12-27,b,GDS whole sign-off hand-off and own checks,-2.897,-113.0,-0.741,8653,17618,554388,"same run (four threads); SIGNOFF OPEN with 22 passed; router violations 18988"
+043,2026-12-27,base,global route (trial; not yet in the flow),-0.070,,-0.123,8117,,,"north macros up by 0.94 um so that their read edges sit 0.8 um into their 6.9 um global-routing row; slacks the flow's after the tree; overflow 8887 to 8117, wire length -1.7%"
+043,2026-12-27,b,global route (trial; not yet in the flow),0.142,,-0.196,7976,,,"same trial: overflow 8653 to 7976, wire length -0.2%"

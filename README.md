@@ -59,7 +59,12 @@ slow corner went from -3.72 to -3.26 ns (base) and from -7.10 to -2.90 ns
 (revision B); the router's shorts, the pins over the slew limit and the
 base's func hold got worse (`runs/042_route_iterations.rst`). Every stage
 ran again, since the flow's configuration changed, and synthesis, placement
-and the tree gave run 039's databases exactly.
+and the tree gave run 039's databases exactly. A trial after it (run 043)
+moved the north macros up by 0.94 um, so that their read edges, which face
+the band, sit on the routing grid as the top edges of the other SRAMs do:
+global route then ended with 8,117 and 7,976. It is not yet in the flow,
+whose figures here all come from run 042, and is the first change for the
+next full build.
 
 Run 039 ran `make signoff ROUTE_WITH_OVERFLOW=1` from a clean checkout of
 commit d05a093, with an empty build folder: in 2 h 44 min it rebuilt both
