@@ -60,12 +60,17 @@ proc sram_top_below {y} {
 proc sram_top_above {y} {
     return [expr {ceil(($y - 0.8) / 6.9) * 6.9 + 0.8}]
 }
+# a mirrored (MX) macro's read pins lie along its bottom edge: snap that edge so that it stands 0.8 um into its
+# 6.9 um row as seen from the macro, that is 6.1 um above a multiple of 6.9 um (run 043)
+proc sram_bottom_below {y} {
+    return [expr {floor(($y - 6.1) / 6.9) * 6.9 + 6.1}]
+}
 
 # rows from south to north, each edge channel at least its budgeted width
 set south_top [sram_top_above [expr {$core_y0 + $edge_channel + $line_height}]]
 set south_bottom [expr {$south_top - $line_height}]
-set north_top [sram_top_below [expr {$core_y1 - $edge_channel}]]
-set north_bottom [expr {$north_top - $line_height}]
+set north_bottom [sram_bottom_below [expr {$core_y1 - $edge_channel - $line_height}]]
+set north_top [expr {$north_bottom + $line_height}]
 set band_bottom $south_top
 set band_top $north_bottom
 
