@@ -434,6 +434,43 @@ foreach bterm [$block getBTerms] {
     }
 }
 check [expr {$signal_high == 0}] "signal pins on met1 to met5 only"
+# a met4 pin on a track that a met4 strap covers cannot be reached from the core: the strap runs into the ring
+# beside it
+set met4_straps {}
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "met4" && [$box getDY] > [$box getDX]} {
+                lappend met4_straps [box_um $box]
+            }
+        }
+    }
+}
+set pins_on_straps 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+            if {[[$shape getTechLayer] getName] ne "met4"} {
+                continue
+            }
+            lassign [box_um $shape] px0 py0 px1 py1
+            foreach strap $met4_straps {
+                lassign $strap sx0 sy0 sx1 sy1
+                if {$px1 + 0.3 > $sx0 && $px0 - 0.3 < $sx1} {
+                    puts [format "    %s at x %.2f to %.2f um within 0.3 um of a met4 strap at %.2f to %.2f um" \
+                        [$bterm getName] $px0 $px1 $sx0 $sx1]
+                    incr pins_on_straps
+                    break
+                }
+            }
+        }
+    }
+}
+check [expr {[llength $met4_straps] > 0 && $pins_on_straps == 0}] \
+    "no met4 signal pin within 0.3 um of a met4 strap ($pins_on_straps found, [llength $met4_straps] straps)"
 
 if {$failures} {
     puts "check_floorplan: FAIL, $failures problems"

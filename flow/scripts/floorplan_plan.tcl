@@ -35,12 +35,18 @@ set clut_channel 45.56
 set clut_gap 8.28
 set capture_rows 4
 
-# power straps, measured from the core's lower-left corner
+# power straps, measured from the core's lower-left corner; each pitch holds one VSS and one VDD strap, half a pitch
+# apart
+# Run 044: at half these pitches (met5 straps 1.6 um wide) the straps and the met1-to-met4 via stacks under the
+# met4 straps took the tracks that the band lacks. With met4 at twice the pitch and met5 at twice the pitch and
+# twice the width, global route of run 042's revision B after the tree ended with 6,478 overflow in place of 9,037,
+# and an IR-drop estimate with 6 mW for each SRAM rose by 12%, against a drop of under half the limit.
 set strap_width 1.6
-set met4_strap_pitch 27.14
+set met4_strap_pitch 54.28
 set met4_strap_offset 13.57
-set met5_strap_pitch 27.2
-set met5_strap_offset 13.6
+set met5_strap_width 3.2
+set met5_strap_pitch 54.4
+set met5_strap_offset 27.2
 
 # revision B keeps everything west of its east edge
 # The outline script keeps B's core width, derived from the scan-replaced netlist's area, in the database.

@@ -42,7 +42,8 @@ set block [ord::get_db_block]
 
 # north: AXI, clk_core and rst_core_n over the AXI channel
 # Pins sit on every met2 and met4 track, three to each 0.92 um, centred in the window. A met4 track under a
-# met4 strap, which reaches into the ring, is skipped.
+# met4 strap, which reaches into the ring, is skipped. The grid puts the VSS strap at the offset and the VDD strap
+# half a pitch further, so the straps of both nets repeat every half pitch.
 set north_pins {}
 foreach name {axi_arid axi_araddr axi_arlen axi_arvalid axi_rready clk_core rst_core_n
               axi_arready axi_rid axi_rdata axi_rresp axi_rlast axi_rvalid} {
@@ -53,8 +54,9 @@ set north_start [expr {floor((([lindex $axi_window 0] + [lindex $axi_window 1] -
 set north_slots {}
 for {set track 0} {[llength $north_slots] < [llength $north_pins]} {incr track} {
     set x [expr {$north_start + 0.92 * $track}]
-    set strap_distance [expr {fmod($x + 0.46 - $core_x0 - $met4_strap_offset, $met4_strap_pitch)}]
-    set strap_distance [expr {min($strap_distance, $met4_strap_pitch - $strap_distance)}]
+    set strap_step [expr {$met4_strap_pitch / 2.0}]
+    set strap_distance [expr {fmod($x + 0.46 - $core_x0 - $met4_strap_offset, $strap_step)}]
+    set strap_distance [expr {min(abs($strap_distance), $strap_step - abs($strap_distance))}]
     lappend north_slots [list met2 [expr {$x + 0.23}]]
     if {$strap_distance > $strap_width / 2 + 0.5} {
         lappend north_slots [list met4 [expr {$x + 0.46}]]

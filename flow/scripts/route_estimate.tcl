@@ -7,7 +7,7 @@ set platform $::env(FLOW_HOME)/platforms/sky130hd
 source $platform/setRC.tcl
 set ::env(MIN_ROUTING_LAYER) met1
 set ::env(MAX_ROUTING_LAYER) met5
-set_routing_layers -signal met1-met5 -clock met1-met5
+set_routing_layers -signal met1-met5 -clock met3-met5
 source [file join $scripts route_layers.tcl]
 
 # route, keeping the congestion, with the flow's count of extra iterations
