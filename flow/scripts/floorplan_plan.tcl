@@ -37,12 +37,13 @@ set capture_rows 4
 
 # power straps, measured from the core's lower-left corner; each pitch holds one VSS and one VDD strap, half a pitch
 # apart
-# Run 044: at half these pitches (met5 straps 1.6 um wide) the straps and the met1-to-met4 via stacks under the
-# met4 straps took the tracks that the band lacks. With met4 at twice the pitch and met5 at twice the pitch and
-# twice the width, global route of run 042's revision B after the tree ended with 6,478 overflow in place of 9,037,
-# and an IR-drop estimate with 6 mW for each SRAM rose by 12%, against a drop of under half the limit.
-set strap_width 1.6
-set met4_strap_pitch 54.28
+# Run 044: with a strap of 1.6 um every 13.6 um on both layers, the straps and the met1-to-met4 via stacks under
+# the met4 straps took the tracks that the band lacks. The same metal in a quarter as many met4 straps of twice the
+# width and half as many met5 straps of twice the width took global route of run 042's revision B after the tree
+# from 9,037 to 5,983 overflow, for 13% more drop in an IR estimate with 6 mW for each SRAM, against a drop of
+# under half the limit.
+set met4_strap_width 3.2
+set met4_strap_pitch 108.56
 set met4_strap_offset 13.57
 set met5_strap_width 3.2
 set met5_strap_pitch 54.4

@@ -58,7 +58,7 @@ for {set track 0} {[llength $north_slots] < [llength $north_pins]} {incr track} 
     set strap_distance [expr {fmod($x + 0.46 - $core_x0 - $met4_strap_offset, $strap_step)}]
     set strap_distance [expr {min(abs($strap_distance), $strap_step - abs($strap_distance))}]
     lappend north_slots [list met2 [expr {$x + 0.23}]]
-    if {$strap_distance > $strap_width / 2 + 0.5} {
+    if {$strap_distance > $met4_strap_width / 2 + 0.5} {
         lappend north_slots [list met4 [expr {$x + 0.46}]]
     }
     lappend north_slots [list met2 [expr {$x + 0.69}]]
