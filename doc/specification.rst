@@ -586,7 +586,13 @@ south edge channel     at least 24 um  driver rows and plane 1 write bus
 ====================== =============== ============================================
 
 Every macro turns its read port (``dout1``, 32 bits) toward the band, so the
-north row is mirrored (MX) and the south row is not. The write port, whose
+north row is mirrored (MX) and the south row is not. Each read edge stands
+0.8 um inside its 6.9 um global-routing row as seen from the macro: an
+unmirrored macro's top edge 0.8 um above a multiple of 6.9 um, a mirrored
+one's bottom edge 6.1 um above one. Moving the north row up by 0.94 um to
+that grid took global-route overflow after the tree from 8,887 to 8,117
+(base) and from 8,653 to 7,976 (revision B) (runs 043 and 044), and the
+floorplan check tests every read edge. The write port, whose
 data, mask and address are shared by a plane's three macros, then faces the
 edge channel, and the write bus reaches it through a riser at the row's west
 end. Both rows use the same columns, west to east: the riser, the first macro,
@@ -721,6 +727,21 @@ block is fed from a ring at its boundary, where the SoC's grid joins it, and
 those joints are the sources of the static IR-drop analysis. The drop limit is
 3% of the supply per rail, with 6 mW taken for each active SRAM. In a
 hierarchy that 3% is the block's share, and the SoC grid's drop comes on top.
+
+The straps are sized from the routing they take as well as from the drop. A
+VSS and a VDD strap share each pitch, half a pitch apart: on met4 1.6 um wide
+at a pitch of 54.28 um, on met5 3.2 um wide at a pitch of 54.4 um, so a strap
+of one net or the other every 27.1 um on each layer, and a met1-to-met4 via
+stack wherever a met4 strap crosses a rail. The first grid had twice as many
+straps, all 1.6 um wide; sign-off measured 1.33% and 1.58% drop on it (run
+042), half the limit, while the straps and the via stacks under the met4
+straps took met2 to met5 tracks that the band lacks. Rebuilt on run 042's
+revision B after the tree, the present grid took global-route overflow from
+9,037 to 6,478 for an estimated 12% more drop (run 044). The same met5 metal
+in half as many straps of twice the width keeps the drop, since the grid is
+fed from the ring's met5, and frees the tracks on met5, the only layer that
+crosses the macros. North-edge pins on met4 keep clear of the straps of both
+nets.
 
 Targets
 -------

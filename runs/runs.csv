@@ -53,3 +53,7 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 042,2026-12-27,b,GDS whole sign-off hand-off and own checks,-2.897,-113.0,-0.741,8653,17618,554388,"same run (four threads); SIGNOFF OPEN with 22 passed; router violations 18988"
 043,2026-12-27,base,global route (trial; not yet in the flow),-0.070,,-0.123,8117,,,"north macros up by 0.94 um so that their read edges sit 0.8 um into their 6.9 um global-routing row; slacks the flow's after the tree; overflow 8887 to 8117, wire length -1.7%"
 043,2026-12-27,b,global route (trial; not yet in the flow),0.142,,-0.196,7976,,,"same trial: overflow 8653 to 7976, wire length -0.2%"
+044,2026-12-27,base,global route (stopped),,,,8117,,,"north read edges in the flow (ac485dd): run 043's figure exactly; stopped for the power-grid change"
+044,2026-12-27,b,global route (stopped),,,,7976,,,"same run; power-grid trials on run 042's revision B after the tree with the grid rebuilt: baseline 9037, met4 and met5 at twice the pitch 6519 (drop estimate x1.75), met4 1.6 um at 54.28 um and met5 3.2 um at 54.4 um 6478 (x1.12), met4 3.2 um at 108.56 um and met5 3.2 um at 54.4 um 5983 (x1.13)"
+045,2026-12-27,base,global route (stopped),,,,6097,,,"grid of met4 1.6 um at 54.28 um and met5 3.2 um at 54.4 um, north pins clear of both nets' straps (e5bb14b); stopped for the next grid"
+045,2026-12-27,b,global route (stopped),,,,5850,,,"same run"
