@@ -81,6 +81,10 @@ Grid (met4 pitch / met5 pitch and width)     met1     met2     met3     met4    
 108.56 at 3.2 um / 54.4 at 3.2 um (run 046)  1,986    1,246    1,310    1,330    111      5,983    11.5 mV  1.13
 ============================================ ======== ======== ======== ======== ======== ======== ======== ==========
 
+A last trial with met5 also in half as many straps again (6.4 um at
+108.8 um, met4 as in the last row) ended with 5,949, 0.6% under the last
+row, so met5 was left at 3.2 um and 54.4 um; its drop was not estimated.
+
 (a) Estimated only without the SRAMs' 6 mW (default activity alone): 9.31 mV
 for the baseline and 14.4 mV with met5 at twice the pitch, a ratio of 1.55.
 

@@ -131,11 +131,12 @@ set routing_boxes {}
 # first buffer
 # The pins are placed after this file is first read, so the hole exists from the macro placement on.
 set clock_hole {}
+set clock_hole_half 12.0
 set clock_bterm [$plan_block findBTerm clk_core]
 if {$clock_bterm ne "NULL" && [llength [$clock_bterm getBPins]] && [[lindex [$clock_bterm getBPins] 0] getPlacementStatus] ne "NONE"} {
     set clock_pin_box [[lindex [$clock_bterm getBPins] 0] getBBox]
     set clock_pin_x [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2.0 / $plan_dbu}]
-    set clock_hole [list [expr {$clock_pin_x - 12.0}] $north_driver_y1 [expr {$clock_pin_x + 12.0}] $core_y1]
+    set clock_hole [list [expr {$clock_pin_x - $clock_hole_half}] $north_driver_y1 [expr {$clock_pin_x + $clock_hole_half}] $core_y1]
     lappend routing_boxes [list $core_x0 $north_driver_y1 [lindex $clock_hole 0] $core_y1]
     lappend routing_boxes [list [lindex $clock_hole 2] $north_driver_y1 $core_x1 $core_y1]
     lappend routing_boxes [list [expr {[lindex $axi_window 0] - 30.0}] $north_top [lindex $clock_hole 0] $north_driver_y1]
