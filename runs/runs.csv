@@ -57,3 +57,5 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 044,2026-12-27,b,global route (stopped),,,,7976,,,"same run; power-grid trials on run 042's revision B after the tree with the grid rebuilt: baseline 9037, met4 and met5 at twice the pitch 6519 (drop estimate x1.75), met4 1.6 um at 54.28 um and met5 3.2 um at 54.4 um 6478 (x1.12), met4 3.2 um at 108.56 um and met5 3.2 um at 54.4 um 5983 (x1.13)"
 045,2026-12-27,base,global route (stopped),,,,6097,,,"grid of met4 1.6 um at 54.28 um and met5 3.2 um at 54.4 um, north pins clear of both nets' straps (e5bb14b); stopped for the next grid"
 045,2026-12-27,b,global route (stopped),,,,5850,,,"same run"
+046,2026-12-27,base,detailed routing (stopped),,,,6026,,,"met4 straps 3.2 um at 108.56 um and met5 3.2 um at 54.4 um (68b658c); 14 north met4 pins within 0.3 um of the clock hole's own straps, so stopped"
+046,2026-12-27,b,detailed routing (stopped),,,,5066,,,"same run"
