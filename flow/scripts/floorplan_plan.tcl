@@ -47,7 +47,8 @@ set met4_strap_pitch 108.56
 set met4_strap_offset 13.57
 set met5_strap_width 3.2
 set met5_strap_pitch 54.4
-set met5_strap_offset 27.2
+# the VSS and VDD met5 straps of a pitch stand 6.8 um apart as a pair; the offset is set below the macro rows
+set met5_pair_spacing 6.8
 
 # revision B keeps everything west of its east edge
 # The outline script keeps B's core width, derived from the scan-replaced netlist's area, in the database.
@@ -80,6 +81,13 @@ set north_bottom [sram_bottom_below [expr {$core_y1 - $edge_channel - $line_heig
 set north_top [expr {$north_bottom + $line_height}]
 set band_bottom $south_top
 set band_top $north_bottom
+
+# One met5 pair runs along the middle of the north edge channel. The clock hole's rows there are too short for a
+# regular met4 strap of each net to cross them, so the grid gives them met4 straps of their own, which reach no
+# ring; the pair joins both (run 047's grid, with the two nets' met5 straps 27.2 um apart, left the hole's VSS
+# rails floating).
+set met5_pair_vss_y [expr {($north_top + $core_y1) / 2 - ($met5_strap_width + $met5_pair_spacing) / 2}]
+set met5_strap_offset [expr {fmod($met5_pair_vss_y - $core_y0, $met5_strap_pitch)}]
 
 # macro columns, shared by both rows and both revisions
 # North, plane 0: the AXI channel lies between the first and second macro. South, plane 1: the same columns, so

@@ -16,7 +16,8 @@ define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {met5 met4} -widths 5.0 -spacings 1.7 -core_offsets 1.5
 add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core_grid -layer met4 -width $met4_strap_width -pitch $met4_strap_pitch -offset $met4_strap_offset -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer met5 -width $met5_strap_width -pitch $met5_strap_pitch -offset $met5_strap_offset -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer met5 -width $met5_strap_width -pitch $met5_strap_pitch -offset $met5_strap_offset \
+    -spacing $met5_pair_spacing -extend_to_core_ring
 add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
 
