@@ -59,3 +59,5 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 045,2026-12-27,b,global route (stopped),,,,5850,,,"same run"
 046,2026-12-27,base,detailed routing (stopped),,,,6026,,,"met4 straps 3.2 um at 108.56 um and met5 3.2 um at 54.4 um (68b658c); 14 north met4 pins within 0.3 um of the clock hole's own straps, so stopped"
 046,2026-12-27,b,detailed routing (stopped),,,,5066,,,"same run"
+047,2026-12-27,base,detailed routing (stopped),,,,5722,,,"north pins clear of the clock hole (ac025df); CI's grid check found the clock hole's VSS rails floating (met5 straps of the two nets 27.2 um apart), so stopped"
+047,2026-12-27,b,detailed routing (stopped),,,,5872,,,"same run"
