@@ -729,19 +729,22 @@ those joints are the sources of the static IR-drop analysis. The drop limit is
 hierarchy that 3% is the block's share, and the SoC grid's drop comes on top.
 
 The straps are sized from the routing they take as well as from the drop. A
-VSS and a VDD strap share each pitch, half a pitch apart: on met4 1.6 um wide
-at a pitch of 54.28 um, on met5 3.2 um wide at a pitch of 54.4 um, so a strap
-of one net or the other every 27.1 um on each layer, and a met1-to-met4 via
-stack wherever a met4 strap crosses a rail. The first grid had twice as many
-straps, all 1.6 um wide; sign-off measured 1.33% and 1.58% drop on it (run
-042), half the limit, while the straps and the via stacks under the met4
+VSS and a VDD strap share each pitch: on met4 3.2 um wide at a pitch of
+108.56 um, half a pitch apart, and on met5 3.2 um wide at a pitch of 54.4 um
+as a pair 6.8 um apart, with a met1-to-met4 via stack wherever a met4 strap
+crosses a rail. The first grid had a 1.6 um strap of one net or the other
+every 13.6 um on both layers; sign-off measured 1.33% and 1.58% drop on it
+(run 042), half the limit, while the straps and the via stacks under the met4
 straps took met2 to met5 tracks that the band lacks. Rebuilt on run 042's
-revision B after the tree, the present grid took global-route overflow from
-9,037 to 6,478 for an estimated 12% more drop (run 044). The same met5 metal
-in half as many straps of twice the width keeps the drop, since the grid is
-fed from the ring's met5, and frees the tracks on met5, the only layer that
-crosses the macros. North-edge pins on met4 keep clear of the straps of both
-nets.
+revision B after the tree, a grid with the present strap counts and widths
+took global-route overflow from 9,037 to 5,983 for an estimated 13% more drop
+(run 044). The same metal in fewer, wider straps keeps most of the drop and
+frees the tracks, on met5 above all, the only layer that crosses the macros.
+The rows of the clock hole in the north edge channel are too short for a
+regular met4 strap of each net to cross them, so the grid gives them met4
+straps of their own, and one met5 pair runs along the middle of that channel
+to join both (run 047). North-edge pins on met4 keep clear of the straps of
+both nets and of the clock hole.
 
 Targets
 -------

@@ -99,8 +99,11 @@ drop. The grid of run 045, met4 at 54.28 um with 1.6 um straps and met5 at
 estimated 12% more drop. The same met4 metal in half as many straps again
 (3.2 um at 108.56 um) took it to 5,983 (34% under the baseline) for an
 estimated 13% more drop, which would put run 042's 1.33% and 1.58% at about
-1.5% and 1.8%; that grid is in the flow from commit 68b658c. Sign-off's
-``ir`` check on run 046's layouts gives the figure that counts.
+1.5% and 1.8%; that grid is in the flow from commit 68b658c. The trials did
+not check the grid's connectivity: with the two nets' met5 straps 27.2 um
+apart the clock hole's VSS rails float (run 047), and from commit 67dece4 the
+met5 straps stand in VSS/VDD pairs with one pair in the north edge channel.
+Sign-off's ``ir`` check on run 048's layouts gives the figure that counts.
 
 Where the remaining overflow lies, by the floorplan's regions (horizontal +
 vertical), rebuilt baseline against run 045's grid: over the CLUTs 3,232 to
