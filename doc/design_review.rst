@@ -216,7 +216,12 @@ DR-1..5  ``restart``, ``cutoff``, ``reset_pix`` and ``ramp`` pass, with no
 DR-6     All 110 north pins lie inside the AXI window in both revisions
          (floorplan check in CI). On the second floorplan global route
          leaves 155 overflow in the AXI channel of revision B and 4 at its
-         mouth (run 030's estimate).
+         mouth (run 030's estimate). The floorplan check also fails a met4
+         signal pin within 0.3 um of a met4 strap: run 042's databases had
+         four AXI pins beside a VDD strap, which the pin script did not
+         measure, and run 046's fourteen, ``clk_core`` among them, beside
+         the straps that the grid adds for the clock hole; from commit
+         ac025df there are none (run 048, both revisions).
 DR-7     Open. Global route of the base with the tree (run 027) ends with
          100,565 overflow in all. Of the 20,000 markers that its report
          holds, those above the CLUTs carry 957 overflow, those below them
@@ -245,7 +250,12 @@ DR-7     Open. Global route of the base with the tree (run 027) ends with
          global route ended with 24,275 and 46,137, so it was not kept.
          Run 042 stops the router at its tenth extra iteration, whose final
          overflow was the lowest measured: 8,887 (base) and 8,653
-         (revision B), about 120 nets still over the macros.
+         (revision B), with 181 and 184 signal nets whose guides cross a
+         macro. The north row's read edges on the routing grid (runs 043
+         and 044) and a power grid with fewer, wider straps (runs 044 to
+         048) took global route to 5,541 and 5,656 (run 048), with 131
+         (base) nets whose guides cross a macro; twenty extra iterations in
+         place of ten gave 29,207 on run 047's revision B.
 DR-8     Open. After the clock tree and repair the band west of the CLUTs
          holds 71.1% in the base and 81.7% in revision B (run 027), against
          about 68% that routes on sky130hd. On the second floorplan the

@@ -37,3 +37,14 @@ both of the hole's straps. A grid rebuilt on revision B's floorplan with that
 script passes ``check_power_grid`` on both nets; with the grid of runs 045 to
 047 the same probe reproduces CI's VSS failure, and with a pair at the old
 offset VDD floats instead. Run 047 was stopped; run 048 builds commit 67dece4.
+
+Extra iterations on the new grid
+--------------------------------
+
+The global router keeps the solution of its last extra iteration, and the
+flow stops at the tenth (run 042). On run 047's database of revision B after
+the tree, the flow's hook, pin access and global route with twenty extra
+iterations at three threads ended with 29,207 overflow, against 5,872 after
+ten in the run itself, so the count of ten stands on the new grid too::
+
+   Total           754473        475725           63.05%            27 / 31 / 29207
