@@ -254,7 +254,7 @@ DR-7     Open. Global route of the base with the tree (run 027) ends with
          macro. The north row's read edges on the routing grid (runs 043
          and 044) and a power grid with fewer, wider straps (runs 044 to
          048) took global route to 5,541 and 5,656 (run 048), with 131
-         (base) nets whose guides cross a macro; twenty extra iterations in
+         and 141 nets whose guides cross a macro; twenty extra iterations in
          place of ten gave 29,207 on run 047's revision B.
 DR-8     Open. After the clock tree and repair the band west of the CLUTs
          holds 71.1% in the base and 81.7% in revision B (run 027), against
