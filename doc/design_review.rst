@@ -293,7 +293,9 @@ DR-11    Open. The stock tree with root buffers at the clock pins gives
          1.01 ns (revision B) placed, 5.93 and 2.23 ns and 5.33 and 1.75 ns
          with extraction. Run 042 (same tree, global route stopped at its
          tenth iteration): 5.38 and 1.45 ns and 5.47 and 1.47 ns with
-         extraction.
+         extraction. Run 048 (same tree on the thinner power grid): 3.84 and
+         0.82 ns (base) and 3.88 and 0.89 ns (revision B) placed, 5.53 and
+         1.53 ns and 5.54 and 1.59 ns with extraction.
 DR-12    The floorplan check prints both definitions: 41.86% (base) and
          46.97% (revision B) by the specification's, counted on the
          scan-replaced netlist, and sign-off's utilisation_pct (82.7% on run
@@ -306,7 +308,8 @@ DR-13    Open. After the tree and repair the band holds 67.1% (base) and
          placed B ends with overflow (23,351, run 031; 18,662, run 033), so
          B's cap is not accepted. Run 033's tree, with 649 gate clones and
          their buffers, brings the band to 72.1% and 75.7%; 71.1% and 75.1%
-         in run 035, 71.2% and 74.9% in run 037 and run 042.
+         in run 035, 71.2% and 74.9% in run 037 and run 042, 70.7% and 75.3%
+         in run 048.
 DR-14    Open. The CLUTs stand unrotated on the band's south edge with a
          45.56 um channel under them and a strip above them (87.16 um once
          the edge channels carry driver rows). Global route leaves overflow
@@ -345,6 +348,8 @@ DR-17    Both SDCs hold clock paths to 0.24 ns, every SRAM clock pin has a
          and 1,752 pins over 150 ps; 2,518 and 2,444 clock-tree pins over
          0.24 ns at the slow corner. Run 042: 1.61 ns and 2.23 ns at
          typical, 1,888 and 1,611 pins over 150 ps; 2,423 and 2,248
-         clock-tree pins over 0.24 ns at the slow corner.
+         clock-tree pins over 0.24 ns at the slow corner. Run 048: 1.84 ns
+         and 2.33 ns at typical, 2,405 and 1,805 pins over 150 ps; 2,793 and
+         2,495 clock-tree pins over 0.24 ns at the slow corner.
 R2-1..4  ``cutoff``, ``ramp``, ``workload`` and ``reset_pix`` pass.
 ======== =====================================================================

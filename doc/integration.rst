@@ -10,22 +10,22 @@ peripheral bus by APB3, and to the video encoder by 24-bit YCbCr with syncs.
 The block is not signed off. Both revisions have been through the whole
 sign-off on the second floorplan in run 037, with the flow at commit
 90998ff, each with SIGNOFF OPEN, and again at commit 4c95ebf with the same
-figures. The views described below were written from those layouts at
-commit 4c95ebf for release 1.0, and written again, with the same content,
-by ``make signoff`` from a clean checkout of commit d05a093 (run 039); the
-layouts are unfinished routes. Global routing ended with 13,374
-overflow in the base and 15,490 in revision B, the route went on with that
-overflow left in it (``ROUTE_WITH_OVERFLOW=1``), and detailed routing left
-19,140 and 19,295 router violations. Run 042 (commit 1d56095) stops global
-routing at its tenth extra iteration and ends it with 8,887 and 8,653
-overflow, and ``make signoff`` wrote the views again from its layouts, with
-18,779 and 18,988 router violations left; the tables below give its clock
-and idle-power figures beside run 037's. The other figures in these notes
-(IR drop, the Liberty models and the scan chains) are run 037's layouts',
-and all of them will change once the route is finished. The outline
-and the pins are the second floorplan's for both revisions (specification,
-Floorplan, and Clock gating and the clock tree). The runs records give the
-current flow's figures, and the release note lists what is still open.
+figures. The views of release 1.0 were written from those layouts at commit
+4c95ebf, and written again, with the same content, by ``make signoff`` from a
+clean checkout of commit d05a093 (run 039). Run 048 (commit 67dece4) placed
+the north row by its read edges on the routing grid and thinned the power
+grid to fewer, wider straps; global routing ended with 5,541 overflow in the
+base and 5,656 in revision B (run 037: 13,374 and 15,490), the route went on
+with that overflow left in it (``ROUTE_WITH_OVERFLOW=1``), detailed routing
+left 14,905 and 15,822 router violations, and ``make signoff`` wrote the
+views in ``build/handoff`` from those layouts, again with SIGNOFF OPEN. The
+tables below give run 048's clock, idle-power and IR-drop figures beside the
+earlier runs', and the pin table is run 048's. The Liberty figures and the
+scan chains described below are run 037's layouts', and all of them will
+change once the route is finished. The outline and the pins are the second
+floorplan's for both revisions (specification, Floorplan, and Clock gating
+and the clock tree). The runs records give the current flow's figures, and
+the release note lists what is still open.
 
 AXI read port
 -------------
@@ -113,7 +113,7 @@ registers and SRAM clock pins. The specification's limits are 3.5 ns of
 insertion and 0.6 ns of skew at ss_100C_1v60. With sign-off's extracted
 parasitics and the late derate, the project's clock check (``make
 flow-clock``) measured the following over every core-clock sink, the SRAM
-clock pins included, on both revisions of runs 037 and 042.
+clock pins included, on both revisions of runs 037, 042 and 048.
 
 =========== ===== ================ ============= ============= ==========
 Revision    Run   Corner           Earliest sink Insertion     Skew
@@ -130,11 +130,17 @@ base        042   ff_n40C_1v95     1.34 ns       1.93 ns       0.59 ns
 B           042   ss_100C_1v60     4.00 ns       5.47 ns       1.47 ns
 B           042   tt_025C_1v80     2.15 ns       3.09 ns       0.94 ns
 B           042   ff_n40C_1v95     1.35 ns       1.97 ns       0.61 ns
+base        048   ss_100C_1v60     4.00 ns       5.53 ns       1.53 ns
+base        048   tt_025C_1v80     2.17 ns       3.13 ns       0.96 ns
+base        048   ff_n40C_1v95     1.37 ns       1.99 ns       0.62 ns
+B           048   ss_100C_1v60     3.95 ns       5.54 ns       1.59 ns
+B           048   tt_025C_1v80     2.17 ns       3.14 ns       0.98 ns
+B           048   ff_n40C_1v95     1.38 ns       2.02 ns       0.64 ns
 =========== ===== ================ ============= ============= ==========
 
 Both revisions miss the limits, so do not balance the fabric to the
-specification's figures. With placement parasitics the same trees reach
-3.95 and 0.95 ns (base) and 3.88 and 1.01 ns (revision B); the rest comes
+specification's figures. With placement parasitics run 048's trees reach
+3.84 and 0.82 ns (base) and 3.88 and 0.89 ns (revision B); the rest comes
 from nets that the unfinished routes detour. Sign-off's clock check puts the
 mean clock arrival at the registers behind the core clock's ports at the
 following times.
@@ -146,6 +152,8 @@ base (037)  125       4.16 ns      2.29 ns      1.48 ns      1, farthest 0.53 ns
 B (037)     126       4.10 ns      2.24 ns      1.45 ns      2, farthest 0.69 ns
 base (042)  125       4.27 ns      2.34 ns      1.51 ns      none
 B (042)     126       4.39 ns      2.40 ns      1.54 ns      2, farthest 0.56 ns
+base (048)  126       4.36 ns      2.40 ns      1.54 ns      none, farthest 0.36 ns
+B (048)     125       4.24 ns      2.34 ns      1.51 ns      none, farthest 0.48 ns
 =========== ========= ============ ============ ============ =====================
 
 The last column counts the registers more than 0.5 ns from that mean at
@@ -243,7 +251,9 @@ SoC's grid up to the ring within the rest of the SoC's budget, because the two
 add. On the second floorplan's unfinished routes of run 037, sign-off
 measured 1.33% (24.0 mV) on ``VDD`` and 1.23% (22.2 mV) on ``VSS`` in the
 base, and 1.58% (28.5 mV) on ``VDD`` and 1.55% (27.8 mV) on ``VSS`` in
-revision B. The
+revision B. On run 048's thinner grid it measured 1.61% (29.0 mV) on ``VDD``
+and 1.69% (30.4 mV) on ``VSS`` in the base, and 1.87% (33.6 mV) and 2.00%
+(35.9 mV) in revision B, worst at the CLUTs' supply pins. The
 SRAMs' power is taken as the 6 mW each, not from a model of the macro, so
 these figures are estimates.
 
@@ -333,50 +343,53 @@ since every SRAM lies west of revision B's east edge.
 Each signal pin is a 1 um deep shape on its edge. The table gives each port's
 edge, layers and span along the edge (x on the north edge, y on the east and
 west edges) in the base revision, as ``make pin-table`` printed it from the
-pin order of run 030's base database. Revision B has every north and west
+pin order of run 048's base database. Revision B has every north and west
 pin at the same place, and its east pins at the same y on its own east edge
-at x = 2,185.00 um. The north pins end at x = 774.18 um, far from the
-eastmost 5% of revision B's north edge, which starts at x = 2,075.75 um.
+at x = 2,185.00 um. The north pins end at x = 781.77 um, far from the
+eastmost 5% of revision B's north edge, which starts at x = 2,075.75 um. From
+run 048 the north pins keep met4 slots away from the power grid's met4
+straps and from the clock hole under ``clk_core``, so most of them, and
+``clk_core``, are on met2.
 
 .. The table below is generated: make pin-table REVISION=base (scripts/pin_table.tcl).
 
 ==================== ====== ========== ===== ====================
 Port                 Edge   Layers      Pins Span (um)
 ==================== ====== ========== ===== ====================
-``axi_arid``         north  met2,met4      2 739.91 to 740.14
-``axi_araddr``       north  met2,met4     29 740.37 to 749.11
-``axi_arlen``        north  met2,met4      4 749.34 to 750.26
-``axi_arvalid``      north  met2           1 750.49
-``axi_rready``       north  met2           1 750.95
-``clk_core``         north  met4           1 751.18
-``rst_core_n``       north  met2           1 751.41
-``axi_arready``      north  met2           1 751.87
-``axi_rid``          north  met2,met4      2 752.10 to 752.33
-``axi_rdata``        north  met2,met4     64 752.79 to 773.03
-``axi_rresp``        north  met2,met4      2 773.26 to 773.49
-``axi_rlast``        north  met2           1 773.95
-``axi_rvalid``       north  met4           1 774.18
-``rst_pix_n``        east   met3           1 763.98
-``clk_pix``          east   met3           1 761.26
-``pix_data``         east   met3          24 695.98 to 758.54
-``pix_vsync``        east   met3           1 693.26
-``pix_hsync``        east   met3           1 690.54
-``pix_de``           east   met3           1 687.82
-``scan_out``         west   met3           8 841.50 to 860.54
-``scan_in``          west   met3           8 819.74 to 838.78
-``scan_en``          west   met3           1 817.02
-``scan_mode``        west   met3           1 814.30
-``irq``              west   met3           1 811.58
-``apb_pslverr``      west   met3           1 808.86
-``apb_pready``       west   met3           1 806.14
-``apb_prdata``       west   met3          32 719.10 to 803.42
-``apb_pwdata``       west   met3          32 632.06 to 716.38
-``apb_paddr``        west   met3          10 604.86 to 629.34
-``apb_pwrite``       west   met3           1 602.14
-``apb_penable``      west   met3           1 599.42
-``apb_psel``         west   met3           1 596.70
-``rst_apb_n``        west   met3           1 593.98
-``clk_apb``          west   met3           1 591.26
+``axi_arid``         north  met2           2 737.15 to 737.61
+``axi_araddr``       north  met2          29 738.07 to 750.95
+``axi_arlen``        north  met2           4 751.41 to 752.79
+``axi_arvalid``      north  met2           1 753.25
+``axi_rready``       north  met2           1 753.71
+``clk_core``         north  met2           1 754.17
+``rst_core_n``       north  met2           1 754.63
+``axi_arready``      north  met2           1 755.09
+``axi_rid``          north  met2           2 755.55 to 756.01
+``axi_rdata``        north  met2,met4     64 756.47 to 780.62
+``axi_rresp``        north  met2           2 780.85 to 781.31
+``axi_rlast``        north  met4           1 781.54
+``axi_rvalid``       north  met2           1 781.77
+``rst_pix_n``        east   met3           1 764.66
+``clk_pix``          east   met3           1 761.94
+``pix_data``         east   met3          24 696.66 to 759.22
+``pix_vsync``        east   met3           1 693.94
+``pix_hsync``        east   met3           1 691.22
+``pix_de``           east   met3           1 688.50
+``scan_out``         west   met3           8 842.18 to 861.22
+``scan_in``          west   met3           8 820.42 to 839.46
+``scan_en``          west   met3           1 817.70
+``scan_mode``        west   met3           1 814.98
+``irq``              west   met3           1 812.26
+``apb_pslverr``      west   met3           1 809.54
+``apb_pready``       west   met3           1 806.82
+``apb_prdata``       west   met3          32 719.78 to 804.10
+``apb_pwdata``       west   met3          32 632.74 to 717.06
+``apb_paddr``        west   met3          10 605.54 to 630.02
+``apb_pwrite``       west   met3           1 602.82
+``apb_penable``      west   met3           1 600.10
+``apb_psel``         west   met3           1 597.38
+``rst_apb_n``        west   met3           1 594.66
+``clk_apb``          west   met3           1 591.94
 ==================== ====== ========== ===== ====================
 
 ``make handoff`` writes the full pin order of each revision to

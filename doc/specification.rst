@@ -675,10 +675,14 @@ best, and on this band more iterations leave more overflow: on revision B
 after the tree the final overflow was 8,653 after ten, 9,481 after fifteen,
 34,878 after twenty and 15,490 after thirty (run 042). The flow therefore
 stops at the tenth, which brought the overflow to 8,887 (base) and 8,653
-(revision B) and the global wire length down by 9% and 11%. About 120 nets
-of the band still run over the macros, 58 of them over CLUT 0 in revision B
-(plane 1's alpha and CLUT write data among them), where the tiles have no
-capacity below met5.
+(revision B) and the global wire length down by 9% and 11%; on the thinner
+power grid twenty gave 29,207 against 5,872 after ten (run 047). The north
+row's read edges on the routing grid and the thinner grid (Power grid) took
+the overflow to 5,541 and 5,656 (run 048), but 131 (base) and 141
+(revision B) signal nets still have global-route guides inside a macro
+(181 and 184 in run 042; plane 1's alpha and CLUT write data over CLUT 0
+among them), where the tiles have no capacity below met5, and the tiles over
+the CLUTs and the north row hold about two thirds of the overflow.
 
 In revision B a macro row has 2,155.56 - 3 x 683.10 = 106.26 um of free
 width (run 030), which holds the riser, the AXI channel, the row gap and the
