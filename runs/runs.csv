@@ -61,3 +61,5 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 046,2026-12-27,b,detailed routing (stopped),,,,5066,,,"same run"
 047,2026-12-27,base,detailed routing (stopped),,,,5722,,,"north pins clear of the clock hole (ac025df); CI's grid check found the clock hole's VSS rails floating (met5 straps of the two nets 27.2 um apart), so stopped"
 047,2026-12-27,b,detailed routing (stopped),,,,5872,,,"same run"
+048,2026-12-27,base,GDS whole sign-off hand-off and own checks,-4.821,-320.7,-0.269,5541,7388,559629,"north read edges on the routing grid, met4 straps 3.2 um at 108.56 um and met5 pairs 3.2 um at 54.4 um, north pins clear of the straps (67dece4); SIGNOFF OPEN with 22 passed; router violations 14905, IR 1.69%"
+048,2026-12-27,b,GDS whole sign-off hand-off and own checks,-3.339,-189.0,-0.893,5656,7560,558865,"same run (four threads); SIGNOFF OPEN with 22 passed; router violations 15822, IR 2.00%"
