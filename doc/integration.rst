@@ -271,6 +271,8 @@ base        037   14.48 mW     34.57 mW      41.9%
 B           037   13.74 mW     33.18 mW      41.4%
 base        042   14.24 mW     34.26 mW      41.6%
 B           042   13.81 mW     32.88 mW      42.0%
+base        048   13.15 mW     32.80 mW      40.1%
+B           048   14.33 mW     33.42 mW      42.9%
 =========== ===== ============ ============= ==========
 
 Both miss the limit, and by more than run 031's 31.6% and 32.3%. The plane
