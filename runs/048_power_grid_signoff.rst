@@ -2,8 +2,8 @@ Run 048: the thinner power grid, both revisions through sign-off
 =================================================================
 
 ``make signoff ROUTE_WITH_OVERFLOW=1`` at commit 67dece4, in the project's
-build folder, base at eight threads and revision B at four, from 09:12 to
-about 12:00 (synthesis kept from run 042, every later stage redone). Against
+build folder, base at eight threads and revision B at four, in 3 h 0 min
+with the own checks (synthesis kept from run 042, every later stage redone). Against
 run 042 (commit 1d56095) the flow has:
 
 - the north row placed by its read edges on the global-routing grid (runs
@@ -95,6 +95,14 @@ reset synchronizer's output (``u_pix_link_reset/stage2``) to the output
 FIFO's write-pointer synchronizer (base) and to ``u_timing_gen/locked``
 (revision B) on unfinished routes; ``clk_pix``'s port registers in revision B
 are up to 1.31 ns from their mean (12 of 27; run 042: 1.22 ns, 27 of 27).
+
+Own checks: the floorplan check, the pin check, the scan flush through all
+eight chains of both revisions and the reset X-check pass; the band density
+(70.7% and 75.3% after the tree, 73.0% and 77.5% on the final layouts), the
+clock check (5.53 and 1.53 ns, 5.54 and 1.59 ns with extraction; 3.84 and
+0.82 ns, 3.88 and 0.89 ns placed), the clock-tree slew (2,793 and 2,495 pins
+over 0.24 ns at ss_100C_1v60) and idle power (40.1% and 42.9%) fail, as in
+run 042, so ``make signoff`` ends with ``own-checks: FAIL``.
 
 Sign-off: SIGNOFF OPEN on both revisions with 22 checks passed; open are
 routing, antenna, drc, lvs, slack, clocks and electrical, as in run 042::
