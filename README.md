@@ -73,8 +73,8 @@ sign-off, each for a cause found while it ran: a larger gain from a trial
 (runs 044 and 045), pins beside the clock hole's own straps (the floorplan
 check, run 046), and the clock hole's VSS rails floating (CI's grid check,
 run 047). CI (`bash .ci/run` in a fresh clone with an empty HOME) passed at
-67dece4, the flow of run 048; the commits after it change records and
-documents only.
+67dece4, the flow of run 048, and again at 1269561; the commits after it
+change records and documents only.
 
 Run 042 (commit 1d56095) stopped the global router at its tenth extra
 iteration, which left the least overflow; on run 047's database twenty gave
