@@ -63,15 +63,11 @@ proc sink_centre {iterm} {
     return [inst_centre $inst]
 }
 
-# buffers at the channel feet for the nets between the band and the edge channels
-source [file join [file dirname [info script]] channel_steer.tcl]
-
-# find the AXI boundary registers: registers on an axi_ port's net or behind its port buffers, the repair's buffers
-# and the channel feet's buffers
+# find the AXI boundary registers: registers on an axi_ port's net or behind its port buffers
 proc boundary_cells {bterm} {
     set cells {}
     set front [list [$bterm getNet]]
-    for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+    for {set depth 0} {$depth < 3 && [llength $front]} {incr depth} {
         set next {}
         foreach net $front {
             foreach iterm [$net getITerms] {
