@@ -59,7 +59,12 @@ if {$plan_width_b eq "NULL"} {
 set revision_b_core_x1 [expr {$core_x0 + [$plan_width_b getValue]}]
 
 # east column in revision B, east of the CLUTs: mixer, output FIFO and timing generator
-set east_column 210.0
+# Its width had been 210 um since the first floorplan, never derived. Global route after the tree on the same
+# netlist and flow (run 049): 210 um gave 5,656 overflow in revision B and 5,541 in the base (run 048), 150 um
+# 1,110 and 3,298, 110 um 1,212 and 1,507. With the CLUTs further east the band west of them holds plane 0's pixel
+# buffer, which the placer had spread into the strip above the CLUTs, and the mixer takes its place there. The base,
+# whose east column is 86 um wider, gains most from the narrower width, so both revisions use 110 um.
+set east_column 110.0
 
 # snap an SRAM top edge to 0.8 um above a multiple of 6.9 um, where its pins route well
 proc sram_top_below {y} {
