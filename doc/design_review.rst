@@ -255,7 +255,14 @@ DR-7     Open. Global route of the base with the tree (run 027) ends with
          and 044) and a power grid with fewer, wider straps (runs 044 to
          048) took global route to 5,541 and 5,656 (run 048), with 131
          and 141 nets whose guides cross a macro; twenty extra iterations in
-         place of ten gave 29,207 on run 047's revision B.
+         place of ten gave 29,207 on run 047's revision B. The east column
+         at 110 um in place of 210 um took global route to 1,507 (base) and
+         1,212 (revision B), with 72 and 54 nets whose guides cross a macro
+         (runs 049 and 050); buffers at the channel feet for the nets
+         between the band and the edge channels raised it (run 049, not
+         kept); the north row placed by its top edge again took the north
+         edge channel's vertical overflow from 206 to 26 (base) and from
+         211 to 31 (revision B) (run 049, for the next full build).
 DR-8     Open. After the clock tree and repair the band west of the CLUTs
          holds 71.1% in the base and 81.7% in revision B (run 027), against
          about 68% that routes on sky130hd. On the second floorplan the
@@ -309,7 +316,7 @@ DR-13    Open. After the tree and repair the band holds 67.1% (base) and
          B's cap is not accepted. Run 033's tree, with 649 gate clones and
          their buffers, brings the band to 72.1% and 75.7%; 71.1% and 75.1%
          in run 035, 71.2% and 74.9% in run 037 and run 042, 70.7% and 75.3%
-         in run 048.
+         in run 048, 70.1% and 74.4% in run 050.
 DR-14    Open. The CLUTs stand unrotated on the band's south edge with a
          45.56 um channel under them and a strip above them (87.16 um once
          the edge channels carry driver rows). Global route leaves overflow
@@ -320,7 +327,10 @@ DR-14    Open. The CLUTs stand unrotated on the band's south edge with a
          576 in revision B, against about 680 tracks (run 035; 510 and 504
          in run 037), so the strip is the cut that binds; with the finding's strip of 115 um the two
          would give about 780 tracks, 71% and 74% used before the cells' own
-         wiring, over the budgets' 70%.
+         wiring, over the budgets' 70%. With the east column at 110 um the
+         CLUTs stand 100 um further east, plane 0's pixel buffer stays west
+         of them in revision B, and 497 (base) and 420 (revision B) nets
+         cross the edge after the tree (run 050).
 DR-15    The columns are derived together: riser 30.36 um, AXI channel
          57.96 um, row gap 9.20 um and at least 6.44 um at the row's east
          end, against B's free width of 104.88 um to 106.26 um; the floorplan

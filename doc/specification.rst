@@ -592,7 +592,16 @@ unmirrored macro's top edge 0.8 um above a multiple of 6.9 um, a mirrored
 one's bottom edge 6.1 um above one. Moving the north row up by 0.94 um to
 that grid took global-route overflow after the tree from 8,887 to 8,117
 (base) and from 8,653 to 7,976 (revision B) (runs 043 and 044), and the
-floorplan check tests every read edge. The write port, whose
+floorplan check tests every read edge. That gain lay within the spread of
+the global router's final overflow from one placement to the next, and it
+put the north macros' top edges, their write edges, 1.74 um above a multiple
+of 6.9 um, where the vertical edges of that global-routing row have a
+capacity of 0 or 1: with the east column at 110 um the row held about 200
+vertical overflow in each revision, and a trial with the north row placed by
+its top edge at 0.8 um again took the north edge channel's vertical
+overflow from 211 to 31 (revision B) and from 206 to 26 (base) (run 049).
+That change is for the next full build; run 050 places the north row by its
+read edges. The write port, whose
 data, mask and address are shared by a plane's three macros, then faces the
 edge channel, and the write bus reaches it through a riser at the row's west
 end. Both rows use the same columns, west to east: the riser, the first macro,
@@ -608,8 +617,17 @@ unrotated, with their read ports toward the strip of band above them, where
 the mixer's CLUT capture registers sit. They cover the read edges of about 1.4
 south macros, so a channel between the CLUTs and the south row carries those
 read pins, their capture registers on three rows (the capture rows) and the
-CLUTs' own write pins. The mixer, output FIFO and timing generator sit in the
-band's east column, 210 um wide in revision B.
+CLUTs' own write pins. The mixer, output FIFO and timing generator sit east
+of the CLUTs: in the band's east column, 110 um wide in revision B and
+194.64 um in the base, and in the strip above the CLUTs. The column was 210
+um wide from the first floorplan to run 048, a width that had never been
+derived; the placer then filled the west part of the band and spread plane
+0's pixel buffer, a unit that talks only to units in the west, into the
+strip. With 110 um the pixel buffer of revision B lies wholly west of the
+CLUTs, the mixer fills the strip, and the global route after the tree ended
+with 1,212 overflow in revision B and 1,507 in the base, against 5,656 and
+5,541 at 210 um (runs 049 and 050; 150 um gave 1,110 and 3,298, and 130 um
+gave 753 in revision B, each one placement).
 
 Wire budgets
 ^^^^^^^^^^^^
@@ -683,6 +701,18 @@ the overflow to 5,541 and 5,656 (run 048), but 131 (base) and 141
 (181 and 184 in run 042; plane 1's alpha and CLUT write data over CLUT 0
 among them), where the tiles have no capacity below met5, and the tiles over
 the CLUTs and the north row hold about two thirds of the overflow.
+
+Most of those nets were band nets between the west part and the strip that
+had found the strip full: a net-by-net reading of run 048's route of
+revision B found them cutting across CLUT 0 or running up into the north
+row and back, and only 28 of the 174 nets between the band and the north
+edge channel crossing the north row. Buffers at the channel feet for the
+latter (run 049, not kept) raised the overflow. The east column of 110 um
+(above) moved the CLUT column 100 um east: the nets across its west edge
+after the tree went from 504 to 420 (revision B) and from 510 to 497 (base),
+the global wire length fell by 7.5% and 4.7%, and the overflow over the
+macros by 86% and 81%, to 54 (revision B) and 72 (base) signal nets with
+guides inside a macro (runs 049 and 050).
 
 In revision B a macro row has 2,155.56 - 3 x 683.10 = 106.26 um of free
 width (run 030), which holds the riser, the AXI channel, the row gap and the
