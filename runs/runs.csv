@@ -63,3 +63,7 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 047,2026-12-27,b,detailed routing (stopped),,,,5872,,,"same run"
 048,2026-12-27,base,GDS whole sign-off hand-off and own checks,-4.821,-320.7,-0.269,5541,7388,559629,"north read edges on the routing grid, met4 straps 3.2 um at 108.56 um and met5 pairs 3.2 um at 54.4 um, north pins clear of the straps (67dece4); SIGNOFF OPEN with 22 passed; router violations 14905, IR 1.69%"
 048,2026-12-27,b,GDS whole sign-off hand-off and own checks,-3.339,-189.0,-0.893,5656,7560,558865,"same run (four threads); SIGNOFF OPEN with 22 passed; router violations 15822, IR 2.00%"
+049,2026-12-27,b,global route (trials),,,,1212,,,"east column 110 um (441ef40): 1212; 150 um 1110; 130 um 753 (run 048 at 210 um: 5656); buffers at the channel feet on run 048's placement 6593 (b63fa1a, not kept); north row by its top edge with 110 um 961 (north channel vertical 211 to 31)"
+049,2026-12-27,base,global route (trials),,,,1507,,,"east column 110 um: 1507; 150 um 3298 (run 048: 5541); channel-feet buffers 5754 (not kept); north row by its top edge 1555 (north channel vertical 206 to 26)"
+050,2026-12-27,base,GDS whole sign-off hand-off and own checks,-5.905,-305.4,-0.146,1507,5443,551824,"east column 110 um (441ef40); SIGNOFF OPEN with 22 passed; router violations 13990, antenna nets 155, IR 1.73%"
+050,2026-12-27,b,GDS whole sign-off hand-off and own checks,-4.357,-131.3,-1.331,1212,5442,550853,"same run (four threads); SIGNOFF OPEN with 22 passed; router violations 14035, antenna nets 150, IR 1.97%"
