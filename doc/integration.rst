@@ -14,13 +14,15 @@ figures. The views of release 1.0 were written from those layouts at commit
 4c95ebf, and written again, with the same content, by ``make signoff`` from a
 clean checkout of commit d05a093 (run 039). Run 048 (commit 67dece4) placed
 the north row by its read edges on the routing grid and thinned the power
-grid to fewer, wider straps; global routing ended with 5,541 overflow in the
-base and 5,656 in revision B (run 037: 13,374 and 15,490), the route went on
+grid to fewer, wider straps; run 050 (commit 441ef40) narrowed the band's
+east column from 210 um to 110 um, which moved the CLUTs 100 um east.
+Global routing ended with 1,507 overflow in the base and 1,212 in revision B
+(run 048: 5,541 and 5,656; run 037: 13,374 and 15,490), the route went on
 with that overflow left in it (``ROUTE_WITH_OVERFLOW=1``), detailed routing
-left 14,905 and 15,822 router violations, and ``make signoff`` wrote the
+left 13,990 and 14,035 router violations, and ``make signoff`` wrote the
 views in ``build/handoff`` from those layouts, again with SIGNOFF OPEN. The
-tables below give run 048's clock, idle-power and IR-drop figures beside the
-earlier runs', and the pin table is run 048's. The Liberty figures and the
+tables below give run 050's clock, idle-power and IR-drop figures beside the
+earlier runs', and the pin table is run 050's. The Liberty figures and the
 scan chains described below are run 037's layouts', and all of them will
 change once the route is finished. The outline and the pins are the second
 floorplan's for both revisions (specification, Floorplan, and Clock gating
@@ -113,7 +115,7 @@ registers and SRAM clock pins. The specification's limits are 3.5 ns of
 insertion and 0.6 ns of skew at ss_100C_1v60. With sign-off's extracted
 parasitics and the late derate, the project's clock check (``make
 flow-clock``) measured the following over every core-clock sink, the SRAM
-clock pins included, on both revisions of runs 037, 042 and 048.
+clock pins included, on both revisions of runs 037, 042, 048 and 050.
 
 =========== ===== ================ ============= ============= ==========
 Revision    Run   Corner           Earliest sink Insertion     Skew
@@ -136,10 +138,16 @@ base        048   ff_n40C_1v95     1.37 ns       1.99 ns       0.62 ns
 B           048   ss_100C_1v60     3.95 ns       5.54 ns       1.59 ns
 B           048   tt_025C_1v80     2.17 ns       3.14 ns       0.98 ns
 B           048   ff_n40C_1v95     1.38 ns       2.02 ns       0.64 ns
+base        050   ss_100C_1v60     3.76 ns       5.30 ns       1.54 ns
+base        050   tt_025C_1v80     2.04 ns       3.01 ns       0.97 ns
+base        050   ff_n40C_1v95     1.30 ns       1.93 ns       0.63 ns
+B           050   ss_100C_1v60     3.24 ns       4.45 ns       1.21 ns
+B           050   tt_025C_1v80     1.82 ns       2.49 ns       0.67 ns
+B           050   ff_n40C_1v95     1.19 ns       1.61 ns       0.42 ns
 =========== ===== ================ ============= ============= ==========
 
 Both revisions miss the limits, so do not balance the fabric to the
-specification's figures. With placement parasitics run 048's trees reach
+specification's figures. With placement parasitics run 050's trees reach
 3.84 and 0.82 ns (base) and 3.88 and 0.89 ns (revision B); the rest comes
 from nets that the unfinished routes detour. Sign-off's clock check puts the
 mean clock arrival at the registers behind the core clock's ports at the
@@ -154,6 +162,8 @@ base (042)  125       4.27 ns      2.34 ns      1.51 ns      none
 B (042)     126       4.39 ns      2.40 ns      1.54 ns      2, farthest 0.56 ns
 base (048)  126       4.36 ns      2.40 ns      1.54 ns      none, farthest 0.36 ns
 B (048)     125       4.24 ns      2.34 ns      1.51 ns      none, farthest 0.48 ns
+base (050)  126       4.09 ns      2.26 ns      1.46 ns      none, farthest 0.42 ns
+B (050)     126       3.80 ns      2.10 ns      1.37 ns      1, farthest 0.51 ns
 =========== ========= ============ ============ ============ =====================
 
 The last column counts the registers more than 0.5 ns from that mean at
@@ -253,7 +263,10 @@ measured 1.33% (24.0 mV) on ``VDD`` and 1.23% (22.2 mV) on ``VSS`` in the
 base, and 1.58% (28.5 mV) on ``VDD`` and 1.55% (27.8 mV) on ``VSS`` in
 revision B. On run 048's thinner grid it measured 1.61% (29.0 mV) on ``VDD``
 and 1.69% (30.4 mV) on ``VSS`` in the base, and 1.87% (33.6 mV) and 2.00%
-(35.9 mV) in revision B, worst at the CLUTs' supply pins. The
+(35.9 mV) in revision B, worst at the CLUTs' supply pins; with the CLUTs
+100 um further east (run 050), 1.61% (29.1 mV) on ``VDD`` and 1.73%
+(31.1 mV) on ``VSS`` in the base, and 1.84% (33.2 mV) and 1.97% (35.5 mV)
+in revision B. The
 SRAMs' power is taken as the 6 mW each, not from a model of the macro, so
 these figures are estimates.
 
@@ -273,6 +286,8 @@ base        042   14.24 mW     34.26 mW      41.6%
 B           042   13.81 mW     32.88 mW      42.0%
 base        048   13.15 mW     32.80 mW      40.1%
 B           048   14.33 mW     33.42 mW      42.9%
+base        050   13.45 mW     32.54 mW      41.3%
+B           050   13.25 mW     31.92 mW      41.5%
 =========== ===== ============ ============= ==========
 
 Both miss the limit, and by more than run 031's 31.6% and 32.3%. The plane
@@ -345,7 +360,7 @@ since every SRAM lies west of revision B's east edge.
 Each signal pin is a 1 um deep shape on its edge. The table gives each port's
 edge, layers and span along the edge (x on the north edge, y on the east and
 west edges) in the base revision, as ``make pin-table`` printed it from the
-pin order of run 048's base database. Revision B has every north and west
+pin order of run 050's base database. Revision B has every north and west
 pin at the same place, and its east pins at the same y on its own east edge
 at x = 2,185.00 um. The north pins end at x = 781.77 um, far from the
 eastmost 5% of revision B's north edge, which starts at x = 2,075.75 um. From
