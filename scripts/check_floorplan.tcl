@@ -180,17 +180,12 @@ dict for {name inst} $macros {
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
     check [expr {$x0 >= $core_x0 && $y0 >= $core_y0 && $x1 <= $core_x1 && $y1 <= $core_y1 && $x1 <= $revision_b_x1}] \
         "$name inside the core and west of the revision-B edge ([format %.2f $x1] um)"
-    # the read edge (the top edge unmirrored, the bottom edge under MX) stands 0.8 um into its 6.9 um
-    # global-routing row as seen from the macro
-    if {$orient eq "MX"} {
-        set above [expr {fmod($y0, 6.9)}]
-        check [expr {abs($above - 6.1) <= 0.5}] \
-            [format "%s read (bottom) edge %.2f um, %.2f um above a multiple of 6.9 um, wanted 6.1" $name $y0 $above]
-    } else {
-        set above [expr {fmod($y1, 6.9)}]
-        check [expr {abs($above - 0.8) <= 0.5}] \
-            [format "%s read (top) edge %.2f um, %.2f um above a multiple of 6.9 um, wanted 0.8" $name $y1 $above]
-    }
+    # the top edge (the read edge unmirrored, the write edge under MX) stands 0.8 um above a multiple of 6.9 um,
+    # the global-routing grid (runs 043 and 049)
+    set above [expr {fmod($y1, 6.9)}]
+    set edge [expr {$orient eq "MX" ? "write" : "read"}]
+    check [expr {abs($above - 0.8) <= 0.5}] \
+        [format "%s top (%s) edge %.2f um, %.2f um above a multiple of 6.9 um, wanted 0.8" $name $edge $y1 $above]
     check [expr {[[$inst getBBox] xMin] % 5 == 0 && [[$inst getBBox] yMin] % 5 == 0}] "$name on the 5 nm manufacturing grid"
 }
 set overlaps 0

@@ -63,7 +63,7 @@ set revision_b_core_x1 [expr {$core_x0 + [$plan_width_b getValue]}]
 # netlist and flow (run 049): 210 um gave 5,656 overflow in revision B and 5,541 in the base (run 048), 150 um
 # 1,110 and 3,298, 110 um 1,212 and 1,507. With the CLUTs further east the band west of them holds plane 0's pixel
 # buffer, which the placer had spread into the strip above the CLUTs, and the mixer takes its place there. The base,
-# whose east column is 86 um wider, gains most from the narrower width, so both revisions use 110 um.
+# whose east column is 84.64 um wider, gains most from the narrower width, so both revisions use 110 um.
 set east_column 110.0
 
 # snap an SRAM top edge to 0.8 um above a multiple of 6.9 um, where its pins route well
@@ -73,17 +73,18 @@ proc sram_top_below {y} {
 proc sram_top_above {y} {
     return [expr {ceil(($y - 0.8) / 6.9) * 6.9 + 0.8}]
 }
-# a mirrored (MX) macro's read pins lie along its bottom edge: snap that edge so that it stands 0.8 um into its
-# 6.9 um row as seen from the macro, that is 6.1 um above a multiple of 6.9 um (run 043)
-proc sram_bottom_below {y} {
-    return [expr {floor(($y - 6.1) / 6.9) * 6.9 + 6.1}]
-}
+# Every macro, mirrored or not, has its top edge 0.8 um above a multiple of 6.9 um. Runs 044 to 050 placed the
+# mirrored north row by its read (bottom) edge instead, 6.1 um above a multiple (run 043), which left its top edge,
+# where the write pins are, 1.74 um above one; the vertical edges of that global-routing row then had a capacity
+# of 0 or 1, and the north edge channel held about 200 vertical overflow in each revision. Placed by its top edge
+# again, the north channel's vertical overflow fell from 211 to 31 (revision B) and from 206 to 26 (base), and the
+# rows at the read edge went from 63 to 47 and from 93 to 118 (run 049).
 
 # rows from south to north, each edge channel at least its budgeted width
 set south_top [sram_top_above [expr {$core_y0 + $edge_channel + $line_height}]]
 set south_bottom [expr {$south_top - $line_height}]
-set north_bottom [sram_bottom_below [expr {$core_y1 - $edge_channel - $line_height}]]
-set north_top [expr {$north_bottom + $line_height}]
+set north_top [sram_top_below [expr {$core_y1 - $edge_channel}]]
+set north_bottom [expr {$north_top - $line_height}]
 set band_bottom $south_top
 set band_top $north_bottom
 

@@ -18,7 +18,7 @@ $macro setOrient MX
 $macro setLocation $x $y
 $macro setPlacementStatus FIRM
 
-# move a north-row macro up by 1 um, so that its read edge leaves the global-routing grid
+# move a north-row macro up by 1 um, so that its top edge leaves the global-routing grid
 set macro [$block findInst u_line_buffer0/u_ram2/u_macro]
 set x [[$macro getBBox] xMin]
 set y [[$macro getBBox] yMin]
