@@ -262,7 +262,8 @@ DR-7     Open. Global route of the base with the tree (run 027) ends with
          between the band and the edge channels raised it (run 049, not
          kept); the north row placed by its top edge again took the north
          edge channel's vertical overflow from 206 to 26 (base) and from
-         211 to 31 (revision B) (run 049, for the next full build).
+         211 to 31 (revision B) (run 049; in the flow from commit 107f660,
+         after run 050, not yet built in full).
 DR-8     Open. After the clock tree and repair the band west of the CLUTs
          holds 71.1% in the base and 81.7% in revision B (run 027), against
          about 68% that routes on sky130hd. On the second floorplan the

@@ -586,22 +586,24 @@ south edge channel     at least 24 um  driver rows and plane 1 write bus
 ====================== =============== ============================================
 
 Every macro turns its read port (``dout1``, 32 bits) toward the band, so the
-north row is mirrored (MX) and the south row is not. Each read edge stands
-0.8 um inside its 6.9 um global-routing row as seen from the macro: an
-unmirrored macro's top edge 0.8 um above a multiple of 6.9 um, a mirrored
-one's bottom edge 6.1 um above one. Moving the north row up by 0.94 um to
-that grid took global-route overflow after the tree from 8,887 to 8,117
-(base) and from 8,653 to 7,976 (revision B) (runs 043 and 044), and the
-floorplan check tests every read edge. That gain lay within the spread of
-the global router's final overflow from one placement to the next, and it
-put the north macros' top edges, their write edges, 1.74 um above a multiple
-of 6.9 um, where the vertical edges of that global-routing row have a
-capacity of 0 or 1: with the east column at 110 um the row held about 200
-vertical overflow in each revision, and a trial with the north row placed by
-its top edge at 0.8 um again took the north edge channel's vertical
-overflow from 211 to 31 (revision B) and from 206 to 26 (base) (run 049).
-That change is for the next full build; run 050 places the north row by its
-read edges. The write port, whose
+north row is mirrored (MX) and the south row is not. Every macro's top edge
+stands 0.8 um above a multiple of 6.9 um, the global-routing grid, as the
+closing guide of the sign-off tool ('signoff help closing', sky130hd at size)
+records for SRAMs (a top edge there
+routed; 2.5 and 3.6 um overflowed); for the mirrored north row the top edge is
+the write edge, whose pins are on met4. Runs 044 to 050 placed the north row
+by its read (bottom) edge instead, 6.1 um above a multiple, after run 043
+had measured 8,887 to 8,117 (base) and 8,653 to 7,976 (revision B) overflow
+for it, one placement each, a gain within the spread of the global router's
+final overflow from one placement to the next. That left the north top edges
+1.74 um above a multiple, where the vertical edges of that global-routing
+row have a capacity of 0 or 1: with the east column at 110 um the row held
+about 200 vertical overflow in each revision, and the north row placed by
+its top edge again took the north edge channel's vertical overflow from 211
+to 31 (revision B) and from 206 to 26 (base) (run 049, 961 and 1,555 in
+all). The flow places it so from commit 107f660, after run 050, whose
+databases still have the read-edge placement, and the floorplan check tests
+every macro's top edge. The write port, whose
 data, mask and address are shared by a plane's three macros, then faces the
 edge channel, and the write bus reaches it through a riser at the row's west
 end. Both rows use the same columns, west to east: the riser, the first macro,

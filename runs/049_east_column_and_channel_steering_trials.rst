@@ -162,7 +162,7 @@ that holds the north macros' top edges. Those macros are mirrored, so the
 top edge is their write edge, with the write pins on met4, and since run 044
 it stands 1.74 um above a multiple of 6.9 um, because the flow places the
 north row by its read (bottom) edge (run 043). The vertical edges of that
-row had a capacity of 0 or 1. The guide 'signoff help closing' records for
+row had a capacity of 0 or 1. The sign-off tool's closing guide ('signoff help closing', sky130hd at size) records for
 sky130hd SRAMs that a top edge 0.8 um above a multiple of 6.9 um routed and
 2.5 and 3.6 um overflowed; it says nothing of bottom edges. The trial placed
 the north row by its top edge at 0.8 um above a multiple of 6.9 um, as
@@ -193,6 +193,10 @@ read edge went from 63 to 47 in revision B and from 93 to 118 in the base. The t
 the rest, which differs from placement to placement by a few hundred, as the
 three east-column widths showed; run 043's gain from the read-edge alignment
 (8,887 to 8,117 and 8,653 to 7,976, one placement each) lay within that
-spread. The change is not in the flow yet: run 050, the full build with the
-east column at 110 um, had started before this trial, and the project's
-README figures come from it. It is the first change for the next full build.
+spread. Run 050, the full build with the east column at 110 um, had started
+before this trial, and the project's figures come from it; the change went
+into the flow after run 050 (commit 107f660), with the floorplan check
+testing every macro's top edge in place of every read edge (it passes on
+this trial's placed databases of both revisions and fails on run 050's,
+whose north top edges stand 1.74 um above a multiple of 6.9 um). No full
+build has used it yet.

@@ -113,6 +113,9 @@ idle / full load, standard cells     41.3%, 13.45 of 32.54 mW     41.5%, 13.25 o
                                      (40.1%)                      (42.9%)
 ==================================== ============================ ============================
 
-Not kept from this run: nothing was changed after it; the north row by its
-top edge (run 049) and the antenna repair's rounds (run 051) are for the
-next full build.
+After this run the north row went back to its top-edge placement (commit
+107f660, run 049's trial), so the project's build folder, which holds this
+run's databases and hand-off views, is no longer up to date with the
+committed flow: ``make -n flow-final`` says the floorplan stage and every
+later one would run. The antenna repair's rounds were tried on this run's
+revision B after the tree and kept at five (run 051).

@@ -57,15 +57,24 @@ What limits the route now is local: the router's violations gather at the
 band's top beside the AXI channel's mouth, where one 200 x 100 um tile holds
 2,286 of the base's 15,322 violation entries, and 1,005 antenna diodes among
 its cells. The antenna repair's five rounds put 7,577 diodes into the base
-and 7,335 into revision B, up to 32 on one net (`runs/050`); run 051 tried
-fewer rounds. Two findings of this session are for the next full build: the
-north row placed again by its top (write) edge at 0.8 um above a multiple of
-6.9 um, which took the north edge channel's vertical overflow from about 200
-to about 30 in each revision (run 049; the 1.74 um at which run 044 left that
-edge gives the global-routing row a vertical capacity of 0 or 1), and the
-antenna repair's rounds (run 051). Buffers at the channel feet for the nets
-between the band and the edge channels raised the overflow and were taken
-out again (run 049).
+and 7,335 into revision B, up to 32 on one net (`runs/050`). Run 051 routed
+run 050's revision B with one round and with none: the router's violations
+fell by 5% and 7% and DRC by 10% and 16%, but 396 and 888 nets then broke an
+antenna rule in place of 150, so the repair keeps its five rounds and the
+diodes are a part of the routing misses, not their cause. Buffers at the
+channel feet for the nets between the band and the edge channels raised the
+overflow and were taken out again (run 049).
+
+**The committed flow is one step ahead of the build folder.** After run 050
+the north row went back to being placed by its top (write) edge, 0.8 um
+above a multiple of 6.9 um like every other macro (commit 107f660): run
+049's trial of it took the north edge channel's vertical overflow from 211
+to 31 (revision B) and from 206 to 26 (base), 961 and 1,555 overflow in all,
+because the 1.74 um at which runs 044 to 050 left that edge gives its
+global-routing row a vertical capacity of 0 or 1. No full build has used it
+yet; the build folder and every figure in this README are run 050's (commit
+441ef40), and `make -n flow-final` says that the floorplan stage and every
+later one would run.
 
 Before run 050, runs 042 to 048 had taken the overflow from 13,374 and
 15,490 (run 037) to 5,541 and 5,656: run 042 (commit 1d56095) stopped the
@@ -159,10 +168,11 @@ Closed:
   fail where the table says);
 - global routing stopped at the extra iteration whose final overflow was
   lowest, and antenna repair in five rounds (run 042);
-- the north row's read edges on the global-routing grid, a power grid with
-  fewer, wider straps that passes the grid check on both nets and sign-off's
-  `ir` check on both revisions, and north pins clear of every met4 strap,
-  which the floorplan check tests (runs 043 to 048);
+- a power grid with fewer, wider straps that passes the grid check on both
+  nets and sign-off's `ir` check on both revisions, and north pins clear of
+  every met4 strap, which the floorplan check tests (runs 044 to 048); every
+  macro's top edge 0.8 um above a multiple of 6.9 um, which the floorplan
+  check tests (run 049, commit 107f660, not yet built in full);
 - the band's east column at 110 um, which took global-route overflow to
   1,507 and 1,212 (runs 049 and 050);
 - an ECO round on the routed database against sign-off's extraction
@@ -180,8 +190,8 @@ Open, each with its figure in `signoff/pending`:
   with 1,507 (base) and 1,212 (revision B) overflow, and 72 and 54 signal
   nets still have guides inside a macro (run 050). About 200 of the overflow
   in each revision lies in the north edge channel's row at the north macros'
-  write edges, which the north row placed by its top edge removes (run 049,
-  for the next build). The route with overflow leaves 13,990 router
+  write edges, which the north row placed by its top edge removes (run 049;
+  in the flow from commit 107f660, not yet built in full). The route with overflow leaves 13,990 router
   violations in the base and 14,035 in revision B (run 050; 14,905 and
   15,822 in run 048), most of them met1 shorts and spacing in the band, the
   worst at the AXI channel's mouth among the antenna repair's diodes, and the
