@@ -121,15 +121,17 @@ export HOLD_SLACK_MARGIN = 0.15
 # after the tree: 8,653 after ten, 9,481 after fifteen, 34,878 after twenty and 15,490 after thirty (run 042), so it
 # stops at the tenth.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 1 -verbose
-# ROUTE_WITH_OVERFLOW = 1 lets global routing end with overflow and stops detailed routing after three passes, so
-# that a layout that does not route yet still reaches GDS for sign-off's figures and the hand-off views. It is
-# off by default: the flow then stops at global routing while overflow remains.
+# ROUTE_WITH_OVERFLOW = 1 lets global routing end with overflow, so that a layout that does not route globally yet
+# still reaches GDS for sign-off's figures and the hand-off views. It is off by default: the flow then stops at
+# global routing while overflow remains. Detailed routing runs to the router's own end in both cases. Runs 027 to
+# 052 stopped it after three passes, which left 21,828 of the router's own violations on run 050's revision B,
+# where passes four to eleven without that limit went on to 9,282, 4,520, 3,013, 2,124, 1,593, 1,435, 1,225 and
+# 937 (run 051).
 ROUTE_WITH_OVERFLOW ?= 0
 export ROUTE_WITH_OVERFLOW
 ifeq ($(ROUTE_WITH_OVERFLOW),1)
   export GLOBAL_ROUTE_ARGS += -allow_congestion
   export SKIP_INCREMENTAL_REPAIR = 1
-  export DETAILED_ROUTE_END_ITERATION = 2
 endif
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
