@@ -15,14 +15,16 @@ figures. The views of release 1.0 were written from those layouts at commit
 clean checkout of commit d05a093 (run 039). Run 048 (commit 67dece4) placed
 the north row by its read edges on the routing grid and thinned the power
 grid to fewer, wider straps; run 050 (commit 441ef40) narrowed the band's
-east column from 210 um to 110 um, which moved the CLUTs 100 um east.
-Global routing ended with 1,507 overflow in the base and 1,212 in revision B
-(run 048: 5,541 and 5,656; run 037: 13,374 and 15,490), the route went on
+east column from 210 um to 110 um, which moved the CLUTs 100 um east; run
+052 (commit 0d7307d) placed the north row by its top edge, 0.94 um lower.
+Global routing ended with 1,555 overflow in the base and 961 in revision B
+(run 050: 1,507 and 1,212; run 037: 13,374 and 15,490), the route went on
 with that overflow left in it (``ROUTE_WITH_OVERFLOW=1``), detailed routing
-left 13,990 and 14,035 router violations, and ``make signoff`` wrote the
-views in ``build/handoff`` from those layouts, again with SIGNOFF OPEN. The
-tables below give run 050's clock, idle-power and IR-drop figures beside the
-earlier runs', and the pin table is run 050's. The Liberty figures and the
+stopped after three passes with 14,134 and 14,131 router violations, and
+``make signoff`` wrote the views in ``build/handoff`` from those layouts,
+again with SIGNOFF OPEN. The tables below give run 052's clock, idle-power
+and IR-drop figures beside the earlier runs', and the pin table is run
+052's. The Liberty figures and the
 scan chains described below are run 037's layouts', and all of them will
 change once the route is finished. The outline and the pins are the second
 floorplan's for both revisions (specification, Floorplan, and Clock gating
@@ -115,7 +117,7 @@ registers and SRAM clock pins. The specification's limits are 3.5 ns of
 insertion and 0.6 ns of skew at ss_100C_1v60. With sign-off's extracted
 parasitics and the late derate, the project's clock check (``make
 flow-clock``) measured the following over every core-clock sink, the SRAM
-clock pins included, on both revisions of runs 037, 042, 048 and 050.
+clock pins included, on both revisions of runs 037, 042, 048, 050 and 052.
 
 =========== ===== ================ ============= ============= ==========
 Revision    Run   Corner           Earliest sink Insertion     Skew
@@ -144,11 +146,18 @@ base        050   ff_n40C_1v95     1.30 ns       1.93 ns       0.63 ns
 B           050   ss_100C_1v60     3.24 ns       4.45 ns       1.21 ns
 B           050   tt_025C_1v80     1.82 ns       2.49 ns       0.67 ns
 B           050   ff_n40C_1v95     1.19 ns       1.61 ns       0.42 ns
+base        052   ss_100C_1v60     3.97 ns       5.60 ns       1.63 ns
+base        052   tt_025C_1v80     2.18 ns       3.20 ns       1.02 ns
+base        052   ff_n40C_1v95     1.38 ns       2.04 ns       0.65 ns
+B           052   ss_100C_1v60     3.45 ns       4.61 ns       1.16 ns
+B           052   tt_025C_1v80     1.95 ns       2.52 ns       0.58 ns
+B           052   ff_n40C_1v95     1.27 ns       1.64 ns       0.37 ns
 =========== ===== ================ ============= ============= ==========
 
 Both revisions miss the limits, so do not balance the fabric to the
-specification's figures. With placement parasitics run 050's trees reach
-3.84 and 0.82 ns (base) and 3.88 and 0.89 ns (revision B); the rest comes
+specification's figures. With placement parasitics run 052's trees reach
+3.89 and 0.95 ns (base) and 3.90 and 0.99 ns (revision B) (run 050: 3.94
+and 0.90 ns, 3.93 and 0.94 ns); the rest comes
 from nets that the unfinished routes detour. Sign-off's clock check puts the
 mean clock arrival at the registers behind the core clock's ports at the
 following times.
@@ -164,6 +173,8 @@ base (048)  126       4.36 ns      2.40 ns      1.54 ns      none, farthest 0.36
 B (048)     125       4.24 ns      2.34 ns      1.51 ns      none, farthest 0.48 ns
 base (050)  126       4.09 ns      2.26 ns      1.46 ns      none, farthest 0.42 ns
 B (050)     126       3.80 ns      2.10 ns      1.37 ns      1, farthest 0.51 ns
+base (052)  126       4.29 ns      2.36 ns      1.52 ns      none, farthest 0.45 ns
+B (052)     126       3.94 ns      2.17 ns      1.41 ns      2, farthest 0.66 ns
 =========== ========= ============ ============ ============ =====================
 
 The last column counts the registers more than 0.5 ns from that mean at
@@ -266,7 +277,9 @@ and 1.69% (30.4 mV) on ``VSS`` in the base, and 1.87% (33.6 mV) and 2.00%
 (35.9 mV) in revision B, worst at the CLUTs' supply pins; with the CLUTs
 100 um further east (run 050), 1.61% (29.1 mV) on ``VDD`` and 1.73%
 (31.1 mV) on ``VSS`` in the base, and 1.84% (33.2 mV) and 1.97% (35.5 mV)
-in revision B. The
+in revision B; with the north row 0.94 um lower (run 052), 1.61% (28.9
+mV) on ``VDD`` and 1.68% (30.3 mV) on ``VSS`` in the base, and 1.84%
+(33.1 mV) and 1.97% (35.4 mV) in revision B. The
 SRAMs' power is taken as the 6 mW each, not from a model of the macro, so
 these figures are estimates.
 
@@ -288,6 +301,8 @@ base        048   13.15 mW     32.80 mW      40.1%
 B           048   14.33 mW     33.42 mW      42.9%
 base        050   13.45 mW     32.54 mW      41.3%
 B           050   13.25 mW     31.92 mW      41.5%
+base        052   13.14 mW     31.92 mW      41.2%
+B           052   12.96 mW     31.73 mW      40.8%
 =========== ===== ============ ============= ==========
 
 Both miss the limit, and by more than run 031's 31.6% and 32.3%. The plane
@@ -360,7 +375,7 @@ since every SRAM lies west of revision B's east edge.
 Each signal pin is a 1 um deep shape on its edge. The table gives each port's
 edge, layers and span along the edge (x on the north edge, y on the east and
 west edges) in the base revision, as ``make pin-table`` printed it from the
-pin order of run 050's base database. Revision B has every north and west
+pin order of run 052's base database. Revision B has every north and west
 pin at the same place, and its east pins at the same y on its own east edge
 at x = 2,185.00 um. The north pins end at x = 781.77 um, far from the
 eastmost 5% of revision B's north edge, which starts at x = 2,075.75 um. From

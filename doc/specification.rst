@@ -601,9 +601,9 @@ row have a capacity of 0 or 1: with the east column at 110 um the row held
 about 200 vertical overflow in each revision, and the north row placed by
 its top edge again took the north edge channel's vertical overflow from 211
 to 31 (revision B) and from 206 to 26 (base) (run 049, 961 and 1,555 in
-all). The flow places it so from commit 107f660, after run 050, whose
-databases still have the read-edge placement, and the floorplan check tests
-every macro's top edge. The write port, whose
+all). The flow places it so from commit 107f660, and the floorplan check
+tests every macro's top edge; run 052 built it, with 1,555 (base) and 961
+(revision B) overflow. The write port, whose
 data, mask and address are shared by a plane's three macros, then faces the
 edge channel, and the write bus reaches it through a riser at the row's west
 end. Both rows use the same columns, west to east: the riser, the first macro,

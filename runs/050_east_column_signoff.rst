@@ -104,7 +104,7 @@ Own check (run 048 in brackets)      Base                         Revision B
 ==================================== ============================ ============================
 band cells / free area, after tree   70.1% (70.7%)                74.4% (75.3%)
 band cells / free area, final        72.1% (73.0%)                76.4% (77.5%)
-core clock, placed, ss, late derate  3.84 / 0.82 ns (3.84 / 0.82) 3.88 / 0.89 ns (3.88 / 0.89)
+core clock, placed, ss, late derate  3.94 / 0.90 ns (3.84 / 0.82) 3.93 / 0.94 ns (3.88 / 0.89)
 core clock, extracted                5.30 / 1.54 ns (5.53 / 1.53) 4.45 / 1.21 ns (5.54 / 1.59)
 clock-tree pins over 0.24 ns, ss     2,450 of 15,177, worst 3.26  1,976 of 14,965, worst 3.93
                                      ns (2,793 of 15,387)         ns (2,495 of 15,545)
@@ -112,6 +112,13 @@ antenna-diode pins on clock nets     416                          517
 idle / full load, standard cells     41.3%, 13.45 of 32.54 mW     41.5%, 13.25 of 31.92 mW
                                      (40.1%)                      (42.9%)
 ==================================== ============================ ============================
+
+The placed clock figures come from ``make flow-clock CLOCK_STAGE=4_cts``,
+which ``make signoff`` does not run. This record first gave run 048's placed
+figures for this run, read from logs that the build folder still held from
+run 048; they were measured on this run's databases afterwards (3.94 and
+0.90 ns, 3.93 and 0.94 ns) and corrected here, in the README, in the pending
+list and in the integration notes.
 
 After this run the north row went back to its top-edge placement (commit
 107f660, run 049's trial), so the project's build folder, which holds this

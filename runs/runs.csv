@@ -67,3 +67,6 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 049,2026-12-27,base,global route (trials),,,,1507,,,"east column 110 um: 1507; 150 um 3298 (run 048: 5541); channel-feet buffers 5754 (not kept); north row by its top edge 1555 (north channel vertical 206 to 26)"
 050,2026-12-27,base,GDS whole sign-off hand-off and own checks,-5.905,-305.4,-0.146,1507,5443,551824,"east column 110 um (441ef40); SIGNOFF OPEN with 22 passed; router violations 13990, antenna nets 155, IR 1.73%"
 050,2026-12-27,b,GDS whole sign-off hand-off and own checks,-4.357,-131.3,-1.331,1212,5442,550853,"same run (four threads); SIGNOFF OPEN with 22 passed; router violations 14035, antenna nets 150, IR 1.97%"
+051,2026-12-27,b,GDS and sign-off routing antenna drc lvs (trials),,,,1212,4898,,"antenna repair on run 050's revision B after the tree: one round 3721 diodes, router violations 13380, antenna nets 396; no repair: 13086, DRC 4581, antenna nets 888 (five rounds, run 050: 14035, 5442, 150); repair kept at five rounds; detailed routing without the pass limit on run 050's revision B"
+052,2026-12-27,base,GDS whole sign-off hand-off and own checks,-5.310,-61.5,-0.291,1555,5466,552014,"north row by its top edge (0d7307d, flow of 107f660); SIGNOFF OPEN with 22 passed; router violations 14134, antenna nets 213, IR 1.68%"
+052,2026-12-27,b,GDS whole sign-off hand-off and own checks,-1.416,-474.2,-0.608,961,5507,546734,"same run (four threads); scan_out setup -2.144; SIGNOFF OPEN with 22 passed; router violations 14131, antenna nets 182, IR 1.97%"

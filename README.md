@@ -9,30 +9,44 @@ sky130hd at 80 MHz with OpenROAD-flow-scripts, with 46,105 synthesized cells
 and eight SRAMs, in a base outline and in revision B, which is 84.64 um
 narrower on the east side.
 
-![Base revision of run 050 after detailed routing](doc/images/layout_base.png)
+![Base revision of run 052 after detailed routing](doc/images/layout_base.png)
 
-The base revision of run 050 after three passes of detailed routing with the
+The base revision of run 052 after three passes of detailed routing with the
 global route's overflow left in it, drawn by `make picture`: plane 0's line
 buffers in the north row, mirrored so that their read ports face the band,
 with the AXI channel between the first two; plane 1's in the south row; the
 two CLUTs on the band's south edge with the capture rows under them; the
 routing channels without rows; and the logic in the band. The wires drawn
 over the macros are the nets that the router could not fit into the band.
-Revision B's layout of run 050 is in `doc/images/layout_b.png`.
+Revision B's layout of run 052 is in `doc/images/layout_b.png`.
 
-**The design is not signed off.** The second floorplan (runs 029 to 050)
+**The design is not signed off.** The second floorplan (runs 029 to 052)
 takes both revisions through placement and the drawn clock tree, but global
-routing still ends with overflow (1,507 in the base and 1,212 in revision B,
-run 050), so the committed flow stops there. To get sign-off's figures and
+routing still ends with overflow (1,555 in the base and 961 in revision B,
+run 052), so the committed flow stops there. To get sign-off's figures and
 the hand-off views, `ROUTE_WITH_OVERFLOW=1` lets the route go on to GDS with
 the overflow left in it; the whole sign-off of those layouts gives SIGNOFF
 OPEN on both revisions, 22 checks passed on each, with the routing, DRC, LVS,
 antenna, timing, clock and electrical misses that an unfinished route brings.
 Every miss stands in `signoff/pending` with its figure.
 
-Run 050 is the current build: `make signoff ROUTE_WITH_OVERFLOW=1` at commit
-441ef40 in the project's build folder, which holds its databases and
-hand-off views (`runs/050_east_column_signoff.rst`). Its one change against
+Run 052 is the current build: `make signoff ROUTE_WITH_OVERFLOW=1` at commit
+0d7307d (the flow of commit 107f660) in the project's build folder, which
+holds its databases and hand-off views (`runs/052_top_edge_signoff.rst`).
+Against run 050 it places the north row by its top (write) edge, 0.8 um
+above a multiple of 6.9 um like every other macro, as before run 044: the
+1.74 um at which runs 044 to 050 left that edge gives its global-routing row
+a vertical capacity of 0 or 1, and the north edge channel's vertical
+overflow fell from 211 to 31 (revision B) and from 206 to 26 (base) (run
+049). Global route ended with 1,555 (base) and 961 (revision B) overflow
+against run 050's 1,507 and 1,212; after three passes of detailed routing
+sign-off's figures are run 050's within the spread from one placement to the
+next (router violations 14,134 and 14,131, DRC 5,466 and 5,507), and setup
+at the slow corner is -5.31 ns (base) and -1.42 ns (revision B). CI (`bash
+.ci/run` in a fresh clone with an empty HOME) passed at 107f660, the flow of
+run 052.
+
+Run 050 (commit 441ef40) made the larger step. Its one change against
 run 048 is the width of the band's east column, east of the CLUTs, which had
 been 210 um (revision B) since the first floorplan and had never been
 derived: at 110 um the CLUTs stand 100 um further east, the band west of
@@ -50,13 +64,13 @@ the wires that touch an SRAM's inner met2 from 4,586 to 483 and from 2,436 to
 to -4.36 ns in revision B) on the timing generator's run flag to the output
 FIFO's read pointer, revision B's shift hold (-0.89 to -1.33 ns) and a new
 pulse-width miss on a `clk_pix` pin, and `clk_core`'s port registers in
-revision B at 0.509 ns against 0.5 ns. CI (`bash .ci/run` in a fresh clone
-with an empty HOME) passed at faf7a98, the flow of run 050.
+revision B at 0.509 ns against 0.5 ns. CI passed at faf7a98, the flow of run
+050.
 
-What limits the route now is local: the router's violations gather at the
-band's top beside the AXI channel's mouth, where one 200 x 100 um tile holds
-2,286 of the base's 15,322 violation entries, and 1,005 antenna diodes among
-its cells. The antenna repair's five rounds put 7,577 diodes into the base
+After three passes of detailed routing the router's violations gather at the
+band's top beside the AXI channel's mouth, where one 200 x 100 um tile of run
+050's base holds 2,286 of its 15,322 violation entries, and 1,005 antenna
+diodes among its cells. The antenna repair's five rounds put 7,577 diodes into the base
 and 7,335 into revision B, up to 32 on one net (`runs/050`). Run 051 routed
 run 050's revision B with one round and with none: the router's violations
 fell by 5% and 7% and DRC by 10% and 16%, but 396 and 888 nets then broke an
@@ -65,16 +79,17 @@ diodes are a part of the routing misses, not their cause. Buffers at the
 channel feet for the nets between the band and the edge channels raised the
 overflow and were taken out again (run 049).
 
-**The committed flow is one step ahead of the build folder.** After run 050
-the north row went back to being placed by its top (write) edge, 0.8 um
-above a multiple of 6.9 um like every other macro (commit 107f660): run
-049's trial of it took the north edge channel's vertical overflow from 211
-to 31 (revision B) and from 206 to 26 (base), 961 and 1,555 overflow in all,
-because the 1.74 um at which runs 044 to 050 left that edge gives its
-global-routing row a vertical capacity of 0 or 1. No full build has used it
-yet; the build folder and every figure in this README are run 050's (commit
-441ef40), and `make -n flow-final` says that the floorplan stage and every
-later one would run.
+**The router converges when it is let run, and the committed flow is one
+step ahead of the build folder.** Every route since run 027 stopped detailed
+routing after three passes. Run 051 let run 050's revision B go on: the
+router's own count went from 21,828 after the third pass to 9,282, 4,520,
+3,013, 2,124, 1,593, 1,435, 1,225 and 937 after the eleventh, at five to ten
+minutes a pass at three threads, and 563 after the sixteenth pass, where it still ran when this was written. After run 052 the flow lets detailed routing run to the router's own end with `ROUTE_WITH_OVERFLOW=1` too
+(commit cd8e281). No full build has used it yet: the build folder and every
+figure in this README are run 052's (commit 0d7307d), and `make -n
+flow-final` says that every stage would run, since the flow's configuration
+changed. CI passed at cd8e281 as well; the commits after it change records
+and documents only.
 
 Before run 050, runs 042 to 048 had taken the overflow from 13,374 and
 15,490 (run 037) to 5,541 and 5,656: run 042 (commit 1d56095) stopped the
@@ -103,30 +118,30 @@ opt-in, and sign-off and the hand-off read the final databases.
 
 ## Targets
 
-Every figure is from run 050, unless the row names another run:
-`make signoff ROUTE_WITH_OVERFLOW=1` at commit 441ef40 (base at eight
+Every figure is from run 052, unless the row names another run:
+`make signoff ROUTE_WITH_OVERFLOW=1` at commit 0d7307d (base at eight
 threads, revision B at four), with the whole sign-off of each revision and
-the own checks (`runs/050_east_column_signoff.rst`, sign-off's figures in
-`runs/signoff.csv`). The hand-off views in `build/handoff` are run 050's.
+the own checks (`runs/052_top_edge_signoff.rst`, sign-off's figures in
+`runs/signoff.csv`). The hand-off views in `build/handoff` are run 052's.
 
 | Target | Limit | Base | Revision B | Source |
 |---|---|---|---|---|
 | Lost pixels at full load | 0 | 0 | 0 | sign-off `bench` |
 | Starting utilization | 42% base, 47% B | 41.86% | 46.97% | floorplan check |
 | Die area | 3,316,000 and 3,190,000 um2 | 3,302,780 um2 | 3,179,612 um2 | sign-off `goals` |
-| Global-route overflow | none | 1,507 | 1,212 | flow |
-| Band density after tree and repair | 62% base, 66% B | 70.1% | 74.4% | `make density` |
-| Router violations | none | 13,990 | 14,035 | sign-off `routing` |
-| DRC violations | none | 5,443 | 5,442 | sign-off `drc` |
-| Antenna | none | 155 nets | 150 nets | sign-off `antenna` |
-| Setup, func, ss_100C_1v60 | no negative slack | -5.90 ns, 426 endpoints | -4.36 ns, 132 endpoints | sign-off `slack` |
-| Hold, func, ss / ff | no negative slack | -0.11 / -0.08 ns | -0.28 / -0.15 ns | sign-off `slack` |
-| Recovery, removal and pulse width, func | no negative slack | pass | recovery and removal pass; pulse width -0.39 ns at 8 `clk_pix` pins | sign-off `slack` |
-| Hold and removal, shift | no negative slack | hold -0.11 ns at ss (2 endpoints), -0.15 ns at tt (12); removal passes | hold -1.33 ns at ss (20); removal -0.86 ns at ss (4) | sign-off `slack` |
-| Core clock insertion, skew, ss_100C_1v60 | 3.5 ns, 0.6 ns | 5.30, 1.54 ns; 3.84, 0.82 ns placed | 4.45, 1.21 ns; 3.88, 0.89 ns placed | own check |
-| Clock-tree slew, ss_100C_1v60 | 0.24 ns | 2,450 of 15,177 pins over, worst 3.26 ns | 1,976 of 14,965 pins over, worst 3.93 ns | own check |
-| Standard-cell idle power | 15% of full load | 41.3% (13.45 of 32.54 mW) | 41.5% (13.25 of 31.92 mW) | own check |
-| Static IR drop | 3% per rail | 1.73% (31.1 mV) | 1.97% (35.5 mV) | sign-off `ir` |
+| Global-route overflow | none | 1,555 | 961 | flow |
+| Band density after tree and repair | 62% base, 66% B | 70.1% | 73.9% | `make density` |
+| Router violations | none | 14,134 | 14,131 | sign-off `routing` |
+| DRC violations | none | 5,466 | 5,507 | sign-off `drc` |
+| Antenna | none | 213 nets | 182 nets | sign-off `antenna` |
+| Setup, func, ss_100C_1v60 | no negative slack | -5.31 ns, 70 endpoints | -1.42 ns, 776 endpoints | sign-off `slack` |
+| Hold, func, ss / ff | no negative slack | -0.20 / -0.11 ns | -0.12 / -0.09 ns | sign-off `slack` |
+| Recovery, removal and pulse width, func | no negative slack | pass | pass | sign-off `slack` |
+| Hold and removal, shift | no negative slack | hold -0.29 ns at ss (6 endpoints) and tt (11); removal -0.15 ns at ss (1) | hold -0.61 ns at ss (7); removal -0.08 ns at ss (1) | sign-off `slack` |
+| Core clock insertion, skew, ss_100C_1v60 | 3.5 ns, 0.6 ns | 5.60, 1.63 ns; 3.89, 0.95 ns placed | 4.61, 1.16 ns; 3.90, 0.99 ns placed | own check |
+| Clock-tree slew, ss_100C_1v60 | 0.24 ns | 1,669 of 15,051 pins over, worst 2.87 ns | 1,956 of 14,897 pins over, worst 2.53 ns | own check |
+| Standard-cell idle power | 15% of full load | 41.2% (13.14 of 31.92 mW) | 40.8% (12.96 of 31.73 mW) | own check |
+| Static IR drop | 3% per rail | 1.68% (30.3 mV) | 1.97% (35.4 mV) | sign-off `ir` |
 | Scan flush, 8 chains | every chain | pass | pass | own check |
 | Synthesized cells | about 37,000 planned | 46,105 at `DECODE_WIDTH` 1 | same netlist | run 028 |
 
@@ -185,36 +200,38 @@ Open, each with its figure in `signoff/pending`:
   met4, so the logic's wires must fit in the band, and every net between the
   west part of the band and the logic north and east of the CLUTs crosses the
   CLUT column's west edge, in the strip or the channel under the CLUTs: 497
-  nets in the base and 420 in revision B after the tree (run 050), against
+  nets in the base and 420 in revision B after run 050's tree, against
   about 680 tracks, before the cells' own wiring there. Global route ends
-  with 1,507 (base) and 1,212 (revision B) overflow, and 72 and 54 signal
-  nets still have guides inside a macro (run 050). About 200 of the overflow
-  in each revision lies in the north edge channel's row at the north macros'
-  write edges, which the north row placed by its top edge removes (run 049;
-  in the flow from commit 107f660, not yet built in full). The route with overflow leaves 13,990 router
-  violations in the base and 14,035 in revision B (run 050; 14,905 and
-  15,822 in run 048), most of them met1 shorts and spacing in the band, the
+  with 1,555 (base) and 961 (revision B) overflow (run 052), and 72 and 52
+  signal nets still have guides inside a macro (run 049's trial of the same
+  flow). The route with overflow, stopped after three passes, leaves 14,134
+  router violations in the base and 14,131 in revision B (run 052; 14,905
+  and 15,822 in run 048), most of them met1 shorts and spacing in the band, the
   worst at the AXI channel's mouth among the antenna repair's diodes, and the
   DRC, LVS, antenna, timing and electrical misses follow from it. Without its
-  three-pass limit, detailed routing of run 037's base went from 93,124
-  violations to 54,895 in nine passes, about 2% a pass by then, and was
-  stopped (run 037); run 051 measures it again on run 050's revision B.
+  three-pass limit the router converges on this floorplan: on run 050's
+  revision B its own count went from 21,828 after the third pass to 9,282,
+  4,520, 3,013, 2,124, 1,593, 1,435, 1,225 and 937 after the eleventh (run
+  051; on run 037's base, with eleven times the overflow, it had fallen only
+  to 54,895 after nine). The flow now routes to the router's own end (commit
+  cd8e281), which no full build has used yet.
 - **Cell density.** After the tree and repair the band holds 70.1% (base) and
-  74.4% (revision B) of its free area in cells on average (run 050), over the
+  73.9% (revision B) of its free area in cells on average (run 052), over the
   caps of 62% and 66%, because the CLUT channel and the halos are not
   placement area, and run 033's gate clones add about 17,000 um2 (72.1% and
-  76.4% on the final layouts, with the antenna diodes).
-- **Clock tree.** 3.84 and 0.82 ns (base) and 3.88 and 0.89 ns (revision B)
-  of insertion and skew placed, 5.30 and 1.54 ns and 4.45 and 1.21 ns with
-  extraction (run 050; run 048: 5.53 and 1.53 ns, 5.54 and 1.59 ns), against
+  75.9% on the final layouts, with the antenna diodes).
+- **Clock tree.** 3.89 and 0.95 ns (base) and 3.90 and 0.99 ns (revision B)
+  of insertion and skew placed, 5.60 and 1.63 ns and 4.61 and 1.16 ns with
+  extraction (run 052; run 050: 3.94 and 0.90 ns, 3.93 and 0.94 ns placed,
+  5.30 and 1.54 ns, 4.45 and 1.21 ns extracted), against
   3.5 and 0.6 ns; best placed 3.81 and 0.80 ns (revision B, run 033, before
   its leaf buffers were sized). The trunk takes
   about 1.6 ns to its half buffers and the four leaf levels about 2.2 ns; the
   extracted figures carry the detoured routes. About one in six or seven
   clock-tree pins is over the 0.24 ns slew limit on those routes; the SRAM
   clock pins are not.
-- **Idle power.** 41.3% (base) and 41.5% (revision B) of full load (run
-  050; run 048: 40.1% and 42.9%; 22.0% on the first floorplan, run 027). The clock group takes about
+- **Idle power.** 41.2% (base) and 40.8% (revision B) of full load (run
+  052; run 050: 41.3% and 41.5%; 22.0% on the first floorplan, run 027). The clock group takes about
   11.7 of the 14.5 idle milliwatts (run 034): every inferred gate hangs on the
   ungated tree (DR-16), so that tree, about 13.8 pF switched at 80 MHz, and
   the clock pins of its roughly 800 to 900 gate clones run in idle. By cell
@@ -230,20 +247,17 @@ Open, each with its figure in `signoff/pending`:
   pixel domain's reset synchronizers in the west part of the band, far from
   its pin on the east edge, so the hand-off model gives that pin a large
   input capacitance; func recovery and removal pass on both revisions of run
-  050. In `shift`, removal from `rst_core_n` to the pixel domain's link
-  synchronizer misses by 0.86 ns in revision B (4 endpoints), and hold from
-  the output FIFO to the timing generator's pixel registers by 1.33 ns (20);
-  a `clk_pix` pin of that synchronizer sees 2.69 ns of slew at typical on
-  its detoured wire, which also gives revision B's pulse-width miss
-  (-0.39 ns). The timing generator lies mostly in the west part of the band,
-  near the registers that program it, and its run flag to the output FIFO's
-  read pointer is the worst setup path of both revisions (-5.90 and
-  -4.36 ns).
+  052, and in `shift` removal misses by 0.15 ns (base) and 0.08 ns
+  (revision B) at one endpoint each. Shift hold from the output FIFO to the
+  timing generator misses by 0.29 and 0.61 ns, and the `clk_pix` port
+  registers spread by 0.77 and 0.66 ns in `func` against 0.5 ns, on the
+  pixel clock's detoured wires. The timing generator lies mostly in the
+  west part of the band, near the registers that program it.
 - **Scan outputs.** A chain ends where the scan order's last arrival bin
   leaves it, often east of the CLUTs, far from the `scan_out` pins on the
   west edge. With placement parasitics every `scan_out` path meets the
   tester's budget in `func`; on the detoured routes they miss by up to
-  0.94 ns (base, 4 outputs) and 2.28 ns (revision B, 3; run 050).
+  0.90 ns (base, 5 outputs) and 2.14 ns (revision B, 3; run 052).
 - **Cell count.** 46,105 synthesized cells against a plan of about 37,000,
   within sign-off's size limit. The locked limits set `cells` to 74,000 as a
   ceiling at twice the plan, but sign-off takes that setting as the plan and
@@ -253,7 +267,7 @@ Open, each with its figure in `signoff/pending`:
 On both revisions, sign-off passes for the bench, coverage, mutants,
 gatesim, size, equivalence, `rtl`, structure, crossings, placement, macros,
 grid, power, IR drop, corners, parasitics, SDC, constraints, exceptions and
-goals (run 050), and the scan flush passes through all eight chains.
+goals (run 052), and the scan flush passes through all eight chains.
 Sign-off with `--release` gives SIGNOFF FAIL on both revisions (run 037, 23
 checks passed on each). Release 1.0 is declared from commit 4c95ebf without
 sign-off, on run 037's databases, with every miss listed
