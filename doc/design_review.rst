@@ -265,7 +265,7 @@ DR-7     Open. Global route of the base with the tree (run 027) ends with
          211 to 31 (revision B) (run 049), and run 052 built it: 1,555
          (base) and 961 (revision B). Every route stopped detailed routing
          after three passes; without that limit the router's own count on
-         run 050's revision B fell from 21,828 to 606 in fourteen passes
+         run 050's revision B fell from 21,828 to 546 in seventeen passes
          (run 051), and the flow routes to the router's end from commit
          cd8e281, not yet built in full.
 DR-8     Open. After the clock tree and repair the band west of the CLUTs

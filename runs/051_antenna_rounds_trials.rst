@@ -76,16 +76,31 @@ Pass    Router's own count Elapsed (min) (a) Note
 14      606                6.1
 15      578                6.9
 16      563                6.4
+17      546                6.4               lowest
+18      675                2.9
+19      558                8.7               stopped here
 ======= ================== ================= =======================
 
 (a) three threads beside run 052 and CI; pass 1 includes the 32 minutes for
-which the job was held. The job was still running after pass 16 when this
-table was written.
+which the job was held.
 
 The three-pass limit, not the global route alone, left most of the router
 violations that sign-off has reported since run 027: the router's later
 passes, which rip up and reroute with other costs, took the count from
-21,828 to under a thousand in eight more passes and to 563 after pass
-16, at five to ten minutes a pass at three threads, more slowly by then. The flow now lets detailed routing run to the
+21,828 to under a thousand in eight more passes, at five to ten minutes a
+pass at three threads, and then levelled off between 546 and 675 from pass
+15 on. The job was stopped by hand after pass 19 (558) at the end of the
+session, before the router's own end, so no database was written and the
+route was not signed off. The router's table after pass 19, by type and
+layer::
+
+   Viol/Layer        met1   met2   met3   met4   met5
+   Metal Spacing       22      0      3      7     50
+   Short               30    121    195    129      1
+
+Most of what is left are shorts on met2 to met4, where the global route's
+overflow lies, not the met1 congestion of the cells' pins that dominated
+after three passes. Where they lie on the die was not read. The flow now
+lets detailed routing run to the
 router's own end with ``ROUTE_WITH_OVERFLOW=1`` too (commit cd8e281); no
 full build has used it yet.

@@ -84,7 +84,9 @@ step ahead of the build folder.** Every route since run 027 stopped detailed
 routing after three passes. Run 051 let run 050's revision B go on: the
 router's own count went from 21,828 after the third pass to 9,282, 4,520,
 3,013, 2,124, 1,593, 1,435, 1,225 and 937 after the eleventh, at five to ten
-minutes a pass at three threads, and 563 after the sixteenth pass, where it still ran when this was written. After run 052 the flow lets detailed routing run to the router's own end with `ROUTE_WITH_OVERFLOW=1` too
+minutes a pass at three threads, and then levelled off between 546 and 675
+from the fifteenth pass on; it was stopped after the nineteenth (558), before
+the router's own end, so that route was not signed off. After run 052 the flow lets detailed routing run to the router's own end with `ROUTE_WITH_OVERFLOW=1` too
 (commit cd8e281). No full build has used it yet: the build folder and every
 figure in this README are run 052's (commit 0d7307d), and `make -n
 flow-final` says that every stage would run, since the flow's configuration
@@ -211,8 +213,9 @@ Open, each with its figure in `signoff/pending`:
   DRC, LVS, antenna, timing and electrical misses follow from it. Without its
   three-pass limit the router converges on this floorplan: on run 050's
   revision B its own count went from 21,828 after the third pass to 9,282,
-  4,520, 3,013, 2,124, 1,593, 1,435, 1,225 and 937 after the eleventh (run
-  051; on run 037's base, with eleven times the overflow, it had fallen only
+  4,520, 3,013, 2,124, 1,593, 1,435, 1,225 and 937 after the eleventh, and
+  levelled off between 546 and 675 up to the nineteenth, where it was
+  stopped (run 051; on run 037's base, with eleven times the overflow, it had fallen only
   to 54,895 after nine). The flow now routes to the router's own end (commit
   cd8e281), which no full build has used yet.
 - **Cell density.** After the tree and repair the band holds 70.1% (base) and
