@@ -123,15 +123,18 @@ export HOLD_SLACK_MARGIN = 0.15
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 1 -verbose
 # ROUTE_WITH_OVERFLOW = 1 lets global routing end with overflow, so that a layout that does not route globally yet
 # still reaches GDS for sign-off's figures and the hand-off views. It is off by default: the flow then stops at
-# global routing while overflow remains. Detailed routing runs to the router's own end in both cases. Runs 027 to
-# 052 stopped it after three passes, which left 21,828 of the router's own violations on run 050's revision B,
-# where passes four to eleven without that limit went on to 9,282, 4,520, 3,013, 2,124, 1,593, 1,435, 1,225 and
-# 937 (run 051).
+# global routing while overflow remains, and detailed routing runs to the router's own end.
+# With overflow left, detailed routing stops after twenty passes. Runs 027 to 052 stopped it after three, which
+# left 21,828 of the router's own violations on run 050's revision B; without a limit (run 051) passes four to
+# fifteen went on to 9,282, 4,520, 3,013, 2,124, 1,593, 1,435, 1,225, 937, 797, 666, 606 and 578, and passes
+# sixteen to nineteen stayed between 546 and 675. The router's own end is its sixty-fourth pass, at that rate about
+# six hours for revision B at four threads.
 ROUTE_WITH_OVERFLOW ?= 0
 export ROUTE_WITH_OVERFLOW
 ifeq ($(ROUTE_WITH_OVERFLOW),1)
   export GLOBAL_ROUTE_ARGS += -allow_congestion
   export SKIP_INCREMENTAL_REPAIR = 1
+  export DETAILED_ROUTE_END_ITERATION = 19
 endif
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
