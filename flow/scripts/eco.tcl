@@ -31,11 +31,40 @@ proc eco_report {label} {
 }
 eco_report "before the repair"
 
-# note each instance's master before the repair
+# the way the routes are redone: "incremental" keeps every wire that the repair did not touch and routes only the
+# touched nets again; "full" removes every signal wire and routes the whole block again
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
+if {$eco_route ni {incremental full}} {
+    error "eco: ECO_ROUTE must be incremental or full, not $eco_route"
+}
+puts "eco: route mode $eco_route"
+
+# a signal net's pins, as a sorted list of instance/pin names
+proc eco_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins "port/[$bterm getName]"
+    }
+    return [lsort $pins]
+}
+
+# note each instance's master and place, and each signal net's pins, before the repair
 set block [ord::get_db_block]
 array set master_before {}
+array set place_before {}
 foreach inst [$block getInsts] {
-    set master_before([$inst getName]) [[$inst getMaster] getName]
+    set name [$inst getName]
+    set master_before($name) [[$inst getMaster] getName]
+    set place_before($name) "[$inst getLocation] [$inst getOrient]"
+}
+array set pins_before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        set pins_before([$net getName]) [eco_net_pins $net]
+    }
 }
 
 # repair against the extracted parasitics
@@ -82,6 +111,57 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $added cells added, $resized resized"
 
+if {$eco_route eq "incremental"} {
+    # remove the wires of every net that the repair touched: a net with other pins than before, or a pin on a cell
+    # that was added, resized or moved; every other wire stays, and the detailed router keeps wires that it reads
+    # from the database and routes only the nets without them (checked on run 052's revision B, where a detailed
+    # route of the routed database began at the violations that it had left)
+    array set touched {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        if {![info exists pins_before($name)] || $pins_before($name) ne [eco_net_pins $net]} {
+            set touched($name) $net
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]
+                && $place_before($name) eq "[$inst getLocation] [$inst getOrient]"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                set touched([$net getName]) $net
+            }
+        }
+    }
+    set removed 0
+    foreach name [array names touched] {
+        set wire [$touched($name) getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr removed
+        }
+    }
+    puts "eco: [array size touched] nets touched by the repair, wires of $removed removed; the other wires stay"
+
+    # global route of the whole block, for the touched nets' guides, with the flow's layers and settings
+    # Antennas are not repaired again: a diode on a net whose wire stays would leave its pin unconnected, so sign-off's
+    # antenna check judges the touched nets.
+    source [file join [file dirname [info script]] global_route_hooks.tcl]
+    pin_access
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+    global_connect
+    write_db $::env(RESULTS_DIR)/5_1_grt.odb
+    file copy -force $::env(ECO_SOURCE_DIR)/6_final.sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+    file copy -force $::env(ECO_SOURCE_DIR)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains.txt
+    exit
+}
+
 # remove the antenna diodes, which the global route stage inserts again for the new routes
 set diodes 0
 foreach inst [$block getInsts] {
@@ -92,9 +172,10 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $diodes antenna diodes removed"
 
-# remove the signal wires, so that the flow's route stages route the block again
-# An incremental global route of only the touched nets (about 1,700 in the base) ended with 19,696 overflow and
-# made the detailed route worse, so the whole block is routed again from the same settings as the first route.
+# ECO_ROUTE=full: remove the signal wires, so that the flow's route stages route the block again
+# On run 037's routes an incremental global route of only the touched nets (about 1,700 in the base) ended with
+# 19,696 overflow and made the detailed route worse (run 038), so this mode routes the whole block again from the
+# same settings as the first route.
 set removed 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
