@@ -263,11 +263,14 @@ DR-7     Open. Global route of the base with the tree (run 027) ends with
          kept); the north row placed by its top edge again took the north
          edge channel's vertical overflow from 206 to 26 (base) and from
          211 to 31 (revision B) (run 049), and run 052 built it: 1,555
-         (base) and 961 (revision B). Every route stopped detailed routing
-         after three passes; without that limit the router's own count on
-         run 050's revision B fell from 21,828 to 546 in seventeen passes
-         (run 051), and the flow routes to the router's end from commit
-         cd8e281, not yet built in full.
+         (base) and 961 (revision B). Runs 027 to 052 stopped detailed
+         routing after three passes; without that limit the router's own
+         count on run 050's revision B fell from 21,828 to 546 in seventeen
+         passes (run 051). Run 053 let it run twenty passes on run 052's
+         global route: sign-off's router violations 808 (base) and 675
+         (revision B) in place of 14,134 and 14,131, DRC 233 and 228, LVS
+         shorts 12 each, on the 62 and 46 nets that the router's last report
+         names, most of them with guides across a macro.
 DR-8     Open. After the clock tree and repair the band west of the CLUTs
          holds 71.1% in the base and 81.7% in revision B (run 027), against
          about 68% that routes on sky130hd. On the second floorplan the
@@ -310,7 +313,11 @@ DR-11    Open. The stock tree with root buffers at the clock pins gives
          1.53 ns and 5.54 and 1.59 ns with extraction. Run 052 (same tree,
          east column at 110 um, north row by its top edge): 3.89 and 0.95 ns
          and 3.90 and 0.99 ns placed, 5.60 and 1.63 ns and 4.61 and 1.16 ns
-         with extraction.
+         with extraction. Run 053 (same tree, twenty detailed-route passes,
+         99% fewer shorts): extracted figures within 10 ps of run 052's, so
+         the gap to the placed figures lies between the placement's
+         parasitic estimate and the extraction of the routed wires, not in
+         the unfinished route's shorts.
 DR-12    The floorplan check prints both definitions: 41.86% (base) and
          46.97% (revision B) by the specification's, counted on the
          scan-replaced netlist, and sign-off's utilisation_pct (82.7% on run
@@ -324,7 +331,8 @@ DR-13    Open. After the tree and repair the band holds 67.1% (base) and
          B's cap is not accepted. Run 033's tree, with 649 gate clones and
          their buffers, brings the band to 72.1% and 75.7%; 71.1% and 75.1%
          in run 035, 71.2% and 74.9% in run 037 and run 042, 70.7% and 75.3%
-         in run 048, 70.1% and 74.4% in run 050, 70.1% and 73.9% in run 052.
+         in run 048, 70.1% and 74.4% in run 050, 70.1% and 73.9% in runs 052
+         and 053.
 DR-14    Open. The CLUTs stand unrotated on the band's south edge with a
          45.56 um channel under them and a strip above them (87.16 um once
          the edge channels carry driver rows). Global route leaves overflow

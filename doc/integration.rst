@@ -16,15 +16,17 @@ clean checkout of commit d05a093 (run 039). Run 048 (commit 67dece4) placed
 the north row by its read edges on the routing grid and thinned the power
 grid to fewer, wider straps; run 050 (commit 441ef40) narrowed the band's
 east column from 210 um to 110 um, which moved the CLUTs 100 um east; run
-052 (commit 0d7307d) placed the north row by its top edge, 0.94 um lower.
-Global routing ended with 1,555 overflow in the base and 961 in revision B
-(run 050: 1,507 and 1,212; run 037: 13,374 and 15,490), the route went on
-with that overflow left in it (``ROUTE_WITH_OVERFLOW=1``), detailed routing
-stopped after three passes with 14,134 and 14,131 router violations, and
+052 (commit 0d7307d) placed the north row by its top edge, 0.94 um lower;
+run 053 (commit 89337d9) built the same placement and tree again and let
+detailed routing run twenty passes in place of three. Global routing ended
+with 1,555 overflow in the base and 961 in revision B (run 050: 1,507 and
+1,212; run 037: 13,374 and 15,490), the route went on with that overflow
+left in it (``ROUTE_WITH_OVERFLOW=1``), detailed routing left 808 and 675
+router violations (run 052, after three passes: 14,134 and 14,131), and
 ``make signoff`` wrote the views in ``build/handoff`` from those layouts,
-again with SIGNOFF OPEN. The tables below give run 052's clock, idle-power
+again with SIGNOFF OPEN. The tables below give run 053's clock, idle-power
 and IR-drop figures beside the earlier runs', and the pin table is run
-052's. The Liberty figures and the
+052's, whose pins run 053 keeps. The Liberty figures and the
 scan chains described below are run 037's layouts', and all of them will
 change once the route is finished. The outline and the pins are the second
 floorplan's for both revisions (specification, Floorplan, and Clock gating
@@ -152,13 +154,21 @@ base        052   ff_n40C_1v95     1.38 ns       2.04 ns       0.65 ns
 B           052   ss_100C_1v60     3.45 ns       4.61 ns       1.16 ns
 B           052   tt_025C_1v80     1.95 ns       2.52 ns       0.58 ns
 B           052   ff_n40C_1v95     1.27 ns       1.64 ns       0.37 ns
+base        053   ss_100C_1v60     3.97 ns       5.60 ns       1.63 ns
+base        053   tt_025C_1v80     2.18 ns       3.19 ns       1.02 ns
+base        053   ff_n40C_1v95     1.38 ns       2.03 ns       0.66 ns
+B           053   ss_100C_1v60     3.46 ns       4.61 ns       1.16 ns
+B           053   tt_025C_1v80     1.95 ns       2.52 ns       0.58 ns
+B           053   ff_n40C_1v95     1.27 ns       1.64 ns       0.37 ns
 =========== ===== ================ ============= ============= ==========
 
 Both revisions miss the limits, so do not balance the fabric to the
-specification's figures. With placement parasitics run 052's trees reach
-3.89 and 0.95 ns (base) and 3.90 and 0.99 ns (revision B) (run 050: 3.94
-and 0.90 ns, 3.93 and 0.94 ns); the rest comes
-from nets that the unfinished routes detour. Sign-off's clock check puts the
+specification's figures. With placement parasitics run 052's trees, which
+run 053 builds again, reach 3.89 and 0.95 ns (base) and 3.90 and 0.99 ns
+(revision B) (run 050: 3.94 and 0.90 ns, 3.93 and 0.94 ns). The rest lies
+between the placement's parasitic estimate and the extraction of the wires
+as routed: run 053's twenty passes removed 99% of run 052's shorts and left
+the extracted figures within 10 ps of run 052's. Sign-off's clock check puts the
 mean clock arrival at the registers behind the core clock's ports at the
 following times.
 
@@ -175,6 +185,8 @@ base (050)  126       4.09 ns      2.26 ns      1.46 ns      none, farthest 0.42
 B (050)     126       3.80 ns      2.10 ns      1.37 ns      1, farthest 0.51 ns
 base (052)  126       4.29 ns      2.36 ns      1.52 ns      none, farthest 0.45 ns
 B (052)     126       3.94 ns      2.17 ns      1.41 ns      2, farthest 0.66 ns
+base (053)  126       4.28 ns      2.36 ns      1.52 ns      none, farthest 0.45 ns
+B (053)     126       3.94 ns      2.17 ns      1.41 ns      2, farthest 0.65 ns
 =========== ========= ============ ============ ============ =====================
 
 The last column counts the registers more than 0.5 ns from that mean at
@@ -201,7 +213,9 @@ the channel's mouth. The SRAM clock pins, the registers that capture the
 SRAMs' read data and every register bank with a clock gate of its own are on
 the ungated core clock (run 028), so no register sits behind two gates. Do not
 balance the fabric to either revision's figures yet, because they come from an
-unfinished route whose detours load the clock nets.
+unfinished route, and the tree is still built against the placement's
+parasitic estimate, which lies 1.7 ns (base) and 0.7 ns (revision B) of
+insertion short of the extraction of the routed wires (run 053).
 
 Resets
 ------
@@ -279,7 +293,8 @@ and 1.69% (30.4 mV) on ``VSS`` in the base, and 1.87% (33.6 mV) and 2.00%
 (31.1 mV) on ``VSS`` in the base, and 1.84% (33.2 mV) and 1.97% (35.5 mV)
 in revision B; with the north row 0.94 um lower (run 052), 1.61% (28.9
 mV) on ``VDD`` and 1.68% (30.3 mV) on ``VSS`` in the base, and 1.84%
-(33.1 mV) and 1.97% (35.4 mV) in revision B. The
+(33.1 mV) and 1.97% (35.4 mV) in revision B, and run 053 gave the same
+figures. The
 SRAMs' power is taken as the 6 mW each, not from a model of the macro, so
 these figures are estimates.
 
@@ -303,6 +318,8 @@ base        050   13.45 mW     32.54 mW      41.3%
 B           050   13.25 mW     31.92 mW      41.5%
 base        052   13.14 mW     31.92 mW      41.2%
 B           052   12.96 mW     31.73 mW      40.8%
+base        053   13.13 mW     31.91 mW      41.2%
+B           053   12.95 mW     31.73 mW      40.8%
 =========== ===== ============ ============= ==========
 
 Both miss the limit, and by more than run 031's 31.6% and 32.3%. The plane

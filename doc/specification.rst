@@ -366,9 +366,15 @@ sign-off does. It removes the fill cells, repairs slew and capacitance, then
 setup and hold with the flow's hold margin, and legalizes only the new and
 resized cells. It then removes the antenna diodes and every signal wire, and
 ORFS's global route, detailed route, final report and GDS steps route the
-block again with the flow's own settings and hooks. An incremental global
-route of only the touched nets cannot serve while the first route leaves the
-grid full: it ended with more overflow than the whole first route (run 038).
+block again with the flow's own settings and hooks (``ECO_ROUTE=full``). On
+run 037's routes an incremental global route of only the touched nets ended
+with more overflow than the whole first route (run 038). With
+``ECO_ROUTE=incremental``, the default since run 054, the round removes only
+the wires of the nets that its repair touched (other pins, or a pin on an
+added, resized or moved cell), keeps the antenna diodes, routes those nets
+globally and lets ORFS's detailed route, final report and GDS steps follow:
+the detailed router keeps the wires that it reads from the database and
+routes only where they are missing or break a rule.
 Hold in ``shift`` is not repaired there, because sign-off's port-delay
 helper, which the ``shift`` constraints use, accepts one set of constraints a
 session.
@@ -378,8 +384,9 @@ total negative setup slack by a third (base) and by more than half (revision
 B), but global routing ended with 12% and 20% more overflow and the repairs,
 made against the first route's detours, met new detours (run 038). So
 ``make signoff`` and ``make handoff`` read the final stage's database, and
-read the round's only with ``ECO=1``. No route without overflow exists yet
-to run the round on.
+read the round's only with ``ECO=1``. The incremental round has been tried
+on run 052's revision B for four detailed-route passes (run 054) but not yet
+taken through sign-off.
 
 Resets
 ------

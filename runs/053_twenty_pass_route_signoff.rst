@@ -96,8 +96,10 @@ antenna, drc, lvs, slack, clocks, electrical.
 
 The timing and electrical misses hardly moved while the route's shorts fell
 from about 7,000 to about 30. The records since run 027 put them down to the
-detoured, shorted routes; this run shows that they are not: they come from
-the wires as routed. The worst nets are long nets with a weak driver: in the
+detoured, shorted routes; this run shows that the shorts and violations are
+not their cause: they come from the wires as routed (whether from the nets'
+length as placed or from detours that the first passes made, which the later
+passes keep when they are clean, was not measured). The worst nets are long nets with a weak driver: in the
 base decoder 1's output base reaches ``u_line_buffer1/u_ram2``'s address pin
 at 11.1 ns of slew, and ``u_dlp1/alpha[6]`` drives 878 fF; in revision B the
 mixer's ``line_plane_on[1]`` drives 531 fF at 2.05 ns of slew into a buffer
@@ -133,11 +135,14 @@ idle / full load, standard cells     41.2%, 13.13 of 31.91 mW     40.8%, 12.95 o
                                      (41.2%)                      (40.8%)
 ==================================== ============================ ============================
 
-The extracted clock figures equal run 052's to the picosecond. The clock
-nets were already routed without detours after three passes, so the gap
-between the placed (3.89 ns) and extracted (5.60 ns) insertion is the gap
-between the placement's parasitic estimate and sign-off's extraction of the
-same wires, not the route's detours, as the records had said: in revision
+The extracted clock figures are within 10 ps of run 052's at every corner
+(ss_100C_1v60: 5.595 and 1.629 ns against 5.604 and 1.633 ns in the base,
+4.614 and 1.157 ns against 4.613 and 1.163 ns in revision B). The
+seventeen further passes that removed 99% of the shorts hardly changed the
+clock's delays, so the gap between the placed (3.89 ns) and extracted (5.60
+ns) insertion does not come from the unfinished route's shorts, as the
+records had said, but lies between the placement's parasitic estimate and
+sign-off's extraction of the wires as routed: in revision
 B's worst setup path the trunk's mouth buffer drives 450 fF at 0.68 ns of
 slew and the half buffer 329 fF.
 

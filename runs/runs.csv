@@ -70,3 +70,6 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 051,2026-12-27,b,GDS and sign-off routing antenna drc lvs (trials),,,,1212,4898,,"antenna repair on run 050's revision B after the tree: one round 3721 diodes, router violations 13380, antenna nets 396; no repair: 13086, DRC 4581, antenna nets 888 (five rounds, run 050: 14035, 5442, 150); repair kept at five rounds; detailed routing without the pass limit on run 050's revision B"
 052,2026-12-27,base,GDS whole sign-off hand-off and own checks,-5.310,-61.5,-0.291,1555,5466,552014,"north row by its top edge (0d7307d, flow of 107f660); SIGNOFF OPEN with 22 passed; router violations 14134, antenna nets 213, IR 1.68%"
 052,2026-12-27,b,GDS whole sign-off hand-off and own checks,-1.416,-474.2,-0.608,961,5507,546734,"same run (four threads); scan_out setup -2.144; SIGNOFF OPEN with 22 passed; router violations 14131, antenna nets 182, IR 1.97%"
+053,2026-12-27,base,GDS whole sign-off hand-off and own checks,-5.344,-59.8,-0.290,1555,233,552014,"twenty detailed-route passes (89337d9); SIGNOFF OPEN with 22 passed; router violations 808 (run 052: 14134), shorts 33, LVS shorts 12, antenna nets 227, IR 1.68%"
+053,2026-12-27,b,GDS whole sign-off hand-off and own checks,-1.420,-467.0,-0.590,961,228,546734,"same run (four threads); scan_out setup -2.149; SIGNOFF OPEN with 22 passed; router violations 675 (run 052: 14131), shorts 27, LVS shorts 12, antenna nets 204, IR 1.97%"
+054,2026-12-27,b,ECO repair incremental global route and four detailed-route passes (trial),-1.962,-2.8,-0.189,1542,,,"ECO_ROUTE=incremental on run 052's revision B: timing is the ECO's own estimate before routing (before the repair -2.217 / -477.5); 440 cells added 289 resized; 1610 nets routed again; router 39108 / 24774 / 24243 / 9788 after four passes; not signed off"

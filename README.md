@@ -9,122 +9,96 @@ sky130hd at 80 MHz with OpenROAD-flow-scripts, with 46,105 synthesized cells
 and eight SRAMs, in a base outline and in revision B, which is 84.64 um
 narrower on the east side.
 
-![Base revision of run 052 after detailed routing](doc/images/layout_base.png)
+![Base revision of run 053 after detailed routing](doc/images/layout_base.png)
 
-The base revision of run 052 after three passes of detailed routing with the
+The base revision of run 053 after twenty passes of detailed routing with the
 global route's overflow left in it, drawn by `make picture`: plane 0's line
 buffers in the north row, mirrored so that their read ports face the band,
 with the AXI channel between the first two; plane 1's in the south row; the
 two CLUTs on the band's south edge with the capture rows under them; the
 routing channels without rows; and the logic in the band. The wires drawn
-over the macros are the nets that the router could not fit into the band.
-Revision B's layout of run 052 is in `doc/images/layout_b.png`.
+over the macros are the nets that the global router could not fit into the
+band. Revision B's layout of run 053 is in `doc/images/layout_b.png`.
 
-**The design is not signed off.** The second floorplan (runs 029 to 052)
+**The design is not signed off.** The second floorplan (runs 029 to 053)
 takes both revisions through placement and the drawn clock tree, but global
-routing still ends with overflow (1,555 in the base and 961 in revision B,
-run 052), so the committed flow stops there. To get sign-off's figures and
-the hand-off views, `ROUTE_WITH_OVERFLOW=1` lets the route go on to GDS with
-the overflow left in it; the whole sign-off of those layouts gives SIGNOFF
-OPEN on both revisions, 22 checks passed on each, with the routing, DRC, LVS,
-antenna, timing, clock and electrical misses that an unfinished route brings.
-Every miss stands in `signoff/pending` with its figure.
+routing still ends with overflow (1,555 in the base and 961 in revision B),
+so the committed flow stops there. To get sign-off's figures and the hand-off
+views, `ROUTE_WITH_OVERFLOW=1` lets the route go on to GDS with the overflow
+left in it; the whole sign-off of those layouts gives SIGNOFF OPEN on both
+revisions, 22 checks passed on each, with routing, DRC, LVS, antenna, timing,
+clock and electrical misses. Every miss stands in `signoff/pending` with its
+figure.
 
-Run 052 is the current build: `make signoff ROUTE_WITH_OVERFLOW=1` at commit
-0d7307d (the flow of commit 107f660) in the project's build folder, which
-holds its databases and hand-off views (`runs/052_top_edge_signoff.rst`).
-Against run 050 it places the north row by its top (write) edge, 0.8 um
-above a multiple of 6.9 um like every other macro, as before run 044: the
-1.74 um at which runs 044 to 050 left that edge gives its global-routing row
-a vertical capacity of 0 or 1, and the north edge channel's vertical
-overflow fell from 211 to 31 (revision B) and from 206 to 26 (base) (run
-049). Global route ended with 1,555 (base) and 961 (revision B) overflow
-against run 050's 1,507 and 1,212; after three passes of detailed routing
-sign-off's figures are run 050's within the spread from one placement to the
-next (router violations 14,134 and 14,131, DRC 5,466 and 5,507), and setup
-at the slow corner is -5.31 ns (base) and -1.42 ns (revision B). CI (`bash
-.ci/run` in a fresh clone with an empty HOME) passed at 107f660, the flow of
-run 052.
+Run 053 is the current build: `make signoff ROUTE_WITH_OVERFLOW=1` at commit
+89337d9 in the project's build folder, which holds its databases and
+hand-off views (`runs/053_twenty_pass_route_signoff.rst`). Its one change
+against run 052 lets detailed routing run twenty passes in place of three.
+Every stage before detailed routing gave run 052's databases again. Sign-off
+now finds 808 router violations in the base and 675 in revision B in place of
+14,134 and 14,131, 33 and 27 shorts in place of 6,871 and 7,018, 233 and 228
+DRC violations in place of 5,466 and 5,507, and 12 LVS shorts in each in
+place of 1,279 and 1,321. The router's own count after the twentieth pass
+(837 and 696) sits on only 62 and 46 nets, three quarters of it against an
+SRAM: the nets whose global-route guides cross a macro. What is left of the
+route is the global route's overflow. The router's own end, its sixty-fourth
+pass, would take about six hours for revision B at run 051's rate, so the
+overflow mode stops at twenty (`flow/config.mk`); over its last five passes
+run 053 still went from 1,052 to 837 (base) and from 848 to 696 (revision B).
+The default flow, which stops at global routing while overflow remains, lets
+the router run to its own end.
 
-Run 050 (commit 441ef40) made the larger step. Its one change against
-run 048 is the width of the band's east column, east of the CLUTs, which had
-been 210 um (revision B) since the first floorplan and had never been
-derived: at 110 um the CLUTs stand 100 um further east, the band west of
-them holds plane 0's pixel buffer, which the placer had spread into the strip
-above the CLUTs, and the mixer takes its place there (run 049 tried 150, 130
-and 110 um). Global-route overflow fell from 5,541 to 1,507 (base) and from
-5,656 to 1,212 (revision B), the nets with global-route guides inside a
-macro from 131 to 72 and from 141 to 54, the global wire length by 4.7% and
-7.5%, the detailed router's own count after three passes from 30,756 to
-23,586 and from 36,868 to 21,828, sign-off's router violations from 14,905
-to 13,990 and from 15,822 to 14,035, DRC violations from 7,388 to 5,443 and
-from 7,560 to 5,442, antenna nets from 220 to 155 and from 226 to 150, and
-the wires that touch an SRAM's inner met2 from 4,586 to 483 and from 2,436 to
-447. Worse: setup at the slow corner (-4.82 to -5.90 ns in the base, -3.34
-to -4.36 ns in revision B) on the timing generator's run flag to the output
-FIFO's read pointer, revision B's shift hold (-0.89 to -1.33 ns) and a new
-pulse-width miss on a `clk_pix` pin, and `clk_core`'s port registers in
-revision B at 0.509 ns against 0.5 ns. CI passed at faf7a98, the flow of run
-050.
+The timing, clock and electrical figures hardly moved while the shorts fell
+by 99%: setup at the slow corner is -5.34 ns (base) and -1.42 ns (revision B)
+against run 052's -5.31 and -1.42 ns, and the core clock's extracted
+insertion and skew are within 10 ps of run 052's. So these misses do not
+come from the shorts and violations of the unfinished route, as the records
+had said until now, but from the wires as routed (whether from their length
+as placed or from detours made in the first passes, which stay when clean,
+was not measured). The tree stage times and repairs with the placement's
+parasitic estimate, which puts the core clock at 3.89 ns against 5.60 ns
+extracted, and `ROUTE_WITH_OVERFLOW=1` skips the repair after global routing,
+so no repair sees routed wires; long nets keep drivers that were sized for
+shorter ones (an SRAM address pin at 11.1 ns of slew, a flip-flop driving 878
+fF).
 
-After three passes of detailed routing the router's violations gather at the
-band's top beside the AXI channel's mouth, where one 200 x 100 um tile of run
-050's base holds 2,286 of its 15,322 violation entries, and 1,005 antenna
-diodes among its cells. The antenna repair's five rounds put 7,577 diodes into the base
-and 7,335 into revision B, up to 32 on one net (`runs/050`). Run 051 routed
-run 050's revision B with one round and with none: the router's violations
-fell by 5% and 7% and DRC by 10% and 16%, but 396 and 888 nets then broke an
-antenna rule in place of 150, so the repair keeps its five rounds and the
-diodes are a part of the routing misses, not their cause. Buffers at the
-channel feet for the nets between the band and the edge channels raised the
-overflow and were taken out again (run 049).
+The ECO round against sign-off's extraction (`make flow-eco ECO=1`) now keeps
+every wire that its repair did not touch (`ECO_ROUTE=incremental`, the
+default; run 054): the detailed router keeps the wires that it reads from the
+database, which run 038 had missed, so only the touched nets are routed again.
+A trial on run 052's revision B took its total negative setup slack from
+-477.5 to -2.8 ns and its pins over the slew limit from 3,568 to 1,116 before
+routing; routed for four passes, the touched nets cost about as many router
+violations as a first route after four passes. The round was not taken
+through sign-off, and its repair cloned a clkbuf_16 across 2,127 um and
+buffered `rst_pix_n`, whose buffer in run 038 left a recovery miss, so it
+stays opt-in and sign-off and the hand-off read the final databases.
 
-**The router converges when it is let run, and the committed flow is one
-step ahead of the build folder.** Every route since run 027 stopped detailed
-routing after three passes. Run 051 let run 050's revision B go on: the
-router's own count went from 21,828 after the third pass to 9,282, 4,520,
-3,013, 2,124, 1,593, 1,435, 1,225 and 937 after the eleventh, at five to ten
-minutes a pass at three threads, and then levelled off between 546 and 675
-from the fifteenth pass on; it was stopped after the nineteenth (558), before
-the router's own end, so that route was not signed off. After run 052 the flow lets detailed routing run to the router's own end with `ROUTE_WITH_OVERFLOW=1` too
-(commit cd8e281). No full build has used it yet: the build folder and every
-figure in this README are run 052's (commit 0d7307d), and `make -n
-flow-final` says that every stage would run, since the flow's configuration
-changed. CI passed at cd8e281 as well; the commits after it change records
-and documents only.
+CI (`bash .ci/run` in a fresh clone with an empty HOME) passed at 107f660
+and cd8e281; its result at a4aea6a, the commit after run 053 with the ECO
+change, is given at the end of this README.
 
-Before run 050, runs 042 to 048 had taken the overflow from 13,374 and
-15,490 (run 037) to 5,541 and 5,656: run 042 (commit 1d56095) stopped the
-global router at its tenth extra iteration, which left the least overflow
-(on run 047's database twenty gave 29,207 against 5,872); runs 043 and 044
-placed the north row by its read edges; and runs 044 to 048 gave the power
-grid fewer, wider straps (met4 3.2 um wide at a pitch of 108.56 um, met5 3.2
-um wide at 54.4 um in VSS/VDD pairs), whose static drop stays within the 3%
-limit, and kept the north pins clear of every met4 strap. Run 039 ran `make signoff ROUTE_WITH_OVERFLOW=1` from a
-clean checkout of commit d05a093, with an empty build folder: in 2 h 44 min it
-rebuilt both revisions from synthesis to GDS, signed them off, wrote the
-hand-off views and ran the own checks, and gave back run 037's layouts and
-figures exactly (`runs/039_clean_checkout_signoff.rst`). Run 050 was built in
-the project's build folder over run 042's synthesis, not from a clean
-checkout. Release 1.0 is built from commit 4c95ebf, from the databases of run
+How the overflow came down: runs 042 to 048 took it from 13,374 and 15,490
+(run 037) to 5,541 and 5,656 (the global router stopped at its tenth extra
+iteration, the north row's edges on the routing grid, a power grid with
+fewer, wider straps); run 050 set the band's east column, east of the CLUTs,
+to 110 um in place of 210 um, which moved plane 0's pixel buffer out of the
+strip above the CLUTs (1,507 and 1,212); run 052 placed the north row by its
+top edge again (1,555 and 961). Trials that raised it are recorded too
+(runs 040, 041, 049). Run 039 ran `make signoff ROUTE_WITH_OVERFLOW=1` from a
+clean checkout with an empty build folder and gave back run 037's layouts
+and figures exactly; runs 050 to 053 were built in the project's build
+folder. Release 1.0 is built from commit 4c95ebf, from the databases of run
 037, and is not signed off: sign-off with `--release` gives SIGNOFF FAIL on
 both revisions (`doc/release.rst`).
 
-Run 038 added an ECO round on the routed database (`make flow-eco ECO=1`):
-it repairs slew, capacitance, setup and hold against sign-off's own
-extraction and routes the block again. On run 037's unfinished routes it cut
-the total negative setup slack, but global routing ended with more overflow,
-the router's violations rose and a repair buffer made for the old route left
-`rst_pix_n`'s recovery at -18.2 ns in the base. The round is therefore
-opt-in, and sign-off and the hand-off read the final databases.
-
 ## Targets
 
-Every figure is from run 052, unless the row names another run:
-`make signoff ROUTE_WITH_OVERFLOW=1` at commit 0d7307d (base at eight
+Every figure is from run 053, unless the row names another run:
+`make signoff ROUTE_WITH_OVERFLOW=1` at commit 89337d9 (base at eight
 threads, revision B at four), with the whole sign-off of each revision and
-the own checks (`runs/052_top_edge_signoff.rst`, sign-off's figures in
-`runs/signoff.csv`). The hand-off views in `build/handoff` are run 052's.
+the own checks (`runs/053_twenty_pass_route_signoff.rst`, sign-off's figures
+in `runs/signoff.csv`). The hand-off views in `build/handoff` are run 053's.
 
 | Target | Limit | Base | Revision B | Source |
 |---|---|---|---|---|
@@ -133,16 +107,17 @@ the own checks (`runs/052_top_edge_signoff.rst`, sign-off's figures in
 | Die area | 3,316,000 and 3,190,000 um2 | 3,302,780 um2 | 3,179,612 um2 | sign-off `goals` |
 | Global-route overflow | none | 1,555 | 961 | flow |
 | Band density after tree and repair | 62% base, 66% B | 70.1% | 73.9% | `make density` |
-| Router violations | none | 14,134 | 14,131 | sign-off `routing` |
-| DRC violations | none | 5,466 | 5,507 | sign-off `drc` |
-| Antenna | none | 213 nets | 182 nets | sign-off `antenna` |
-| Setup, func, ss_100C_1v60 | no negative slack | -5.31 ns, 70 endpoints | -1.42 ns, 776 endpoints | sign-off `slack` |
-| Hold, func, ss / ff | no negative slack | -0.20 / -0.11 ns | -0.12 / -0.09 ns | sign-off `slack` |
+| Router violations | none | 808 (33 shorts) | 675 (27 shorts) | sign-off `routing` |
+| DRC violations | none | 233 | 228 | sign-off `drc` |
+| LVS | clean | 12 shorts, 761 wires touching an SRAM's inner met2 | 12 shorts, 753 wires | sign-off `lvs` |
+| Antenna | none | 227 nets | 204 nets | sign-off `antenna` |
+| Setup, func, ss_100C_1v60 | no negative slack | -5.34 ns, 69 endpoints | -1.42 ns, 771 endpoints | sign-off `slack` |
+| Hold, func, ss / ff | no negative slack | -0.21 / -0.11 ns | -0.13 / -0.09 ns | sign-off `slack` |
 | Recovery, removal and pulse width, func | no negative slack | pass | pass | sign-off `slack` |
-| Hold and removal, shift | no negative slack | hold -0.29 ns at ss (6 endpoints) and tt (11); removal -0.15 ns at ss (1) | hold -0.61 ns at ss (7); removal -0.08 ns at ss (1) | sign-off `slack` |
-| Core clock insertion, skew, ss_100C_1v60 | 3.5 ns, 0.6 ns | 5.60, 1.63 ns; 3.89, 0.95 ns placed | 4.61, 1.16 ns; 3.90, 0.99 ns placed | own check |
-| Clock-tree slew, ss_100C_1v60 | 0.24 ns | 1,669 of 15,051 pins over, worst 2.87 ns | 1,956 of 14,897 pins over, worst 2.53 ns | own check |
-| Standard-cell idle power | 15% of full load | 41.2% (13.14 of 31.92 mW) | 40.8% (12.96 of 31.73 mW) | own check |
+| Hold and removal, shift | no negative slack | hold -0.29 ns at ss (6 endpoints) and tt (11); removal -0.15 ns at ss (1) | hold -0.59 ns at ss (7); removal -0.07 ns at ss (1) | sign-off `slack` |
+| Core clock insertion, skew, ss_100C_1v60 | 3.5 ns, 0.6 ns | 5.60, 1.63 ns; 3.89, 0.95 ns placed (run 052, the same tree) | 4.61, 1.16 ns; 3.90, 0.99 ns placed (run 052) | own check |
+| Clock-tree slew, ss_100C_1v60 | 0.24 ns | 1,664 of 15,051 pins over, worst 2.87 ns | 1,932 of 14,897 pins over, worst 2.53 ns | own check |
+| Standard-cell idle power | 15% of full load | 41.2% (13.13 of 31.91 mW) | 40.8% (12.95 of 31.73 mW) | own check |
 | Static IR drop | 3% per rail | 1.68% (30.3 mV) | 1.97% (35.4 mV) | sign-off `ir` |
 | Scan flush, 8 chains | every chain | pass | pass | own check |
 | Synthesized cells | about 37,000 planned | 46,105 at `DECODE_WIDTH` 1 | same netlist | run 028 |
@@ -189,12 +164,16 @@ Closed:
   nets and sign-off's `ir` check on both revisions, and north pins clear of
   every met4 strap, which the floorplan check tests (runs 044 to 048); every
   macro's top edge 0.8 um above a multiple of 6.9 um, which the floorplan
-  check tests (run 049, commit 107f660, not yet built in full);
+  check tests (runs 049, 052 and 053);
 - the band's east column at 110 um, which took global-route overflow to
   1,507 and 1,212 (runs 049 and 050);
+- detailed routing let run twenty passes with the overflow left in the
+  route, which took sign-off's router violations from about 14,100 to 808
+  and 675, DRC from about 5,500 to 233 and 228, and LVS shorts from about
+  1,300 to 12 (run 053);
 - an ECO round on the routed database against sign-off's extraction
-  (`make flow-eco ECO=1`, run 038), opt-in until a route without overflow
-  exists, because on the unfinished routes it made the layout worse.
+  (`make flow-eco ECO=1`, run 038) that keeps the untouched wires (run 054),
+  opt-in until it has been taken through sign-off.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -204,37 +183,46 @@ Open, each with its figure in `signoff/pending`:
   CLUT column's west edge, in the strip or the channel under the CLUTs: 497
   nets in the base and 420 in revision B after run 050's tree, against
   about 680 tracks, before the cells' own wiring there. Global route ends
-  with 1,555 (base) and 961 (revision B) overflow (run 052), and 72 and 52
-  signal nets still have guides inside a macro (run 049's trial of the same
-  flow). The route with overflow, stopped after three passes, leaves 14,134
-  router violations in the base and 14,131 in revision B (run 052; 14,905
-  and 15,822 in run 048), most of them met1 shorts and spacing in the band, the
-  worst at the AXI channel's mouth among the antenna repair's diodes, and the
-  DRC, LVS, antenna, timing and electrical misses follow from it. Without its
-  three-pass limit the router converges on this floorplan: on run 050's
-  revision B its own count went from 21,828 after the third pass to 9,282,
-  4,520, 3,013, 2,124, 1,593, 1,435, 1,225 and 937 after the eleventh, and
-  levelled off between 546 and 675 up to the nineteenth, where it was
-  stopped (run 051; on run 037's base, with eleven times the overflow, it had fallen only
-  to 54,895 after nine). The flow now routes to the router's own end (commit
-  cd8e281), which no full build has used yet.
+  with 1,555 (base) and 961 (revision B) overflow (runs 052 and 053), and 72
+  and 52 signal nets have guides inside a macro (run 049's trial of the same
+  flow). After twenty passes of detailed routing sign-off finds 808 and 675
+  router violations (run 053), which the router's last report puts on 62 and
+  46 nets, most of them those whose guides cross a macro, over the north
+  row's west macros, over CLUT 0 and at the AXI channel's mouth; DRC (233 and
+  228), the LVS shorts (12 each) and the 761 and 753 wires that touch an
+  SRAM's inner met2 come from the same nets, and 227 and 204 nets break an
+  antenna rule.
+- **Timing and electrical.** Setup at the slow corner misses by 5.34 ns in
+  the base (69 endpoints, at an SRAM address pin reached at 11.1 ns of
+  slew) and by 1.42 ns in revision B (771 endpoints, from the mixer's
+  plane-on register, which drives 531 fF, to the output FIFO), and 4,425 and
+  3,349 pins are over the 1.5 ns slew limit (run 053). These figures stayed
+  where they were when the shorts fell by 99% (run 053 against run 052), so
+  they come from the routed wires: no repair in the flow sees them, since
+  the tree stage repairs with the placement's estimate and
+  `ROUTE_WITH_OVERFLOW=1` skips the repair after global routing. The ECO
+  round (run 054) is the tool for it, once taken through sign-off.
 - **Cell density.** After the tree and repair the band holds 70.1% (base) and
-  73.9% (revision B) of its free area in cells on average (run 052), over the
+  73.9% (revision B) of its free area in cells on average (runs 052 and 053), over the
   caps of 62% and 66%, because the CLUT channel and the halos are not
   placement area, and run 033's gate clones add about 17,000 um2 (72.1% and
   75.9% on the final layouts, with the antenna diodes).
 - **Clock tree.** 3.89 and 0.95 ns (base) and 3.90 and 0.99 ns (revision B)
   of insertion and skew placed, 5.60 and 1.63 ns and 4.61 and 1.16 ns with
-  extraction (run 052; run 050: 3.94 and 0.90 ns, 3.93 and 0.94 ns placed,
-  5.30 and 1.54 ns, 4.45 and 1.21 ns extracted), against
+  extraction (runs 052 and 053, the same tree; run 050: 3.94 and 0.90 ns,
+  3.93 and 0.94 ns placed, 5.30 and 1.54 ns, 4.45 and 1.21 ns extracted), against
   3.5 and 0.6 ns; best placed 3.81 and 0.80 ns (revision B, run 033, before
   its leaf buffers were sized). The trunk takes
-  about 1.6 ns to its half buffers and the four leaf levels about 2.2 ns; the
-  extracted figures carry the detoured routes. About one in six or seven
-  clock-tree pins is over the 0.24 ns slew limit on those routes; the SRAM
-  clock pins are not.
-- **Idle power.** 41.2% (base) and 40.8% (revision B) of full load (run
-  052; run 050: 41.3% and 41.5%; 22.0% on the first floorplan, run 027). The clock group takes about
+  about 1.6 ns to its half buffers and the four leaf levels about 2.2 ns,
+  placed. The extracted figures did not move when run 053 took the route's
+  shorts from about 7,000 to about 30, so they do not come from the
+  unfinished route's shorts, as this README had said: the tree stage builds
+  and times the tree with the placement's parasitic estimate, with which the
+  base's insertion is 3.89 ns where sign-off's extraction of the wires as
+  routed gives 5.60 ns. About one in eight clock-tree pins is over
+  the 0.24 ns slew limit; the SRAM clock pins are not.
+- **Idle power.** 41.2% (base) and 40.8% (revision B) of full load (runs
+  052 and 053; run 050: 41.3% and 41.5%; 22.0% on the first floorplan, run 027). The clock group takes about
   11.7 of the 14.5 idle milliwatts (run 034): every inferred gate hangs on the
   ungated tree (DR-16), so that tree, about 13.8 pF switched at 80 MHz, and
   the clock pins of its roughly 800 to 900 gate clones run in idle. By cell
@@ -250,17 +238,16 @@ Open, each with its figure in `signoff/pending`:
   pixel domain's reset synchronizers in the west part of the band, far from
   its pin on the east edge, so the hand-off model gives that pin a large
   input capacitance; func recovery and removal pass on both revisions of run
-  052, and in `shift` removal misses by 0.15 ns (base) and 0.08 ns
+  053, and in `shift` removal misses by 0.15 ns (base) and 0.07 ns
   (revision B) at one endpoint each. Shift hold from the output FIFO to the
-  timing generator misses by 0.29 and 0.61 ns, and the `clk_pix` port
-  registers spread by 0.77 and 0.66 ns in `func` against 0.5 ns, on the
-  pixel clock's detoured wires. The timing generator lies mostly in the
+  timing generator misses by 0.29 and 0.59 ns, and the `clk_pix` port
+  registers spread by 0.77 and 0.65 ns in `func` against 0.5 ns. The timing generator lies mostly in the
   west part of the band, near the registers that program it.
 - **Scan outputs.** A chain ends where the scan order's last arrival bin
   leaves it, often east of the CLUTs, far from the `scan_out` pins on the
   west edge. With placement parasitics every `scan_out` path meets the
-  tester's budget in `func`; on the detoured routes they miss by up to
-  0.90 ns (base, 5 outputs) and 2.14 ns (revision B, 3; run 052).
+  tester's budget in `func`; on the routed wires they miss by up to
+  0.89 ns (base, 5 outputs) and 2.15 ns (revision B, 3; run 053).
 - **Cell count.** 46,105 synthesized cells against a plan of about 37,000,
   within sign-off's size limit. The locked limits set `cells` to 74,000 as a
   ceiling at twice the plan, but sign-off takes that setting as the plan and
@@ -270,7 +257,7 @@ Open, each with its figure in `signoff/pending`:
 On both revisions, sign-off passes for the bench, coverage, mutants,
 gatesim, size, equivalence, `rtl`, structure, crossings, placement, macros,
 grid, power, IR drop, corners, parasitics, SDC, constraints, exceptions and
-goals (run 052), and the scan flush passes through all eight chains.
+goals (run 053), and the scan flush passes through all eight chains.
 Sign-off with `--release` gives SIGNOFF FAIL on both revisions (run 037, 23
 checks passed on each). Release 1.0 is declared from commit 4c95ebf without
 sign-off, on run 037's databases, with every miss listed
@@ -301,7 +288,7 @@ Icarus Verilog, Python 3, ImageMagick for the picture, `bc` and GNU make.
 | `make flow-cts REVISION=b` | synthesis through the clock tree (`REVISION=base` for the base) |
 | `make flow-final REVISION=b` | on through routing, fill and GDS; stops at global routing while overflow remains |
 | `make flow-final REVISION=b ROUTE_WITH_OVERFLOW=1` | the same with the overflow left in the route, for sign-off's figures and the hand-off |
-| `make flow-eco REVISION=b ROUTE_WITH_OVERFLOW=1` | one ECO round on the final database against sign-off's parasitics (repair of slew, capacitance, setup and hold, then the block routed again); sign-off and the hand-off read its views only with `ECO=1` (run 038) |
+| `make flow-eco REVISION=b ROUTE_WITH_OVERFLOW=1` | one ECO round on the final database against sign-off's parasitics (repair of slew, capacitance, setup and hold, then the touched nets routed again with the other wires kept, or with `ECO_ROUTE=full` the whole block); sign-off and the hand-off read its views only with `ECO=1` (runs 038 and 054) |
 | `make -n flow-final`, `make flow-status` | which stages would be redone, and why |
 | `make flow-estimate ESTIMATE_STAGE=4_cts` | global-route overflow by region and the nets that cross a macro |
 | `make density`, `make flow-clock`, `make clock-slew` | the band density, clock insertion and skew, and clock-tree slew checks |
@@ -312,7 +299,10 @@ Icarus Verilog, Python 3, ImageMagick for the picture, `bc` and GNU make.
 | `make xcheck`, `make idle-power` | the reset X-check and the idle-power figure |
 
 The base runs at eight threads and revision B at four; the results repeat at
-those counts. Revision B has its own configuration:
+those counts (run 053 gave run 052's databases again up to global routing;
+the base's global-route database differed in its bytes, not in its log).
+`make signoff ROUTE_WITH_OVERFLOW=1` takes about 3 h 35 min with the
+twenty-pass route (run 053). Revision B has its own configuration:
 `signoff run signoff/misty_dc_b.toml`.
 
 The documents are in `doc/`. `runs/` records each run that decided
