@@ -101,7 +101,9 @@ not their cause: they come from the wires as routed (whether from the nets'
 length as placed or from detours that the first passes made, which the later
 passes keep when they are clean, was not measured). The worst nets are long nets with a weak driver: in the
 base decoder 1's output base reaches ``u_line_buffer1/u_ram2``'s address pin
-at 11.1 ns of slew, and ``u_dlp1/alpha[6]`` drives 878 fF; in revision B the
+at 11.1 ns of slew, through a buf_1 that drives a net with a 236 um bounding
+box, 23 antenna diodes and 445.6 fF, about nine times what the box would
+carry, so that net is detoured (run 055), and ``u_dlp1/alpha[6]`` drives 878 fF; in revision B the
 mixer's ``line_plane_on[1]`` drives 531 fF at 2.05 ns of slew into a buffer
 that takes 2.44 ns, and a buf_2 in CLUT 1's wrapper drives a 973 um net at 5.7
 ns. The tree stage repairs design rules and timing with the placement's

@@ -73,3 +73,5 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 053,2026-12-27,base,GDS whole sign-off hand-off and own checks,-5.344,-59.8,-0.290,1555,233,552014,"twenty detailed-route passes (89337d9); SIGNOFF OPEN with 22 passed; router violations 808 (run 052: 14134), shorts 33, LVS shorts 12, antenna nets 227, IR 1.68%"
 053,2026-12-27,b,GDS whole sign-off hand-off and own checks,-1.420,-467.0,-0.590,961,228,546734,"same run (four threads); scan_out setup -2.149; SIGNOFF OPEN with 22 passed; router violations 675 (run 052: 14131), shorts 27, LVS shorts 12, antenna nets 204, IR 1.97%"
 054,2026-12-27,b,ECO repair incremental global route and four detailed-route passes (trial),-1.962,-2.8,-0.189,1542,,,"ECO_ROUTE=incremental on run 052's revision B: timing is the ECO's own estimate before routing (before the repair -2.217 / -477.5); 440 cells added 289 resized; 1610 nets routed again; router 39108 / 24774 / 24243 / 9788 after four passes; not signed off"
+055,2026-12-27,base,global route with the repair after it (trial),-0.081,-0.1,-0.199,1555,,,"SKIP_INCREMENTAL_REPAIR=0 on run 053's tree: global-route parasitics; setup before the repair -0.862; 344 buffers and 128 resized for 421 slew and 29 capacitance violations; overflow after the incremental routes not reported; not routed in detail"
+055,2026-12-27,b,global route with the repair after it (trial),-0.948,-0.9,-0.094,961,,,"same trial (four threads); setup before the repair -1.091; 292 buffers and 100 resized for 382 slew and 10 capacitance violations; worst endpoint scan_out[7]"

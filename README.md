@@ -60,7 +60,11 @@ parasitic estimate, which puts the core clock at 3.89 ns against 5.60 ns
 extracted, and `ROUTE_WITH_OVERFLOW=1` skips the repair after global routing,
 so no repair sees routed wires; long nets keep drivers that were sized for
 shorter ones (an SRAM address pin at 11.1 ns of slew, a flip-flop driving 878
-fF).
+fF). The repair after global routing, tried on run 053's trees (run 055),
+found 421 and 382 slew violations with the global route's parasitics and
+took the base's setup at that estimate from -0.86 to -0.08 ns, but that
+estimate does not see the detailed route's detours: the base's worst path
+ends on a net with a 236 um bounding box and 445.6 fF extracted.
 
 The ECO round against sign-off's extraction (`make flow-eco ECO=1`) now keeps
 every wire that its repair did not touch (`ECO_ROUTE=incremental`, the
