@@ -78,9 +78,9 @@ through sign-off, and its repair cloned a clkbuf_16 across 2,127 um and
 buffered `rst_pix_n`, whose buffer in run 038 left a recovery miss, so it
 stays opt-in and sign-off and the hand-off read the final databases.
 
-CI (`bash .ci/run` in a fresh clone with an empty HOME) passed at 107f660
-and cd8e281; its result at a4aea6a, the commit after run 053 with the ECO
-change, is given at the end of this README.
+CI (`bash .ci/run` in a fresh clone with an empty HOME) passed at a4aea6a,
+the commit that records run 053 and carries the ECO change, in 19 min; the
+later commits change records and documents only.
 
 How the overflow came down: runs 042 to 048 took it from 13,374 and 15,490
 (run 037) to 5,541 and 5,656 (the global router stopped at its tenth extra
