@@ -97,9 +97,9 @@ antenna, drc, lvs, slack, clocks, electrical.
 The timing and electrical misses hardly moved while the route's shorts fell
 from about 7,000 to about 30. The records since run 027 put them down to the
 detoured, shorted routes; this run shows that the shorts and violations are
-not their cause: they come from the wires as routed (whether from the nets'
-length as placed or from detours that the first passes made, which the later
-passes keep when they are clean, was not measured). The worst nets are long nets with a weak driver: in the
+not their cause: they come from the wires as routed, detours included (a
+detour that the first passes made stays when it breaks no rule; the base's
+worst net below is one; the clock nets' lengths were not measured). The worst nets are long nets with a weak driver: in the
 base decoder 1's output base reaches ``u_line_buffer1/u_ram2``'s address pin
 at 11.1 ns of slew, through a buf_1 that drives a net with a 236 um bounding
 box, 23 antenna diodes and 445.6 fF, about nine times what the box would

@@ -53,9 +53,8 @@ by 99%: setup at the slow corner is -5.34 ns (base) and -1.42 ns (revision B)
 against run 052's -5.31 and -1.42 ns, and the core clock's extracted
 insertion and skew are within 10 ps of run 052's. So these misses do not
 come from the shorts and violations of the unfinished route, as the records
-had said until now, but from the wires as routed (whether from their length
-as placed or from detours made in the first passes, which stay when clean,
-was not measured). The tree stage times and repairs with the placement's
+had said until now, but from the wires as routed, detours included: a
+detour that the first passes made stays when it breaks no rule. The tree stage times and repairs with the placement's
 parasitic estimate, which puts the core clock at 3.89 ns against 5.60 ns
 extracted, and `ROUTE_WITH_OVERFLOW=1` skips the repair after global routing,
 so no repair sees routed wires; long nets keep drivers that were sized for
