@@ -386,7 +386,9 @@ made against the first route's detours, met new detours (run 038). So
 ``make signoff`` and ``make handoff`` read the final stage's database, and
 read the round's only with ``ECO=1``. The incremental round has been tried
 on run 052's revision B for four detailed-route passes (run 054) but not yet
-taken through sign-off.
+taken through sign-off; on run 053's revision B its detailed route stopped in
+the first pass on an untouched register's pin without an access point
+(DRT-1231), not investigated.
 
 Resets
 ------

@@ -85,13 +85,34 @@ passes as a first route to converge; what it saves is the first route's
 time (the first pass) and the placement and wires of everything else, on
 which the repair was timed.
 
+On run 053's revision B
+-----------------------
+
+The same round ran on run 053's revision B at seven threads, the ECO
+stage's count for that revision, against run 053's sign-off parasitics, in a
+worktree of commit a9af86a, with a six-pass limit. The repair gave nearly the
+same figures as on run 052: worst setup -2.225 to -1.970 ns, total negative
+setup slack -470.5 to -2.8 ns, pins over their slew limit 3,593 to 1,098 and
+over their capacitance limit 250 to 14, with 444 cells added and 285
+resized; 1,609 nets were touched and the wires of 1,165 removed, and the
+global router routed those 1,609 nets with 1,725 overflow. The detailed
+router then stopped in its first pass::
+
+   [ERROR DRT-1231] Pin u_regs/slot_table_register\[22\]$_DFFE_PN1P_/SCE does not have access point
+
+That register has the same cell, place and orientation as in run 053 and
+the same neighbours apart from the removed fill cells, so the repair did not
+touch it; why its pin has no access point in this session (a kept wire over
+it, or the pin access of the global-route step) was not investigated. This
+is a listed weakness of the incremental round: it stopped on run 053's
+layout where it ran on run 052's.
+
 Not done
 --------
 
 The round was not taken through sign-off, so its timing after routing is
-not known. It was not run on run 053's routes, which the router let run
-twenty passes, because run 053's sign-off and the own checks filled the
-session. The clones with 2,127 um spans and the repeater on ``rst_pix_n`` are
+not known, and on run 053's revision B it did not get past the detailed
+router's first pass. The clones with 2,127 um spans and the repeater on ``rst_pix_n`` are
 repair choices that the round would have to prevent or check before it is
 used (run 038's recovery miss). The ECO stage stays opt-in (``ECO=1``), and
 sign-off and the hand-off read the final databases.

@@ -75,3 +75,4 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 054,2026-12-27,b,ECO repair incremental global route and four detailed-route passes (trial),-1.962,-2.8,-0.189,1542,,,"ECO_ROUTE=incremental on run 052's revision B: timing is the ECO's own estimate before routing (before the repair -2.217 / -477.5); 440 cells added 289 resized; 1610 nets routed again; router 39108 / 24774 / 24243 / 9788 after four passes; not signed off"
 055,2026-12-27,base,global route with the repair after it (trial),-0.081,-0.1,-0.199,1555,,,"SKIP_INCREMENTAL_REPAIR=0 on run 053's tree: global-route parasitics; setup before the repair -0.862; 344 buffers and 128 resized for 421 slew and 29 capacitance violations; overflow after the incremental routes not reported; not routed in detail"
 055,2026-12-27,b,global route with the repair after it (trial),-0.948,-0.9,-0.094,961,,,"same trial (four threads); setup before the repair -1.091; 292 buffers and 100 resized for 382 slew and 10 capacitance violations; worst endpoint scan_out[7]"
+054,2026-12-27,b,ECO repair and incremental global route; detailed route stopped (trial),-1.970,-2.8,-0.197,1725,,,"ECO_ROUTE=incremental on run 053's revision B at seven threads: before the repair -2.225 / -470.5; 444 cells added 285 resized; 1609 nets routed again; detailed route stopped in its first pass with DRT-1231 (u_regs/slot_table_register[22] SCE has no access point), not investigated"

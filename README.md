@@ -72,8 +72,10 @@ database, which run 038 had missed, so only the touched nets are routed again.
 A trial on run 052's revision B took its total negative setup slack from
 -477.5 to -2.8 ns and its pins over the slew limit from 3,568 to 1,116 before
 routing; routed for four passes, the touched nets cost about as many router
-violations as a first route after four passes. The round was not taken
-through sign-off, and its repair cloned a clkbuf_16 across 2,127 um and
+violations as a first route after four passes. On run 053's revision B the
+same round stopped in the detailed router's first pass, on a pin of an
+untouched register that had no access point (DRT-1231, not investigated).
+The round was not taken through sign-off, and its repair cloned a clkbuf_16 across 2,127 um and
 buffered `rst_pix_n`, whose buffer in run 038 left a recovery miss, so it
 stays opt-in and sign-off and the hand-off read the final databases.
 
