@@ -71,7 +71,9 @@ foreach net [$block getNets] {
 # The fill cells go first, so that new cells find sites.
 remove_fillers
 repair_design -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -verbose
+# No gate cloning: on run 052's and 053's revision B the repair cloned a clkbuf_16 whose loads lie up to 2,127 um
+# apart (run 054), a wire that the incremental route would have to lay across the band.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 eco_report "after the repair, before routing"
 
@@ -92,7 +94,33 @@ foreach inst [$block getInsts] {
     }
 }
 source [file join [file dirname [info script]] place_hooks.tcl]
+array set place_repair {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        set place_repair([$inst getName]) [$inst getLocation]
+    }
+}
 detailed_placement
+# report how far legalization moved the new and resized cells from where the repair put them
+# A long move lengthens the cell's wires beyond what the repair timed (run 054: up to 493.8 um).
+set moves {}
+foreach name [array names place_repair] {
+    set inst [$block findInst $name]
+    lassign $place_repair($name) x0 y0
+    lassign [$inst getLocation] x1 y1
+    lappend moves [list [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}] $name]
+}
+set moves [lsort -real -decreasing -index 0 $moves]
+set far 0
+foreach move $moves {
+    if {[lindex $move 0] >= 20.0} {
+        incr far
+    }
+}
+puts "eco: legalization moved [llength $moves] new or resized cells, $far of them by 20 um or more"
+foreach move [lrange $moves 0 9] {
+    puts [format "eco:   %8.1f um  %s" {*}$move]
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
