@@ -77,22 +77,67 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_gate_c
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 eco_report "after the repair, before routing"
 
-# legalize only new and resized cells
-# Every other cell is locked around the placer and unlocked after it, so that the placement that was timed stands.
-set locked {}
+# legalize the new and resized cells, with the cells around them free to make room
+# With every other cell locked, legalization moved 225 (revision B) and 273 (base) of the new and resized cells of
+# run 053 by 20 um or more, up to 508 um, because the band near the SRAM pins has no gap for a cell that grew by a site
+# or two. So every unchanged cell within ECO_WINDOW_X um and ECO_WINDOW_ROWS rows of a new or resized cell stays free
+# and may shift; every other cell is locked around the placer and unlocked after it, so that the placement that was
+# timed stands. A cell that shifts has its nets routed again, like a touched net. The antenna diodes stay locked:
+# freed in a window of 30 um and 3 rows, the placer moved 468 of them by 20 um or more (revision B of run 053), while
+# the other freed cells moved less than 20 um, all but one (runs/056).
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set window_x [expr {int([expr {[info exists ::env(ECO_WINDOW_X)] ? $::env(ECO_WINDOW_X) : 20}] * $dbu)}]
+set window_y [expr {[expr {[info exists ::env(ECO_WINDOW_ROWS)] ? $::env(ECO_WINDOW_ROWS) : 2}] * $row_height}]
+array set changed_bins {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![info exists master_before($name)]} {
+    if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]} {
         continue
     }
-    if {$master_before($name) ne [[$inst getMaster] getName]} {
-        continue
-    }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
+    lassign [$inst getLocation] x y
+    lappend changed_bins([expr {$x / $window_x}],[expr {$y / $window_y}]) [list $x $y]
 }
+proc eco_near_changed {x y} {
+    upvar window_x window_x window_y window_y changed_bins changed_bins
+    set bx [expr {$x / $window_x}]
+    set by [expr {$y / $window_y}]
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set key [expr {$bx + $dx}],[expr {$by + $dy}]
+            if {![info exists changed_bins($key)]} {
+                continue
+            }
+            foreach point $changed_bins($key) {
+                lassign $point cx cy
+                if {abs($cx - $x) <= $window_x && abs($cy - $y) <= $window_y} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+set locked {}
+set free_neighbours 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]} {
+        continue
+    }
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL" && [eco_near_changed $x $y]} {
+        incr free_neighbours
+        continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+puts "eco: $free_neighbours unchanged cells free to shift within [expr {$window_x / double($dbu)}] um and\
+    [expr {$window_y / $row_height}] rows of a new or resized cell"
 source [file join [file dirname [info script]] place_hooks.tcl]
 array set place_repair {}
 foreach inst [$block getInsts] {
@@ -101,7 +146,7 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
-# report how far legalization moved the new and resized cells from where the repair put them
+# report how far legalization moved the free cells from where the repair left them
 # A long move lengthens the cell's wires beyond what the repair timed (run 054: up to 493.8 um).
 set moves {}
 foreach name [array names place_repair] {
@@ -111,13 +156,27 @@ foreach name [array names place_repair] {
     lappend moves [list [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}] $name]
 }
 set moves [lsort -real -decreasing -index 0 $moves]
-set far 0
+array set far {new 0 resized 0 neighbour 0}
+array set shifted {new 0 resized 0 neighbour 0}
 foreach move $moves {
-    if {[lindex $move 0] >= 20.0} {
-        incr far
+    lassign $move distance name
+    if {![info exists master_before($name)]} {
+        set kind new
+    } elseif {$master_before($name) ne [[[$block findInst $name] getMaster] getName]} {
+        set kind resized
+    } else {
+        set kind neighbour
+    }
+    if {$distance > 0} {
+        incr shifted($kind)
+    }
+    if {$distance >= 20.0} {
+        incr far($kind)
     }
 }
-puts "eco: legalization moved [llength $moves] new or resized cells, $far of them by 20 um or more"
+puts "eco: legalization placed [llength $moves] free cells; moved (of them by 20 um or more):\
+    new $shifted(new) ($far(new)), resized $shifted(resized) ($far(resized)), neighbours $shifted(neighbour)\
+    ($far(neighbour))"
 foreach move [lrange $moves 0 9] {
     puts [format "eco:   %8.1f um  %s" {*}$move]
 }
