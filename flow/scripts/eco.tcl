@@ -145,15 +145,102 @@ foreach inst [$block getInsts] {
         set place_repair([$inst getName]) [$inst getLocation]
     }
 }
-detailed_placement
+# A new buffer that the placer can only put far from where the repair put it (a repeater placed over an SRAM, or
+# beside one whose rows are full) would lay a new wire across the macro: on run 053 the round's legalization put 152
+# (revision B) and 177 (base) new cells 20 um or more away, most of them repeaters on line buffer 0's write nets taken
+# from the strip above the north row to the band, across the SRAM (runs/056). Such buffers are taken out again:
+# the free cells go back to where the repair left them, the buffers that moved ECO_FAR_BUFFER um or more are
+# removed, and the placer runs again, at most eight times in all. An unchanged cell freed round a new one that the
+# placer moved as far (from the strip above the north row to the band, in the same runs) is locked where it was.
+set far_limit [expr {[info exists ::env(ECO_FAR_BUFFER)] ? $::env(ECO_FAR_BUFFER) : 40}]
+proc eco_distance {name} {
+    upvar block block place_repair place_repair
+    lassign $place_repair($name) x0 y0
+    lassign [[$block findInst $name] getLocation] x1 y1
+    return [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}]
+}
+# remove one buffer: its loads go to its input net, and its output net goes
+# (The resizer's remove_buffers removed 2,168 buffers in place of the 146 that it was given, so it is not used.)
+proc eco_remove_buffer {inst} {
+    set in_net NULL
+    set out_net NULL
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            set in_net $net
+        } elseif {[$iterm isOutputSignal]} {
+            set out_net $net
+        }
+    }
+    if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]] > 0
+            || [llength [$in_net getBTerms]] > 0} {
+        return 0
+    }
+    foreach iterm [$out_net getITerms] {
+        if {[[$iterm getInst] getName] eq [$inst getName]} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    return 1
+}
+set removed_buffers 0
+set pinned_neighbours 0
+for {set round 1} {1} {incr round} {
+    detailed_placement
+    set far_buffers {}
+    set far_neighbours {}
+    foreach name [array names place_repair] {
+        if {[eco_distance $name] < $far_limit} {
+            continue
+        }
+        set master [[[$block findInst $name] getMaster] getName]
+        if {![info exists master_before($name)]} {
+            if {[regexp {__(buf|clkbuf)_[0-9]+$} $master]} {
+                lappend far_buffers $name
+            }
+        } elseif {$master_before($name) eq $master} {
+            lappend far_neighbours $name
+        }
+    }
+    puts "eco: legalization round $round: [llength $far_buffers] new buffers and [llength $far_neighbours] unchanged\
+        cells $far_limit um or more from where they were"
+    if {([llength $far_buffers] == 0 && [llength $far_neighbours] == 0) || $round == 8} {
+        break
+    }
+    foreach name [array names place_repair] {
+        [$block findInst $name] setLocation {*}$place_repair($name)
+    }
+    foreach name $far_buffers {
+        if {![eco_remove_buffer [$block findInst $name]]} {
+            puts "eco: buffer $name drives or is driven by a port and stays"
+            continue
+        }
+        unset place_repair($name)
+        incr removed_buffers
+    }
+    # an unchanged cell that had to move that far stays where it was timed
+    foreach name $far_neighbours {
+        set inst [$block findInst $name]
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+        unset place_repair($name)
+        incr pinned_neighbours
+    }
+}
+puts "eco: $pinned_neighbours unchanged cells locked again for their distance"
+puts "eco: $removed_buffers new buffers removed again for their distance"
 # report how far legalization moved the free cells from where the repair left them
 # A long move lengthens the cell's wires beyond what the repair timed (run 054: up to 493.8 um).
 set moves {}
 foreach name [array names place_repair] {
-    set inst [$block findInst $name]
-    lassign $place_repair($name) x0 y0
-    lassign [$inst getLocation] x1 y1
-    lappend moves [list [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}] $name]
+    lappend moves [list [eco_distance $name] $name]
 }
 set moves [lsort -real -decreasing -index 0 $moves]
 array set far {new 0 resized 0 neighbour 0}
@@ -180,6 +267,7 @@ puts "eco: legalization placed [llength $moves] free cells; moved (of them by 20
 foreach move [lrange $moves 0 9] {
     puts [format "eco:   %8.1f um  %s" {*}$move]
 }
+eco_report "after legalization"
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
