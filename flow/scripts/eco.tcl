@@ -150,7 +150,7 @@ foreach inst [$block getInsts] {
 # (revision B) and 177 (base) new cells 20 um or more away, most of them repeaters on line buffer 0's write nets taken
 # from the strip above the north row to the band, across the SRAM (runs/056). Such buffers are taken out again:
 # the free cells go back to where the repair left them, the buffers that moved ECO_FAR_BUFFER um or more are
-# removed, and the placer runs again, at most eight times in all. An unchanged cell freed round a new one that the
+# removed, and the placer runs again, at most nine times in all (the ninth without checks). An unchanged cell freed round a new one that the
 # placer moved as far (from the strip above the north row to the band, in the same runs) is locked where it was.
 set far_limit [expr {[info exists ::env(ECO_FAR_BUFFER)] ? $::env(ECO_FAR_BUFFER) : 40}]
 proc eco_distance {name} {
@@ -194,6 +194,10 @@ set removed_buffers 0
 set pinned_neighbours 0
 for {set round 1} {1} {incr round} {
     detailed_placement
+    if {$round > 8} {
+        puts "eco: legalization round $round, the last, after the corrections of round 8"
+        break
+    }
     set far_buffers {}
     set far_neighbours {}
     foreach name [array names place_repair] {
@@ -211,7 +215,7 @@ for {set round 1} {1} {incr round} {
     }
     puts "eco: legalization round $round: [llength $far_buffers] new buffers and [llength $far_neighbours] unchanged\
         cells $far_limit um or more from where they were"
-    if {([llength $far_buffers] == 0 && [llength $far_neighbours] == 0) || $round == 8} {
+    if {[llength $far_buffers] == 0 && [llength $far_neighbours] == 0} {
         break
     }
     foreach name [array names place_repair] {
