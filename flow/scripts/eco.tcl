@@ -140,9 +140,11 @@ puts "eco: $free_neighbours unchanged cells free to shift within [expr {$window_
     [expr {$window_y / $row_height}] rows of a new or resized cell"
 source [file join [file dirname [info script]] place_hooks.tcl]
 array set place_repair {}
+array set orient_repair {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         set place_repair([$inst getName]) [$inst getLocation]
+        set orient_repair([$inst getName]) [$inst getOrient]
     }
 }
 # A new buffer that the placer can only put far from where the repair put it (a repeater placed over an SRAM, or
@@ -218,8 +220,12 @@ for {set round 1} {1} {incr round} {
     if {[llength $far_buffers] == 0 && [llength $far_neighbours] == 0} {
         break
     }
+    # the orientation goes back too: a cell that the placer moved to a row of the other orientation and that only
+    # went back to its place had its supply pins on the wrong rails (PSM-0069 in the first start of run 056)
     foreach name [array names place_repair] {
-        [$block findInst $name] setLocation {*}$place_repair($name)
+        set inst [$block findInst $name]
+        $inst setOrient $orient_repair($name)
+        $inst setLocation {*}$place_repair($name)
     }
     foreach name $far_buffers {
         if {![eco_remove_buffer [$block findInst $name]]} {
@@ -239,6 +245,28 @@ for {set round 1} {1} {incr round} {
     }
 }
 puts "eco: $pinned_neighbours unchanged cells locked again for their distance"
+# every cell in its row's orientation or its mirror about the y axis, so that its supply pins lie on the rails
+array set row_orient {}
+foreach row [$block getRows] {
+    set row_orient([[$row getBBox] yMin]) [$row getOrient]
+}
+set misoriented 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {PLACED LOCKED} || [[$inst getMaster] getType] eq "BLOCK"} {
+        continue
+    }
+    set y [lindex [$inst getLocation] 1]
+    if {![info exists row_orient($y)]} {
+        continue
+    }
+    set allowed [expr {$row_orient($y) eq "R0" ? {R0 MY} : {MX R180}}]
+    if {[$inst getOrient] ni $allowed} {
+        incr misoriented
+    }
+}
+if {$misoriented > 0} {
+    error "eco: $misoriented cells are not in their row's orientation"
+}
 puts "eco: $removed_buffers new buffers removed again for their distance"
 # report how far legalization moved the free cells from where the repair left them
 # A long move lengthens the cell's wires beyond what the repair timed (run 054: up to 493.8 um).
