@@ -270,7 +270,12 @@ DR-7     Open. Global route of the base with the tree (run 027) ends with
          global route: sign-off's router violations 808 (base) and 675
          (revision B) in place of 14,134 and 14,131, DRC 233 and 228, LVS
          shorts 12 each, on the 62 and 46 nets that the router's last report
-         names, most of them with guides across a macro.
+         names, most of them with guides across a macro. The ECO round
+         (run 056) routed its 3,820 (base) and 3,799 (revision B) touched
+         nets again with the other wires kept; after twenty passes sign-off
+         found 1,163 and 871 router violations and, in revision B, one open
+         net; 667 of revision B's 917 last router entries lie against an
+         SRAM.
 DR-8     Open. After the clock tree and repair the band west of the CLUTs
          holds 71.1% in the base and 81.7% in revision B (run 027), against
          about 68% that routes on sky130hd. On the second floorplan the

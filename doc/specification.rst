@@ -363,32 +363,49 @@ Sign-off first extracts that database's parasitics at both corners
 (``signoff run --only parasitics``), and flow/scripts/eco.tcl reads them with
 the ``func`` constraints, which hold ``scan_en`` and ``scan_mode`` at 0 as
 sign-off does. It removes the fill cells, repairs slew and capacitance, then
-setup and hold with the flow's hold margin, and legalizes only the new and
-resized cells. It then removes the antenna diodes and every signal wire, and
-ORFS's global route, detailed route, final report and GDS steps route the
-block again with the flow's own settings and hooks (``ECO_ROUTE=full``). On
-run 037's routes an incremental global route of only the touched nets ended
-with more overflow than the whole first route (run 038). With
-``ECO_ROUTE=incremental``, the default since run 054, the round removes only
-the wires of the nets that its repair touched (other pins, or a pin on an
-added, resized or moved cell), keeps the antenna diodes, routes those nets
-globally and lets ORFS's detailed route, final report and GDS steps follow:
-the detailed router keeps the wires that it reads from the database and
-routes only where they are missing or break a rule.
-Hold in ``shift`` is not repaired there, because sign-off's port-delay
-helper, which the ``shift`` constraints use, accepts one set of constraints a
-session.
+setup without gate cloning (run 054's repair cloned a clkbuf_16 across 2,127
+um), then hold with the flow's hold margin.
 
-On the unfinished routes the round trades routing for timing: it cut the
-total negative setup slack by a third (base) and by more than half (revision
-B), but global routing ended with 12% and 20% more overflow and the repairs,
-made against the first route's detours, met new detours (run 038). So
-``make signoff`` and ``make handoff`` read the final stage's database, and
-read the round's only with ``ECO=1``. The incremental round has been tried
-on run 052's revision B for four detailed-route passes (run 054) but not yet
-taken through sign-off; on run 053's revision B its detailed route stopped in
-the first pass on an untouched register's pin without an access point
-(DRT-1231), not investigated.
+Legalization then places the new and resized cells with every unchanged
+cell within 20 um and two rows of one of them free to shift
+(``ECO_WINDOW_X``, ``ECO_WINDOW_ROWS``) and every other cell, the antenna
+diodes included, locked. With every unchanged cell locked, cells that grew
+by a drive step found no gap near them in the band and went up to 508 um
+away (run 056). After each placer round, a new buffer that moved 40 um or
+more (``ECO_FAR_BUFFER``) is removed again (its loads go to its input net),
+an unchanged cell that moved as far goes back to its place and orientation
+and is locked, and the placer runs again, at most nine times; the round stops
+if a cell is not in its row's orientation. A resized cell that moves far is
+not undone. The strip above the north row, with its write-port logic, port
+buffers and about 1,200 antenna diodes, has no free room, so most far moves
+come from there (run 056).
+
+With ``ECO_ROUTE=incremental``, the default since run 054, the round removes
+only the wires of the nets that its repair or legalization touched (other
+pins, or a pin on an added, resized or moved cell), keeps the antenna diodes,
+routes those nets globally and lets ORFS's detailed route, final report and
+GDS steps follow: the detailed router keeps the wires that it reads from the
+database and routes only where they are missing or break a rule. When the
+detailed route stops on a pin without an access point next to kept wires
+(DRT-1231, runs 054 and 056), flow/scripts/eco_unroute.tcl removes the kept
+wires of that pin's instance and the route starts again, at most twelve
+times; any other failure stops the stage. With ``ECO_ROUTE=full`` the round
+removes the antenna diodes and every signal wire and ORFS's global route
+step routes the block again (run 038); on run 037's routes that made global
+routing end with 12% and 20% more overflow, and the repairs, made against
+the first route's detours, met new detours. Hold in ``shift`` is not
+repaired in the round, because sign-off's port-delay helper, which the
+``shift`` constraints use, accepts one set of constraints a session.
+
+``make signoff`` and ``make handoff`` read the final stage's databases, and
+the round's with ``ECO=1``. On run 053's layouts the round (run 056) halved
+the pins over the slew limit (2,169 and 1,473 in place of 4,425 and 3,349)
+and cut the setup misses to 27 and 61 endpoints, but buffers of its own,
+sized for shorter nets than they were routed, made worst paths of -9.16 ns
+(base) and -5.86 ns (revision B) and, on ``rst_pix_n``, a recovery miss of
+-2.92 ns in the base; the route of the touched nets left 1,163 and 871
+router violations in place of 808 and 675 and, in revision B, one open net,
+``axi_rdata[20]`` (SIGNOFF FAIL). So the round stays opt-in.
 
 Resets
 ------

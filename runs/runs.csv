@@ -76,3 +76,5 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 055,2026-12-27,base,global route with the repair after it (trial),-0.081,-0.1,-0.199,1555,,,"SKIP_INCREMENTAL_REPAIR=0 on run 053's tree: global-route parasitics; setup before the repair -0.862; 344 buffers and 128 resized for 421 slew and 29 capacitance violations; overflow after the incremental routes not reported; not routed in detail"
 055,2026-12-27,b,global route with the repair after it (trial),-0.948,-0.9,-0.094,961,,,"same trial (four threads); setup before the repair -1.091; 292 buffers and 100 resized for 382 slew and 10 capacitance violations; worst endpoint scan_out[7]"
 054,2026-12-27,b,ECO repair and incremental global route; detailed route stopped (trial),-1.970,-2.8,-0.197,1725,,,"ECO_ROUTE=incremental on run 053's revision B at seven threads: before the repair -2.225 / -470.5; 444 cells added 285 resized; 1609 nets routed again; detailed route stopped in its first pass with DRT-1231 (u_regs/slot_table_register[22] SCE has no access point), not investigated"
+056,2026-12-28,b,ECO round on run 053 through sign-off,-5.857,-70.8,-0.519,2796,307,550342,"make signoff ROUTE_WITH_OVERFLOW=1 ECO=1 at e40ff62 (seven threads): repair without gate cloning, legalization with neighbours within 20 um and 2 rows free, 147 far buffers removed, 136 far neighbours locked; 3799 nets routed again (GR overflow of those nets 2796); DRT-1231 once, freed and restarted; router 917 after pass 20; sign-off FAIL (parasitics: axi_rdata[20] open), router 871, shorts 45, antenna 256, slew pins 1473, cap 74; setup endpoints 771 -> 61; worst path through the round's split buffers"
+056,2026-12-28,base,ECO round on run 053 through sign-off,-9.164,-98.6,-0.218,3905,381,555851,"same run (eight threads): 175 far buffers removed, 212 far neighbours locked; 3820 nets routed again (GR overflow of those nets 3905); router 1218 after pass 20 (3 h 22 min); sign-off OPEN, router 1163, shorts 99, antenna 281, slew pins 2169, cap 118, setup endpoints 69 -> 27; worst path and a -2.92 ns recovery miss on rst_pix_n through clkbuf_1 buffers of the round"

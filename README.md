@@ -65,23 +65,38 @@ took the base's setup at that estimate from -0.86 to -0.08 ns, but that
 estimate does not see the detailed route's detours: the base's worst path
 ends on a net with a 236 um bounding box and 445.6 fF extracted.
 
-The ECO round against sign-off's extraction (`make flow-eco ECO=1`) now keeps
+The ECO round against sign-off's extraction (`make flow-eco ECO=1`) keeps
 every wire that its repair did not touch (`ECO_ROUTE=incremental`, the
-default; run 054): the detailed router keeps the wires that it reads from the
-database, which run 038 had missed, so only the touched nets are routed again.
-A trial on run 052's revision B took its total negative setup slack from
--477.5 to -2.8 ns and its pins over the slew limit from 3,568 to 1,116 before
-routing; routed for four passes, the touched nets cost about as many router
-violations as a first route after four passes. On run 053's revision B the
-same round stopped in the detailed router's first pass, on a pin of an
-untouched register that had no access point (DRT-1231, not investigated).
-The round was not taken through sign-off, and its repair cloned a clkbuf_16 across 2,127 um and
-buffered `rst_pix_n`, whose buffer in run 038 left a recovery miss, so it
-stays opt-in and sign-off and the hand-off read the final databases.
+default; run 054), and was taken through sign-off on run 053's layouts in
+run 056 (`runs/056_eco_round_signoff.rst`). Its first starts showed why it
+had to change: with every other cell locked, legalization put 225 (revision
+B) and 273 (base) of the new and resized cells 20 um or more from where the
+repair wanted them, up to 508 um, and freed neighbours in the full strip
+above the north row went across the SRAM to the band. The round now repairs
+without gate cloning, frees the unchanged cells within 20 um and two rows of
+a changed one (the antenna diodes stay locked), removes new buffers that
+still land 40 um or more away and locks unchanged cells that would move as
+far, keeps each cell in its row's orientation, and restarts the detailed
+route when it stops on a pin without an access point next to kept wires
+(DRT-1231, which goes away once that register's kept wires are removed).
+Sign-off then found the pins over the slew limit halved (2,169 in place of
+4,425 in the base, 1,473 in place of 3,349 in revision B), those over their
+capacitance limit down by two thirds (118 and 74 in place of 348 and 250),
+fewer setup endpoints missing (27 and 61 in place of 69 and 771) and shift
+removal closed in the base. But the worst paths now run through buffers of
+the round's own, sized for shorter nets than they were routed: setup is
+-9.16 ns (base) and -5.86 ns (revision B) against -5.34 and -1.42 ns, and
+in the base a clkbuf_1 that the round put on `rst_pix_n` (322 fF as routed)
+makes a recovery miss of -2.92 ns, as in run 038. The route of the touched
+nets left 1,163 and 871 router violations in place of 808 and 675, 381 and
+307 DRC violations, and one net of revision B (`axi_rdata[20]`) open, so
+revision B's verdict is SIGNOFF FAIL (the `parasitics` check) where run
+053's is OPEN; the base's stays OPEN. The round stays opt-in, and sign-off,
+the hand-off and this README's figures are run 053's.
 
-CI (`bash .ci/run` in a fresh clone with an empty HOME) passed at a4aea6a,
-the commit that records run 053 and carries the ECO change, in 19 min; the
-later commits change records and documents only.
+CI (`bash .ci/run` in a fresh clone with an empty HOME) passed at e40ff62,
+the commit of run 056's flow; the later commits change records and documents
+only.
 
 How the overflow came down: runs 042 to 048 took it from 13,374 and 15,490
 (run 037) to 5,541 and 5,656 (the global router stopped at its tenth extra
@@ -177,8 +192,11 @@ Closed:
   and 675, DRC from about 5,500 to 233 and 228, and LVS shorts from about
   1,300 to 12 (run 053);
 - an ECO round on the routed database against sign-off's extraction
-  (`make flow-eco ECO=1`, run 038) that keeps the untouched wires (run 054),
-  opt-in until it has been taken through sign-off.
+  (`make flow-eco ECO=1`, run 038) that keeps the untouched wires (run 054)
+  and legalizes its cells near where its repair put them (run 056), opt-in:
+  it halved the slew misses, but its own buffers made worse worst paths and
+  its route left more router violations, and an open net in revision B
+  (run 056).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -206,7 +224,11 @@ Open, each with its figure in `signoff/pending`:
   they come from the routed wires: no repair in the flow sees them, since
   the tree stage repairs with the placement's estimate and
   `ROUTE_WITH_OVERFLOW=1` skips the repair after global routing. The ECO
-  round (run 054) is the tool for it, once taken through sign-off.
+  round is the tool for it: in run 056 it took the pins over the slew limit
+  to 2,169 and 1,473, but buffers of its own, sized for shorter nets than
+  they were routed, made setup paths of -9.16 and -5.86 ns and a recovery
+  miss of -2.92 ns on `rst_pix_n` (base), and its route of the touched nets
+  left 1,163 and 871 router violations and one open net (revision B).
 - **Cell density.** After the tree and repair the band holds 70.1% (base) and
   73.9% (revision B) of its free area in cells on average (runs 052 and 053), over the
   caps of 62% and 66%, because the CLUT channel and the halos are not
@@ -293,7 +315,7 @@ Icarus Verilog, Python 3, ImageMagick for the picture, `bc` and GNU make.
 | `make flow-cts REVISION=b` | synthesis through the clock tree (`REVISION=base` for the base) |
 | `make flow-final REVISION=b` | on through routing, fill and GDS; stops at global routing while overflow remains |
 | `make flow-final REVISION=b ROUTE_WITH_OVERFLOW=1` | the same with the overflow left in the route, for sign-off's figures and the hand-off |
-| `make flow-eco REVISION=b ROUTE_WITH_OVERFLOW=1` | one ECO round on the final database against sign-off's parasitics (repair of slew, capacitance, setup and hold, then the touched nets routed again with the other wires kept, or with `ECO_ROUTE=full` the whole block); sign-off and the hand-off read its views only with `ECO=1` (runs 038 and 054) |
+| `make flow-eco REVISION=b ROUTE_WITH_OVERFLOW=1` | one ECO round on the final database against sign-off's parasitics (repair of slew, capacitance, setup and hold, legalization with the neighbours of each changed cell free, then the touched nets routed again with the other wires kept, or with `ECO_ROUTE=full` the whole block); sign-off and the hand-off read its views only with `ECO=1` (runs 038, 054 and 056) |
 | `make -n flow-final`, `make flow-status` | which stages would be redone, and why |
 | `make flow-estimate ESTIMATE_STAGE=4_cts` | global-route overflow by region and the nets that cross a macro |
 | `make density`, `make flow-clock`, `make clock-slew` | the band density, clock insertion and skew, and clock-tree slew checks |
