@@ -121,6 +121,9 @@ export HOLD_SLACK_MARGIN = 0.15
 # after the tree: 8,653 after ten, 9,481 after fifteen, 34,878 after twenty and 15,490 after thirty (run 042), so it
 # stops at the tenth.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 1 -verbose
+# The repair of design rules and timing after global routing runs in this mode too: runs 027 to 056 skipped it here,
+# so no repair saw more than the placement's parasitics; on run 053's trees it took 421 (base) and 382 (revision B)
+# slew violations and the base's setup at the global route's estimate from -0.86 to -0.08 ns (run 055).
 # ROUTE_WITH_OVERFLOW = 1 lets global routing end with overflow, so that a layout that does not route globally yet
 # still reaches GDS for sign-off's figures and the hand-off views. It is off by default: the flow then stops at
 # global routing while overflow remains, and detailed routing runs to the router's own end.
@@ -133,7 +136,6 @@ ROUTE_WITH_OVERFLOW ?= 0
 export ROUTE_WITH_OVERFLOW
 ifeq ($(ROUTE_WITH_OVERFLOW),1)
   export GLOBAL_ROUTE_ARGS += -allow_congestion
-  export SKIP_INCREMENTAL_REPAIR = 1
   export DETAILED_ROUTE_END_ITERATION = 19
 endif
 export MIN_ROUTING_LAYER = met1
