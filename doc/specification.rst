@@ -742,6 +742,26 @@ the global wire length fell by 7.5% and 4.7%, and the overflow over the
 macros by 86% and 81%, to 54 (revision B) and 72 (base) signal nets with
 guides inside a macro (runs 049 and 050).
 
+The nets that must climb from the band to the north edge channel (161 in run
+057's revision B after the tree, most of them the AXI channel's port nets
+behind their buffers) have only the riser, the AXI channel, the row gap and
+the row end, about 106 um in all, and no layer crosses a macro vertically:
+the SRAMs block met1 to met4 and met5 runs horizontally. Until run 059 the
+global route derated met2 by 35% everywhere, also in these openings, which
+have no cells and whose tracks this table counts in full; a net that found
+them full ran straight over the macro (five nets took about 250 of the
+overflow over the first north macro of run 057's revision B). The global
+route now derates met2, like met1, over the rows only, and keeps the derate
+off the tiles that a row area shares with a macro, where a region
+adjustment had wrapped the tiles' capacity: the first global route of run
+057's trees went from 1,555 to 1,103 overflow (base) and from 961 to 652
+(revision B), the overflow over the macros halved (base) and cut by almost
+three quarters (revision B), and the rest lies in the strip above the CLUTs,
+the band west of them and the channel under them (run 059). Driver rows
+kept only over the write pins (run 058) moved the AXI port buffers further
+from the channel and tripled the overflow, so the driver rows stay as they
+are.
+
 In revision B a macro row has 2,155.56 - 3 x 683.10 = 106.26 um of free
 width (run 030), which holds the riser, the AXI channel, the row gap and the
 east row end (the east end taking what is left, at least 6.44 um). The

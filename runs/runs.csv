@@ -78,3 +78,6 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 054,2026-12-27,b,ECO repair and incremental global route; detailed route stopped (trial),-1.970,-2.8,-0.197,1725,,,"ECO_ROUTE=incremental on run 053's revision B at seven threads: before the repair -2.225 / -470.5; 444 cells added 285 resized; 1609 nets routed again; detailed route stopped in its first pass with DRT-1231 (u_regs/slot_table_register[22] SCE has no access point), not investigated"
 056,2026-12-28,b,ECO round on run 053 through sign-off,-5.857,-70.8,-0.519,2796,307,550342,"make signoff ROUTE_WITH_OVERFLOW=1 ECO=1 at e40ff62 (seven threads): repair without gate cloning, legalization with neighbours within 20 um and 2 rows free, 147 far buffers removed, 136 far neighbours locked; 3799 nets routed again (GR overflow of those nets 2796); DRT-1231 once, freed and restarted; router 917 after pass 20; sign-off FAIL (parasitics: axi_rdata[20] open), router 871, shorts 45, antenna 256, slew pins 1473, cap 74; setup endpoints 771 -> 61; worst path through the round's split buffers"
 056,2026-12-28,base,ECO round on run 053 through sign-off,-9.164,-98.6,-0.218,3905,381,555851,"same run (eight threads): 175 far buffers removed, 212 far neighbours locked; 3820 nets routed again (GR overflow of those nets 3905); router 1218 after pass 20 (3 h 22 min); sign-off OPEN, router 1163, shorts 99, antenna 281, slew pins 2169, cap 118, setup endpoints 69 -> 27; worst path and a -2.92 ns recovery miss on rst_pix_n through clkbuf_1 buffers of the round"
+058,2026-12-28,b,global route after the tree (trial),,,,3293,,,"driver rows kept only over each macro's write pins (65 to 312 um from its west edge) on run 057's netlist at three threads: overflow 961 -> 3293, wire +3.2%; the port buffers and write drivers crowded into the kept span east of the AXI channel and their nets cross the second north macro (2686 vertical report entries); not kept"
+059,2026-12-28,base,global route after the tree (trial),,,,1103,,,"met2 derated by 35% over the rows only, edges beside a macro kept off its tiles, on run 057's tree at three threads (the first route gives 1555 at three threads as at eight): overflow 1555 -> 1103, report entries over macros 1064 -> 495; in the flow from the next full build"
+059,2026-12-28,b,global route after the tree (trial),-0.700,,-0.092,652,,,"same change on run 057's revision B: overflow 961 -> 652, entries over macros 702 -> 194; whole stage: setup after repair at GR parasitics -0.948 -> -0.700, diodes 6931 -> 6504, antenna nets left 43 -> 28; a region derate over whole row areas wrapped met2 to 86 million tracks"
