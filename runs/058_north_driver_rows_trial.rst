@@ -1,5 +1,5 @@
 Run 058: driver rows only over the SRAMs' write pins (trial, not kept)
-====================================================================
+======================================================================
 
 Global route of run 057's revision B after the tree (commit 8e02066) ends
 with 961 overflow, and its congestion report puts about 700 of the report's

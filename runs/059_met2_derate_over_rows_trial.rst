@@ -76,7 +76,7 @@ slew / capacitance violations at the repair      382 / 10          392 / 9
 buffers inserted / cells resized                 292 / 100         297 / 105
 setup WNS after repair_timing (global-route      -0.948 ns         -0.700 ns
 parasitics)
-endpoints that the hold repair found            79                65
+endpoints that the hold repair found             79                65
 antenna violations at the first round            1,309             1,395
 antenna diodes from the five rounds              6,931             6,504
 nets still breaking an antenna rule              43                28

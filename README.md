@@ -9,94 +9,76 @@ sky130hd at 80 MHz with OpenROAD-flow-scripts, with 46,105 synthesized cells
 and eight SRAMs, in a base outline and in revision B, which is 84.64 um
 narrower on the east side.
 
-![Base revision of run 053 after detailed routing](doc/images/layout_base.png)
+![Base revision of run 057 after detailed routing](doc/images/layout_base.png)
 
-The base revision of run 053 after twenty passes of detailed routing with the
+The base revision of run 057 after twenty passes of detailed routing with the
 global route's overflow left in it, drawn by `make picture`: plane 0's line
 buffers in the north row, mirrored so that their read ports face the band,
 with the AXI channel between the first two; plane 1's in the south row; the
 two CLUTs on the band's south edge with the capture rows under them; the
 routing channels without rows; and the logic in the band. The wires drawn
 over the macros are the nets that the global router could not fit into the
-band. Revision B's layout of run 053 is in `doc/images/layout_b.png`.
+channels and the band. Revision B's layout of run 057 is in
+`doc/images/layout_b.png`.
 
-**The design is not signed off.** The second floorplan (runs 029 to 053)
+**The design is not signed off.** The second floorplan (runs 029 to 059)
 takes both revisions through placement and the drawn clock tree, but global
-routing still ends with overflow (1,555 in the base and 961 in revision B),
-so the committed flow stops there. To get sign-off's figures and the hand-off
-views, `ROUTE_WITH_OVERFLOW=1` lets the route go on to GDS with the overflow
-left in it; the whole sign-off of those layouts gives SIGNOFF OPEN on both
-revisions, 22 checks passed on each, with routing, DRC, LVS, antenna, timing,
-clock and electrical misses. Every miss stands in `signoff/pending` with its
-figure.
+routing still ends with overflow, so the default flow stops there. To get
+sign-off's figures and the hand-off views, `ROUTE_WITH_OVERFLOW=1` lets the
+route go on to GDS with the overflow left in it; the whole sign-off of those
+layouts gives SIGNOFF OPEN on both revisions, 22 checks passed on each, with
+routing, DRC, LVS, antenna, timing, clock and electrical misses. Every miss
+stands in `signoff/pending` with its figure.
 
-Run 053 is the current build: `make signoff ROUTE_WITH_OVERFLOW=1` at commit
-89337d9 in the project's build folder, which holds its databases and
-hand-off views (`runs/053_twenty_pass_route_signoff.rst`). Its one change
-against run 052 lets detailed routing run twenty passes in place of three.
-Every stage before detailed routing gave run 052's databases again. Sign-off
-now finds 808 router violations in the base and 675 in revision B in place of
-14,134 and 14,131, 33 and 27 shorts in place of 6,871 and 7,018, 233 and 228
-DRC violations in place of 5,466 and 5,507, and 12 LVS shorts in each in
-place of 1,279 and 1,321. The router's own count after the twentieth pass
-(837 and 696) sits on only 62 and 46 nets, three quarters of it against an
-SRAM: the nets whose global-route guides cross a macro. What is left of the
-route is the global route's overflow. The router's own end, its sixty-fourth
-pass, would take about six hours for revision B at run 051's rate, so the
-overflow mode stops at twenty (`flow/config.mk`); over its last five passes
-run 053 still went from 1,052 to 837 (base) and from 848 to 696 (revision B).
-The default flow, which stops at global routing while overflow remains, lets
-the router run to its own end.
+Run 057 is the current build: `make signoff ROUTE_WITH_OVERFLOW=1` at commit
+8e02066 on a new build machine with an empty build folder
+(`runs/057_repair_after_global_route_signoff.rst`). Its one change against
+run 053 runs ORFS's repair of design rules and timing after global routing
+in the overflow mode too, so that a repair sees the global route's wires
+and not only the placement's estimate; runs 027 to 056 skipped it there.
+The repair found 421 (base) and 382 (revision B) slew violations and put in
+344 and 292 buffers. Against run 053, sign-off now finds -1.30 ns
+in the base and -0.85 ns in revision B at the slow corner, with 41
+and 22 setup endpoints missing in place of 69 and 771, and 2,508 and
+2,291 pins over the slew limit in place of 4,425 and 3,349. The route
+itself is no better, and worse in the base (its twenty passes took 4 h 25 min): 1,462 and 705 router violations (808 and 675 in
+run 053), 500 and 246 DRC violations, 222 and 201 antenna nets,
+5 and 7 LVS shorts. The core clock's extracted insertion and skew did
+not improve (5.37 and 1.59 ns in the base, 4.82 and 1.31 ns in revision B), since the
+repair does not touch the tree, and shift hold got worse in revision B
+(-0.74 ns, 21 endpoints, in place of -0.59 ns, 7).
 
-The timing, clock and electrical figures hardly moved while the shorts fell
-by 99%: setup at the slow corner is -5.34 ns (base) and -1.42 ns (revision B)
-against run 052's -5.31 and -1.42 ns, and the core clock's extracted
-insertion and skew are within 10 ps of run 052's. So these misses do not
-come from the shorts and violations of the unfinished route, as the records
-had said until now, but from the wires as routed, detours included: a
-detour that the first passes made stays when it breaks no rule. The tree stage times and repairs with the placement's
-parasitic estimate, which puts the core clock at 3.89 ns against 5.60 ns
-extracted, and `ROUTE_WITH_OVERFLOW=1` skips the repair after global routing,
-so no repair sees routed wires; long nets keep drivers that were sized for
-shorter ones (an SRAM address pin at 11.1 ns of slew, a flip-flop driving 878
-fF). The repair after global routing, tried on run 053's trees (run 055),
-found 421 and 382 slew violations with the global route's parasitics and
-took the base's setup at that estimate from -0.86 to -0.08 ns, but that
-estimate does not see the detailed route's detours: the base's worst path
-ends on a net with a 236 um bounding box and 445.6 fF extracted.
+What is left of the route sits on a few nets: revision B's router report
+after the last pass holds 725 entries on 43 nets, 537 of them against an
+SRAM, and its four worst nets, which hold 436 entries, run from drivers in
+the band under the first north macro straight over it to buffers in the
+north driver rows above it (line buffer 0's write address and AXI output
+nets). No layer crosses a macro vertically (the SRAMs block met1 to met4 and
+met5 runs horizontally), and the openings between the north macros were
+short of met2 in the global route, which derated met2 by 35% everywhere,
+also in the channels that have no cells. The flow now derates met2 over the
+rows only, as it does met1 (commit 0892c80): on run 057's trees the first
+global route goes from 1,555 to 1,103 overflow (base) and from 961 to 652
+(revision B), the overflow over the macros halves (base) and falls by almost
+three quarters (revision B), and revision B's stage ends with fewer antenna
+diodes (6,504 against 6,931) and a better setup estimate after the repair
+(-0.70 against -0.95 ns) (run 059, judged at global routing). No full build
+has used it yet, so `make -n flow-final` says that global routing and every
+later stage would run again. Keeping the driver rows only over the SRAMs'
+write pins instead tripled the overflow (run 058, not kept).
 
 The ECO round against sign-off's extraction (`make flow-eco ECO=1`) keeps
-every wire that its repair did not touch (`ECO_ROUTE=incremental`, the
-default; run 054), and was taken through sign-off on run 053's layouts in
-run 056 (`runs/056_eco_round_signoff.rst`). Its first starts showed why it
-had to change: with every other cell locked, legalization put 225 (revision
-B) and 273 (base) of the new and resized cells 20 um or more from where the
-repair wanted them, up to 508 um, and freed neighbours in the full strip
-above the north row went across the SRAM to the band. The round now repairs
-without gate cloning, frees the unchanged cells within 20 um and two rows of
-a changed one (the antenna diodes stay locked), removes new buffers that
-still land 40 um or more away and locks unchanged cells that would move as
-far, keeps each cell in its row's orientation, and restarts the detailed
-route when it stops on a pin without an access point next to kept wires
-(DRT-1231, which goes away once that register's kept wires are removed).
-Sign-off then found the pins over the slew limit halved (2,169 in place of
-4,425 in the base, 1,473 in place of 3,349 in revision B), those over their
-capacitance limit down by two thirds (118 and 74 in place of 348 and 250),
-fewer setup endpoints missing (27 and 61 in place of 69 and 771) and shift
-removal closed in the base. But the worst paths now run through buffers of
-the round's own, sized for shorter nets than they were routed: setup is
--9.16 ns (base) and -5.86 ns (revision B) against -5.34 and -1.42 ns, and
-in the base a clkbuf_1 that the round put on `rst_pix_n` (322 fF as routed)
-makes a recovery miss of -2.92 ns, as in run 038. The route of the touched
-nets left 1,163 and 871 router violations in place of 808 and 675, 381 and
-307 DRC violations, and one net of revision B (`axi_rdata[20]`) open, so
-revision B's verdict is SIGNOFF FAIL (the `parasitics` check) where run
-053's is OPEN; the base's stays OPEN. The round stays opt-in, and sign-off,
-the hand-off and this README's figures are run 053's.
+every wire that its repair did not touch and legalizes its cells near where
+its repair put them (runs 054 and 056). On run 053's layouts it halved the
+slew misses, but buffers of its own, sized for shorter nets than they were
+routed, made worst setup paths of -9.16 and -5.86 ns and a recovery miss of
+-2.92 ns on `rst_pix_n` (base), and its route left more router violations
+and one open net (revision B, SIGNOFF FAIL), so it stays opt-in and was not
+run on run 057's layouts.
 
-CI (`bash .ci/run` in a fresh clone with an empty HOME) passed at e40ff62,
-the commit of run 056's flow; the later commits change records and documents
-only.
+CI (`bash .ci/run` in a fresh clone with an empty HOME) passed at 8e02066
+(run 057's flow) and at 0892c80 (the met2 derate); the later commits change
+records and documents only.
 
 How the overflow came down: runs 042 to 048 took it from 13,374 and 15,490
 (run 037) to 5,541 and 5,656 (the global router stopped at its tenth extra
@@ -104,21 +86,24 @@ iteration, the north row's edges on the routing grid, a power grid with
 fewer, wider straps); run 050 set the band's east column, east of the CLUTs,
 to 110 um in place of 210 um, which moved plane 0's pixel buffer out of the
 strip above the CLUTs (1,507 and 1,212); run 052 placed the north row by its
-top edge again (1,555 and 961). Trials that raised it are recorded too
-(runs 040, 041, 049). Run 039 ran `make signoff ROUTE_WITH_OVERFLOW=1` from a
-clean checkout with an empty build folder and gave back run 037's layouts
-and figures exactly; runs 050 to 053 were built in the project's build
-folder. Release 1.0 is built from commit 4c95ebf, from the databases of run
-037, and is not signed off: sign-off with `--release` gives SIGNOFF FAIL on
-both revisions (`doc/release.rst`).
+top edge again (1,555 and 961); run 059's met2 derate over the rows only
+gives 1,103 and 652 on the same trees. Trials that raised it are recorded
+too (runs 040, 041, 049, 058). Run 039 ran `make signoff
+ROUTE_WITH_OVERFLOW=1` from a clean checkout with an empty build folder and
+gave back run 037's layouts and figures exactly; run 057 did the same on a
+new machine, and its first global route gave run 053's figures again.
+Release 1.0 is built from commit 4c95ebf, from the databases of run 037, and
+is not signed off: sign-off with `--release` gives SIGNOFF FAIL on both
+revisions (`doc/release.rst`).
 
 ## Targets
 
-Every figure is from run 053, unless the row names another run:
+This table still gives run 053's figures; run 057's are in the paragraphs above and in
+`runs/057_repair_after_global_route_signoff.rst` and `runs/signoff.csv` (own checks of run 057: density 70.1% / 73.9% after the tree, clock 5.37/1.59 and 4.82/1.31 ns, clock-tree slew 1,719 and 1,996 pins, idle 40.8% on both; scan flush and floorplan check pass). Every figure below is from run 053, unless the row names another run:
 `make signoff ROUTE_WITH_OVERFLOW=1` at commit 89337d9 (base at eight
 threads, revision B at four), with the whole sign-off of each revision and
 the own checks (`runs/053_twenty_pass_route_signoff.rst`, sign-off's figures
-in `runs/signoff.csv`). The hand-off views in `build/handoff` are run 053's.
+in `runs/signoff.csv`). The hand-off views in `build/handoff` are run 057's.
 
 | Target | Limit | Base | Revision B | Source |
 |---|---|---|---|---|
