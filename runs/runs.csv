@@ -81,3 +81,5 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 058,2026-12-28,b,global route after the tree (trial),,,,3293,,,"driver rows kept only over each macro's write pins (65 to 312 um from its west edge) on run 057's netlist at three threads: overflow 961 -> 3293, wire +3.2%; the port buffers and write drivers crowded into the kept span east of the AXI channel and their nets cross the second north macro (2686 vertical report entries); not kept"
 059,2026-12-28,base,global route after the tree (trial),,,,1103,,,"met2 derated by 35% over the rows only, edges beside a macro kept off its tiles, on run 057's tree at three threads (the first route gives 1555 at three threads as at eight): overflow 1555 -> 1103, report entries over macros 1064 -> 495; in the flow from the next full build"
 059,2026-12-28,b,global route after the tree (trial),-0.700,,-0.092,652,,,"same change on run 057's revision B: overflow 961 -> 652, entries over macros 702 -> 194; whole stage: setup after repair at GR parasitics -0.948 -> -0.700, diodes 6931 -> 6504, antenna nets left 43 -> 28; a region derate over whole row areas wrapped met2 to 86 million tracks"
+057,2026-12-28,base,GDS whole sign-off hand-off and own checks,-1.501,,-0.452,1555,500,,"make signoff ROUTE_WITH_OVERFLOW=1 at 8e02066 on a new machine, repair after global routing on; func setup -1.297 (41 endpoints), scan_out -1.501; router 1462, shorts 59, antenna 222, LVS shorts 5, slew pins 2508; SIGNOFF OPEN with 22 passed; DRT 4 h 25 min beside trials"
+057,2026-12-28,b,GDS whole sign-off hand-off and own checks,-1.123,,-0.743,961,246,550140,"same run (four threads): func setup -0.851 (22 endpoints), scan_out -1.123; router 705, shorts 31, antenna 201, LVS shorts 7, slew pins 2291; SIGNOFF OPEN with 22 passed"
