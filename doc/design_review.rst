@@ -275,7 +275,14 @@ DR-7     Open. Global route of the base with the tree (run 027) ends with
          nets again with the other wires kept; after twenty passes sign-off
          found 1,163 and 871 router violations and, in revision B, one open
          net; 667 of revision B's 917 last router entries lie against an
-         SRAM.
+         SRAM. Run 057, with the repair after global routing in the flow,
+         gives run 053's first global route again (1,555 and 961) and
+         leaves 1,462 (base) and 705 (revision B) router violations after
+         twenty passes, DRC 500 and 246, and LVS shorts 5 and 7. The
+         router's last report holds 1,489 entries on 56 nets (base) and 725
+         on 43 nets (revision B), 1,198 and 537 of them against an SRAM,
+         most of them on nets that the global route ran across the north
+         row.
 DR-8     Open. After the clock tree and repair the band west of the CLUTs
          holds 71.1% in the base and 81.7% in revision B (run 027), against
          about 68% that routes on sky130hd. On the second floorplan the
@@ -322,7 +329,12 @@ DR-11    Open. The stock tree with root buffers at the clock pins gives
          99% fewer shorts): extracted figures within 10 ps of run 052's, so
          the gap to the placed figures lies between the placement's
          parasitic estimate and the extraction of the routed wires, not in
-         the unfinished route's shorts.
+         the unfinished route's shorts. Run 057 (run 053's trees, with the
+         repair after global routing): 5.37 and 1.59 ns (base) and 4.82 and
+         1.31 ns (revision B) with extraction. Sign-off's port-register skew
+         at ss_100C_1v60 is 0.58 ns (base) and 0.65 ns (revision B) on the
+         core clock, with 1 and 2 of its 126 port registers over 0.5 ns,
+         and 1.16 and 1.17 ns on clk_pix.
 DR-12    The floorplan check prints both definitions: 41.86% (base) and
          46.97% (revision B) by the specification's, counted on the
          scan-replaced netlist, and sign-off's utilisation_pct (82.7% on run
@@ -332,12 +344,14 @@ DR-13    Open. After the tree and repair the band holds 67.1% (base) and
          over the caps of 62% and 66%; the CLUT channel and the macro halos
          are not placement area, so the band's free area is 0.72 to
          0.77 mm2, not the 0.79 to 0.83 mm2 of the finding. Global route of
-         placed B ends with overflow (23,351, run 031; 18,662, run 033), so
-         B's cap is not accepted. Run 033's tree, with 649 gate clones and
-         their buffers, brings the band to 72.1% and 75.7%; 71.1% and 75.1%
+         placed B ends with overflow (23,351, run 031; 18,662, run 033;
+         961, run 057), so B's cap is not accepted. Run 033's tree, with 649
+         gate clones and their buffers, brings the band to 72.1% and 75.7%;
+         71.1% and 75.1%
          in run 035, 71.2% and 74.9% in run 037 and run 042, 70.7% and 75.3%
-         in run 048, 70.1% and 74.4% in run 050, 70.1% and 73.9% in runs 052
-         and 053.
+         in run 048, 70.1% and 74.4% in run 050, 70.1% and 73.9% in runs
+         052, 053 and 057. On run 057's final layouts, after the repair at
+         global routing, the band holds 72.3% and 76.3%.
 DR-14    Open. The CLUTs stand unrotated on the band's south edge with a
          45.56 um channel under them and a strip above them (87.16 um once
          the edge channels carry driver rows). Global route leaves overflow
@@ -381,6 +395,11 @@ DR-17    Both SDCs hold clock paths to 0.24 ns, every SRAM clock pin has a
          typical, 1,888 and 1,611 pins over 150 ps; 2,423 and 2,248
          clock-tree pins over 0.24 ns at the slow corner. Run 048: 1.84 ns
          and 2.33 ns at typical, 2,405 and 1,805 pins over 150 ps; 2,793 and
-         2,495 clock-tree pins over 0.24 ns at the slow corner.
+         2,495 clock-tree pins over 0.24 ns at the slow corner. Run 057
+         reaches 2.26 ns (base) and 2.05 ns (revision B) at typical, with
+         1,383 and 1,517 pins over 150 ps, and the project's check finds
+         1,719 and 1,996 clock-tree pins over 0.24 ns at the slow corner.
+         No SRAM clock pin is among them (worst 0.169 ns and 0.161 ns, an
+         estimate, since the SRAMs have typical views only).
 R2-1..4  ``cutoff``, ``ramp``, ``workload`` and ``reset_pix`` pass.
 ======== =====================================================================

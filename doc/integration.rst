@@ -18,15 +18,20 @@ grid to fewer, wider straps; run 050 (commit 441ef40) narrowed the band's
 east column from 210 um to 110 um, which moved the CLUTs 100 um east; run
 052 (commit 0d7307d) placed the north row by its top edge, 0.94 um lower;
 run 053 (commit 89337d9) built the same placement and tree again and let
-detailed routing run twenty passes in place of three. Global routing ended
-with 1,555 overflow in the base and 961 in revision B (run 050: 1,507 and
-1,212; run 037: 13,374 and 15,490), the route went on with that overflow
-left in it (``ROUTE_WITH_OVERFLOW=1``), detailed routing left 808 and 675
-router violations (run 052, after three passes: 14,134 and 14,131), and
-``make signoff`` wrote the views in ``build/handoff`` from those layouts,
-again with SIGNOFF OPEN. The tables below give run 053's clock, idle-power
-and IR-drop figures beside the earlier runs', and the pin table is run
-052's, whose pins run 053 keeps. The Liberty figures and the
+detailed routing run twenty passes in place of three. Run 057 (commit
+8e02066) built both revisions again from an empty build folder, and its one
+change is the flow's repair of design rules and timing after global routing,
+which runs 027 to 056 skipped when the route went on with overflow. The
+first global route ended with 1,555 overflow in the base and 961 in
+revision B, as in run 053 (run 050: 1,507 and 1,212; run 037: 13,374 and
+15,490), the route went on with that overflow left in it
+(``ROUTE_WITH_OVERFLOW=1``), detailed routing left 1,462 and 705 router
+violations (run 053: 808 and 675; run 052, after three passes: 14,134 and
+14,131), and ``make signoff`` wrote the views in ``build/handoff`` from
+those layouts, again with SIGNOFF OPEN and 22 checks passed on each
+revision. The tables below give run 057's clock, idle-power and IR-drop
+figures beside the earlier runs', and the pin table is
+run 057's. The Liberty figures and the
 scan chains described below are run 037's layouts', and all of them will
 change once the route is finished. The outline and the pins are the second
 floorplan's for both revisions (specification, Floorplan, and Clock gating
@@ -119,7 +124,8 @@ registers and SRAM clock pins. The specification's limits are 3.5 ns of
 insertion and 0.6 ns of skew at ss_100C_1v60. With sign-off's extracted
 parasitics and the late derate, the project's clock check (``make
 flow-clock``) measured the following over every core-clock sink, the SRAM
-clock pins included, on both revisions of runs 037, 042, 048, 050 and 052.
+clock pins included, on both revisions of runs 037, 042, 048, 050, 052, 053
+and 057.
 
 =========== ===== ================ ============= ============= ==========
 Revision    Run   Corner           Earliest sink Insertion     Skew
@@ -160,6 +166,12 @@ base        053   ff_n40C_1v95     1.38 ns       2.03 ns       0.66 ns
 B           053   ss_100C_1v60     3.46 ns       4.61 ns       1.16 ns
 B           053   tt_025C_1v80     1.95 ns       2.52 ns       0.58 ns
 B           053   ff_n40C_1v95     1.27 ns       1.64 ns       0.37 ns
+base        057   ss_100C_1v60     3.78 ns       5.37 ns       1.59 ns
+base        057   tt_025C_1v80     2.13 ns       3.05 ns       0.92 ns
+base        057   ff_n40C_1v95     1.37 ns       1.95 ns       0.58 ns
+B           057   ss_100C_1v60     3.51 ns       4.82 ns       1.31 ns
+B           057   tt_025C_1v80     1.98 ns       2.73 ns       0.75 ns
+B           057   ff_n40C_1v95     1.29 ns       1.76 ns       0.47 ns
 =========== ===== ================ ============= ============= ==========
 
 Both revisions miss the limits, so do not balance the fabric to the
@@ -168,7 +180,10 @@ run 053 builds again, reach 3.89 and 0.95 ns (base) and 3.90 and 0.99 ns
 (revision B) (run 050: 3.94 and 0.90 ns, 3.93 and 0.94 ns). The rest lies
 between the placement's parasitic estimate and the extraction of the wires
 as routed: run 053's twenty passes removed 99% of run 052's shorts and left
-the extracted figures within 10 ps of run 052's. Sign-off's clock check puts the
+the extracted figures within 10 ps of run 052's. Run 057's first global
+route gave run 053's figures again, so its trees are taken to be run 053's.
+Its extracted insertion, after the repair at global routing, is 0.23 ns lower
+in the base and 0.21 ns higher in revision B than run 053's. Sign-off's clock check puts the
 mean clock arrival at the registers behind the core clock's ports at the
 following times.
 
@@ -187,6 +202,8 @@ base (052)  126       4.29 ns      2.36 ns      1.52 ns      none, farthest 0.45
 B (052)     126       3.94 ns      2.17 ns      1.41 ns      2, farthest 0.66 ns
 base (053)  126       4.28 ns      2.36 ns      1.52 ns      none, farthest 0.45 ns
 B (053)     126       3.94 ns      2.17 ns      1.41 ns      2, farthest 0.65 ns
+base (057)  126       4.18 ns      2.30 ns      1.49 ns      1, farthest 0.58 ns
+B (057)     126       3.99 ns      2.19 ns      1.43 ns      2, farthest 0.65 ns
 =========== ========= ============ ============ ============ =====================
 
 The last column counts the registers more than 0.5 ns from that mean at
@@ -207,8 +224,9 @@ of the same delay, so every plane gate sits at the same depth. Below them four
 leaf levels are cut by place, and each inferred clock gate has a clone for
 each group of its registers, in place of the second leaf level. The
 ``clk_apb`` and ``clk_pix`` trees are brought to the core clock's mean
-arrival with delay cells at their pins (in run 037's base 3.58 and 4.77 ns
-against 4.16 ns at ss_100C_1v60 with extraction). The AXI boundary registers hang on one leaf at
+arrival with delay cells at their pins (3.72 and 4.59 ns against 4.18 ns
+at ss_100C_1v60 with extraction in run 057's base, and 3.58 and 4.77 ns
+against 4.16 ns in run 037's). The AXI boundary registers hang on one leaf at
 the channel's mouth. The SRAM clock pins, the registers that capture the
 SRAMs' read data and every register bank with a clock gate of its own are on
 the ungated core clock (run 028), so no register sits behind two gates. Do not
@@ -294,7 +312,9 @@ and 1.69% (30.4 mV) on ``VSS`` in the base, and 1.87% (33.6 mV) and 2.00%
 in revision B; with the north row 0.94 um lower (run 052), 1.61% (28.9
 mV) on ``VDD`` and 1.68% (30.3 mV) on ``VSS`` in the base, and 1.84%
 (33.1 mV) and 1.97% (35.4 mV) in revision B, and run 053 gave the same
-figures. The
+figures. On run 057's layouts sign-off measured 1.61% (28.9 mV) on ``VDD``
+and 1.68% (30.3 mV) on ``VSS`` in the base, and 1.84% (33.2 mV) and 1.97%
+(35.5 mV) in revision B, worst at the SRAM of CLUT 0. The
 SRAMs' power is taken as the 6 mW each, not from a model of the macro, so
 these figures are estimates.
 
@@ -320,6 +340,8 @@ base        052   13.14 mW     31.92 mW      41.2%
 B           052   12.96 mW     31.73 mW      40.8%
 base        053   13.13 mW     31.91 mW      41.2%
 B           053   12.95 mW     31.73 mW      40.8%
+base        057   13.15 mW     32.21 mW      40.8%
+B           057   13.03 mW     31.90 mW      40.8%
 =========== ===== ============ ============= ==========
 
 Both miss the limit, and by more than run 031's 31.6% and 32.3%. The plane
@@ -331,8 +353,8 @@ across the whole band, and all of it, the gates' clock pins included,
 toggles in idle: in run 034's base the clock group took 11.7 of the 14.5 idle
 milliwatts. The netlist simulations behind both revisions' figures report
 four ``pix_hsync`` errors at h 1390 to 1393 of line 0, as in run 027, while
-sign-off's gate-level simulation of each revision's final netlist (run 037)
-passes every run.
+sign-off's gate-level simulation of each revision's final netlist passes
+every run (run 057, as in run 037).
 
 Test
 ----
@@ -392,7 +414,7 @@ since every SRAM lies west of revision B's east edge.
 Each signal pin is a 1 um deep shape on its edge. The table gives each port's
 edge, layers and span along the edge (x on the north edge, y on the east and
 west edges) in the base revision, as ``make pin-table`` printed it from the
-pin order of run 052's base database. Revision B has every north and west
+pin order of run 057's base database. Revision B has every north and west
 pin at the same place, and its east pins at the same y on its own east edge
 at x = 2,185.00 um. The north pins end at x = 781.77 um, far from the
 eastmost 5% of revision B's north edge, which starts at x = 2,075.75 um. From
@@ -418,27 +440,27 @@ Port                 Edge   Layers      Pins Span (um)
 ``axi_rresp``        north  met2           2 780.85 to 781.31
 ``axi_rlast``        north  met4           1 781.54
 ``axi_rvalid``       north  met2           1 781.77
-``rst_pix_n``        east   met3           1 764.66
-``clk_pix``          east   met3           1 761.94
-``pix_data``         east   met3          24 696.66 to 759.22
-``pix_vsync``        east   met3           1 693.94
-``pix_hsync``        east   met3           1 691.22
-``pix_de``           east   met3           1 688.50
-``scan_out``         west   met3           8 842.18 to 861.22
-``scan_in``          west   met3           8 820.42 to 839.46
-``scan_en``          west   met3           1 817.70
-``scan_mode``        west   met3           1 814.98
-``irq``              west   met3           1 812.26
-``apb_pslverr``      west   met3           1 809.54
-``apb_pready``       west   met3           1 806.82
-``apb_prdata``       west   met3          32 719.78 to 804.10
-``apb_pwdata``       west   met3          32 632.74 to 717.06
-``apb_paddr``        west   met3          10 605.54 to 630.02
-``apb_pwrite``       west   met3           1 602.82
-``apb_penable``      west   met3           1 600.10
-``apb_psel``         west   met3           1 597.38
-``rst_apb_n``        west   met3           1 594.66
-``clk_apb``          west   met3           1 591.94
+``rst_pix_n``        east   met3           1 763.98
+``clk_pix``          east   met3           1 761.26
+``pix_data``         east   met3          24 695.98 to 758.54
+``pix_vsync``        east   met3           1 693.26
+``pix_hsync``        east   met3           1 690.54
+``pix_de``           east   met3           1 687.82
+``scan_out``         west   met3           8 841.50 to 860.54
+``scan_in``          west   met3           8 819.74 to 838.78
+``scan_en``          west   met3           1 817.02
+``scan_mode``        west   met3           1 814.30
+``irq``              west   met3           1 811.58
+``apb_pslverr``      west   met3           1 808.86
+``apb_pready``       west   met3           1 806.14
+``apb_prdata``       west   met3          32 719.10 to 803.42
+``apb_pwdata``       west   met3          32 632.06 to 716.38
+``apb_paddr``        west   met3          10 604.86 to 629.34
+``apb_pwrite``       west   met3           1 602.14
+``apb_penable``      west   met3           1 599.42
+``apb_psel``         west   met3           1 596.70
+``rst_apb_n``        west   met3           1 593.98
+``clk_apb``          west   met3           1 591.26
 ==================== ====== ========== ===== ====================
 
 ``make handoff`` writes the full pin order of each revision to

@@ -98,12 +98,12 @@ revisions (`doc/release.rst`).
 
 ## Targets
 
-This table still gives run 053's figures; run 057's are in the paragraphs above and in
-`runs/057_repair_after_global_route_signoff.rst` and `runs/signoff.csv` (own checks of run 057: density 70.1% / 73.9% after the tree, clock 5.37/1.59 and 4.82/1.31 ns, clock-tree slew 1,719 and 1,996 pins, idle 40.8% on both; scan flush and floorplan check pass). Every figure below is from run 053, unless the row names another run:
-`make signoff ROUTE_WITH_OVERFLOW=1` at commit 89337d9 (base at eight
-threads, revision B at four), with the whole sign-off of each revision and
-the own checks (`runs/053_twenty_pass_route_signoff.rst`, sign-off's figures
-in `runs/signoff.csv`). The hand-off views in `build/handoff` are run 057's.
+Every figure below is from run 057, unless the row names another run:
+`make signoff ROUTE_WITH_OVERFLOW=1` at commit 8e02066 from an empty build
+(base at eight threads, revision B at four), with the whole sign-off of each
+revision and the own checks (`runs/057_repair_after_global_route_signoff.rst`,
+sign-off's figures in `runs/signoff.csv`). The hand-off views in
+`build/handoff` are run 057's.
 
 | Target | Limit | Base | Revision B | Source |
 |---|---|---|---|---|
@@ -112,17 +112,17 @@ in `runs/signoff.csv`). The hand-off views in `build/handoff` are run 057's.
 | Die area | 3,316,000 and 3,190,000 um2 | 3,302,780 um2 | 3,179,612 um2 | sign-off `goals` |
 | Global-route overflow | none | 1,555 | 961 | flow |
 | Band density after tree and repair | 62% base, 66% B | 70.1% | 73.9% | `make density` |
-| Router violations | none | 808 (33 shorts) | 675 (27 shorts) | sign-off `routing` |
-| DRC violations | none | 233 | 228 | sign-off `drc` |
-| LVS | clean | 12 shorts, 761 wires touching an SRAM's inner met2 | 12 shorts, 753 wires | sign-off `lvs` |
-| Antenna | none | 227 nets | 204 nets | sign-off `antenna` |
-| Setup, func, ss_100C_1v60 | no negative slack | -5.34 ns, 69 endpoints | -1.42 ns, 771 endpoints | sign-off `slack` |
-| Hold, func, ss / ff | no negative slack | -0.21 / -0.11 ns | -0.13 / -0.09 ns | sign-off `slack` |
+| Router violations | none | 1,462 (59 shorts) | 705 (31 shorts) | sign-off `routing` |
+| DRC violations | none | 500 | 246 | sign-off `drc` |
+| LVS | clean | 5 shorts, 1,513 wires touching an SRAM's inner layers | 7 shorts, 683 wires | sign-off `lvs` |
+| Antenna | none | 222 nets | 201 nets | sign-off `antenna` |
+| Setup, func, ss_100C_1v60 | no negative slack | -1.30 ns, 41 endpoints; outputs -1.50 ns, 7 | -0.85 ns, 22 endpoints; outputs -1.12 ns, 2 | sign-off `slack` |
+| Hold, func, ss / ff | no negative slack | -0.20 / -0.11 ns | -0.12 / -0.09 ns | sign-off `slack` |
 | Recovery, removal and pulse width, func | no negative slack | pass | pass | sign-off `slack` |
-| Hold and removal, shift | no negative slack | hold -0.29 ns at ss (6 endpoints) and tt (11); removal -0.15 ns at ss (1) | hold -0.59 ns at ss (7); removal -0.07 ns at ss (1) | sign-off `slack` |
-| Core clock insertion, skew, ss_100C_1v60 | 3.5 ns, 0.6 ns | 5.60, 1.63 ns; 3.89, 0.95 ns placed (run 052, the same tree) | 4.61, 1.16 ns; 3.90, 0.99 ns placed (run 052) | own check |
-| Clock-tree slew, ss_100C_1v60 | 0.24 ns | 1,664 of 15,051 pins over, worst 2.87 ns | 1,932 of 14,897 pins over, worst 2.53 ns | own check |
-| Standard-cell idle power | 15% of full load | 41.2% (13.13 of 31.91 mW) | 40.8% (12.95 of 31.73 mW) | own check |
+| Hold and removal, shift | no negative slack | hold -0.45 ns at ss (8 endpoints); removal -0.30 ns at ss (14) | hold -0.74 ns at ss (21); removal -0.03 ns at ss (1) | sign-off `slack` |
+| Core clock insertion, skew, ss_100C_1v60 | 3.5 ns, 0.6 ns | 5.37, 1.59 ns; 3.89, 0.95 ns placed (run 052, the same tree) | 4.82, 1.31 ns; 3.90, 0.99 ns placed (run 052) | own check |
+| Clock-tree slew, ss_100C_1v60 | 0.24 ns | 1,719 of 15,051 pins over, worst 3.26 ns | 1,996 of 14,897 pins over, worst 3.01 ns | own check |
+| Standard-cell idle power | 15% of full load | 40.8% (13.15 of 32.21 mW) | 40.8% (13.03 of 31.90 mW) | own check |
 | Static IR drop | 3% per rail | 1.68% (30.3 mV) | 1.97% (35.4 mV) | sign-off `ir` |
 | Scan flush, 8 chains | every chain | pass | pass | own check |
 | Synthesized cells | about 37,000 planned | 46,105 at `DECODE_WIDTH` 1 | same netlist | run 028 |
@@ -186,80 +186,65 @@ Closed:
 Open, each with its figure in `signoff/pending`:
 
 - **Routing.** The eight SRAMs cover two thirds of the core and block met1 to
-  met4, so the logic's wires must fit in the band, and every net between the
-  west part of the band and the logic north and east of the CLUTs crosses the
-  CLUT column's west edge, in the strip or the channel under the CLUTs: 497
-  nets in the base and 420 in revision B after run 050's tree, against
-  about 680 tracks, before the cells' own wiring there. Global route ends
-  with 1,555 (base) and 961 (revision B) overflow (runs 052 and 053), and 72
-  and 52 signal nets have guides inside a macro (run 049's trial of the same
-  flow). After twenty passes of detailed routing sign-off finds 808 and 675
-  router violations (run 053), which the router's last report puts on 62 and
-  46 nets, most of them those whose guides cross a macro, over the north
-  row's west macros, over CLUT 0 and at the AXI channel's mouth; DRC (233 and
-  228), the LVS shorts (12 each) and the 761 and 753 wires that touch an
-  SRAM's inner met2 come from the same nets, and 227 and 204 nets break an
-  antenna rule.
-- **Timing and electrical.** Setup at the slow corner misses by 5.34 ns in
-  the base (69 endpoints, at an SRAM address pin reached at 11.1 ns of
-  slew) and by 1.42 ns in revision B (771 endpoints, from the mixer's
-  plane-on register, which drives 531 fF, to the output FIFO), and 4,425 and
-  3,349 pins are over the 1.5 ns slew limit (run 053). These figures stayed
-  where they were when the shorts fell by 99% (run 053 against run 052), so
-  they come from the routed wires: no repair in the flow sees them, since
-  the tree stage repairs with the placement's estimate and
-  `ROUTE_WITH_OVERFLOW=1` skips the repair after global routing. The ECO
-  round is the tool for it: in run 056 it took the pins over the slew limit
-  to 2,169 and 1,473, but buffers of its own, sized for shorter nets than
-  they were routed, made setup paths of -9.16 and -5.86 ns and a recovery
-  miss of -2.92 ns on `rst_pix_n` (base), and its route of the touched nets
-  left 1,163 and 871 router violations and one open net (revision B).
-- **Cell density.** After the tree and repair the band holds 70.1% (base) and
-  73.9% (revision B) of its free area in cells on average (runs 052 and 053), over the
-  caps of 62% and 66%, because the CLUT channel and the halos are not
-  placement area, and run 033's gate clones add about 17,000 um2 (72.1% and
-  75.9% on the final layouts, with the antenna diodes).
+  met4, so the logic's wires must fit in the band and its channels. Global
+  route ends with 1,555 (base) and 961 (revision B) overflow (run 057), in
+  the strip above the CLUTs, over CLUT 0 and the north row, and in the band
+  west of the CLUTs. After twenty passes of detailed routing sign-off finds
+  1,462 and 705 router violations (run 057), which the router's last report
+  puts on 56 and 43 nets. Its worst nets run from the band straight over a
+  north macro to cells in the north driver rows (AXI port buffers, line
+  buffer 0's write address, repair buffers). DRC (500 and 246), the LVS
+  shorts (5 and 7) and the wires that touch an SRAM's inner layers come from
+  the same crossings, and 222 and 201 nets break an antenna rule.
+- **Timing and electrical.** With the repair after global routing (run 057)
+  setup at the slow corner misses by 1.30 ns in the base (41 endpoints) and
+  by 0.85 ns in revision B (22 endpoints), both from the mixer's plane-on
+  register to the blend registers, outputs at the tester's budget by 1.50
+  and 1.12 ns, and 2,508 and 2,291 pins are over the 1.5 ns slew limit
+  (run 053: -5.34 and -1.42 ns, 4,425 and 3,349 pins). The long nets that
+  remain were sized with the global route's parasitics, not the routed
+  wires'. The ECO round against sign-off's extraction would see them, but
+  in run 056 buffers of its own, sized for shorter nets than they were
+  routed, made setup paths of -9.16 and -5.86 ns and a recovery miss of
+  -2.92 ns on `rst_pix_n` (base), and its route left one open net in
+  revision B, so it stays opt-in.
+- **Cell density.** After the tree and repair the band holds 70.1% (base)
+  and 73.9% (revision B) of its free area in cells on average (run 057),
+  over the caps of 62% and 66%, because the CLUT channel and the halos are
+  not placement area, and run 033's gate clones add about 17,000 um2 (72.3%
+  and 76.3% on the final layouts, with the antenna diodes).
 - **Clock tree.** 3.89 and 0.95 ns (base) and 3.90 and 0.99 ns (revision B)
-  of insertion and skew placed, 5.60 and 1.63 ns and 4.61 and 1.16 ns with
-  extraction (runs 052 and 053, the same tree; run 050: 3.94 and 0.90 ns,
-  3.93 and 0.94 ns placed, 5.30 and 1.54 ns, 4.45 and 1.21 ns extracted), against
-  3.5 and 0.6 ns; best placed 3.81 and 0.80 ns (revision B, run 033, before
-  its leaf buffers were sized). The trunk takes
-  about 1.6 ns to its half buffers and the four leaf levels about 2.2 ns,
-  placed. The extracted figures did not move when run 053 took the route's
-  shorts from about 7,000 to about 30, so they do not come from the
-  unfinished route's shorts, as this README had said: the tree stage builds
-  and times the tree with the placement's parasitic estimate, with which the
-  base's insertion is 3.89 ns where sign-off's extraction of the wires as
-  routed gives 5.60 ns. About one in eight clock-tree pins is over
-  the 0.24 ns slew limit; the SRAM clock pins are not.
-- **Idle power.** 41.2% (base) and 40.8% (revision B) of full load (runs
-  052 and 053; run 050: 41.3% and 41.5%; 22.0% on the first floorplan, run 027). The clock group takes about
-  11.7 of the 14.5 idle milliwatts (run 034): every inferred gate hangs on the
-  ungated tree (DR-16), so that tree, about 13.8 pF switched at 80 MHz, and
-  the clock pins of its roughly 800 to 900 gate clones run in idle. By cell
-  type (run 039, `make idle-power`), the base's clock buffers take 9.5 mW
-  in idle and its 914 gate clones 2.1 mW, against the 5.2 mW that 15%
-  allows. The cells that the architecture keeps clocked in idle (the trunk,
-  the ungated registers with their L2 and leaf buffers and the SRAM clock
-  leaves, the `clk_apb` and `clk_pix` trees, the clocked flip-flops and the
-  logic) take 6.98 mW of them, 20.2% of full load, before any gate clone
-  (run 039's base, `make idle-power` lists the parts of the tree), so by
-  this estimate no gate tree that keeps those sinks clocked reaches 15%.
-- **Reset and pixel-clock pins.** `rst_pix_n`'s buffer stands beside the
-  pixel domain's reset synchronizers in the west part of the band, far from
-  its pin on the east edge, so the hand-off model gives that pin a large
-  input capacitance; func recovery and removal pass on both revisions of run
-  053, and in `shift` removal misses by 0.15 ns (base) and 0.07 ns
-  (revision B) at one endpoint each. Shift hold from the output FIFO to the
-  timing generator misses by 0.29 and 0.59 ns, and the `clk_pix` port
-  registers spread by 0.77 and 0.65 ns in `func` against 0.5 ns. The timing generator lies mostly in the
-  west part of the band, near the registers that program it.
-- **Scan outputs.** A chain ends where the scan order's last arrival bin
-  leaves it, often east of the CLUTs, far from the `scan_out` pins on the
-  west edge. With placement parasitics every `scan_out` path meets the
-  tester's budget in `func`; on the routed wires they miss by up to
-  0.89 ns (base, 5 outputs) and 2.15 ns (revision B, 3; run 053).
+  of insertion and skew placed (run 052, the same tree), 5.37 and 1.59 ns
+  and 4.82 and 1.31 ns with sign-off's extraction (run 057), against 3.5
+  and 0.6 ns; best placed 3.81 and 0.80 ns (revision B, run 033). The trunk
+  takes about 1.6 ns to its half buffers and the four leaf levels about
+  2.2 ns, placed, and the rest comes from the extraction of the wires as
+  routed, which the tree stage does not see. About one in eight clock-tree
+  pins is over the 0.24 ns slew limit; the SRAM clock pins are not.
+- **Idle power.** 40.8% of full load on both revisions (run 057; 22.0% on
+  the first floorplan, run 027). Every inferred gate hangs on the ungated
+  tree (DR-16), so that tree, about 13.8 pF switched at 80 MHz, and the
+  clock pins of its roughly 800 to 900 gate clones run in idle. The cells
+  that the architecture keeps clocked in idle (the trunk, the ungated
+  registers with their L2 and leaf buffers and the SRAM clock leaves, the
+  `clk_apb` and `clk_pix` trees, the clocked flip-flops and the logic) take
+  6.98 mW, 20.2% of full load, before any gate clone (run 039's base,
+  `make idle-power` lists the parts of the tree), so by this estimate no
+  gate tree that keeps those sinks clocked reaches 15%.
+- **Reset and pixel-clock pins.** In `shift`, removal misses by 0.30 ns at
+  14 endpoints (base, `rst_core_n` to the timing generator's lock register)
+  and 0.03 ns at one (revision B), and shift hold from the output FIFO to
+  the timing generator and its write pointer's synchronizer by 0.45 and
+  0.74 ns. The `clk_pix` port registers spread by 1.16 and 1.17 ns in
+  `func` against 0.5 ns (run 057). The timing generator lies mostly in the
+  west part of the band, near the registers that program it, far from the
+  pixel pins on the east edge.
+- **Scan outputs and hold at scan inputs.** A chain ends where the scan
+  order's last arrival bin leaves it, often east of the CLUTs, far from the
+  `scan_out` pins on the west edge; on the routed wires `scan_out[7]` misses
+  the tester's budget by 1.12 ns in revision B (run 057). Func hold misses
+  by 0.20 and 0.12 ns at the slow corner from a scan input to a pixel-buffer
+  word.
 - **Cell count.** 46,105 synthesized cells against a plan of about 37,000,
   within sign-off's size limit. The locked limits set `cells` to 74,000 as a
   ceiling at twice the plan, but sign-off takes that setting as the plan and
@@ -269,7 +254,7 @@ Open, each with its figure in `signoff/pending`:
 On both revisions, sign-off passes for the bench, coverage, mutants,
 gatesim, size, equivalence, `rtl`, structure, crossings, placement, macros,
 grid, power, IR drop, corners, parasitics, SDC, constraints, exceptions and
-goals (run 053), and the scan flush passes through all eight chains.
+goals (run 057), and the scan flush passes through all eight chains.
 Sign-off with `--release` gives SIGNOFF FAIL on both revisions (run 037, 23
 checks passed on each). Release 1.0 is declared from commit 4c95ebf without
 sign-off, on run 037's databases, with every miss listed
