@@ -83,3 +83,5 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 059,2026-12-28,b,global route after the tree (trial),-0.700,,-0.092,652,,,"same change on run 057's revision B: overflow 961 -> 652, entries over macros 702 -> 194; whole stage: setup after repair at GR parasitics -0.948 -> -0.700, diodes 6931 -> 6504, antenna nets left 43 -> 28; a region derate over whole row areas wrapped met2 to 86 million tracks"
 057,2026-12-28,base,GDS whole sign-off hand-off and own checks,-1.501,,-0.452,1555,500,,"make signoff ROUTE_WITH_OVERFLOW=1 at 8e02066 on a new machine, repair after global routing on; func setup -1.297 (41 endpoints), scan_out -1.501; router 1462, shorts 59, antenna 222, LVS shorts 5, slew pins 2508; SIGNOFF OPEN with 22 passed; DRT 4 h 25 min beside trials"
 057,2026-12-28,b,GDS whole sign-off hand-off and own checks,-1.123,,-0.743,961,246,550140,"same run (four threads): func setup -0.851 (22 endpoints), scan_out -1.123; router 705, shorts 31, antenna 201, LVS shorts 7, slew pins 2291; SIGNOFF OPEN with 22 passed"
+061,2026-12-28,base,global route after the tree (trial),-0.197,,-0.158,682,,,"base CLUTs 110 um from the base's own east edge (84.64 um further east) on run 060's netlist at three threads: overflow 1103 -> 682, over CLUT 0 544 -> 148, strip 255 -> 64, band density 70.1% -> 69.3%; not kept because the architecture has both revisions share the macro positions"
+062,2026-12-28,b,global route after the tree (trial),,,,732,,,"north ports' buffers and hold cells moved to the AXI channel's mouth before every legalization, on run 060's global placement at three threads: overflow 652 -> 732 (north edge channel 72 -> 23, band west of the CLUTs 158 -> 356); not kept"
