@@ -101,7 +101,15 @@ foreach macro [$block getInsts] {
 # block the rest of the capture rows in the CLUT channel, and the driver rows of the edge channels, until global
 # placement ends; repair then puts the SRAM input drivers there
 set blocked {}
-foreach box [concat [list [list $clut0_x $band_bottom $clut_x1 $capture_y1]] $driver_boxes] {
+set gp_boxes [concat [list [list $clut0_x $band_bottom $clut_x1 $capture_y1]] $driver_boxes]
+# keep the base's band east of revision B's edge free too, so that global placement fills the band as in revision B
+# With that width open, the placer spread the mixer into the wider east column and plane 0's pixel buffer into the
+# strip above the CLUTs, and the base's first global route ended with 1,103 overflow against revision B's 652
+# (run 060). With this width blocked, 580 (run 063); with the CLUTs moved 84.64 um east instead, 682 (run 061).
+if {$core_x1 > $revision_b_core_x1 + 1.0} {
+    lappend gp_boxes [list $revision_b_core_x1 $band_bottom $core_x1 $band_top]
+}
+foreach box $gp_boxes {
     lassign $box x0 y0 x1 y1
     set blockage [odb::dbBlockage_create $block [expr {round($x0 * $plan_dbu)}] [expr {round($y0 * $plan_dbu)}] \
         [expr {round($x1 * $plan_dbu)}] [expr {round($y1 * $plan_dbu)}]]
