@@ -283,6 +283,14 @@ DR-7     Open. Global route of the base with the tree (run 027) ends with
          on 43 nets (revision B), 1,198 and 537 of them against an SRAM,
          most of them on nets that the global route ran across the north
          row.
+         Run 060, with met2 derated over the rows only, takes
+         revision B's first global route to 652 overflow and its
+         sign-off to 73 router violations, 7 DRC violations and 3 LVS
+         shorts on 13 nets at the first north macro and CLUT 0's
+         north edge; the base's route was stopped after fifteen
+         passes at 1,279. Keeping the base's band east of revision
+         B's edge free during global placement takes the base's first
+         global route from 1,103 to 580 (run 063).
 DR-8     Open. After the clock tree and repair the band west of the CLUTs
          holds 71.1% in the base and 81.7% in revision B (run 027), against
          about 68% that routes on sky130hd. On the second floorplan the
@@ -335,6 +343,9 @@ DR-11    Open. The stock tree with root buffers at the clock pins gives
          at ss_100C_1v60 is 0.58 ns (base) and 0.65 ns (revision B) on the
          core clock, with 1 and 2 of its 126 port registers over 0.5 ns,
          and 1.16 and 1.17 ns on clk_pix.
+         Run 060 (revision B, the same tree): 4.59 and 1.15 ns with
+         extraction, port registers 0.69 ns on the core clock and
+         0.85 ns on clk_pix.
 DR-12    The floorplan check prints both definitions: 41.86% (base) and
          46.97% (revision B) by the specification's, counted on the
          scan-replaced netlist, and sign-off's utilisation_pct (82.7% on run
@@ -352,6 +363,10 @@ DR-13    Open. After the tree and repair the band holds 67.1% (base) and
          in run 048, 70.1% and 74.4% in run 050, 70.1% and 73.9% in runs
          052, 053 and 057. On run 057's final layouts, after the repair at
          global routing, the band holds 72.3% and 76.3%.
+         Revision B's final layout of run 060 holds 76.1%, and the
+         base's placement of run 063, with its band east of revision
+         B's edge kept free during global placement, 69.8% after the
+         tree.
 DR-14    Open. The CLUTs stand unrotated on the band's south edge with a
          45.56 um channel under them and a strip above them (87.16 um once
          the edge channels carry driver rows). Global route leaves overflow
@@ -401,5 +416,8 @@ DR-17    Both SDCs hold clock paths to 0.24 ns, every SRAM clock pin has a
          1,719 and 1,996 clock-tree pins over 0.24 ns at the slow corner.
          No SRAM clock pin is among them (worst 0.169 ns and 0.161 ns, an
          estimate, since the SRAMs have typical views only).
+         Run 060 (revision B): 1.26 ns at typical with 1,458 pins
+         over 150 ps, and 1,960 clock-tree pins over 0.24 ns at the
+         slow corner, worst 1.97 ns.
 R2-1..4  ``cutoff``, ``ramp``, ``workload`` and ``reset_pix`` pass.
 ======== =====================================================================

@@ -29,9 +29,12 @@ revision B, as in run 053 (run 050: 1,507 and 1,212; run 037: 13,374 and
 violations (run 053: 808 and 675; run 052, after three passes: 14,134 and
 14,131), and ``make signoff`` wrote the views in ``build/handoff`` from
 those layouts, again with SIGNOFF OPEN and 22 checks passed on each
-revision. The tables below give run 057's clock, idle-power and IR-drop
-figures beside the earlier runs', and the pin table is
-run 057's. The Liberty figures and the
+revision. Run 060 (commit 7b854e4) derated met2 over the rows only in
+global routing and took revision B through sign-off again: 652 overflow,
+73 router violations and 7 DRC violations; its base route was stopped
+before sign-off. The tables below give run 057's clock, idle-power and
+IR-drop figures for both revisions and run 060's for revision B, beside the
+earlier runs', and the pin table is run 057's. The Liberty figures and the
 scan chains described below are run 037's layouts', and all of them will
 change once the route is finished. The outline and the pins are the second
 floorplan's for both revisions (specification, Floorplan, and Clock gating
@@ -125,7 +128,7 @@ insertion and 0.6 ns of skew at ss_100C_1v60. With sign-off's extracted
 parasitics and the late derate, the project's clock check (``make
 flow-clock``) measured the following over every core-clock sink, the SRAM
 clock pins included, on both revisions of runs 037, 042, 048, 050, 052, 053
-and 057.
+057 and, for revision B, 060.
 
 =========== ===== ================ ============= ============= ==========
 Revision    Run   Corner           Earliest sink Insertion     Skew
@@ -172,6 +175,9 @@ base        057   ff_n40C_1v95     1.37 ns       1.95 ns       0.58 ns
 B           057   ss_100C_1v60     3.51 ns       4.82 ns       1.31 ns
 B           057   tt_025C_1v80     1.98 ns       2.73 ns       0.75 ns
 B           057   ff_n40C_1v95     1.29 ns       1.76 ns       0.47 ns
+B           060   ss_100C_1v60     3.44 ns       4.59 ns       1.15 ns
+B           060   tt_025C_1v80     1.94 ns       2.59 ns       0.65 ns
+B           060   ff_n40C_1v95     1.27 ns       1.68 ns       0.41 ns
 =========== ===== ================ ============= ============= ==========
 
 Both revisions miss the limits, so do not balance the fabric to the
@@ -204,6 +210,7 @@ base (053)  126       4.28 ns      2.36 ns      1.52 ns      none, farthest 0.45
 B (053)     126       3.94 ns      2.17 ns      1.41 ns      2, farthest 0.65 ns
 base (057)  126       4.18 ns      2.30 ns      1.49 ns      1, farthest 0.58 ns
 B (057)     126       3.99 ns      2.19 ns      1.43 ns      2, farthest 0.65 ns
+B (060)     126       3.96 ns      2.19 ns      1.43 ns      2, farthest 0.69 ns
 =========== ========= ============ ============ ============ =====================
 
 The last column counts the registers more than 0.5 ns from that mean at
@@ -314,7 +321,8 @@ mV) on ``VDD`` and 1.68% (30.3 mV) on ``VSS`` in the base, and 1.84%
 (33.1 mV) and 1.97% (35.4 mV) in revision B, and run 053 gave the same
 figures. On run 057's layouts sign-off measured 1.61% (28.9 mV) on ``VDD``
 and 1.68% (30.3 mV) on ``VSS`` in the base, and 1.84% (33.2 mV) and 1.97%
-(35.5 mV) in revision B, worst at the SRAM of CLUT 0. The
+(35.5 mV) in revision B, worst at the SRAM of CLUT 0, and revision B's
+layout of run 060 gives the same figures. The
 SRAMs' power is taken as the 6 mW each, not from a model of the macro, so
 these figures are estimates.
 
@@ -342,6 +350,7 @@ base        053   13.13 mW     31.91 mW      41.2%
 B           053   12.95 mW     31.73 mW      40.8%
 base        057   13.15 mW     32.21 mW      40.8%
 B           057   13.03 mW     31.90 mW      40.8%
+B           060   13.05 mW     31.95 mW      40.8%
 =========== ===== ============ ============= ==========
 
 Both miss the limit, and by more than run 031's 31.6% and 32.3%. The plane

@@ -655,7 +655,15 @@ strip. With 110 um the pixel buffer of revision B lies wholly west of the
 CLUTs, the mixer fills the strip, and the global route after the tree ended
 with 1,212 overflow in revision B and 1,507 in the base, against 5,656 and
 5,541 at 210 um (runs 049 and 050; 150 um gave 1,110 and 3,298, and 130 um
-gave 753 in revision B, each one placement).
+gave 753 in revision B, each one placement). In the base the placer still
+spread the mixer into its wider column and part of plane 0's pixel buffer
+into the strip, and its first global route ended with 1,103 overflow
+against revision B's 652 (run 060). The flow therefore keeps the base's band
+east of revision B's edge free during global placement, as it does the
+driver rows, and opens it for legalization and repair, so that the base
+places its band as revision B does: 580 overflow (run 063). Placing the
+base's CLUTs 110 um from its own edge gave 682 (run 061), but would give
+the two revisions different macro positions.
 
 Wire budgets
 ^^^^^^^^^^^^

@@ -85,3 +85,6 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 057,2026-12-28,b,GDS whole sign-off hand-off and own checks,-1.123,,-0.743,961,246,550140,"same run (four threads): func setup -0.851 (22 endpoints), scan_out -1.123; router 705, shorts 31, antenna 201, LVS shorts 7, slew pins 2291; SIGNOFF OPEN with 22 passed"
 061,2026-12-28,base,global route after the tree (trial),-0.197,,-0.158,682,,,"base CLUTs 110 um from the base's own east edge (84.64 um further east) on run 060's netlist at three threads: overflow 1103 -> 682, over CLUT 0 544 -> 148, strip 255 -> 64, band density 70.1% -> 69.3%; not kept because the architecture has both revisions share the macro positions"
 062,2026-12-28,b,global route after the tree (trial),,,,732,,,"north ports' buffers and hold cells moved to the AXI channel's mouth before every legalization, on run 060's global placement at three threads: overflow 652 -> 732 (north edge channel 72 -> 23, band west of the CLUTs 158 -> 356); not kept"
+063,2026-12-28,base,global route after the tree (trial),-0.871,,-0.158,580,,,"base band east of revision B's edge blocked during global placement only (run 060's floorplan, three threads): overflow 1103 -> 580, over CLUT 0 544 -> 76, strip 255 -> 29, density after tree 70.1% -> 69.8%, antenna nets left 77 -> 41; scan_out[6] -0.871 after the repair at GR; kept"
+060,2026-12-28,base,detailed route (stopped after pass 15),,,,1103,,,"make signoff ROUTE_WITH_OVERFLOW=1 at 7b854e4 (met2 derated over the rows only) on run 057's trees: first GR 1555 -> 1103; repair at GR +0.025 ns; router own count 1279 after pass 15 (run 057: 1658), passes up to 50 min each; stopped as not converging, no sign-off"
+060,2026-12-28,b,GDS whole sign-off hand-off and own checks,-0.951,,-0.432,652,7,549153,"same run (four threads): first GR 961 -> 652; DRT 2 h 45 min, router own count 74 (725); sign-off router 73, shorts 7, DRC 7, antenna 219, LVS shorts 3, func setup -0.720 (70 endpoints), scan_out -0.951, shift removal passes; clock 4.59/1.15 ns, clock-tree slew 1960 pins, density 73.9%/76.1%, idle 40.8%; SIGNOFF OPEN with 22 passed"

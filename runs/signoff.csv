@@ -14,16 +14,16 @@ misty_dc,synth_cells,46105
 misty_dc,timed_endpoints,50582
 misty_dc,wire_length_um,3.06368e+06
 misty_dc_b,bench_lost_pixels,0
-misty_dc_b,cell_area_um2,550140
+misty_dc_b,cell_area_um2,549153
 misty_dc_b,core_area_um2,3.07814e+06
 misty_dc_b,die_area_um2,3.17961e+06
-misty_dc_b,excepted_endpoints,980
+misty_dc_b,excepted_endpoints,1004
 misty_dc_b,exceptions,12
-misty_dc_b,hold_slack_ns,-0.743006
+misty_dc_b,hold_slack_ns,-0.431937
 misty_dc_b,max_delays_ns,17.5
 misty_dc_b,period_ns,12.5
-misty_dc_b,power_mw,104.163
-misty_dc_b,setup_slack_ns,-1.12319
+misty_dc_b,power_mw,104.182
+misty_dc_b,setup_slack_ns,-0.950645
 misty_dc_b,synth_cells,46105
-misty_dc_b,timed_endpoints,50491
-misty_dc_b,wire_length_um,2.89384e+06
+misty_dc_b,timed_endpoints,50503
+misty_dc_b,wire_length_um,2.89656e+06

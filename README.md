@@ -18,8 +18,8 @@ with the AXI channel between the first two; plane 1's in the south row; the
 two CLUTs on the band's south edge with the capture rows under them; the
 routing channels without rows; and the logic in the band. The wires drawn
 over the macros are the nets that the global router could not fit into the
-channels and the band. Revision B's layout of run 057 is in
-`doc/images/layout_b.png`.
+channels and the band. Revision B's layout of run 060, with far fewer such
+wires, is in `doc/images/layout_b.png`.
 
 **The design is not signed off.** The second floorplan (runs 029 to 059)
 takes both revisions through placement and the drawn clock tree, but global
@@ -30,42 +30,40 @@ layouts gives SIGNOFF OPEN on both revisions, 22 checks passed on each, with
 routing, DRC, LVS, antenna, timing, clock and electrical misses. Every miss
 stands in `signoff/pending` with its figure.
 
-Run 057 is the current build: `make signoff ROUTE_WITH_OVERFLOW=1` at commit
-8e02066 on a new build machine with an empty build folder
-(`runs/057_repair_after_global_route_signoff.rst`). Its one change against
-run 053 runs ORFS's repair of design rules and timing after global routing
-in the overflow mode too, so that a repair sees the global route's wires
-and not only the placement's estimate; runs 027 to 056 skipped it there.
-The repair found 421 (base) and 382 (revision B) slew violations and put in
-344 and 292 buffers. Against run 053, sign-off now finds -1.30 ns
-in the base and -0.85 ns in revision B at the slow corner, with 41
-and 22 setup endpoints missing in place of 69 and 771, and 2,508 and
-2,291 pins over the slew limit in place of 4,425 and 3,349. The route
-itself is no better, and worse in the base (its twenty passes took 4 h 25 min): 1,462 and 705 router violations (808 and 675 in
-run 053), 500 and 246 DRC violations, 222 and 201 antenna nets,
-5 and 7 LVS shorts. The core clock's extracted insertion and skew did
-not improve (5.37 and 1.59 ns in the base, 4.82 and 1.31 ns in revision B), since the
-repair does not touch the tree, and shift hold got worse in revision B
-(-0.74 ns, 21 endpoints, in place of -0.59 ns, 7).
+Run 060 is the current build of revision B: `make signoff
+ROUTE_WITH_OVERFLOW=1` at commit 7b854e4 on run 057's build folder, whose
+one change is run 059's, met2 derated over the rows only in global routing
+(`runs/060_met2_derate_signoff.rst`). Revision B's first global route ended
+with 652 overflow in place of 961, its detailed route with 74 router
+violations after twenty passes in place of 725, and sign-off found 73
+router violations, 7 shorts, 7 DRC violations (246 in run 057), 3 LVS
+shorts and one wire touching an SRAM's inner layer (683), with SIGNOFF OPEN
+and 22 checks passed. Func setup misses by 0.72 ns at 70 endpoints, all
+from the mixer's plane-on register to its blend registers, `scan_out[7]`
+by 0.95 ns, shift hold by 0.43 ns at 7 endpoints, and shift removal now
+passes. 219 nets break an antenna rule, since the flow repairs no antenna
+after detailed routing. The core clock's extracted insertion and skew are
+4.59 and 1.15 ns. The base's route in the same run, from 1,103 overflow,
+fell only to 1,279 router violations after fifteen passes of up to 50
+minutes and was stopped, so the base's current build is still run 057
+(`make signoff ROUTE_WITH_OVERFLOW=1` at 8e02066, SIGNOFF OPEN, 1,462
+router violations, 500 DRC violations, setup -1.30 ns).
 
-What is left of the route sits on a few nets: revision B's router report
-after the last pass holds 725 entries on 43 nets, 537 of them against an
-SRAM, and its four worst nets, which hold 436 entries, run from drivers in
-the band under the first north macro straight over it to buffers in the
-north driver rows above it (line buffer 0's write address and AXI output
-nets). No layer crosses a macro vertically (the SRAMs block met1 to met4 and
-met5 runs horizontally), and the openings between the north macros were
-short of met2 in the global route, which derated met2 by 35% everywhere,
-also in the channels that have no cells. The flow now derates met2 over the
-rows only, as it does met1 (commit 0892c80): on run 057's trees the first
-global route goes from 1,555 to 1,103 overflow (base) and from 961 to 652
-(revision B), the overflow over the macros halves (base) and falls by almost
-three quarters (revision B), and revision B's stage ends with fewer antenna
-diodes (6,504 against 6,931) and a better setup estimate after the repair
-(-0.70 against -0.95 ns) (run 059, judged at global routing). No full build
-has used it yet, so `make -n flow-final` says that global routing and every
-later stage would run again. Keeping the driver rows only over the SRAMs'
-write pins instead tripled the overflow (run 058, not kept).
+The base had more overflow than revision B because its CLUT column stands
+where revision B's does, so its east column is 84.64 um wider, and global
+placement spread the mixer into it and part of plane 0's pixel buffer into
+the strip above the CLUTs, whose nets then cross CLUT 0 (run 061). The flow
+now keeps the base's band east of revision B's edge free during global
+placement, as it does the driver rows, and opens it for legalization and
+repair (commit e77a6c5): the base's first global route after the tree falls
+from 1,103 to 580 overflow (run 063, judged at global routing). No full
+build has used it yet, so `make -n flow-final` says that placement and
+every later stage would run again in both revisions, since the script's
+content changed; in revision B it adds no blockage. Moving the base's CLUTs
+to its own east edge gave 682 but would give the two revisions different
+macro positions (run 061), and moving the north ports' buffers and hold
+cells to the AXI channel's mouth raised revision B's overflow to 732 (run
+062); neither is kept.
 
 The ECO round against sign-off's extraction (`make flow-eco ECO=1`) keeps
 every wire that its repair did not touch and legalizes its cells near where
@@ -74,10 +72,11 @@ slew misses, but buffers of its own, sized for shorter nets than they were
 routed, made worst setup paths of -9.16 and -5.86 ns and a recovery miss of
 -2.92 ns on `rst_pix_n` (base), and its route left more router violations
 and one open net (revision B, SIGNOFF FAIL), so it stays opt-in and was not
-run on run 057's layouts.
+run on the layouts of runs 057 and 060.
 
 CI (`bash .ci/run` in a fresh clone with an empty HOME) passed at 8e02066
-(run 057's flow) and at 0892c80 (the met2 derate); the later commits change
+(run 057's flow), at 0892c80 (run 060's flow) and at 7746478, which is
+run 060's flow with the change of commit e77a6c5; the later commits change
 records and documents only.
 
 How the overflow came down: runs 042 to 048 took it from 13,374 and 15,490
@@ -86,9 +85,10 @@ iteration, the north row's edges on the routing grid, a power grid with
 fewer, wider straps); run 050 set the band's east column, east of the CLUTs,
 to 110 um in place of 210 um, which moved plane 0's pixel buffer out of the
 strip above the CLUTs (1,507 and 1,212); run 052 placed the north row by its
-top edge again (1,555 and 961); run 059's met2 derate over the rows only
-gives 1,103 and 652 on the same trees. Trials that raised it are recorded
-too (runs 040, 041, 049, 058). Run 039 ran `make signoff
+top edge again (1,555 and 961); the met2 derate over the rows only gave
+1,103 and 652 on the same trees (runs 059 and 060), and the base's band
+kept as revision B's during global placement 580 (run 063). Trials that raised it are recorded
+too (runs 040, 041, 049, 058, 062). Run 039 ran `make signoff
 ROUTE_WITH_OVERFLOW=1` from a clean checkout with an empty build folder and
 gave back run 037's layouts and figures exactly; run 057 did the same on a
 new machine, and its first global route gave run 053's figures again.
@@ -98,32 +98,36 @@ revisions (`doc/release.rst`).
 
 ## Targets
 
-Every figure below is from run 057, unless the row names another run:
-`make signoff ROUTE_WITH_OVERFLOW=1` at commit 8e02066 from an empty build
-(base at eight threads, revision B at four), with the whole sign-off of each
-revision and the own checks (`runs/057_repair_after_global_route_signoff.rst`,
-sign-off's figures in `runs/signoff.csv`). The hand-off views in
-`build/handoff` are run 057's.
+The base column is from run 057 and the revision B column from run 060,
+unless a row names another run. Run 057 is `make signoff
+ROUTE_WITH_OVERFLOW=1` at commit 8e02066 from an empty build
+(`runs/057_repair_after_global_route_signoff.rst`); run 060 is the same
+command at commit 7b854e4, with met2 derated over the rows only, which took
+revision B through sign-off and the hand-off and was stopped in the base's
+detailed route (`runs/060_met2_derate_signoff.rst`). Sign-off's figures
+are in `runs/signoff.csv` (base rows run 057's, revision B rows run 060's).
+The hand-off views in `build/handoff` are run 057's for the base and run
+060's for revision B.
 
 | Target | Limit | Base | Revision B | Source |
 |---|---|---|---|---|
 | Lost pixels at full load | 0 | 0 | 0 | sign-off `bench` |
 | Starting utilization | 42% base, 47% B | 41.86% | 46.97% | floorplan check |
 | Die area | 3,316,000 and 3,190,000 um2 | 3,302,780 um2 | 3,179,612 um2 | sign-off `goals` |
-| Global-route overflow | none | 1,555 | 961 | flow |
-| Band density after tree and repair | 62% base, 66% B | 70.1% | 73.9% | `make density` |
-| Router violations | none | 1,462 (59 shorts) | 705 (31 shorts) | sign-off `routing` |
-| DRC violations | none | 500 | 246 | sign-off `drc` |
-| LVS | clean | 5 shorts, 1,513 wires touching an SRAM's inner layers | 7 shorts, 683 wires | sign-off `lvs` |
-| Antenna | none | 222 nets | 201 nets | sign-off `antenna` |
-| Setup, func, ss_100C_1v60 | no negative slack | -1.30 ns, 41 endpoints; outputs -1.50 ns, 7 | -0.85 ns, 22 endpoints; outputs -1.12 ns, 2 | sign-off `slack` |
-| Hold, func, ss / ff | no negative slack | -0.20 / -0.11 ns | -0.12 / -0.09 ns | sign-off `slack` |
+| Global-route overflow | none | 1,555; 580 with run 063's placement | 652 (run 060) | flow |
+| Band density after tree and repair | 62% base, 66% B | 70.1%; 69.8% (run 063) | 73.9% (run 060) | `make density` |
+| Router violations | none | 1,462 (59 shorts) | 73 (7 shorts) | sign-off `routing` |
+| DRC violations | none | 500 | 7 | sign-off `drc` |
+| LVS | clean | 5 shorts, 1,513 wires touching an SRAM's inner layers | 3 shorts, 1 wire | sign-off `lvs` |
+| Antenna | none | 222 nets | 219 nets | sign-off `antenna` |
+| Setup, func, ss_100C_1v60 | no negative slack | -1.30 ns, 41 endpoints; outputs -1.50 ns, 7 | -0.72 ns, 70 endpoints; outputs -0.95 ns, 3 | sign-off `slack` |
+| Hold, func, ss / ff | no negative slack | -0.20 / -0.11 ns | -0.11 / -0.09 ns | sign-off `slack` |
 | Recovery, removal and pulse width, func | no negative slack | pass | pass | sign-off `slack` |
-| Hold and removal, shift | no negative slack | hold -0.45 ns at ss (8 endpoints); removal -0.30 ns at ss (14) | hold -0.74 ns at ss (21); removal -0.03 ns at ss (1) | sign-off `slack` |
-| Core clock insertion, skew, ss_100C_1v60 | 3.5 ns, 0.6 ns | 5.37, 1.59 ns; 3.89, 0.95 ns placed (run 052, the same tree) | 4.82, 1.31 ns; 3.90, 0.99 ns placed (run 052) | own check |
-| Clock-tree slew, ss_100C_1v60 | 0.24 ns | 1,719 of 15,051 pins over, worst 3.26 ns | 1,996 of 14,897 pins over, worst 3.01 ns | own check |
-| Standard-cell idle power | 15% of full load | 40.8% (13.15 of 32.21 mW) | 40.8% (13.03 of 31.90 mW) | own check |
-| Static IR drop | 3% per rail | 1.68% (30.3 mV) | 1.97% (35.4 mV) | sign-off `ir` |
+| Hold and removal, shift | no negative slack | hold -0.45 ns at ss (8 endpoints); removal -0.30 ns at ss (14) | hold -0.43 ns at ss (7); removal passes | sign-off `slack` |
+| Core clock insertion, skew, ss_100C_1v60 | 3.5 ns, 0.6 ns | 5.37, 1.59 ns; 3.89, 0.95 ns placed (run 052, the same tree) | 4.59, 1.15 ns; 3.90, 0.99 ns placed (run 052) | own check |
+| Clock-tree slew, ss_100C_1v60 | 0.24 ns | 1,719 of 15,051 pins over, worst 3.26 ns | 1,960 of 14,897 pins over, worst 1.97 ns | own check |
+| Standard-cell idle power | 15% of full load | 40.8% (13.15 of 32.21 mW) | 40.8% (13.05 of 31.95 mW) | hand-off |
+| Static IR drop | 3% per rail | 1.68% (30.3 mV) | 1.97% (35.5 mV) | sign-off `ir` |
 | Scan flush, 8 chains | every chain | pass | pass | own check |
 | Synthesized cells | about 37,000 planned | 46,105 at `DECODE_WIDTH` 1 | same netlist | run 028 |
 
@@ -187,41 +191,44 @@ Open, each with its figure in `signoff/pending`:
 
 - **Routing.** The eight SRAMs cover two thirds of the core and block met1 to
   met4, so the logic's wires must fit in the band and its channels. Global
-  route ends with 1,555 (base) and 961 (revision B) overflow (run 057), in
-  the strip above the CLUTs, over CLUT 0 and the north row, and in the band
-  west of the CLUTs. After twenty passes of detailed routing sign-off finds
-  1,462 and 705 router violations (run 057), which the router's last report
-  puts on 56 and 43 nets. Its worst nets run from the band straight over a
-  north macro to cells in the north driver rows (AXI port buffers, line
-  buffer 0's write address, repair buffers). DRC (500 and 246), the LVS
-  shorts (5 and 7) and the wires that touch an SRAM's inner layers come from
-  the same crossings, and 222 and 201 nets break an antenna rule.
-- **Timing and electrical.** With the repair after global routing (run 057)
-  setup at the slow corner misses by 1.30 ns in the base (41 endpoints) and
-  by 0.85 ns in revision B (22 endpoints), both from the mixer's plane-on
-  register to the blend registers, outputs at the tester's budget by 1.50
-  and 1.12 ns, and 2,508 and 2,291 pins are over the 1.5 ns slew limit
-  (run 053: -5.34 and -1.42 ns, 4,425 and 3,349 pins). The long nets that
-  remain were sized with the global route's parasitics, not the routed
-  wires'. The ECO round against sign-off's extraction would see them, but
-  in run 056 buffers of its own, sized for shorter nets than they were
-  routed, made setup paths of -9.16 and -5.86 ns and a recovery miss of
-  -2.92 ns on `rst_pix_n` (base), and its route left one open net in
-  revision B, so it stays opt-in.
-- **Cell density.** After the tree and repair the band holds 70.1% (base)
-  and 73.9% (revision B) of its free area in cells on average (run 057),
+  route ends with 652 overflow in revision B (run 060) and 580 in the base
+  with run 063's placement, in the band west of the CLUTs at the AXI
+  channel's mouth, in the north edge channel, over the first north macro
+  and CLUT 0, and in the channel under the CLUTs. After twenty passes of
+  detailed routing sign-off finds 73 router violations, 7 DRC violations
+  and 3 LVS shorts in revision B (run 060), on 13 nets at the first north
+  macro beside the AXI channel and at CLUT 0's north edge. The base's last
+  signed-off route (run 057, from 1,555 overflow) has 1,462 router
+  violations, 500 DRC violations and 5 LVS shorts, from nets that run from
+  the band straight over a north macro to the north driver rows. 219
+  (revision B) and 222 (base) nets break an antenna rule.
+- **Timing and electrical.** Setup at the slow corner misses by 0.72 ns at
+  70 endpoints in revision B (run 060) and by 1.30 ns at 41 in the base
+  (run 057), all from the mixer's plane-on register, which drives a large
+  fan-out, to the blend registers; outputs at the tester's budget miss by
+  0.95 and 1.50 ns, and 2,034 and 2,508 pins are over the 1.5 ns slew
+  limit. The long nets that remain were sized with the global route's
+  parasitics, not the routed wires'. The ECO round against sign-off's
+  extraction would see them, but in run 056 buffers of its own, sized for
+  shorter nets than they were routed, made setup paths of -9.16 and
+  -5.86 ns and a recovery miss of -2.92 ns on `rst_pix_n` (base), and its
+  route left one open net in revision B, so it stays opt-in.
+- **Cell density.** After the tree and repair the band holds 70.1% (base,
+  69.8% with run 063's placement) and 73.9% (revision B) of its free area
+  in cells on average (runs 057 and 060, the same trees),
   over the caps of 62% and 66%, because the CLUT channel and the halos are
   not placement area, and run 033's gate clones add about 17,000 um2 (72.3%
   and 76.3% on the final layouts, with the antenna diodes).
 - **Clock tree.** 3.89 and 0.95 ns (base) and 3.90 and 0.99 ns (revision B)
   of insertion and skew placed (run 052, the same tree), 5.37 and 1.59 ns
-  and 4.82 and 1.31 ns with sign-off's extraction (run 057), against 3.5
+  (base, run 057) and 4.59 and 1.15 ns (revision B, run 060) with
+  sign-off's extraction, against 3.5
   and 0.6 ns; best placed 3.81 and 0.80 ns (revision B, run 033). The trunk
   takes about 1.6 ns to its half buffers and the four leaf levels about
   2.2 ns, placed, and the rest comes from the extraction of the wires as
   routed, which the tree stage does not see. About one in eight clock-tree
   pins is over the 0.24 ns slew limit; the SRAM clock pins are not.
-- **Idle power.** 40.8% of full load on both revisions (run 057; 22.0% on
+- **Idle power.** 40.8% of full load on both revisions (runs 057 and 060; 22.0% on
   the first floorplan, run 027). Every inferred gate hangs on the ungated
   tree (DR-16), so that tree, about 13.8 pF switched at 80 MHz, and the
   clock pins of its roughly 800 to 900 gate clones run in idle. The cells
@@ -232,19 +239,20 @@ Open, each with its figure in `signoff/pending`:
   `make idle-power` lists the parts of the tree), so by this estimate no
   gate tree that keeps those sinks clocked reaches 15%.
 - **Reset and pixel-clock pins.** In `shift`, removal misses by 0.30 ns at
-  14 endpoints (base, `rst_core_n` to the timing generator's lock register)
-  and 0.03 ns at one (revision B), and shift hold from the output FIFO to
-  the timing generator and its write pointer's synchronizer by 0.45 and
-  0.74 ns. The `clk_pix` port registers spread by 1.16 and 1.17 ns in
-  `func` against 0.5 ns (run 057). The timing generator lies mostly in the
+  14 endpoints in the base (run 057, `rst_core_n` to the timing
+  generator's lock register) and passes in revision B (run 060), and shift
+  hold from the output FIFO to the timing generator and its write
+  pointer's synchronizer misses by 0.45 and 0.43 ns. The `clk_pix` port
+  registers spread by 1.16 ns (base) and 0.85 ns (revision B) in `func`
+  against 0.5 ns. The timing generator lies mostly in the
   west part of the band, near the registers that program it, far from the
   pixel pins on the east edge.
 - **Scan outputs and hold at scan inputs.** A chain ends where the scan
   order's last arrival bin leaves it, often east of the CLUTs, far from the
   `scan_out` pins on the west edge; on the routed wires `scan_out[7]` misses
-  the tester's budget by 1.12 ns in revision B (run 057). Func hold misses
-  by 0.20 and 0.12 ns at the slow corner from a scan input to a pixel-buffer
-  word.
+  the tester's budget by 0.95 ns in revision B (run 060). Func hold misses
+  by 0.20 ns (base) and 0.11 ns (revision B) at the slow corner from a scan
+  input to a pixel-buffer word.
 - **Cell count.** 46,105 synthesized cells against a plan of about 37,000,
   within sign-off's size limit. The locked limits set `cells` to 74,000 as a
   ceiling at twice the plan, but sign-off takes that setting as the plan and
@@ -254,7 +262,7 @@ Open, each with its figure in `signoff/pending`:
 On both revisions, sign-off passes for the bench, coverage, mutants,
 gatesim, size, equivalence, `rtl`, structure, crossings, placement, macros,
 grid, power, IR drop, corners, parasitics, SDC, constraints, exceptions and
-goals (run 057), and the scan flush passes through all eight chains.
+goals (runs 057 and 060), and the scan flush passes through all eight chains.
 Sign-off with `--release` gives SIGNOFF FAIL on both revisions (run 037, 23
 checks passed on each). Release 1.0 is declared from commit 4c95ebf without
 sign-off, on run 037's databases, with every miss listed
