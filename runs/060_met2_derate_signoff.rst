@@ -57,11 +57,22 @@ detailed routing, elapsed                        stopped at 3 h    2 h 45 min
 ================================================ ================= =================
 
 Revision B's router report after the last pass holds 74 entries on 13 nets,
-49 of them against an SRAM (run 057: 725 on 43 nets, 537). The nets that
-remain are ``net363``, ``net391`` and ``axi_rdata[37]`` over the first
-north macro near the AXI channel, ``net6807`` and line
-buffer 0's ``u_ram0/net3880`` at that macro's read edge, and ``net4885``
-at CLUT 0's north edge, with the supplies beside them. The base's passes
+49 of them against an SRAM (run 057: 725 on 43 nets, 537). The nets, read
+from the final database, are of the kind that run 062 addressed: AXI input
+port buffers that legalization put in the north driver rows above the first
+north macro (``input364`` and ``input392`` at x = 586 to 592 um, y =
+1,420 um) driving beat registers of the fetch arbiter at the channel's
+mouth (x = 763 um, y = 952 to 968 um); ``axi_rdata[37]``, whose hold cell
+sits in the band at x = 604 um while the next hold cell of the chain
+(``hold6808``) sits in the north driver rows at x = 642 um and drives the
+port buffer ``input374`` back in the band at x = 563 um; and line buffer
+0's first macro's read address pin ``addr1[0]``, driven from a buffer at
+the band's top edge at x = 650 um. The AXI nets cross the first macro's
+north-east corner between the driver rows and the band. A
+narrower form of run 062's change, which keeps only the north ports'
+input buffers and hold cells out of the driver rows, was not tried.
+
+The base's passes
 ran 10 to 20 minutes each from the twelfth on, against about 8 minutes in
 revision B.
 

@@ -56,10 +56,12 @@ the strip above the CLUTs, whose nets then cross CLUT 0 (run 061). The flow
 now keeps the base's band east of revision B's edge free during global
 placement, as it does the driver rows, and opens it for legalization and
 repair (commit e77a6c5): the base's first global route after the tree falls
-from 1,103 to 580 overflow (run 063, judged at global routing). No full
-build has used it yet, so `make -n flow-final` says that placement and
-every later stage would run again in both revisions, since the script's
-content changed; in revision B it adds no blockage. Moving the base's CLUTs
+from 1,103 to 580 overflow (run 063, judged at global routing). The
+stages up to global routing were then rebuilt at the flow's thread counts
+(run 064): the base gave run 063's figures again, and revision B's
+placement and tree came out bit for bit as before, so its route and final
+stages stay up to date. `make -n flow-final` says that only the base's
+detailed route and later stages would run. Moving the base's CLUTs
 to its own east edge gave 682 but would give the two revisions different
 macro positions (run 061), and moving the north ports' buffers and hold
 cells to the AXI channel's mouth raised revision B's overflow to 732 (run
