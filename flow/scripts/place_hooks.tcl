@@ -6,6 +6,3 @@ global_connect
 # keep a site free beside each tie cell
 # A conb_1 abutting some cells (o21ai_0, and3_1) breaks npc.2.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
-# keep the cells of the north input ports at the AXI channel's mouth through every legalization
-source [file join [file dirname [info script]] port_cells.tcl]
