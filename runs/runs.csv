@@ -89,3 +89,5 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 060,2026-12-28,base,detailed route (stopped after pass 15),,,,1103,,,"make signoff ROUTE_WITH_OVERFLOW=1 at 7b854e4 (met2 derated over the rows only) on run 057's trees: first GR 1555 -> 1103; repair at GR +0.025 ns; router own count 1279 after pass 15 (run 057: 1658), passes up to 50 min each; stopped as not converging, no sign-off"
 060,2026-12-28,b,GDS whole sign-off hand-off and own checks,-0.951,,-0.432,652,7,549153,"same run (four threads): first GR 961 -> 652; DRT 2 h 45 min, router own count 74 (725); sign-off router 73, shorts 7, DRC 7, antenna 219, LVS shorts 3, func setup -0.720 (70 endpoints), scan_out -0.951, shift removal passes; clock 4.59/1.15 ns, clock-tree slew 1960 pins, density 73.9%/76.1%, idle 40.8%; SIGNOFF OPEN with 22 passed"
 064,2026-12-28,base,global route after the tree,-0.871,,-0.158,580,,,"make flow-grt at e77a6c5 at the flow's eight threads on run 060's build: run 063's figures again (580 overflow, 41 antenna nets left at GR, scan_out[6] -0.871 after the repair); revision B's placement and tree rebuilt at four threads gave bit-identical databases, so its global route, route and final stages stayed up to date"
+065,2026-12-28,b,global route after the tree (trial),-0.139,,-0.078,551,,,"north input pins' port buffers and hold cells moved to the AXI channel's mouth before every legalization (four threads): overflow 652 -> 551, north edge channel 72 -> under 26, band west of the CLUTs 158 -> 207, antenna nets left 28 -> 55"
+065,2026-12-28,base,global route after the tree (trial),,,,687,,,"same change on top of run 063 (eight threads): overflow 580 -> 687, band west of the CLUTs 166 -> 337 at the mouth; reverted (850b9c1)"

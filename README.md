@@ -65,7 +65,8 @@ detailed route and later stages would run. Moving the base's CLUTs
 to its own east edge gave 682 but would give the two revisions different
 macro positions (run 061), and moving the north ports' buffers and hold
 cells to the AXI channel's mouth raised revision B's overflow to 732 (run
-062); neither is kept.
+062); moving only the input ports' cells there took revision B to 551 but
+the base from 580 to 687 (run 065). None of these is kept.
 
 The ECO round against sign-off's extraction (`make flow-eco ECO=1`) keeps
 every wire that its repair did not touch and legalizes its cells near where
@@ -79,7 +80,7 @@ run on the layouts of runs 057 and 060.
 CI (`bash .ci/run` in a fresh clone with an empty HOME) passed at 8e02066
 (run 057's flow), at 0892c80 (run 060's flow) and at 7746478, which is
 run 060's flow with the change of commit e77a6c5; the later commits change
-records and documents only.
+records and documents only, apart from run 065's change and its revert.
 
 How the overflow came down: runs 042 to 048 took it from 13,374 and 15,490
 (run 037) to 5,541 and 5,656 (the global router stopped at its tenth extra
@@ -90,7 +91,7 @@ strip above the CLUTs (1,507 and 1,212); run 052 placed the north row by its
 top edge again (1,555 and 961); the met2 derate over the rows only gave
 1,103 and 652 on the same trees (runs 059 and 060), and the base's band
 kept as revision B's during global placement 580 (run 063). Trials that raised it are recorded
-too (runs 040, 041, 049, 058, 062). Run 039 ran `make signoff
+too (runs 040, 041, 049, 058, 062, 065). Run 039 ran `make signoff
 ROUTE_WITH_OVERFLOW=1` from a clean checkout with an empty build folder and
 gave back run 037's layouts and figures exactly; run 057 did the same on a
 new machine, and its first global route gave run 053's figures again.
