@@ -1,5 +1,5 @@
 Run 060: met2 derated over the rows only, both revisions through detailed routing
-================================================================================
+=================================================================================
 
 ``make signoff ROUTE_WITH_OVERFLOW=1`` at commit 7b854e4, base at eight
 threads and revision B at four, started at 14:45 on run 057's build folder.

@@ -1,5 +1,5 @@
 Run 061: the base's CLUTs 110 um from its own east edge (trial at global route, not kept)
-========================================================================================
+=========================================================================================
 
 The CLUTs are placed 110 um west of revision B's east edge in both
 revisions (``flow/scripts/floorplan_plan.tcl``), so the base, whose core is

@@ -1,5 +1,5 @@
 Run 062: the north ports' cells at the AXI channel's mouth (trial at global route, not kept)
-==========================================================================================
+============================================================================================
 
 The north pins stand over the AXI channel, which is routing only, so the
 legal sites nearest to them are the clock hole under ``clk_core`` and the

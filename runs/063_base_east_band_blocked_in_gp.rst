@@ -1,5 +1,5 @@
 Run 063: the base's band east of revision B's edge kept free during global placement (trial at global route, kept)
-=================================================================================================================
+==================================================================================================================
 
 Run 061 showed where the base's overflow comes from. Its CLUT column stands
 where revision B's does, so its east column is 194.64 um wide against
