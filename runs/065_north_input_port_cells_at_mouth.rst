@@ -64,6 +64,7 @@ CLUTs went from 166 to 337 (horizontal 129 to 262), at the mouth, where the
 59 to 80 cells moved at each legalization crowd a strip as wide as the
 channel (about 50 um). Summed over both revisions the change gains nothing,
 and it makes the base worse, so it was reverted (850b9c1) and the base's
-stages were built again without it. A form that spreads the cells along a
+stages were built again without it, which gave run 064's placement and
+tree bit for bit, so its global route stayed up to date. A form that spreads the cells along a
 wider stretch of the band's top edge on both sides of the mouth was not
 tried.
