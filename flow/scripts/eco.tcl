@@ -8,6 +8,12 @@ read_db $::env(ECO_SOURCE_DIR)/6_final.odb
 # keep the repair to the cells that the flow uses
 # Without the platform's list the repair sized a buffer to a probe cell, whose met5 pad broke the grid check.
 set_dont_use $::env(DONT_USE_CELLS)
+# nor the two weakest buffers: a net that the repair makes has no parasitics until it is routed, so the repair sizes
+# its driver for the pins' load alone; run 056's round put a clkbuf_1 on a net that it routed to 838 fF (15.5 ns of
+# slew) and a clkbuf_2 and a buf_2 on nets of 409 and 572 fF. Estimates for those nets cannot be had: with the
+# resizer's placement estimate made before the extracted parasitics are read, the repair stops on EST-0104
+# (inconsistent parasitics state).
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_2}
 
 # time with sign-off's func mode, in which scan_en and scan_mode are held at 0
 # Hold in shift is left to the tree stage: sign-off's port-delay helper takes one set of constraints a session.
@@ -69,12 +75,25 @@ foreach net [$block getNets] {
 
 # repair against the extracted parasitics
 # The fill cells go first, so that new cells find sites.
+# With ECO_REPAIR=antenna the round changes no cell: every wire stays, and the detailed route step only repairs the
+# antennas after routing (flow/Makefile) and whatever violations the route had left. With ECO_REPAIR=timing it
+# repairs design rules, setup and hold first, and routes the nets that this touched again.
+set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "timing"}]
+if {$eco_repair ni {timing antenna}} {
+    error "eco: ECO_REPAIR must be timing or antenna, not $eco_repair"
+}
+if {$eco_repair eq "antenna" && $eco_route ne "incremental"} {
+    error "eco: ECO_REPAIR=antenna keeps every wire, so it needs ECO_ROUTE=incremental"
+}
+puts "eco: repair $eco_repair"
 remove_fillers
-repair_design -verbose
-# No gate cloning: on run 052's and 053's revision B the repair cloned a clkbuf_16 whose loads lie up to 2,127 um
-# apart (run 054), a wire that the incremental route would have to lay across the band.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+if {$eco_repair eq "timing"} {
+    repair_design -verbose
+    # No gate cloning: on run 052's and 053's revision B the repair cloned a clkbuf_16 whose loads lie up to
+    # 2,127 um apart (run 054), a wire that the incremental route would have to lay across the band.
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_gate_cloning -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+}
 eco_report "after the repair, before routing"
 
 # legalize the new and resized cells, with the cells around them free to make room
