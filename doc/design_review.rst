@@ -290,7 +290,10 @@ DR-7     Open. Global route of the base with the tree (run 027) ends with
          north edge; the base's route was stopped after fifteen
          passes at 1,279. Keeping the base's band east of revision
          B's edge free during global placement takes the base's first
-         global route from 1,103 to 580 (run 063).
+         global route from 1,103 to 580 (run 063), and its twenty-pass
+         route to 133 of the router's own violations; sign-off finds
+         127 router violations, 18 DRC violations and 9 LVS shorts at the
+         AXI channel's mouth and across the first north macro (run 066).
 DR-8     Open. After the clock tree and repair the band west of the CLUTs
          holds 71.1% in the base and 81.7% in revision B (run 027), against
          about 68% that routes on sky130hd. On the second floorplan the
@@ -366,7 +369,7 @@ DR-13    Open. After the tree and repair the band holds 67.1% (base) and
          Revision B's final layout of run 060 holds 76.1%, and the
          base's placement of run 063, with its band east of revision
          B's edge kept free during global placement, 69.8% after the
-         tree.
+         tree and 71.8% on its final layout (run 066).
 DR-14    Open. The CLUTs stand unrotated on the band's south edge with a
          45.56 um channel under them and a strip above them (87.16 um once
          the edge channels carry driver rows). Global route leaves overflow
@@ -418,6 +421,9 @@ DR-17    Both SDCs hold clock paths to 0.24 ns, every SRAM clock pin has a
          estimate, since the SRAMs have typical views only).
          Run 060 (revision B): 1.26 ns at typical with 1,458 pins
          over 150 ps, and 1,960 clock-tree pins over 0.24 ns at the
-         slow corner, worst 1.97 ns.
+         slow corner, worst 1.97 ns. Run 066 (base): 1.88 ns at typical
+         with 1,660 pins over 150 ps, and 2,075 clock-tree pins over
+         0.24 ns at the slow corner, worst 2.72 ns, at the ends of the
+         tree builder's ``clk_pix`` leaves.
 R2-1..4  ``cutoff``, ``ramp``, ``workload`` and ``reset_pix`` pass.
 ======== =====================================================================

@@ -32,9 +32,14 @@ those layouts, again with SIGNOFF OPEN and 22 checks passed on each
 revision. Run 060 (commit 7b854e4) derated met2 over the rows only in
 global routing and took revision B through sign-off again: 652 overflow,
 73 router violations and 7 DRC violations; its base route was stopped
-before sign-off. The tables below give run 057's clock, idle-power and
-IR-drop figures for both revisions and run 060's for revision B, beside the
-earlier runs', and the pin table is run 057's. The Liberty figures and the
+before sign-off. Run 066 (commit 94db75c) routed the base from a placement
+that keeps the band east of revision B's edge free during global placement
+(580 overflow, 127 router violations, 18 DRC violations) and wrote both
+revisions' views in ``build/handoff``, revision B's from run 060's
+databases. The tables below give run 066's clock, idle-power and IR-drop
+figures for the base and run 060's for revision B, beside the earlier
+runs', and the pin table is run 057's, which run 066's pin order repeats
+byte for byte. The Liberty figures and the
 scan chains described below are run 037's layouts', and all of them will
 change once the route is finished. The outline and the pins are the second
 floorplan's for both revisions (specification, Floorplan, and Clock gating
@@ -178,6 +183,9 @@ B           057   ff_n40C_1v95     1.29 ns       1.76 ns       0.47 ns
 B           060   ss_100C_1v60     3.44 ns       4.59 ns       1.15 ns
 B           060   tt_025C_1v80     1.94 ns       2.59 ns       0.65 ns
 B           060   ff_n40C_1v95     1.27 ns       1.68 ns       0.41 ns
+base        066   ss_100C_1v60     3.49 ns       4.61 ns       1.12 ns
+base        066   tt_025C_1v80     1.97 ns       2.61 ns       0.64 ns
+base        066   ff_n40C_1v95     1.28 ns       1.69 ns       0.41 ns
 =========== ===== ================ ============= ============= ==========
 
 Both revisions miss the limits, so do not balance the fabric to the
@@ -189,7 +197,9 @@ as routed: run 053's twenty passes removed 99% of run 052's shorts and left
 the extracted figures within 10 ps of run 052's. Run 057's first global
 route gave run 053's figures again, so its trees are taken to be run 053's.
 Its extracted insertion, after the repair at global routing, is 0.23 ns lower
-in the base and 0.21 ns higher in revision B than run 053's. Sign-off's clock check puts the
+in the base and 0.21 ns higher in revision B than run 053's. Run 066's base,
+with a new placement and tree, reaches 3.93 and 0.89 ns placed and 4.61 and
+1.12 ns extracted. Sign-off's clock check puts the
 mean clock arrival at the registers behind the core clock's ports at the
 following times.
 
@@ -211,6 +221,7 @@ B (053)     126       3.94 ns      2.17 ns      1.41 ns      2, farthest 0.65 ns
 base (057)  126       4.18 ns      2.30 ns      1.49 ns      1, farthest 0.58 ns
 B (057)     126       3.99 ns      2.19 ns      1.43 ns      2, farthest 0.65 ns
 B (060)     126       3.96 ns      2.19 ns      1.43 ns      2, farthest 0.69 ns
+base (066)  126       4.00 ns      2.20 ns      1.44 ns      3, farthest 0.63 ns
 =========== ========= ============ ============ ============ =====================
 
 The last column counts the registers more than 0.5 ns from that mean at
@@ -322,7 +333,9 @@ mV) on ``VDD`` and 1.68% (30.3 mV) on ``VSS`` in the base, and 1.84%
 figures. On run 057's layouts sign-off measured 1.61% (28.9 mV) on ``VDD``
 and 1.68% (30.3 mV) on ``VSS`` in the base, and 1.84% (33.2 mV) and 1.97%
 (35.5 mV) in revision B, worst at the SRAM of CLUT 0, and revision B's
-layout of run 060 gives the same figures. The
+layout of run 060 gives the same figures. On run 066's base sign-off
+measured 1.59% (28.7 mV) on ``VDD``, worst at CLUT 0's SRAM, and 1.68%
+(30.2 mV) on ``VSS``. The
 SRAMs' power is taken as the 6 mW each, not from a model of the macro, so
 these figures are estimates.
 
@@ -351,6 +364,7 @@ B           053   12.95 mW     31.73 mW      40.8%
 base        057   13.15 mW     32.21 mW      40.8%
 B           057   13.03 mW     31.90 mW      40.8%
 B           060   13.05 mW     31.95 mW      40.8%
+base        066   12.97 mW     31.42 mW      41.3%
 =========== ===== ============ ============= ==========
 
 Both miss the limit, and by more than run 031's 31.6% and 32.3%. The plane
@@ -363,7 +377,7 @@ toggles in idle: in run 034's base the clock group took 11.7 of the 14.5 idle
 milliwatts. The netlist simulations behind both revisions' figures report
 four ``pix_hsync`` errors at h 1390 to 1393 of line 0, as in run 027, while
 sign-off's gate-level simulation of each revision's final netlist passes
-every run (run 057, as in run 037).
+every run (runs 057 and 066, as in run 037).
 
 Test
 ----

@@ -91,3 +91,6 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 064,2026-12-28,base,global route after the tree,-0.871,,-0.158,580,,,"make flow-grt at e77a6c5 at the flow's eight threads on run 060's build: run 063's figures again (580 overflow, 41 antenna nets left at GR, scan_out[6] -0.871 after the repair); revision B's placement and tree rebuilt at four threads gave bit-identical databases, so its global route, route and final stages stayed up to date"
 065,2026-12-28,b,global route after the tree (trial),-0.139,,-0.078,551,,,"north input pins' port buffers and hold cells moved to the AXI channel's mouth before every legalization (four threads): overflow 652 -> 551, north edge channel 72 -> under 26, band west of the CLUTs 158 -> 207, antenna nets left 28 -> 55"
 065,2026-12-28,base,global route after the tree (trial),,,,687,,,"same change on top of run 063 (eight threads): overflow 580 -> 687, band west of the CLUTs 166 -> 337 at the mouth; reverted (850b9c1)"
+066,2026-12-28,base,GDS whole sign-off hand-off and own checks,-1.643,-29.49,-0.659,580,18,550453,"make signoff ROUTE_WITH_OVERFLOW=1 at 94db75c: detailed route of run 063's placement (eight threads) 2 h 35 min, router own count 133 after pass 20 (run 060: 1279 after 15); sign-off router 127 (1462 in run 057), shorts 20, DRC 18 (500), LVS shorts 9 and 1 SRAM-edge wire (1513), antenna 218, func setup -1.643 (119 endpoints, clk_pix timing_gen run to output FIFO read pointer), func removal -0.389, shift hold -0.659, shift removal -0.195; clock 4.61/1.12 ns, clock-tree slew 2075 pins, density 69.8%/71.8%, idle 41.3%; SIGNOFF OPEN with 22 passed"
+066,2026-12-28,b,sign-off hand-off and own checks again,-0.951,,-0.432,652,7,549153,"same run: revision B's flow up to date (run 060's databases); sign-off, hand-off and own checks gave run 060's figures again"
+067,2026-12-28,b,ECO round detailed route (trial stopped),-1.022,-1.473,-0.179,,,,"timing ECO round on run 060's revision B (seven threads), no buf_1/clkbuf_1/buf_2/clkbuf_2: TNS -11.478 -> -1.473 ns, slew violations 2294 -> 804, capacitance 158 -> 14 (round's own timing); 330 cells added, 167 resized, 2724 nets touched; route 24161 ... 737 after pass 11 from 74 before the round; stopped, not kept"
