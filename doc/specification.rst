@@ -364,7 +364,17 @@ Sign-off first extracts that database's parasitics at both corners
 the ``func`` constraints, which hold ``scan_en`` and ``scan_mode`` at 0 as
 sign-off does. It removes the fill cells, repairs slew and capacitance, then
 setup without gate cloning (run 054's repair cloned a clkbuf_16 across 2,127
-um), then hold with the flow's hold margin.
+um), then hold with the flow's hold margin. The repair may not use
+``buf_1``, ``clkbuf_1``, ``buf_2`` or ``clkbuf_2``: a net that it makes has
+no parasitics until it is routed, so it sizes the net's driver for the pins'
+load alone, and run 056's worst new paths ran through such buffers. The
+resizer's placement estimate cannot stand in for those nets, since made
+before the extracted parasitics are read it stops the repair with EST-0104
+(run 067). With ``ECO_REPAIR=antenna`` the round repairs nothing and
+changes no cell; its detailed route step then repairs antennas after
+routing, ``ECO_ANTENNA_ROUNDS`` times at most (one by default). On run
+060's revision B one round inserted 522 diodes and the route after it began
+again at 26,544 of the router's own violations (run 068).
 
 Legalization then places the new and resized cells with every unchanged
 cell within 20 um and two rows of one of them free to shift
@@ -661,7 +671,8 @@ into the strip, and its first global route ended with 1,103 overflow
 against revision B's 652 (run 060). The flow therefore keeps the base's band
 east of revision B's edge free during global placement, as it does the
 driver rows, and opens it for legalization and repair, so that the base
-places its band as revision B does: 580 overflow (run 063). Placing the
+places its band as revision B does: 580 overflow (run 063), and 127
+router violations after the twenty-pass detailed route (run 066). Placing the
 base's CLUTs 110 um from its own edge gave 682 (run 061), but would give
 the two revisions different macro positions.
 

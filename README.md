@@ -9,17 +9,17 @@ sky130hd at 80 MHz with OpenROAD-flow-scripts, with 46,105 synthesized cells
 and eight SRAMs, in a base outline and in revision B, which is 84.64 um
 narrower on the east side.
 
-![Base revision of run 057 after detailed routing](doc/images/layout_base.png)
+![Base revision of run 066 after detailed routing](doc/images/layout_base.png)
 
-The base revision of run 057 after twenty passes of detailed routing with the
+The base revision of run 066 after twenty passes of detailed routing with the
 global route's overflow left in it, drawn by `make picture`: plane 0's line
 buffers in the north row, mirrored so that their read ports face the band,
 with the AXI channel between the first two; plane 1's in the south row; the
 two CLUTs on the band's south edge with the capture rows under them; the
-routing channels without rows; and the logic in the band. The wires drawn
-over the macros are the nets that the global router could not fit into the
-channels and the band. Revision B's layout of run 060, with far fewer such
-wires, is in `doc/images/layout_b.png`.
+routing channels without rows; and the logic in the band, with the band
+east of revision B's edge (right of the CLUTs) kept for repair and routing.
+Few wires now cross the macros. Revision B's layout of run 060 is in
+`doc/images/layout_b.png`.
 
 **The design is not signed off.** The second floorplan (runs 029 to 059)
 takes both revisions through placement and the drawn clock tree, but global
@@ -30,57 +30,70 @@ layouts gives SIGNOFF OPEN on both revisions, 22 checks passed on each, with
 routing, DRC, LVS, antenna, timing, clock and electrical misses. Every miss
 stands in `signoff/pending` with its figure.
 
-Run 060 is the current build of revision B: `make signoff
-ROUTE_WITH_OVERFLOW=1` at commit 7b854e4 on run 057's build folder, whose
-one change is run 059's, met2 derated over the rows only in global routing
-(`runs/060_met2_derate_signoff.rst`). Revision B's first global route ended
-with 652 overflow in place of 961, its detailed route with 74 router
-violations after twenty passes in place of 725, and sign-off found 73
-router violations, 7 shorts, 7 DRC violations (246 in run 057), 3 LVS
-shorts and one wire touching an SRAM's inner layer (683), with SIGNOFF OPEN
-and 22 checks passed. Func setup misses by 0.72 ns at 70 endpoints, all
-from the mixer's plane-on register to its blend registers, `scan_out[7]`
-by 0.95 ns, shift hold by 0.43 ns at 7 endpoints, and shift removal now
-passes. 219 nets break an antenna rule, since the flow repairs no antenna
-after detailed routing. The core clock's extracted insertion and skew are
-4.59 and 1.15 ns. The base's route in the same run, from 1,103 overflow,
-fell only to 1,279 router violations after fifteen passes of up to 50
-minutes and was stopped, so the base's current build is still run 057
-(`make signoff ROUTE_WITH_OVERFLOW=1` at 8e02066, SIGNOFF OPEN, 1,462
-router violations, 500 DRC violations, setup -1.30 ns).
+Run 066 is the current build of both revisions: `make signoff
+ROUTE_WITH_OVERFLOW=1` at commit 94db75c on the project's build folder
+(`runs/066_base_detailed_route_signoff.rst`). Only the base's detailed route
+and later stages ran; revision B's stages were up to date with run 060's
+databases, and its sign-off, hand-off and own checks gave run 060's figures
+again (`runs/060_met2_derate_signoff.rst`).
+
+Revision B (run 060, met2 derated over the rows only in global routing):
+first global route 652 overflow, 74 router violations left after twenty
+detailed-route passes, and sign-off finds 73 router violations, 7 shorts, 7
+DRC violations, 3 LVS shorts and one wire touching an SRAM's inner layer,
+SIGNOFF OPEN with 22 checks passed. Func setup misses by 0.72 ns at 70
+endpoints, all from the mixer's plane-on register to its blend registers,
+`scan_out[7]` by 0.95 ns, shift hold by 0.43 ns at 7 endpoints; 219 nets
+break an antenna rule. The core clock's extracted insertion and skew are
+4.59 and 1.15 ns.
+
+The base (run 066) routes run 063's placement, in which the band east of
+revision B's edge is kept free during global placement: first global route
+580 overflow (1,555 in run 057), the router's own count 133 after twenty
+passes in 2 h 35 min, and sign-off finds 127 router violations (1,462), 20
+shorts, 18 DRC violations (500), 9 LVS shorts and one wire touching an
+SRAM's inner layer (1,513), SIGNOFF OPEN with 22 checks passed. What is left
+lies at the AXI channel's mouth and the band's top edge, where the band is
+fullest, and on AXI input nets across the first north macro. Timing did not
+improve with the route: func setup misses by 1.64 ns at 119 endpoints (run
+057: 1.30 ns at 41), in the pixel clock's domain from the timing
+generator's run register to the output FIFO's read pointer, through nine
+repair buffers and into a register at the end of a `clk_pix` leaf with
+1.50 ns of clock slew; a new func removal miss of 0.39 ns sits on the same
+timing-generator register. The base's extracted clock is 4.61 / 1.12 ns
+(5.37 / 1.59 in run 057).
 
 The base had more overflow than revision B because its CLUT column stands
 where revision B's does, so its east column is 84.64 um wider, and global
 placement spread the mixer into it and part of plane 0's pixel buffer into
-the strip above the CLUTs, whose nets then cross CLUT 0 (run 061). The flow
-now keeps the base's band east of revision B's edge free during global
-placement, as it does the driver rows, and opens it for legalization and
-repair (commit e77a6c5): the base's first global route after the tree falls
-from 1,103 to 580 overflow (run 063, judged at global routing). The
-stages up to global routing were then rebuilt at the flow's thread counts
-(run 064): the base gave run 063's figures again, and revision B's
-placement and tree came out bit for bit as before, so its route and final
-stages stay up to date. `make -n flow-final` says that only the base's
-detailed route and later stages would run. Moving the base's CLUTs
-to its own east edge gave 682 but would give the two revisions different
-macro positions (run 061), and moving the north ports' buffers and hold
-cells to the AXI channel's mouth raised revision B's overflow to 732 (run
-062); moving only the input ports' cells there took revision B to 551 but
-the base from 580 to 687 (run 065). None of these is kept.
+the strip above the CLUTs, whose nets then cross CLUT 0 (run 061); keeping
+that band free during global placement (commit e77a6c5, run 063) cured it.
+Moving the base's CLUTs to its own east edge gave 682 but would give the two
+revisions different macro positions (run 061), and moving the north ports'
+buffers and hold cells to the AXI channel's mouth raised revision B's
+overflow to 732 (run 062); moving only the input ports' cells there took
+revision B to 551 but the base from 580 to 687 (run 065). None of these is
+kept.
 
 The ECO round against sign-off's extraction (`make flow-eco ECO=1`) keeps
 every wire that its repair did not touch and legalizes its cells near where
-its repair put them (runs 054 and 056). On run 053's layouts it halved the
-slew misses, but buffers of its own, sized for shorter nets than they were
-routed, made worst setup paths of -9.16 and -5.86 ns and a recovery miss of
--2.92 ns on `rst_pix_n` (base), and its route left more router violations
-and one open net (revision B, SIGNOFF FAIL), so it stays opt-in and was not
-run on the layouts of runs 057 and 060.
+its repair put them (runs 054 and 056). On run 053's layouts buffers of its
+own, sized for shorter nets than they were routed, made worst setup paths of
+-9.16 and -5.86 ns (run 056); it no longer uses the two weakest buffers. On
+run 060's revision B (run 067) it took its own total negative setup slack
+from -11.5 to -1.5 ns and the slew violations from 2,294 to 804, but it
+touched 2,724 nets, and their route levelled off near 740 router violations
+from the 74 it began with, so the trial was stopped. With `ECO_REPAIR=antenna`
+the round changes no cell and repairs antennas after the detailed route
+(run 068): the detailed route of the kept wires alone took revision B from 74
+to 51 of the router's own violations, but the 522 diodes of one antenna round
+set the route back to 26,544, like a first route. The round stays opt-in.
 
 CI (`bash .ci/run` in a fresh clone with an empty HOME) passed at 8e02066
-(run 057's flow), at 0892c80 (run 060's flow) and at 7746478, which is
-run 060's flow with the change of commit e77a6c5; the later commits change
-records and documents only, apart from run 065's change and its revert.
+(run 057's flow), at 0892c80 (run 060's flow), at 7746478, which is
+run 060's and run 066's flow (commit e77a6c5's change), and at bc37190, which
+changes only the opt-in ECO round; the later commits change records and
+documents only.
 
 How the overflow came down: runs 042 to 048 took it from 13,374 and 15,490
 (run 037) to 5,541 and 5,656 (the global router stopped at its tenth extra
@@ -90,7 +103,7 @@ to 110 um in place of 210 um, which moved plane 0's pixel buffer out of the
 strip above the CLUTs (1,507 and 1,212); run 052 placed the north row by its
 top edge again (1,555 and 961); the met2 derate over the rows only gave
 1,103 and 652 on the same trees (runs 059 and 060), and the base's band
-kept as revision B's during global placement 580 (run 063). Trials that raised it are recorded
+kept as revision B's during global placement 580 (runs 063 and 066). Trials that raised it are recorded
 too (runs 040, 041, 049, 058, 062, 065). Run 039 ran `make signoff
 ROUTE_WITH_OVERFLOW=1` from a clean checkout with an empty build folder and
 gave back run 037's layouts and figures exactly; run 057 did the same on a
@@ -101,36 +114,35 @@ revisions (`doc/release.rst`).
 
 ## Targets
 
-The base column is from run 057 and the revision B column from run 060,
-unless a row names another run. Run 057 is `make signoff
-ROUTE_WITH_OVERFLOW=1` at commit 8e02066 from an empty build
-(`runs/057_repair_after_global_route_signoff.rst`); run 060 is the same
-command at commit 7b854e4, with met2 derated over the rows only, which took
-revision B through sign-off and the hand-off and was stopped in the base's
-detailed route (`runs/060_met2_derate_signoff.rst`). Sign-off's figures
-are in `runs/signoff.csv` (base rows run 057's, revision B rows run 060's).
-The hand-off views in `build/handoff` are run 057's for the base and run
-060's for revision B.
+The base column is from run 066 and the revision B column from run 060,
+unless a row names another run. Run 066 is `make signoff
+ROUTE_WITH_OVERFLOW=1` at commit 94db75c (`runs/066_base_detailed_route_signoff.rst`),
+which routed the base and ran sign-off, hand-off and own checks on both
+revisions; revision B's stages were run 060's databases (`make signoff
+ROUTE_WITH_OVERFLOW=1` at commit 7b854e4, `runs/060_met2_derate_signoff.rst`),
+and run 066 gave their figures again. Sign-off's figures are in
+`runs/signoff.csv` (run 066, both revisions). The hand-off views in
+`build/handoff` are run 066's.
 
 | Target | Limit | Base | Revision B | Source |
 |---|---|---|---|---|
 | Lost pixels at full load | 0 | 0 | 0 | sign-off `bench` |
 | Starting utilization | 42% base, 47% B | 41.86% | 46.97% | floorplan check |
 | Die area | 3,316,000 and 3,190,000 um2 | 3,302,780 um2 | 3,179,612 um2 | sign-off `goals` |
-| Global-route overflow | none | 1,555; 580 with run 063's placement | 652 (run 060) | flow |
-| Band density after tree and repair | 62% base, 66% B | 70.1%; 69.8% (run 063) | 73.9% (run 060) | `make density` |
-| Router violations | none | 1,462 (59 shorts) | 73 (7 shorts) | sign-off `routing` |
-| DRC violations | none | 500 | 7 | sign-off `drc` |
-| LVS | clean | 5 shorts, 1,513 wires touching an SRAM's inner layers | 3 shorts, 1 wire | sign-off `lvs` |
-| Antenna | none | 222 nets | 219 nets | sign-off `antenna` |
-| Setup, func, ss_100C_1v60 | no negative slack | -1.30 ns, 41 endpoints; outputs -1.50 ns, 7 | -0.72 ns, 70 endpoints; outputs -0.95 ns, 3 | sign-off `slack` |
-| Hold, func, ss / ff | no negative slack | -0.20 / -0.11 ns | -0.11 / -0.09 ns | sign-off `slack` |
-| Recovery, removal and pulse width, func | no negative slack | pass | pass | sign-off `slack` |
-| Hold and removal, shift | no negative slack | hold -0.45 ns at ss (8 endpoints); removal -0.30 ns at ss (14) | hold -0.43 ns at ss (7); removal passes | sign-off `slack` |
-| Core clock insertion, skew, ss_100C_1v60 | 3.5 ns, 0.6 ns | 5.37, 1.59 ns; 3.89, 0.95 ns placed (run 052, the same tree) | 4.59, 1.15 ns; 3.90, 0.99 ns placed (run 052) | own check |
-| Clock-tree slew, ss_100C_1v60 | 0.24 ns | 1,719 of 15,051 pins over, worst 3.26 ns | 1,960 of 14,897 pins over, worst 1.97 ns | own check |
-| Standard-cell idle power | 15% of full load | 40.8% (13.15 of 32.21 mW) | 40.8% (13.05 of 31.95 mW) | hand-off |
-| Static IR drop | 3% per rail | 1.68% (30.3 mV) | 1.97% (35.5 mV) | sign-off `ir` |
+| Global-route overflow | none | 580 | 652 | flow |
+| Band density after tree and repair | 62% base, 66% B | 69.8% | 73.9% | `make density` |
+| Router violations | none | 127 (20 shorts) | 73 (7 shorts) | sign-off `routing` |
+| DRC violations | none | 18 | 7 | sign-off `drc` |
+| LVS | clean | 9 shorts, 1 wire touching an SRAM's inner layer | 3 shorts, 1 wire | sign-off `lvs` |
+| Antenna | none | 218 nets | 219 nets | sign-off `antenna` |
+| Setup, func, ss_100C_1v60 | no negative slack | -1.64 ns, 119 endpoints; outputs -1.15 ns, 5 | -0.72 ns, 70 endpoints; outputs -0.95 ns, 3 | sign-off `slack` |
+| Hold, func, ss / ff | no negative slack | -0.18 / -0.11 ns | -0.11 / -0.09 ns | sign-off `slack` |
+| Recovery, removal and pulse width, func | no negative slack | removal -0.39 ns at ss (1 endpoint); recovery and pulse width pass | pass | sign-off `slack` |
+| Hold and removal, shift | no negative slack | hold -0.66 ns at ss (6 endpoints); removal -0.20 ns at ss (1) | hold -0.43 ns at ss (7); removal passes | sign-off `slack` |
+| Core clock insertion, skew, ss_100C_1v60 | 3.5 ns, 0.6 ns | 4.61, 1.12 ns; 3.93, 0.89 ns placed | 4.59, 1.15 ns; 3.90, 0.99 ns placed (run 052) | own check |
+| Clock-tree slew, ss_100C_1v60 | 0.24 ns | 2,075 of 14,857 pins over, worst 2.72 ns | 1,960 of 14,897 pins over, worst 1.97 ns | own check |
+| Standard-cell idle power | 15% of full load | 41.3% (12.97 of 31.42 mW) | 40.8% (13.05 of 31.95 mW) | hand-off |
+| Static IR drop | 3% per rail | 1.68% (30.2 mV) | 1.97% (35.5 mV) | sign-off `ir` |
 | Scan flush, 8 chains | every chain | pass | pass | own check |
 | Synthesized cells | about 37,000 planned | 46,105 at `DECODE_WIDTH` 1 | same netlist | run 028 |
 
@@ -188,50 +200,52 @@ Closed:
   and legalizes its cells near where its repair put them (run 056), opt-in:
   it halved the slew misses, but its own buffers made worse worst paths and
   its route left more router violations, and an open net in revision B
-  (run 056).
+  (run 056); without the two weakest buffers, and with an antenna-only mode
+  (runs 067 and 068).
 
 Open, each with its figure in `signoff/pending`:
 
 - **Routing.** The eight SRAMs cover two thirds of the core and block met1 to
   met4, so the logic's wires must fit in the band and its channels. Global
   route ends with 652 overflow in revision B (run 060) and 580 in the base
-  with run 063's placement, in the band west of the CLUTs at the AXI
-  channel's mouth, in the north edge channel, over the first north macro
-  and CLUT 0, and in the channel under the CLUTs. After twenty passes of
-  detailed routing sign-off finds 73 router violations, 7 DRC violations
-  and 3 LVS shorts in revision B (run 060), on 13 nets at the first north
-  macro beside the AXI channel and at CLUT 0's north edge. The base's last
-  signed-off route (run 057, from 1,555 overflow) has 1,462 router
-  violations, 500 DRC violations and 5 LVS shorts, from nets that run from
-  the band straight over a north macro to the north driver rows. 219
-  (revision B) and 222 (base) nets break an antenna rule.
+  (run 066), in the band west of the CLUTs at the AXI channel's mouth, in
+  the north edge channel, over the first north macro and CLUT 0, and in the
+  channel under the CLUTs. After twenty passes of detailed routing sign-off
+  finds 73 router violations, 7 DRC violations and 3 LVS shorts in revision
+  B (run 060), on 13 nets at the first north macro beside the AXI channel
+  and at CLUT 0's north edge, and 127 router violations, 18 DRC violations
+  and 9 LVS shorts in the base (run 066), at the AXI channel's mouth and the
+  band's top edge and on AXI input nets across the first north macro. 219
+  (revision B) and 218 (base) nets break an antenna rule; the flow repairs
+  antennas only after global routing, and one round of repair after the
+  detailed route set revision B's route back to a first route (run 068).
 - **Timing and electrical.** Setup at the slow corner misses by 0.72 ns at
-  70 endpoints in revision B (run 060) and by 1.30 ns at 41 in the base
-  (run 057), all from the mixer's plane-on register, which drives a large
-  fan-out, to the blend registers; outputs at the tester's budget miss by
-  0.95 and 1.50 ns, and 2,034 and 2,508 pins are over the 1.5 ns slew
-  limit. The long nets that remain were sized with the global route's
-  parasitics, not the routed wires'. The ECO round against sign-off's
-  extraction would see them, but in run 056 buffers of its own, sized for
-  shorter nets than they were routed, made setup paths of -9.16 and
-  -5.86 ns and a recovery miss of -2.92 ns on `rst_pix_n` (base), and its
-  route left one open net in revision B, so it stays opt-in.
-- **Cell density.** After the tree and repair the band holds 70.1% (base,
-  69.8% with run 063's placement) and 73.9% (revision B) of its free area
-  in cells on average (runs 057 and 060, the same trees),
-  over the caps of 62% and 66%, because the CLUT channel and the halos are
-  not placement area, and run 033's gate clones add about 17,000 um2 (72.3%
-  and 76.3% on the final layouts, with the antenna diodes).
-- **Clock tree.** 3.89 and 0.95 ns (base) and 3.90 and 0.99 ns (revision B)
-  of insertion and skew placed (run 052, the same tree), 5.37 and 1.59 ns
-  (base, run 057) and 4.59 and 1.15 ns (revision B, run 060) with
-  sign-off's extraction, against 3.5
-  and 0.6 ns; best placed 3.81 and 0.80 ns (revision B, run 033). The trunk
-  takes about 1.6 ns to its half buffers and the four leaf levels about
-  2.2 ns, placed, and the rest comes from the extraction of the wires as
-  routed, which the tree stage does not see. About one in eight clock-tree
-  pins is over the 0.24 ns slew limit; the SRAM clock pins are not.
-- **Idle power.** 40.8% of full load on both revisions (runs 057 and 060; 22.0% on
+  70 endpoints in revision B (run 060), all from the mixer's plane-on
+  register, which drives a large fan-out, to the blend registers, and by
+  1.64 ns at 119 in the base (run 066), worst in the pixel clock's domain
+  from the timing generator to the output FIFO's read pointer across the
+  band; outputs at the tester's budget miss by 0.95 and 1.15 ns, and 2,034
+  and 2,044 pins are over the 1.5 ns slew limit. The long nets that remain
+  were sized with the global route's parasitics, not the routed wires'. The
+  ECO round against sign-off's extraction sees them, but its route of the
+  nets that it touches does not converge on these layouts (runs 056 and
+  067), so it stays opt-in.
+- **Cell density.** After the tree and repair the band holds 69.8% (base,
+  run 066) and 73.9% (revision B, run 060) of its free area in cells on
+  average, over the caps of 62% and 66%, because the CLUT channel and the
+  halos are not placement area, and run 033's gate clones add about 17,000
+  um2 (71.8% and 76.1% on the final layouts, with the antenna diodes).
+- **Clock tree.** 3.93 and 0.89 ns (base, run 066) and 3.90 and 0.99 ns
+  (revision B, run 052, the same tree as run 060) of insertion and skew
+  placed, 4.61 and 1.12 ns (base, run 066) and 4.59 and 1.15 ns (revision B,
+  run 060) with sign-off's extraction, against 3.5 and 0.6 ns; best placed
+  3.81 and 0.80 ns (revision B, run 033). The trunk takes about 1.6 ns to
+  its half buffers and the four leaf levels about 2.2 ns, placed, and the
+  rest comes from the extraction of the wires as routed, which the tree
+  stage does not see. About one in seven clock-tree pins is over the
+  0.24 ns slew limit, the worst at the ends of the tree builder's `clk_pix`
+  leaves (a clkbuf_8 driving up to 610 fF); the SRAM clock pins are not.
+- **Idle power.** 41.3% (base, run 066) and 40.8% (revision B, run 060) of full load (22.0% on
   the first floorplan, run 027). Every inferred gate hangs on the ungated
   tree (DR-16), so that tree, about 13.8 pF switched at 80 MHz, and the
   clock pins of its roughly 800 to 900 gate clones run in idle. The cells
@@ -241,20 +255,21 @@ Open, each with its figure in `signoff/pending`:
   6.98 mW, 20.2% of full load, before any gate clone (run 039's base,
   `make idle-power` lists the parts of the tree), so by this estimate no
   gate tree that keeps those sinks clocked reaches 15%.
-- **Reset and pixel-clock pins.** In `shift`, removal misses by 0.30 ns at
-  14 endpoints in the base (run 057, `rst_core_n` to the timing
-  generator's lock register) and passes in revision B (run 060), and shift
-  hold from the output FIFO to the timing generator and its write
-  pointer's synchronizer misses by 0.45 and 0.43 ns. The `clk_pix` port
-  registers spread by 1.16 ns (base) and 0.85 ns (revision B) in `func`
-  against 0.5 ns. The timing generator lies mostly in the
-  west part of the band, near the registers that program it, far from the
-  pixel pins on the east edge.
+- **Reset and pixel-clock pins.** In `shift`, removal misses by 0.20 ns at
+  one endpoint in the base (run 066, `rst_core_n` to the timing generator's
+  lock register) and passes in revision B (run 060), and shift hold from the
+  output FIFO to the timing generator and its write pointer's synchronizer
+  misses by 0.66 and 0.43 ns. In `func` the base's lock register misses
+  removal by 0.39 ns from the pixel link's reset synchronizer (run 066). The
+  `clk_pix` port registers spread by 0.64 ns (base) and 0.85 ns (revision
+  B) in `func` against 0.5 ns. The timing generator lies mostly in the west
+  part of the band, near the registers that program it, far from the pixel
+  pins on the east edge.
 - **Scan outputs and hold at scan inputs.** A chain ends where the scan
   order's last arrival bin leaves it, often east of the CLUTs, far from the
   `scan_out` pins on the west edge; on the routed wires `scan_out[7]` misses
-  the tester's budget by 0.95 ns in revision B (run 060). Func hold misses
-  by 0.20 ns (base) and 0.11 ns (revision B) at the slow corner from a scan
+  the tester's budget by 0.95 ns in revision B (run 060) and 1.15 ns in the
+  base (run 066). Func hold misses by 0.18 ns (base) and 0.11 ns (revision B) at the slow corner from a scan
   input to a pixel-buffer word.
 - **Cell count.** 46,105 synthesized cells against a plan of about 37,000,
   within sign-off's size limit. The locked limits set `cells` to 74,000 as a
@@ -265,7 +280,7 @@ Open, each with its figure in `signoff/pending`:
 On both revisions, sign-off passes for the bench, coverage, mutants,
 gatesim, size, equivalence, `rtl`, structure, crossings, placement, macros,
 grid, power, IR drop, corners, parasitics, SDC, constraints, exceptions and
-goals (runs 057 and 060), and the scan flush passes through all eight chains.
+goals (run 066), and the scan flush passes through all eight chains.
 Sign-off with `--release` gives SIGNOFF FAIL on both revisions (run 037, 23
 checks passed on each). Release 1.0 is declared from commit 4c95ebf without
 sign-off, on run 037's databases, with every miss listed
@@ -296,7 +311,7 @@ Icarus Verilog, Python 3, ImageMagick for the picture, `bc` and GNU make.
 | `make flow-cts REVISION=b` | synthesis through the clock tree (`REVISION=base` for the base) |
 | `make flow-final REVISION=b` | on through routing, fill and GDS; stops at global routing while overflow remains |
 | `make flow-final REVISION=b ROUTE_WITH_OVERFLOW=1` | the same with the overflow left in the route, for sign-off's figures and the hand-off |
-| `make flow-eco REVISION=b ROUTE_WITH_OVERFLOW=1` | one ECO round on the final database against sign-off's parasitics (repair of slew, capacitance, setup and hold, legalization with the neighbours of each changed cell free, then the touched nets routed again with the other wires kept, or with `ECO_ROUTE=full` the whole block); sign-off and the hand-off read its views only with `ECO=1` (runs 038, 054 and 056) |
+| `make flow-eco REVISION=b ROUTE_WITH_OVERFLOW=1` | one ECO round on the final database against sign-off's parasitics (repair of slew, capacitance, setup and hold, legalization with the neighbours of each changed cell free, then the touched nets routed again with the other wires kept, or with `ECO_ROUTE=full` the whole block); with `ECO_REPAIR=antenna` no repair, only antenna repair after the detailed route (`ECO_ANTENNA_ROUNDS`); sign-off and the hand-off read its views only with `ECO=1` (runs 038, 054, 056, 067 and 068) |
 | `make -n flow-final`, `make flow-status` | which stages would be redone, and why |
 | `make flow-estimate ESTIMATE_STAGE=4_cts` | global-route overflow by region and the nets that cross a macro |
 | `make density`, `make flow-clock`, `make clock-slew` | the band density, clock insertion and skew, and clock-tree slew checks |
@@ -310,7 +325,7 @@ The base runs at eight threads and revision B at four; the results repeat at
 those counts (run 053 gave run 052's databases again up to global routing;
 the base's global-route database differed in its bytes, not in its log).
 `make signoff ROUTE_WITH_OVERFLOW=1` takes about 3 h 35 min with the
-twenty-pass route (run 053). Revision B has its own configuration:
+twenty-pass route (run 053); run 066's base route alone took 2 h 35 min. Revision B has its own configuration:
 `signoff run signoff/misty_dc_b.toml`.
 
 The documents are in `doc/`. `runs/` records each run that decided
