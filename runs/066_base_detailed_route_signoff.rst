@@ -112,6 +112,17 @@ clock 1.50 ns in slew at the end of a ``clk_pix`` leaf (``clkbuf_8`` with
 ``clk_pix`` and ``clk_apb`` trees are the tree builder's (the core clock's
 is drawn); their leaves drive up to 610 fF in both revisions, which gives
 most of the clock-pin slew misses and the ``clk_pix`` port-register skew.
+Read from the base's final database (a script that lists every clock net by
+the half perimeter of its pins' box; not committed), the six leaf nets of
+``clk_pix``'s register tree (``clknet_3_*_0_clk_pix_regs``, each a
+``clkbuf_8`` with 9 to 23 pins) span 1,310 to 1,596 um, and the net from
+``clk_pix``'s root buffer 2,441 um, while the longest leaf of the drawn core
+tree spans 1,218 um and the others 600 um or less: the pixel domain's
+registers lie across the whole band, from the timing generator in its west
+part to the pixel pins on the east edge, and the tree builder's clusters
+follow them. The next step for these misses is to draw ``clk_pix``'s
+leaves as the core clock's are drawn, cut by place with a limit on each
+group's span, or to keep the pixel domain's registers together.
 
 Not done
 --------
