@@ -94,3 +94,4 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 066,2026-12-28,base,GDS whole sign-off hand-off and own checks,-1.643,-29.49,-0.659,580,18,550453,"make signoff ROUTE_WITH_OVERFLOW=1 at 94db75c: detailed route of run 063's placement (eight threads) 2 h 35 min, router own count 133 after pass 20 (run 060: 1279 after 15); sign-off router 127 (1462 in run 057), shorts 20, DRC 18 (500), LVS shorts 9 and 1 SRAM-edge wire (1513), antenna 218, func setup -1.643 (119 endpoints, clk_pix timing_gen run to output FIFO read pointer), func removal -0.389, shift hold -0.659, shift removal -0.195; clock 4.61/1.12 ns, clock-tree slew 2075 pins, density 69.8%/71.8%, idle 41.3%; SIGNOFF OPEN with 22 passed"
 066,2026-12-28,b,sign-off hand-off and own checks again,-0.951,,-0.432,652,7,549153,"same run: revision B's flow up to date (run 060's databases); sign-off, hand-off and own checks gave run 060's figures again"
 067,2026-12-28,b,ECO round detailed route (trial stopped),-1.022,-1.473,-0.179,,,,"timing ECO round on run 060's revision B (seven threads), no buf_1/clkbuf_1/buf_2/clkbuf_2: TNS -11.478 -> -1.473 ns, slew violations 2294 -> 804, capacitance 158 -> 14 (round's own timing); 330 cells added, 167 resized, 2724 nets touched; route 24161 ... 737 after pass 11 from 74 before the round; stopped, not kept"
+068,2026-12-28,b,ECO round antenna repair after detailed routing (trial stopped),,,,,,,"ECO_REPAIR=antenna on run 060's revision B (seven threads): route of the kept wires 74 -> 51 in twenty passes; one antenna round found 219 violations, inserted 522 diodes, and the route after it went 26544 / 11257 / ... / 516 after pass 15; stopped, not kept as the flow's route"
