@@ -28,14 +28,16 @@ mutants:
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff-coverage
 
-# constraints and taps on the placed databases
+# constraints, taps and limits on the global placement of one revision
+EARLY_CONFIG = $(if $(filter b,$(REVISION)),$(CONFIG_B),$(CONFIG))
+
 early: flow-ci
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff-early
+	$(SIGNOFF) run $(EARLY_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff-early-$(REVISION)
 
 # what CI runs on every landing
 ci: model-check xcheck mutants coverage
 	$(MAKE) early REVISION=base
-	$(MAKE) flow-ci REVISION=b
+	$(MAKE) early REVISION=b
 	$(MAKE) flow-check-bad REVISION=b
 
 clean:
