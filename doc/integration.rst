@@ -96,12 +96,13 @@ APB port and interrupt
 ----------------------
 
 The register port is an APB3 slave on ``clk_apb`` with a 4 KB window: the
-block decodes ``apb_paddr[11:2]`` in full. An access takes at least three
-``clk_apb`` cycles in the ACCESS phase, because it crosses to the core domain
-and back. ``apb_pready`` is low while ``rst_apb_n`` is asserted, and a
-register access ends with ``apb_pslverr`` while the domain behind the
-register is in reset. ``irq`` is an active-high level from a ``clk_apb``
-register. Connect it to the interrupt controller on the APB clock.
+block decodes ``apb_paddr[11:2]`` in full. Each access that the core serves
+crosses to the core domain and back, so it has wait states, and
+``apb_pready`` is low while ``rst_apb_n`` is asserted. The interface
+specification (Misty-DC interface, APB access) gives the number of cycles and
+the accesses that end with ``apb_pslverr``. ``irq`` is an active-high level
+from a ``clk_apb`` register. Connect it to the interrupt controller on the
+APB clock.
 
 Video output
 ------------
@@ -276,11 +277,11 @@ Reset          ``func``   ``shift``  What you see at the ports
                                      ``apb_pslverr``.
 ============== ========== ========== ==============================================================
 
-A register access that starts within four ``clk_apb`` cycles after
-``rst_core_n`` or ``rst_pix_n`` is released may still end with
-``apb_pslverr``. The first access after ``rst_apb_n`` may start in the first
-``clk_apb`` cycle after its release. The interface specification gives the
-rest of each reset's effect.
+The first access after ``rst_apb_n`` may start in the first ``clk_apb``
+cycle after its release. The interface specification (Misty-DC interface,
+Resets and APB access) gives the rest of each reset's effect, including the
+register accesses around the release of ``rst_core_n`` or ``rst_pix_n`` that
+may end with or without ``apb_pslverr``.
 
 Drive and load at the pins
 --------------------------

@@ -105,16 +105,19 @@ blank whenever ``pix_de`` is 0.
 APB access
 ----------
 
-Every access takes at least three clk_apb cycles in the ACCESS phase, because
-it crosses to the core domain and back. ``apb_pslverr`` is set for an address
-that is not in the register map, for a write to a read-only register, for a
-write to a timing register while the timing generator runs, and while the
-domain behind the register is in reset. An access with PSLVERR changes no
-register, and its read data is 0. A register access that starts within four
-clk_apb cycles after ``rst_core_n`` or ``rst_pix_n`` is released may still end
-with PSLVERR, because the bridge learns of the release through a
-synchronizer. Bits of a register that are not listed read
-as 0 and ignore writes.
+Every access that the core serves takes at least three clk_apb cycles in the
+ACCESS phase, because it crosses to the core domain and back. One refused
+while ``rst_core_n`` is asserted can end in its first ACCESS cycle.
+``apb_pslverr`` is set for an address that is not in the register map, for a
+write to a read-only register, for a write to a timing register while the
+timing generator runs, and while the domain behind the register is in reset.
+The read data of an access with PSLVERR is 0. An access with PSLVERR changes
+no register, except a timing-register write that ``rst_core_n`` ends with
+PSLVERR, which may already have been applied with its whole value. A
+register access that starts in the last clk_apb cycle of ``rst_core_n`` or
+``rst_pix_n``, or within four clk_apb cycles after its release, may end with
+or without PSLVERR. Bits of a register that are not listed read as 0 and
+ignore writes.
 
 Registers
 ---------
@@ -154,7 +157,8 @@ least 1,650 and TG_VTOTAL at least TG_VACTIVE + 2. These rules are not checked, 
 matter only once RUN is set. A write to any timing
 register but TG_CTRL while RUN is 1 is refused with PSLVERR. When RUN is cleared, the generator
 stops at once, ``pix_de`` and the syncs go inactive and the counters return
-to the first pixel of line 0. When RUN is set, the timing starts from there.
+to the first pixel of line 0. When RUN changes from 0 to 1, the timing starts
+from there. A write that keeps RUN at 1 changes only the polarities.
 
 Interrupts
 ^^^^^^^^^^
@@ -171,6 +175,9 @@ Bit Name          Set when
 6   P0_LIST_ERROR plane 0's list processor reads an unknown opcode
 7   P1_LIST_ERROR plane 1's list processor reads an unknown opcode
 === ============= =====================================================
+
+After a timing restart or a pixel reset, the first line event may set LATE
+for the line prepared before it.
 
 ``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set. It is
 driven by a clk_apb register and follows IRQ_STATUS within six clk_apb
@@ -258,10 +265,15 @@ FMT unchanged.
 
 The list processor keeps a shadow state: ADDR, STRIDE, RLE_BEATS, FMT,
 X_START, WIDTH and alpha. Their reset values are 0, 0, 0, PAL8, 0, 0 and
-255. The state carries over from one frame to the next, so a list must set
-every field that it relies on. The list processor runs one command per cycle
-while commands are available. The list requester keeps fetching ahead, within
-its budget and its buffer's room, while the list processor waits at a WAIT.
+255. ADDR advances modulo 2^32. The state carries over from one frame to the
+next, so a list must set every field that it relies on. The list processor
+runs one command per cycle while commands are available. The list requester
+keeps fetching ahead, within its budget and its buffer's room, while the list
+processor waits at a WAIT. Besides the buffer, the list processor holds two
+list words: the one that it runs or runs next, and the one after it. The list
+is therefore fetched up to nine words past the first of them. While the list
+processor is stopped at a WAIT for line p, the first is the word after the
+WAIT.
 
 Line wait
 ^^^^^^^^^
@@ -303,7 +315,8 @@ read.
 
 A slot can load at most 16 entries while the mixer is blending in it. A
 larger load stalls the list processor until the mixer has finished its line,
-which can make line p late. Loads of any size are safe in a slot whose mixer
+which can make line p, and the plane's lines after it until the load is done,
+late. Loads of any size are safe in a slot whose mixer
 line is in vertical blanking (s of TG_VACTIVE or more, including the frame
 event's slot), because the queue then drains at one entry per cycle.
 
@@ -326,8 +339,10 @@ FMT    Name           Coding
 ====== ============== ==========================================================
 
 The fixed formats fetch ceil(WIDTH x bits per pixel / 64) words per line.
-RLE8 fetches RLE_BEATS words and decodes codes until WIDTH pixels are made
-or the words are used up, and the line is then complete.
+RLE8 fetches up to RLE_BEATS words and decodes codes until WIDTH pixels are
+made or the words are used up, and the line is then complete. Once the line
+is complete, its remaining words are fetched only while the pixel return
+buffer has room, and they still count as work left.
 A run that passes WIDTH is cut, and if the words end first, the pixels that
 were not made are transparent.
 
