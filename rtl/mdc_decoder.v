@@ -19,6 +19,7 @@ module mdc_decoder #(
     input                     decode_half,
 
     // pixel return buffer
+    input                     fetch_drained,
     output                    read_ready,
     input                     read_valid,
     input  [63:0]             read_data,
@@ -102,13 +103,16 @@ module mdc_decoder #(
     wire is_dyuv = (format == FORMAT_DYUV);
     wire is_pal8 = !is_pal2 && !is_pal4 && !is_rle && !is_dyuv;
 
-    wire stream_end = (words_left == 12'd0) && !next_valid;
-    wire finished = (pixels_left == 11'd0) || (stream_end && (count == 6'd0));
+    // end of the words of the line
+    // A cut-off line also ends once the arbiter has no beat of it left to deliver and no word waits here,
+    // so that the units held are decoded. The line stays unfinished, and is reported late.
+    wire words_end = (words_left == 12'd0) && !next_valid;
+    wire cut_end = fetch_drained && !read_valid && !next_valid;
+    wire stream_end = words_end || cut_end;
+    wire finished = (pixels_left == 11'd0) || (words_end && (count == 6'd0));
     wire running = active && !finished;
     wire load = running && (count == 6'd0) && next_valid;
     wire produce = running && (count != 6'd0) && ((count >= DECODE_WIDTH) || next_valid || stream_end);
-
-    assign read_ready = running && !next_valid && (words_left != 12'd0) && !line_event;
 
     // unit window
     reg [1:0]  pal2_unit [0:DECODE_WIDTH-1];
@@ -301,6 +305,11 @@ module mdc_decoder #(
 
     wire word_spent = (take >= count);
 
+    // take a word whenever the next word register is empty or is emptied in this cycle
+    wire next_taken = load || (produce && word_spent && next_valid);
+
+    assign read_ready = running && (!next_valid || next_taken) && (words_left != 12'd0) && !line_event;
+
     // The head unit stays in place when a run covers the whole cycle or the odd pixel of a pair is still
     // to come. This is known early from registers, so the wide window registers get a short enable and
     // the slower unit count only steers their data.
@@ -333,9 +342,6 @@ module mdc_decoder #(
             next_valid <= 1'b0;
             count <= 6'd0;
         end else begin
-            if (read_ready && read_valid) begin
-                next_valid <= 1'b1;
-            end
             if (load) begin
                 next_valid <= 1'b0;
                 count <= units_per_word;
@@ -354,6 +360,9 @@ module mdc_decoder #(
                 end
                 if (ODD_WIDTH)
                     phase <= !phase;
+            end
+            if (read_ready && read_valid) begin
+                next_valid <= 1'b1;
             end
         end
     end

@@ -35,6 +35,7 @@ module mdc_fetch_arbiter (
   input      [23:0] buffer_level,
 
   output reg [1:0]  plane_idle,
+  output reg [1:0]  pixel_drained,
   output reg [1:0]  cutoff,
   output reg        bus_error
 );
@@ -285,6 +286,7 @@ module mdc_fetch_arbiter (
       beats_left <= {24{1'b0}};
       list_active <= 2'b00;
       plane_idle <= 2'b11;
+      pixel_drained <= 2'b00;
       cutoff <= 2'b00;
       bus_error <= 1'b0;
     end else begin
@@ -304,6 +306,11 @@ module mdc_fetch_arbiter (
       // report a plane with nothing outstanding
       plane_idle[0] <= bursts_next[11:0] == 12'd0;
       plane_idle[1] <= bursts_next[23:12] == 12'd0;
+
+      // flag a cut-off pixel requester with no burst outstanding and an empty return buffer
+      // Bursts of the previous line that are still to be discarded count as outstanding, which only delays the flag.
+      pixel_drained[0] <= ~line_event & cutoff_seen[1] & (bursts[11:6] == 6'd0) & (buffer_level[11:6] == 6'd0);
+      pixel_drained[1] <= ~line_event & cutoff_seen[3] & (bursts[23:18] == 6'd0) & (buffer_level[23:18] == 6'd0);
 
       // flag a requester out of budget with work left
       cutoff[0] <= |cutoff_now[1:0];

@@ -250,6 +250,7 @@ module misty_dc #(
   wire [5:0]  pixel_level0;
   wire [3:0]  list_level1;
   wire [5:0]  pixel_level1;
+  wire [1:0]  pixel_drained;
 
   mdc_fetch_arbiter u_fetch_arbiter (
     .clk                (clk_core),
@@ -282,6 +283,7 @@ module misty_dc #(
     .buffer_write_data  (buffer_write_data),
     .buffer_level       ({pixel_level1, 2'b00, list_level1, pixel_level0, 2'b00, list_level0}),
     .plane_idle         (plane_idle),
+    .pixel_drained      (pixel_drained),
     .cutoff             (cutoff),
     .bus_error          (bus_error)
   );
@@ -409,6 +411,7 @@ module misty_dc #(
     .decode_width  (decode_width0),
     .decode_beats  (decode_beats0),
     .decode_half   (decode_half0),
+    .fetch_drained (pixel_drained[0]),
     .read_ready    (pixel_read_ready0),
     .read_valid    (pixel_read_valid0),
     .read_data     (pixel_read_data0),
@@ -561,6 +564,7 @@ module misty_dc #(
     .decode_width  (decode_width1),
     .decode_beats  (decode_beats1),
     .decode_half   (decode_half1),
+    .fetch_drained (pixel_drained[1]),
     .read_ready    (pixel_read_ready1),
     .read_valid    (pixel_read_valid1),
     .read_data     (pixel_read_data1),
