@@ -3,6 +3,7 @@
   "files": [
     "rtl/mdc_sync.v",
     "rtl/mdc_reset_sync.v",
+    "rtl/mdc_link_reset.v",
     "rtl/mdc_clock_gate.v",
     "rtl/mdc_sram_512x32.v",
     "rtl/mdc_sram_256x32.v",

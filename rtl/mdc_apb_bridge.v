@@ -4,6 +4,7 @@ module mdc_apb_bridge (
   input             rst_n,
   input             link_rst_n,
   input             core_ok,
+  input             pix_ok,
 
   input             apb_psel,
   input             apb_penable,
@@ -37,7 +38,11 @@ module mdc_apb_bridge (
   wire       irq_sync;
 
   // acknowledge crossing
-  mdc_sync u_ack_sync (
+  // The third stage makes an acknowledge toggled by the core's reset arrive no earlier than the
+  // fall of core_ok, which then ends the access with PSLVERR.
+  mdc_sync #(
+    .STAGES (3)
+  ) u_ack_sync (
     .clk        (clk),
     .rst_n      (link_rst_n),
     .data_async (apb_ack_toggle),
@@ -54,24 +59,35 @@ module mdc_apb_bridge (
   wire fail_waiting = (state == STATE_WAIT) & ~core_ok;
   wire finish_ok = (state == STATE_WAIT) & core_ok & ack_arrived;
 
+  // note a pixel reset during a timing-register access
+  // The access still waits for the core's acknowledge, which always follows, and then ends with PSLVERR.
+  wire timing_address = (apb_paddr[11:5] == 7'b0000010) & (apb_paddr[4:2] <= 3'd5);
+  wire pix_drop = (state == STATE_WAIT) & timing_address & ~pix_ok;
+  reg  pix_dropped;
+  wire finish_error = apb_ack_error | pix_drop | pix_dropped;
+
   // link state
   always @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       link_up <= 1'b0;
       ack_seen <= 1'b0;
       apb_request_toggle <= 1'b0;
-      apb_request_write <= 1'b0;
-      apb_request_address <= 10'd0;
-      apb_request_wdata <= 32'd0;
     end else begin
       link_up <= 1'b1;
       ack_seen <= ack_sync;
       if (send_request) begin
         apb_request_toggle <= ~apb_request_toggle;
-        apb_request_write <= apb_pwrite;
-        apb_request_address <= apb_paddr;
-        apb_request_wdata <= apb_pwdata;
       end
+    end
+  end
+
+  // request fields
+  // They have no reset, so that a reset of this domain never changes them while the core decodes them.
+  always @(posedge clk) begin
+    if (send_request) begin
+      apb_request_write <= apb_pwrite;
+      apb_request_address <= apb_paddr;
+      apb_request_wdata <= apb_pwdata;
     end
   end
 
@@ -79,10 +95,12 @@ module mdc_apb_bridge (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
+      pix_dropped <= 1'b0;
       apb_prdata <= 32'd0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
     end else begin
+      pix_dropped <= (state == STATE_WAIT) & (pix_dropped | pix_drop);
       case (state)
         STATE_IDLE: begin
           if (fail_at_once) begin
@@ -101,8 +119,8 @@ module mdc_apb_bridge (
           end else if (finish_ok) begin
             state <= STATE_RESPOND;
             apb_pready <= 1'b1;
-            apb_pslverr <= apb_ack_error;
-            apb_prdata <= apb_ack_error ? 32'd0 : apb_ack_rdata;
+            apb_pslverr <= finish_error;
+            apb_prdata <= finish_error ? 32'd0 : apb_ack_rdata;
           end
         end
         default: begin

@@ -4,6 +4,7 @@ module mdc_clut (
     input             clk_core,
     input             gate_enable,
     input             rst_n,
+    input             link_rst_n,
 
     // list processor writes
     input             clut_write_valid,
@@ -55,7 +56,9 @@ module mdc_clut (
     // apply the head when no mixer read can follow in its slot
     // Entries of the previous slot go while the mixer waits to start, entries of the current slot once its line is done.
     assign previous_done = queue_empty || (head_slot == mixer_slot);
-    wire dequeue = !queue_empty && mixer_idle && (!previous_done || mixer_line_done);
+    // hold the queue while the mixer's link reset clears its slot state
+    // That reset comes from rst_pix_n, which does not reset the queue, and the cleared state reads as idle.
+    wire dequeue = link_rst_n && !queue_empty && mixer_idle && (!previous_done || mixer_line_done);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

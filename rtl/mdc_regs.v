@@ -70,7 +70,11 @@ module mdc_regs (
   reg  [10:0] taken_line;
   reg         taken_active;
 
-  mdc_sync u_event_sync (
+  // A third stage on each toggle from another reset domain makes a toggle that its reset clears
+  // arrive no earlier than the link reset, which clears the toggle's receiver at that edge.
+  mdc_sync #(
+    .STAGES (3)
+  ) u_event_sync (
     .clk        (clk),
     .rst_n      (link_pix_rst_n),
     .data_async (pix_event_toggle),
@@ -164,7 +168,9 @@ module mdc_regs (
   reg        request_seen;
   reg  [1:0] access_state;
 
-  mdc_sync u_request_sync (
+  mdc_sync #(
+    .STAGES (3)
+  ) u_request_sync (
     .clk        (clk),
     .rst_n      (link_apb_rst_n),
     .data_async (apb_request_toggle),
@@ -196,7 +202,9 @@ module mdc_regs (
   reg [31:0] tg_result_rdata;
   reg        tg_result_error;
 
-  mdc_sync u_tg_ack_sync (
+  mdc_sync #(
+    .STAGES (3)
+  ) u_tg_ack_sync (
     .clk        (clk),
     .rst_n      (link_pix_rst_n),
     .data_async (tg_ack_toggle),
@@ -216,9 +224,6 @@ module mdc_regs (
       tg_result_rdata <= 32'd0;
       tg_result_error <= 1'b0;
       tg_request_toggle <= 1'b0;
-      tg_request_write <= 1'b0;
-      tg_request_index <= 3'd0;
-      tg_request_wdata <= 32'd0;
     end else begin
       tg_ack_seen <= tg_ack_sync;
       tg_link_up <= 1'b1;
@@ -226,9 +231,6 @@ module mdc_regs (
       if (tg_send) begin
         tg_busy <= 1'b1;
         tg_request_toggle <= ~tg_request_toggle;
-        tg_request_write <= apb_request_write;
-        tg_request_index <= apb_request_address[4:2];
-        tg_request_wdata <= apb_request_wdata;
       end else if (tg_ack_arrived) begin
         tg_busy <= 1'b0;
       end
@@ -236,6 +238,16 @@ module mdc_regs (
         tg_result_rdata <= tg_ack_rdata;
         tg_result_error <= tg_ack_error;
       end
+    end
+  end
+
+  // timing request fields
+  // They have no reset, so that a core reset never changes them while the pixel side takes them.
+  always @(posedge clk) begin
+    if (tg_send) begin
+      tg_request_write <= apb_request_write;
+      tg_request_index <= apb_request_address[4:2];
+      tg_request_wdata <= apb_request_wdata;
     end
   end
 
@@ -267,8 +279,6 @@ module mdc_regs (
       request_seen <= 1'b0;
       access_state <= ACCESS_IDLE;
       apb_ack_toggle <= 1'b0;
-      apb_ack_rdata <= 32'd0;
-      apb_ack_error <= 1'b0;
     end else begin
       request_seen <= request_sync;
       case (access_state)
@@ -281,13 +291,9 @@ module mdc_regs (
           if (core_answer) begin
             access_state <= ACCESS_IDLE;
             apb_ack_toggle <= ~apb_ack_toggle;
-            apb_ack_rdata <= (core_error | apb_request_write) ? 32'd0 : core_rdata;
-            apb_ack_error <= core_error;
           end else if (tg_refuse) begin
             access_state <= ACCESS_IDLE;
             apb_ack_toggle <= ~apb_ack_toggle;
-            apb_ack_rdata <= 32'd0;
-            apb_ack_error <= 1'b1;
           end else if (tg_send) begin
             access_state <= ACCESS_TIMING;
           end
@@ -296,11 +302,24 @@ module mdc_regs (
           if (timing_finish | timing_abort) begin
             access_state <= ACCESS_IDLE;
             apb_ack_toggle <= ~apb_ack_toggle;
-            apb_ack_rdata <= (timing_abort | tg_result_error | apb_request_write) ? 32'd0 : tg_result_rdata;
-            apb_ack_error <= timing_abort | tg_result_error;
           end
         end
       endcase
+    end
+  end
+
+  // acknowledge fields
+  // They have no reset, so that a core reset never changes them while the bridge takes them.
+  always @(posedge clk) begin
+    if (core_answer) begin
+      apb_ack_rdata <= (core_error | apb_request_write) ? 32'd0 : core_rdata;
+      apb_ack_error <= core_error;
+    end else if (tg_refuse) begin
+      apb_ack_rdata <= 32'd0;
+      apb_ack_error <= 1'b1;
+    end else if (timing_finish | timing_abort) begin
+      apb_ack_rdata <= (timing_abort | tg_result_error | apb_request_write) ? 32'd0 : tg_result_rdata;
+      apb_ack_error <= timing_abort | tg_result_error;
     end
   end
 

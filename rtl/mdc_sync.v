@@ -1,6 +1,7 @@
-// Two-flop synchronizer
+// Flip-flop synchronizer
 module mdc_sync #(
-  parameter WIDTH = 1
+  parameter WIDTH = 1,
+  parameter STAGES = 2
 ) (
   input              clk,
   input              rst_n,
@@ -21,6 +22,23 @@ module mdc_sync #(
     end
   end
 
-  assign data_sync = stage2;
+  // add a third stage where asked
+  generate
+    if (STAGES > 2) begin : extra
+      reg [WIDTH-1:0] stage3;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          stage3 <= {WIDTH{1'b0}};
+        end else begin
+          stage3 <= stage2;
+        end
+      end
+
+      assign data_sync = stage3;
+    end else begin : direct
+      assign data_sync = stage2;
+    end
+  endgenerate
 
 endmodule

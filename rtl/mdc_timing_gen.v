@@ -50,7 +50,11 @@ module mdc_timing_gen (
     wire request_sync;
     reg  request_seen;
 
-    mdc_sync u_request_sync (
+    // The third stage makes a request toggle that the core's reset clears arrive no earlier than
+    // the link reset, which clears request_seen at that edge.
+    mdc_sync #(
+        .STAGES (3)
+    ) u_request_sync (
         .clk        (clk_pix),
         .rst_n      (pix_link_rst_n),
         .data_async (tg_request_toggle),
@@ -83,11 +87,16 @@ module mdc_timing_gen (
         if (!pix_link_rst_n) begin
             request_seen <= 1'b0;
             tg_ack_toggle <= 1'b0;
-            tg_ack_rdata <= 32'd0;
-            tg_ack_error <= 1'b0;
         end else if (request) begin
             request_seen <= request_sync;
             tg_ack_toggle <= ~tg_ack_toggle;
+        end
+    end
+
+    // acknowledge fields
+    // They have no reset, so that a pixel reset never changes them while the core takes them.
+    always @(posedge clk_pix) begin
+        if (request) begin
             tg_ack_error <= request_refused;
             if (tg_request_write)
                 tg_ack_rdata <= 32'd0;
@@ -169,11 +178,15 @@ module mdc_timing_gen (
     always @(posedge clk_pix or negedge pix_link_rst_n) begin
         if (!pix_link_rst_n) begin
             event_toggle <= 1'b0;
-            event_frame <= 1'b0;
-            event_active <= 1'b0;
-            event_line <= 11'd0;
         end else if (run && (h_count == ACTIVE_PIXELS)) begin
             event_toggle <= ~event_toggle;
+        end
+    end
+
+    // event fields
+    // They have no reset, so that a pixel reset never changes them while the core takes them.
+    always @(posedge clk_pix) begin
+        if (run && (h_count == ACTIVE_PIXELS)) begin
             event_frame <= (next_line == v_total - 11'd1);
             event_active <= (next_line < v_active);
             event_line <= next_line;

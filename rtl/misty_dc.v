@@ -44,17 +44,18 @@ module misty_dc #(
   assign scan_out = 8'd0;
 
   // reset synchronizers
+  // A link reset takes the other domain's reset as data, so that it asserts from a register of its own
+  // clock and a reset of one domain changes the registers that it does not reset only at a clock edge.
+  // rst_core_n reaches the bridge as apb_link_rst_n and rst_pix_n as apb_pix_ok, so that the bridge
+  // ends an access with PSLVERR at the edge on which its link clears.
   wire core_rst_n;
   wire core_link_apb_rst_n;
   wire core_link_pix_rst_n;
   wire apb_rst_n;
   wire apb_link_rst_n;
-  wire apb_core_ok;
+  wire apb_pix_ok;
   wire pix_rst_n;
   wire pix_link_rst_n;
-
-  wire core_apb_reset_n = rst_core_n & rst_apb_n;
-  wire core_pix_reset_n = rst_core_n & rst_pix_n;
 
   mdc_reset_sync u_core_reset (
     .clk         (clk_core),
@@ -63,18 +64,20 @@ module misty_dc #(
     .rst_sync_n  (core_rst_n)
   );
 
-  mdc_reset_sync u_core_link_apb_reset (
-    .clk         (clk_core),
-    .rst_async_n (core_apb_reset_n),
-    .scan_mode   (scan_mode),
-    .rst_sync_n  (core_link_apb_rst_n)
+  mdc_link_reset u_core_link_apb_reset (
+    .clk          (clk_core),
+    .rst_local_n  (rst_core_n),
+    .rst_remote_n (rst_apb_n),
+    .scan_mode    (scan_mode),
+    .rst_link_n   (core_link_apb_rst_n)
   );
 
-  mdc_reset_sync u_core_link_pix_reset (
-    .clk         (clk_core),
-    .rst_async_n (core_pix_reset_n),
-    .scan_mode   (scan_mode),
-    .rst_sync_n  (core_link_pix_rst_n)
+  mdc_link_reset u_core_link_pix_reset (
+    .clk          (clk_core),
+    .rst_local_n  (rst_core_n),
+    .rst_remote_n (rst_pix_n),
+    .scan_mode    (scan_mode),
+    .rst_link_n   (core_link_pix_rst_n)
   );
 
   mdc_reset_sync u_apb_reset (
@@ -84,18 +87,20 @@ module misty_dc #(
     .rst_sync_n  (apb_rst_n)
   );
 
-  mdc_reset_sync u_apb_link_reset (
-    .clk         (clk_apb),
-    .rst_async_n (core_apb_reset_n),
-    .scan_mode   (scan_mode),
-    .rst_sync_n  (apb_link_rst_n)
+  mdc_link_reset u_apb_link_reset (
+    .clk          (clk_apb),
+    .rst_local_n  (rst_apb_n),
+    .rst_remote_n (rst_core_n),
+    .scan_mode    (scan_mode),
+    .rst_link_n   (apb_link_rst_n)
   );
 
-  mdc_reset_sync u_apb_core_ok (
-    .clk         (clk_apb),
-    .rst_async_n (rst_core_n),
-    .scan_mode   (scan_mode),
-    .rst_sync_n  (apb_core_ok)
+  mdc_link_reset u_apb_pix_ok (
+    .clk          (clk_apb),
+    .rst_local_n  (rst_apb_n),
+    .rst_remote_n (rst_pix_n),
+    .scan_mode    (scan_mode),
+    .rst_link_n   (apb_pix_ok)
   );
 
   mdc_reset_sync u_pix_reset (
@@ -105,11 +110,12 @@ module misty_dc #(
     .rst_sync_n  (pix_rst_n)
   );
 
-  mdc_reset_sync u_pix_link_reset (
-    .clk         (clk_pix),
-    .rst_async_n (core_pix_reset_n),
-    .scan_mode   (scan_mode),
-    .rst_sync_n  (pix_link_rst_n)
+  mdc_link_reset u_pix_link_reset (
+    .clk          (clk_pix),
+    .rst_local_n  (rst_pix_n),
+    .rst_remote_n (rst_core_n),
+    .scan_mode    (scan_mode),
+    .rst_link_n   (pix_link_rst_n)
   );
 
   // plane clock gates
@@ -145,7 +151,8 @@ module misty_dc #(
     .clk                 (clk_apb),
     .rst_n               (apb_rst_n),
     .link_rst_n          (apb_link_rst_n),
-    .core_ok             (apb_core_ok),
+    .core_ok             (apb_link_rst_n),
+    .pix_ok              (apb_pix_ok),
     .apb_psel            (apb_psel),
     .apb_penable         (apb_penable),
     .apb_pwrite          (apb_pwrite),
@@ -614,6 +621,7 @@ module misty_dc #(
     .clk_core         (clk_core),
     .gate_enable      (plane_clock_enable[0]),
     .rst_n            (core_rst_n),
+    .link_rst_n       (core_link_pix_rst_n),
     .clut_write_valid (clut_write_valid0),
     .clut_write_ready (clut_write_ready0),
     .clut_write_index (clut_write_index0),
@@ -633,6 +641,7 @@ module misty_dc #(
     .clk_core         (clk_core),
     .gate_enable      (plane_clock_enable[1]),
     .rst_n            (core_rst_n),
+    .link_rst_n       (core_link_pix_rst_n),
     .clut_write_valid (clut_write_valid1),
     .clut_write_ready (clut_write_ready1),
     .clut_write_index (clut_write_index1),

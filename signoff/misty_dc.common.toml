@@ -60,7 +60,7 @@ reason = "the SRAM Liberty limits these pins to a 0.04 ns input slew that no cel
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n", "rst_apb_n", "rst_pix_n"]
-reason = "each reset port reaches only mdc_reset_sync chains, which assert at once and release after two edges of their own clock"
+reason = "each reset port reaches only two-flop chains: the mdc_reset_sync and mdc_link_reset chains of its own clock, which it clears at once and which release after two edges, and the mdc_link_reset chains of the other clocks, which sample it as data, so that there it asserts and releases after two edges of their clock"
 
 [[crossing]]
 scheme = "other"
@@ -70,13 +70,19 @@ reason = "in scan mode each reset comes straight from its port, which the tester
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.apb_request_toggle", "u_regs.apb_ack_toggle", "u_regs.tg_request_toggle", "u_timing_gen.tg_ack_toggle", "u_timing_gen.event_toggle", "u_regs.irq_pending", "u_output_fifo.read_gray", "u_output_fifo.write_gray", "u_output_fifo.read_binary[5]", "u_output_fifo.write_binary[5]"]
-reason = "handshake and line-event toggles, the interrupt level and the output FIFO's Gray pointers, each through a two-flop mdc_sync; synthesis merges each pointer's top Gray bit with its binary counter's"
+from = ["u_apb_bridge.apb_request_toggle", "u_regs.apb_ack_toggle", "u_regs.tg_request_toggle", "u_timing_gen.tg_ack_toggle", "u_timing_gen.event_toggle"]
+stages = 3
+reason = "handshake and line-event toggles, each through a three-flop mdc_sync, so that a toggle cleared by its own domain's reset arrives no earlier than the receiver's link reset, which samples that reset through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.irq_pending", "u_output_fifo.read_gray", "u_output_fifo.write_gray", "u_output_fifo.read_binary[5]", "u_output_fifo.write_binary[5]"]
+reason = "the interrupt level and the output FIFO's Gray pointers, each through a two-flop mdc_sync; synthesis merges each pointer's top Gray bit with its binary counter's"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.apb_request_write", "u_apb_bridge.apb_request_address", "u_apb_bridge.apb_request_wdata", "u_regs.apb_ack_rdata", "u_regs.apb_ack_error", "u_regs.tg_request_index", "u_regs.tg_request_write", "u_regs.tg_request_wdata", "u_timing_gen.tg_ack_rdata", "u_timing_gen.tg_ack_error", "u_timing_gen.event_frame", "u_timing_gen.event_line", "u_timing_gen.event_active", "u_output_fifo.storage"]
-reason = "held by its handshake until the synchronized toggle of the same transfer arrives; the FIFO entries are read only behind the synchronized write pointer"
+reason = "held by its handshake until the synchronized toggle of the same transfer arrives, and not reset, so no reset changes it while held; the FIFO entries are read only behind the synchronized write pointer"
 
 # lockup latches of the scan chains
 [[allow]]
