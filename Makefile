@@ -155,7 +155,7 @@ pin-table:
 	tclsh scripts/pin_table.tcl $(HANDOFF_DIR)/misty_dc_pins.csv
 
 # the whole sign-off of both revisions, with the project's own checks
-# The two revisions run side by side (eight threads for the base, four for revision B), once the base's synthesis,
+# The two revisions run side by side (eight threads for the base, six for revision B), once the base's synthesis,
 # which revision B copies, is up to date; each revision's own steps run one at a time, and the own checks, which
 # read both, run last. From a clean checkout this took 2 h 44 min (run 039), against about 4 h 10 min in sequence.
 .PHONY: signoff signoff-base signoff-b own-checks
