@@ -6,7 +6,7 @@ CONFIG_B = signoff/misty_dc_b.toml
 
 include flow/Makefile
 
-.PHONY: all model model-check bench mutants coverage early ci signoff clean
+.PHONY: all model model-check bench bench-widths mutants coverage early ci signoff clean
 
 all: flow-place
 
@@ -22,6 +22,10 @@ model-check:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-bench
 
+# the decode-width cases and the format and cut-off cases at DECODE_WIDTH 2 to 4
+bench-widths:
+	scripts/bench_widths.sh
+
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-mutants
 
@@ -33,7 +37,7 @@ early: flow-ci
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff-early
 
 # what CI runs on every landing
-ci: model-check xcheck mutants coverage
+ci: model-check xcheck bench-widths mutants coverage
 	$(MAKE) early REVISION=base
 	$(MAKE) flow-ci REVISION=b
 	$(MAKE) flow-check-bad REVISION=b

@@ -32,7 +32,10 @@ AXI fabric         A memory of 65,536 words from ``memory.hex``. Addresses are
                    ARID stay in order, the ARIDs are interleaved at random and
                    later beats have random gaps. At most the granted number of
                    beats (400 by default) is returned in each 720p line period.
-                   The fabric is reset with ``rst_core_n``.
+                   The fabric is reset with ``rst_core_n``. With
+                   ``+address_window=N`` it holds a pixel burst's address until
+                   N core cycles before each line event, takes a list burst's
+                   address in the next cycle and returns beats without gaps.
 Program            The operations of ``program.hex``, run in order (table below).
 Video monitor      Detects frame starts, locks a reference of the programmed
                    timing at each frame start, and compares active pixels with
@@ -143,6 +146,40 @@ copy outside the repository, and the kit's cell models for the clock gate:
      -v $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v RTL tb/misty_dc_tb.sv
    obj_dir/bench +test=workload +period_ns=12.5
 
+Decode widths
+^^^^^^^^^^^^^
+
+The bench builds the design at another ``DECODE_WIDTH`` when you define
+``BENCH_DECODE_WIDTH`` (``-DBENCH_DECODE_WIDTH=4``). ``make bench-widths``
+(``scripts/bench_widths.sh``) builds it at widths 2, 3 and 4 with the
+options above and runs the cases below at each width, together with
+``formats`` and ``cutoff``. ``WIDTHS`` selects other widths. The target is
+part of ``make ci``. The two cases are not in ``design.json``, which already
+lists twelve runs, the most that sign-off takes.
+
+============= ======================= =============================================
+Run           Plusargs                Content
+============= ======================= =============================================
+cutoff_decode ``+test=cutoff_decode`` Plane 0's pixel requester has one slot-table
+                                      entry (25 beats) and the fabric a latency of
+                                      8 cycles. Each line is 1,280 pixels wide and
+                                      longer than the budget, one line per format
+                                      (DYUV, RLE8 of short runs, PAL8, PAL4, PAL2,
+                                      RLE8 of one-pixel runs). Every pixel of the
+                                      fetched words must show, the background after
+                                      them, and P0_CUTOFF must be set.
+rle_rate      ``+test=rle_rate``      RLE8 line of 1,280 one-pixel codes in 320
+              ``+address_window=N``   words with a pixel budget of 375 beats. Every
+                                      line must be complete and P0_LATE clear. N is
+                                      750 at width 2, 500 at width 3 and 400 at
+                                      width 4.
+============= ======================= =============================================
+
+The address window ends where the pins show h = 1264, the earliest position
+at which the line event can reach the core. The event follows within about
+40 core cycles, so the decoder has at least N cycles from the window's start.
+At width 4 a line decodes in 320 cycles.
+
 Checks
 ------
 
@@ -160,7 +197,8 @@ AXI                 ``axi_arvalid`` is held until ``axi_arready``, with ARID,
                     address and length stable. No burst crosses 4 KB, and a list
                     burst has at most 8 beats. The beats in flight of one ARID that
                     were issued since the last line event fit its return buffer,
-                    and all its beats in flight fit twice the buffer.
+                    and all its beats in flight fit twice the buffer. A burst
+                    belongs to the line in which its address first appears.
                     ``axi_arvalid`` and ``axi_rready`` are low in reset, and
                     ``axi_rready`` is high from the sixth cycle after it. A
                     pixel beat (ARID 1 or 3) reads only words that the case's

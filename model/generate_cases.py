@@ -625,6 +625,105 @@ def case_cutoff():
                       open_allowed=True)
 
 
+
+# decode-width cases, run by scripts/bench_widths.sh
+
+# plane 0 lines that its 25-beat pixel budget cuts off: (format, variant)
+CUTOFF_DECODE_LINES = ((m.DYUV, None), (m.RLE8, "short"), (m.PAL8, None), (m.PAL4, None), (m.PAL2, None),
+                       (m.RLE8, "single"))
+
+
+def case_cutoff_decode():
+    rng = random.Random(808)
+    vactive, vtotal = len(CUTOFF_DECODE_LINES), 10
+    memory = m.Memory()
+    background = 0x3C6A9E
+
+    # give the plane 0 pixel requester one entry, each list requester two and plane 1's pixels the rest
+    table = slot_table((1, 0, 2, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 0, 2))
+    if m.requester_budget(table, 1) != 25 or m.requester_budget(table, 0) != 50:
+        raise m.ModelError("cutoff_decode: plane 0 budgets are not 25 and 50 beats")
+
+    # full-width lines of every format, each longer than the budget
+    words = m.clut_load(0, random_clut(rng, 32, alphas=(0xFF, 0xFF, 0xC0)))
+    address = PIXELS0
+    for line, (fmt, variant) in enumerate(CUTOFF_DECODE_LINES):
+        rle_beats = 0
+        if fmt == m.RLE8:
+            if variant == "single":
+                codes = [rng.randrange(32) for _ in range(1280)]
+            else:
+                codes = []
+                while sum((code >> 8) + 1 for code in codes) < 1280:
+                    codes.append(((rng.choice((1, 2, 3, 5, 7)) - 1) << 8) | rng.randrange(32))
+                while len(codes) % 4:
+                    codes.append(rng.randrange(32))
+            data = pack(codes, 16)
+            rle_beats = len(data)
+        elif fmt == m.DYUV:
+            data = pack(dyuv_pairs(rng, 640, 1 if line % 2 else -1), 16)
+        else:
+            bits = m.bits_per_pixel(fmt)
+            data = pack([rng.randrange(min(32, 1 << bits)) for _ in range(1280)], bits)
+        memory.write(address, data)
+        words += [m.source(address, 0, rle_beats), m.format_command(fmt), m.window(0, 1280),
+                  m.alpha_command(0xFF), m.wait(line)]
+        address += 8 * len(data)
+    words.append(m.end())
+    memory.write(LIST0, padded(words))
+
+    model = m.Model(memory, vactive, vtotal)
+    frames = [model.frame(enables=(True, False), background=background, slot_table=table,
+                          list_bases=(LIST0, LIST1)) for _ in range(2)]
+    check_steady(frames, "cutoff_decode")
+
+    # a fabric that returns the first beat within a few cycles, then P0_CUTOFF
+    program = Program()
+    setup(program, vactive, vtotal, 0x1, background, slot_table=table, latency=8)
+    program.wait_line(vactive + 1)
+    program.write(IRQ_STATUS, 0xFF)
+    program.check_frames(2, first=1)
+    program.settle_checks()
+    program.read(IRQ_STATUS, 0x8, 0x8)
+    program.finish()
+    return write_case("cutoff_decode", memory, program, frames, vactive, "")
+
+
+def case_rle_rate():
+    rng = random.Random(909)
+    vactive, vtotal = 4, 8
+    memory = m.Memory()
+    background = 0x5A3C78
+
+    # give the plane 0 pixel requester 15 entries (375 beats) and its list requester one
+    table = slot_table((0,) + (1,) * 15)
+    if m.requester_budget(table, 1) != 375:
+        raise m.ModelError("rle_rate: plane 0 pixel budget is not 375 beats")
+
+    # 1,280 codes of one pixel each in 320 words, the same line every time
+    codes = [rng.randrange(32) for _ in range(1280)]
+    memory.write(PIXELS0, pack(codes, 16))
+    words = [m.source(PIXELS0, 0, 320), m.format_command(m.RLE8), m.window(0, 1280), m.alpha_command(0xFF)]
+    words += m.clut_load(0, random_clut(rng, 32, alphas=(0xFF, 0xFF, 0xC0)))
+    words += [m.wait(line) for line in range(vactive)] + [m.end()]
+    memory.write(LIST0, padded(words))
+
+    model = m.Model(memory, vactive, vtotal)
+    frames = [model.frame(enables=(True, False), background=background, slot_table=table,
+                          list_bases=(LIST0, LIST1)) for _ in range(2)]
+    check_steady(frames, "rle_rate")
+
+    # the bench's +address_window sets the fabric mode; P0_LATE must stay clear
+    program = Program()
+    setup(program, vactive, vtotal, 0x1, background, slot_table=table, latency=8)
+    program.wait_line(vactive + 1)
+    program.write(IRQ_STATUS, 0xFF)
+    program.check_frames(2, first=1)
+    program.settle_checks()
+    program.read(IRQ_STATUS, 0x0, 0x2)
+    program.finish()
+    return write_case("rle_rate", memory, program, frames, vactive, "")
+
 # run 6: restart after END with stale words
 
 def garbage_words(rng, count):
@@ -1105,7 +1204,7 @@ def describe_open_lines(frames):
 def main():
     cases = [case_workload, case_idle, case_formats, case_ramp, case_cutoff, case_restart,
              case_reset_core, case_reset_pix, case_reset_apb, case_reset_all, case_registers,
-             case_crossings]
+             case_crossings, case_cutoff_decode, case_rle_rate]
     selected = sys.argv[1:]
     for case in cases:
         name = case.__name__[len("case_"):]

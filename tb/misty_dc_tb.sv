@@ -109,7 +109,18 @@ module misty_dc_tb;
   logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
 
+  // build the design at another decode width with +define+BENCH_DECODE_WIDTH=N
+`ifdef BENCH_DECODE_WIDTH
+  localparam int DECODE_WIDTH = `BENCH_DECODE_WIDTH;
+
+  misty_dc #(
+    .DECODE_WIDTH(DECODE_WIDTH)
+  ) dut (
+`else
+  localparam int DECODE_WIDTH = 1;
+
   misty_dc dut (
+`endif
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
     .axi_arid(axi_arid),
@@ -194,6 +205,7 @@ module misty_dc_tb;
   // fabric settings
   int fabric_latency = 96;
   int grant_beats = 400;
+  int address_window = 0;
   logic [31:0] error_start = 32'd0;
   logic [31:0] error_end = 32'd0;
 
@@ -672,6 +684,8 @@ module misty_dc_tb;
   logic [1:0] last_arid = 2'd0;
   logic [31:3] last_araddr = 29'd0;
   logic [3:0] last_arlen = 4'd0;
+  logic address_waiting = 1'b0;
+  logic [31:0] address_line = 32'hFFFFFFFF;
 
   function automatic int return_buffer_words(input int id);
     return (id == 1 || id == 3) ? 32 : 8;
@@ -744,6 +758,8 @@ module misty_dc_tb;
     burst_t burst;
     logic [31:0] byte_address;
     int line_in_flight;
+    logic window_open;
+    int window_first;
     core_cycle++;
     settled = initial_reset_done && core_reset_history[3:0] == 4'hF && rst_core_n;
 
@@ -786,7 +802,14 @@ module misty_dc_tb;
       axi_rvalid <= #(INPUT_DELAY_NS) 1'b0;
       axi_rlast <= #(INPUT_DELAY_NS) 1'b0;
       axi_arready <= #(INPUT_DELAY_NS) 1'b0;
+      address_waiting = 1'b0;
     end else begin
+
+      // label a burst with the line in which its address appears, which an address held past the event keeps
+      if (axi_arvalid && !address_waiting)
+        address_line = (timing_locked && (reference_h < LINE_EVENT_EARLY_H || reference_h >= LINE_EVENT_SETTLED_H)) ?
+                       line_count : 32'hFFFFFFFF;
+      address_waiting = axi_arvalid && !axi_arready;
 
       // accept an address
       if (axi_arvalid && axi_arready) begin
@@ -795,8 +818,7 @@ module misty_dc_tb;
         burst.sent = 5'd0;
         burst.eligible = core_cycle + fabric_latency - $urandom_range(0, fabric_latency / 8);
         burst.deadline = core_cycle + fabric_latency;
-        burst.line = (timing_locked && (reference_h < LINE_EVENT_EARLY_H || reference_h >= LINE_EVENT_SETTLED_H)) ?
-                     line_count : 32'hFFFFFFFF;
+        burst.line = address_line;
         push_burst(axi_arid, burst);
         in_flight[axi_arid] += burst.beats;
         beats_issued += burst.beats;
@@ -836,7 +858,7 @@ module misty_dc_tb;
           ready_ids = urgent_ids;
         picked = -1;
         if (ready_ids != 0 && (grant_beats == 0 || window_beats < grant_beats) &&
-            (urgent_ids != 0 || $urandom_range(0, 7) != 0)) begin
+            (urgent_ids != 0 || address_window > 0 || $urandom_range(0, 7) != 0)) begin
           choice = $urandom_range(0, $countones(ready_ids) - 1);
           for (int id = 0; id < 4; id++)
             if (ready_ids[id]) begin
@@ -865,8 +887,24 @@ module misty_dc_tb;
         end
       end
 
-      // hold arready low at random
-      axi_arready <= #(INPUT_DELAY_NS) ($urandom_range(0, 3) != 0);
+      // Hold a pixel burst's address until the window that ends address_window core cycles before the line
+      // event, and take a list burst's in the next cycle. The window ends where the pins show the earliest h
+      // at which the event can reach the core, so the design gets at least the window.
+      if (address_window > 0) begin
+        window_open = 1'b1;
+        if (timing_locked) begin
+          window_first = LINE_EVENT_EARLY_H - int'($ceil(address_window * core_period_ns / PIX_PERIOD_NS));
+          if (window_first >= 0)
+            window_open = reference_h >= window_first && reference_h < LINE_EVENT_EARLY_H;
+          else
+            window_open = reference_h >= window_first + lock_htotal || reference_h < LINE_EVENT_EARLY_H;
+        end
+        axi_arready <= #(INPUT_DELAY_NS) window_open || (axi_arvalid && !axi_arready && !axi_arid[0]);
+      end else begin
+
+        // hold arready low at random
+        axi_arready <= #(INPUT_DELAY_NS) ($urandom_range(0, 3) != 0);
+      end
     end
   end
 
@@ -1620,10 +1658,15 @@ module misty_dc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", core_period_ns));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($value$plusargs("address_window=%d", address_window));
     folder_root = "tests/cases";
     void'($value$plusargs("cases=%s", folder_root));
     case_folder = {folder_root, "/", test_name};
-    $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period_ns);
+    $display("test %s, seed %0d, clk_core period %0.3f ns, DECODE_WIDTH %0d", test_name, seed, core_period_ns,
+             DECODE_WIDTH);
+    if (address_window > 0)
+      $display("fabric: pixel addresses held until %0d core cycles before each line event, beats without gaps",
+               address_window);
     for (int index = 0; index < REGISTERS; index++) begin
       shadow[index] = reset_value(index);
       configured[index] = reset_value(index);
