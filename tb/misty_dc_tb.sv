@@ -1332,6 +1332,89 @@ module misty_dc_tb;
     restore_configuration();
   endtask
 
+  // sweep a pixel reset across a timing-register write and read
+  // A reset that falls more than PIX_DROP_WINDOW_CYCLES clk_apb cycles before PREADY rises must end the access
+  // with PSLVERR and read data 0. Two cycles are the bridge's synchronizer in a simulation, which has no
+  // metastability, and the 2 ns steps place some falls between an acknowledge toggle and the next clk_apb edge.
+  localparam int PIX_DROP_WINDOW_CYCLES = 2;
+  localparam int PIX_DROP_STEP_NS = 2;
+  localparam int PIX_DROP_LAST_NS = 260;
+  localparam logic [31:0] PIX_DROP_VTOTAL = 32'h00000123;
+  real pready_rise_ns = 0.0;
+
+  always @(posedge apb_pready) begin
+    pready_rise_ns = $realtime;
+  end
+
+  task automatic pixel_reset_sweep();
+    logic [31:0] rdata;
+    logic error;
+    logic abandoned;
+    logic write;
+    logic [11:0] address;
+    real setup_ns;
+    real fall_ns;
+    real latest_ns;
+    int dropped;
+    int passed;
+    dropped = 0;
+    passed = 0;
+    $display("%0.1f ns: pixel reset sweep across timing-register accesses", $realtime);
+    for (int pass = 0; pass < 2; pass++) begin
+      write = (pass == 0);
+      address = write ? 12'h054 : 12'h04C;
+      for (int offset = 0; offset <= PIX_DROP_LAST_NS; offset += PIX_DROP_STEP_NS) begin
+
+        // stop the timing and set the register that the read returns
+        configure_write(12'h040, shadow[R_TG_CTRL] & 32'hFFFFFFFE);
+        configure_write(12'h04C, PIX_DROP_VTOTAL);
+
+        // start SETUP just after an edge and let rst_pix_n fall at the offset
+        timing_epoch++;
+        timing_write_busy = 1'b1;
+        wait (!apb_busy);
+        apb_busy = 1'b1;
+        @(posedge clk_apb);
+        #(INPUT_DELAY_NS);
+        setup_ns = $realtime;
+        pready_rise_ns = 0.0;
+        fork
+          apb_transfer(write, address, 32'h00000005, rdata, error, abandoned);
+          begin
+            #(real'(offset));
+            pulse_resets(3'b100, RESET_MIN_NS, 1'b1);
+          end
+        join
+        apb_busy = 1'b0;
+        timing_write_busy = 1'b0;
+        fall_ns = setup_ns + real'(offset);
+        latest_ns = pready_rise_ns - PIX_DROP_WINDOW_CYCLES * APB_PERIOD_NS;
+
+        // judge the response
+        sweep_ended: assert (!abandoned && pready_rise_ns > setup_ns)
+          else fail($sformatf("pixel reset sweep: %s of 0x%03h with the fall at %0d ns did not end", write ? "write" : "read",
+                              address, offset));
+        if (fall_ns < latest_ns) begin
+          sweep_error: assert (error && rdata == 32'd0)
+            else fail($sformatf("pixel reset sweep: %s of 0x%03h with rst_pix_n falling %0d ns after SETUP, %0.1f ns before PREADY, ended with PSLVERR %0d and data 0x%08h",
+                                write ? "write" : "read", address, offset, pready_rise_ns - fall_ns, error, rdata));
+        end else begin
+          sweep_late: assert (error ? rdata == 32'd0 : (write || rdata == PIX_DROP_VTOTAL))
+            else fail($sformatf("pixel reset sweep: %s of 0x%03h with rst_pix_n falling %0d ns after SETUP ended with PSLVERR %0d and data 0x%08h",
+                                write ? "write" : "read", address, offset, error, rdata));
+        end
+        $display("%0.1f ns: %s of 0x%03h, rst_pix_n fell %0d ns after SETUP and %0.1f ns before PREADY: PSLVERR %0d, data 0x%08h",
+                 $realtime, write ? "write" : "read", address, offset, pready_rise_ns - fall_ns, error, rdata);
+        if (error)
+          dropped++;
+        else
+          passed++;
+        repeat (8) @(posedge clk_apb);
+      end
+    end
+    $display("%0.1f ns: pixel reset sweep done, %0d accesses with PSLVERR and %0d OKAY", $realtime, dropped, passed);
+  endtask
+
   // register test: reset values, read and write, PSLVERR cases, W1C and irq
   task automatic register_check(input logic [31:0] parts);
     logic [31:0] rdata;
@@ -1644,6 +1727,8 @@ module misty_dc_tb;
       #($urandom_range(0, 20000) / 1000.0) rst_apb_n = 1'b1;
       #($urandom_range(0, 20000) / 1000.0) rst_pix_n = 1'b1;
     join
+    if (test_name == "reset_pix")
+      pixel_reset_sweep();
     run_program();
   end
 
