@@ -33,7 +33,7 @@ early: flow-ci
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff-early
 
 # what CI runs on every landing
-ci: model-check xcheck mutants coverage
+ci: model-check xcheck reset-domains reset-domains-bad mutants coverage
 	$(MAKE) early REVISION=base
 	$(MAKE) flow-ci REVISION=b
 	$(MAKE) flow-check-bad REVISION=b
@@ -42,11 +42,29 @@ clean:
 	rm -rf build/*
 
 # own checks
-.PHONY: xcheck idle-power
+.PHONY: xcheck reset-domains reset-domains-bad idle-power
 
 # four-state reset simulation of the RTL
 xcheck:
 	scripts/reset_xcheck.sh
+
+# registers of the RTL that take data from registers which another reset clears without an edge of their clock
+reset-domains:
+	scripts/reset_domains.sh
+
+# the reset-domain check must fail on each bad copy of the RTL that tests/cases/reset_domains_bad.tcl makes
+RESET_DOMAINS_BAD = build/reset_domains_bad
+reset-domains-bad:
+	tclsh tests/cases/reset_domains_bad.tcl rtl $(RESET_DOMAINS_BAD)
+	@for case in async_link:u_clut0.queue_read async_link:u_timing_gen.v_active event_receiver:slot_table \
+	        unreadable:'yosys stopped'; do \
+	    name=$${case%%:*}; expected=$${case#*:}; log=$(RESET_DOMAINS_BAD)/$$name.log; \
+	    if RTL_DIR=$(RESET_DOMAINS_BAD)/$$name BUILD=$(RESET_DOMAINS_BAD)/$$name.out scripts/reset_domains.sh > $$log 2>&1; then \
+	        echo "reset-domains-bad: the check passed the $$name case"; exit 1; fi; \
+	    if ! grep -q "$$expected" $$log; then \
+	        echo "reset-domains-bad: the check failed on the $$name case without naming $$expected"; exit 1; fi; \
+	    echo "reset-domains-bad: the check failed on the $$name case and named $$expected, as it must"; \
+	done
 
 # standard-cell idle power against full load; POWER_ODB and POWER_SPEF select the database
 idle-power:
@@ -180,7 +198,7 @@ OWN_CHECKS = "flow-check REVISION=base" "flow-check REVISION=b" \
 	"flow-clock REVISION=base CLOCK_SPEF_DIR=$(FLOW_ROOT)/build/signoff/misty_dc/parasitics" \
 	"flow-clock REVISION=b CLOCK_SPEF_DIR=$(FLOW_ROOT)/build/signoff/misty_dc_b/parasitics" \
 	"clock-slew REVISION=base" "clock-slew REVISION=b" "pin-check"
-own-checks: xcheck
+own-checks: xcheck reset-domains
 	@failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed; $$check"; done; \
 	scripts/scan_flush.sh $(call final_results_of,base)/6_final.v || failed="$$failed; scan flush base"; \
