@@ -80,7 +80,8 @@ set_output_delay {*}$core_clock -max 10.0 $scan_outputs
 set_output_delay {*}$core_clock -min 0.0 $scan_outputs
 
 # asynchronous resets
-# A reset port reaches only reset synchronizers, whose release is synchronous. The bound keeps its route short.
+# A reset port reaches only reset synchronizers, at their clear pins and, in the other domains, at the first stage's
+# data pin. Their release is synchronous, and the bound keeps the route short.
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n rst_pix_n}]
 # Removal from a reset port has no clock edge to count from. The synchronizers time the release.
 set_false_path -hold -from [get_ports {rst_core_n rst_apb_n rst_pix_n}]

@@ -66,11 +66,12 @@ must be 0 in functional use, and ``scan_in`` is then ignored.
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously in every
-domain that it reaches. A reset must be held low for at least 4 periods of
-the slowest of the three clocks (80 ns with the functional clocks), and every
-clock must run while it is low. The resets can be asserted in any order and
-at any time.
+Each reset is asserted asynchronously in its own domain. The other domains
+that it reaches sample it, so that there it is asserted two edges of their
+clock after it falls. It is released synchronously in every domain. A reset
+must be held low for at least 4 periods of the slowest of the three clocks
+(80 ns with the functional clocks), and every clock must run while it is
+low. The resets can be asserted in any order and at any time.
 
 ================ ==================================================================
 Reset            Effect
@@ -94,6 +95,10 @@ Reset            Effect
                  their reset (inactive, active-high) level and ``pix_data`` is
                  blank.
 ================ ==================================================================
+
+The bridge learns of ``rst_core_n`` and ``rst_pix_n`` through a synchronizer,
+so an access whose ``apb_pready`` rises within three clk_apb cycles after the
+reset falls may still end OKAY, with the result from before the reset.
 
 The first APB access after ``rst_apb_n`` may start in the first clk_apb cycle
 after the reset is released. The bridge accepts an access whose first cycle

@@ -62,8 +62,8 @@ mdc_timing_gen     pix        timing registers, counters, syncs, output side
 register banks that synthesis gives a gate of their own, the SRAMs and the
 capture registers are on the ungated one (see Clock gating and the clock
 tree). The wrappers ``mdc_sram_512x32``, ``mdc_sram_256x32``,
-``mdc_clock_gate``, ``mdc_sync`` and ``mdc_reset_sync`` hold every SRAM, clock
-gate and synchronizer.
+``mdc_clock_gate``, ``mdc_sync``, ``mdc_reset_sync`` and ``mdc_link_reset`` hold
+every SRAM, clock gate and synchronizer.
 
 Line budget
 -----------
@@ -420,30 +420,47 @@ router violations in place of 808 and 675 and, in revision B, one open net,
 Resets
 ------
 
-Each reset port drives reset synchronizers that assert asynchronously and
-release after two edges of their clock. Where a reset must also clear the far
-side of a crossing, the two reset ports are combined into one more
-synchronizer in that domain, so both sides of the crossing are in reset
-together.
+Each reset port drives a reset synchronizer (``mdc_reset_sync``) in its own
+domain, which asserts asynchronously and releases after two edges of its
+clock. Where a reset must also clear the far side of a crossing, a link reset
+synchronizer (``mdc_link_reset``) in the far domain is cleared at once by that
+domain's own reset port and samples the other port as data through two
+flip-flops. A link reset therefore asserts from a register of its own clock,
+and a reset of one domain changes the registers of another domain that keep
+running only at an edge of their clock, as a timed update.
 
 ================ ============== =============================================
 Synchronized     Clock          Cleared by
 ================ ============== =============================================
 core             clk_core       rst_core_n
-core APB link    clk_core       rst_core_n or rst_apb_n
-core pixel link  clk_core       rst_core_n or rst_pix_n
+core APB link    clk_core       rst_core_n, or rst_apb_n after two edges
+core pixel link  clk_core       rst_core_n, or rst_pix_n after two edges
 APB              clk_apb        rst_apb_n
-APB core link    clk_apb        rst_apb_n or rst_core_n
+APB core link    clk_apb        rst_apb_n, or rst_core_n after two edges
+APB pixel flag   clk_apb        rst_apb_n, or rst_pix_n after two edges
 pixel            clk_pix        rst_pix_n
-pixel core link  clk_pix        rst_pix_n or rst_core_n
+pixel core link  clk_pix        rst_pix_n, or rst_core_n after two edges
 ================ ============== =============================================
 
+The APB core link is also the bridge's view of ``rst_core_n``, and the APB
+pixel flag its view of ``rst_pix_n``. A timing-register access during which
+the bridge sees the flag low ends with PSLVERR once the core has answered.
+
+Three rules keep a crossing whole while only one of its sides is in reset.
+The toggles of the APB, timing-register and line-event handshakes cross
+through three flip-flops, so that a toggle which its own side's reset clears
+arrives no earlier than the far side's link reset, which clears the receiver
+at that edge. The data fields of those handshakes have no reset, so no reset
+changes them while the far side takes them. The CLUT write queue is held
+while the core pixel link is in reset, because the mixer's cleared slot state
+reads as idle. ``make reset-domains`` checks the first property on the RTL
+(see the verification guide).
+
 A reset must be held for 4 periods of the slowest clock (80 ns in ``func``,
-160 ns in ``shift``). Assertion reaches every flip-flop at once, so the length
-matters only for the release. Four periods let each two-stage synchronizer of
-the far domain sample the low level at two edges, so that its release never
-comes from a glitch, and let a handshake that was in flight see both of its
-ends cleared.
+160 ns in ``shift``). Four periods let each two-stage synchronizer of the far
+domain sample the low level at two edges, so that its assertion and release
+never come from a glitch, and let a handshake that was in flight see both of
+its ends cleared.
 
 In ``scan_mode`` each synchronizer is bypassed and its reset comes straight
 from its port, so the tester controls it.
@@ -494,7 +511,7 @@ flip-flops by location and wires them as follows:
   flip-flop captures the previous cycle's bit even if its own clock arrives
   later.
 - The first stage of each synchronizer (the ``stage1`` registers of
-  ``mdc_sync`` and ``mdc_reset_sync``) is followed directly by its second
+  ``mdc_sync``, ``mdc_reset_sync`` and ``mdc_link_reset``) is followed directly by its second
   stage. No chain ends on a first stage, and a first stage feeds nothing but
   its second stage.
 - ``scan_out[i]`` is driven by the last flip-flop through a buffer

@@ -120,7 +120,8 @@ cutoff       Planes that overrun their slot budgets
 restart      Plane 1 switched off for a frame and on again
 reset_core   ``rst_core_n`` alone in mid-traffic, then an access after it
 reset_apb    ``rst_apb_n`` alone, accesses in the cycles after it ends
-reset_pix    ``rst_pix_n`` alone, also at active pixel 600
+reset_pix    ``rst_pix_n`` alone, also at active pixel 600, and swept across
+             timing-register accesses
 reset_all    The three resets together in mid-traffic
 registers    Reset values, read and write, PSLVERR cases, W1C and ``irq``
 crossings    Resets at the minimum length swept over the cycles of a transfer
@@ -170,7 +171,9 @@ APB                 ``apb_pready`` is low in reset, and ``apb_pslverr`` is high 
                     with ``apb_pready``. An access takes at least three ACCESS
                     cycles unless it is refused while the core is in reset. A read
                     with PSLVERR returns 0. Away from resets, PSLVERR is exactly as
-                    the register map, the run bit and the resets give it.
+                    the register map, the run bit and the resets give it. A
+                    timing-register access during which ``rst_pix_n`` falls more
+                    than two cycles before PREADY rises ends with PSLVERR.
 Registers           Values read as the program expects, and reset values and field
                     masks as the interface specification gives them.
 ``irq``             Low in reset and from the seventh cycle after IRQ_ENABLE is
@@ -184,6 +187,22 @@ Video               Reset levels during ``rst_pix_n``, and ``pix_data`` blank wh
 STATUS              A plane whose clock is shown stopped has no beat in flight.
 Every output        Known once reset has acted.
 =================== ================================================================
+
+Before its program, the ``reset_pix`` run sweeps the fall of ``rst_pix_n``
+across a write of 5 to TG_VACTIVE and a read of TG_VTOTAL, each with RUN
+cleared and TG_VTOTAL set to 0x123 first. SETUP starts 1 ns after a
+``clk_apb`` edge, and the reset falls 0 to 260 ns after it in steps of 2 ns
+and is held 80 ns. An access during which the reset falls more than two
+cycles before PREADY rises must end with PSLVERR and read data 0. Two cycles
+are the bridge's synchronizer of ``rst_pix_n`` in a simulation, which has no
+metastability, and the interface specification allows three. A later fall
+may end either way, but a read that ends OKAY must return 0x123 and one with
+PSLVERR must return 0. The run prints each access with its outcome. On a
+bridge that learns of ``rst_pix_n`` only through the core, 12 of the 262
+accesses fail: falls 142 to 156 ns after SETUP, 43 to 57 ns before PREADY,
+come after the core's acknowledge and end OKAY. On the RTL now, 209 accesses
+end with PSLVERR and 53 OKAY, and every fall that ends OKAY comes less than
+two cycles before PREADY or after it.
 
 The bench sees only the ports. The internal checks that the design review
 asks for (the CLUT write window of DR-4 and empty return buffers at each
@@ -328,6 +347,61 @@ APB link synchronizer bypassed   Not decided by the specification. The first
                                  restarts them, and its banks on the ungated
                                  clock still load only with the gate enable.
 ================================ ==============================================
+
+Reset-domain check
+------------------
+
+A reset of one domain must change a register that it does not reset only at
+an edge of that register's clock, and no simulation shows a violation. ``make
+reset-domains`` (``scripts/reset_domains.sh``) therefore reads the RTL of
+``design.json`` with Yosys (``read_slang``), flattens it with ``scan_mode``
+tied to 0 and checks its structure. For each flip-flop it finds the reset
+ports whose fall changes the flip-flop at once, by tracing its asynchronous
+reset through logic and through the flip-flops that drive it. It then takes
+every flip-flop with an asynchronous reset, and every flip-flop of the same
+clock (clock gates traced to their port) in the combinational cone of its
+data and enable inputs. A source that a port outside the destination's own
+ports clears can change in mid-cycle while the destination keeps clocking.
+The check lists each such destination, grouped by clock and reset, and
+fails. It also fails when Yosys stops, on a latch or a cell without pin
+directions, and when it finds no register with a reset.
+
+It does not judge flip-flops without a reset, the 26 memories that Yosys
+infers and the SRAM macros, which hold data whose validity a register with a
+reset carries, nor crossings between clocks, which sign-off's crossings
+check covers. A core reset can therefore still cut a CLUT SRAM write in
+mid-cycle without this check seeing it.
+
+================================ ===========================================================
+RTL                              Result
+================================ ===========================================================
+Before the link reset            FAIL: 1,684 bits in 163 register cells. ``rst_pix_n``
+synchronizers                    under 132 core registers (1,335 bits: the CLUT queue's
+                                 ``queue_read`` and ``ram_write_enable``, and every consumer
+                                 of the event receiver) and under the core's APB
+                                 acknowledge (4), ``rst_core_n`` under the 10 timing
+                                 registers and ``pix_data`` (107 bits) and under the
+                                 bridge's response (4), ``rst_apb_n`` under the core
+                                 registers (7) and the timing request (5)
+Now                              PASS: 2,144 bits with a reset checked
+================================ ===========================================================
+
+``make reset-domains-bad`` makes three bad copies of the RTL with
+``tests/cases/reset_domains_bad.tcl`` and fails unless the check fails on
+each and names the registers that the fault reaches:
+
+================ ============================================= ==========================
+Case             Fault in the copy                             The check must name
+================ ============================================= ==========================
+async_link       every link reset asserts at once on either    ``u_clut0.queue_read``,
+                 reset, as ``mdc_reset_sync`` does             ``u_timing_gen.v_active``
+event_receiver   ``rst_pix_n`` also clears the core's event    ``slot_table``
+                 receiver and timing link at once
+unreadable       a statement of ``mdc_clut`` cut short         the Yosys stop
+================ ============================================= ==========================
+
+Both targets run in ``make ci``, and ``make own-checks`` runs
+``reset-domains``.
 
 Own layout checks
 -----------------
