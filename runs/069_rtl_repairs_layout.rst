@@ -1,0 +1,129 @@
+Run 069: both revisions laid out again after four RTL repairs
+==============================================================
+
+``make signoff ROUTE_WITH_OVERFLOW=1`` from an empty build folder on a new
+machine, base at eight threads, started at 23:23 at commit 6e6be82 and
+carried on at commit ae78ca8 for revision B (see Placement below). The RTL
+differs from run 066's in four repairs, made together so that the block is
+laid out once. The flow, the constraints and the floorplan are run 066's,
+apart from revision B's detailed placement and thread count.
+
+RTL repairs
+-----------
+
+Each repair has a test of the project's own that fails on the RTL of
+commit c769552 and passes on the repaired RTL.
+
+============================== ================================================= ===========================================
+Fault                          Test, RTL of c769552                              Test, repaired RTL
+============================== ================================================= ===========================================
+A line cut off by its pixel    ``make bench-widths``, ``cutoff_decode``: 13      pass at widths 2, 3 and 4; ``cutoff``
+budget lost the last fetched   (width 4), 16 (width 3) and 9 (width 2) pixels    passes at width 3 too
+pixels at DECODE_WIDTH 2 to 4  lost a frame (DYUV 196 of 200, RLE8 368 of 377
+                               at width 4); ``cutoff`` at width 3: 14 lost
+RLE8 of one-pixel runs decoded ``rle_rate``: 928 and 1,932 pixels lost with      pass at widths 2, 3 and 4
+at two pixels a cycle          P0_LATE set (width 4, window 400 cycles), 529
+                               and 1,064 (width 3, window 500)
+A pixel reset late in a        ``reset_pix`` sweep of the fall over a timing-    209 accesses end with PSLVERR and 53
+timing-register access let it  register write and read in 2 ns steps: 12 of 262  OKAY, each OKAY with the fall less than
+end OKAY                       accesses end OKAY with falls 43 to 57 ns before   two clk_apb cycles before PREADY or
+                               PREADY                                            after it
+A reset of one domain cleared  ``make reset-domains``: 1,684 bits in 163         pass, 2,144 bits with a reset checked
+registers in mid-cycle under   register cells take data from registers that
+registers of another domain    another reset clears at once
+============================== ================================================= ===========================================
+
+Causes and repairs:
+
+- The decoder produced only with ``DECODE_WIDTH`` units held, the next word
+  or all of the line's words read. After a cut-off no further word comes,
+  so the last units of the last word waited for ever. The fetch arbiter now
+  flags a cut-off pixel requester with no burst outstanding and an empty
+  return buffer (``pixel_drained``), and the decoder then decodes what it
+  holds. The line still counts as late.
+- The decoder's word register loaded only when empty, so it took a word
+  every second cycle. It now also loads in the cycle in which its word is
+  taken.
+- The bridge learnt of ``rst_pix_n`` only through the core. It now samples
+  it through its own ``clk_apb`` synchronizer and ends a timing-register
+  access during which it sees the reset with PSLVERR.
+- Every link reset, and the bridge's view of ``rst_core_n``, was cleared at
+  once by the other domain's reset port. ``mdc_link_reset`` now clears a link
+  at once only for its own domain's port and samples the other port through
+  two flip-flops of its own clock. The handshake toggles cross through three
+  flip-flops, so that a toggle cleared by its own side's reset arrives no
+  earlier than the far side's link reset; the handshake data fields have no
+  reset; the CLUT queue is held while the core pixel link is in reset. The
+  check found six pairs of domains, four more than the two first seen
+  (``rst_pix_n`` under 132 core register cells, ``rst_core_n`` under the
+  timing registers and ``pix_data``, ``rst_apb_n`` under 7 core registers and
+  the timing request, ``rst_core_n`` under the bridge's response,
+  ``rst_pix_n`` under the core's APB acknowledge).
+
+Weaknesses read from the repaired RTL and not mended (no second layout
+could follow in this run):
+
+- ``rst_core_n`` clears a CLUT's ``ram_write_enable`` at once, so a core
+  reset can cut a CLUT SRAM write in mid-cycle, although the CLUTs are never
+  reset. The reset-domain check does not judge SRAM macros.
+- The output FIFO's Gray pointers still cross through two flip-flops. On a
+  core reset the pixel side can see the write pointer return to 0 one cycle
+  before its link reset and show one or two stale pixels; on a pixel reset
+  the write side can see a wrong full level for a cycle. Nothing stays
+  afterwards.
+- An access whose PREADY rises within three ``clk_apb`` cycles after
+  ``rst_core_n`` falls can now end OKAY, where the asynchronous view of the
+  core reset had ended it with PSLVERR; the interface specification says so.
+- At ``DECODE_WIDTH`` 1, the sign-off bench's width, ``pixel_drained`` has no
+  effect and synthesis removes it, so only ``make bench-widths`` exercises it.
+- The decoder's ``read_ready`` now depends on the unit count of the cycle,
+  a longer path into the return buffer's read address, most at widths 3
+  and 4 (not laid out).
+
+The netlist grew from 46,105 to 46,281 synthesized cells. Sign-off's size
+check, with the locked ``cells`` limit now at the planned 37,000, passes on
+both revisions: "44074 cells (at most 55500), buffers and ties aside; 37000
+planned" (``signoff run --only size`` on each revision's configuration).
+
+Placement
+---------
+
+Revision B's detailed placement stopped at five threads and again at four::
+
+   [WARNING DPL-0011] Padding check failed (1).
+    u_mixer/u_plane1/_1520__156
+   [ERROR DPL-0033] detailed placement checks failed.
+
+``detailed_placement`` alone on ``3_4_place_resized.odb`` leaves no
+violation; ``improve_placement`` then moves the tie cell ``_1520__156`` to
+one site beside the tie cell ``_1519__155`` (x = 1,653.24 and 1,655.08 um,
+y = 908.48 um), inside the one-site padding that each tie cell keeps, and
+reports ``DPL-0201`` itself. Revision B's detailed placement now runs
+without the improver (commit 29d60c8), which leaves its placement 3.0%
+longer (HPWL 1,773,949 um after detailed placement against 1,722,473 um
+with the improver). The thread count was not the cause, so
+revision B went to six threads (commit ae78ca8), to bring its detailed route
+nearer the base's length. The base placed with the improver as before
+(HPWL 1,757,683 um).
+
+Global route and repair
+-----------------------
+
+================================== ============================ ============================
+Figure (run 066 / 060 in brackets) Base                         Revision B
+================================== ============================ ============================
+overflow of the first global route 1,799 (580)                  2,393 (652)
+by layer, met1 / met2 / met3 /     526 / 476 / 552 / 192 / 53   732 / 794 / 544 / 269 / 54
+met4 / met5
+wire length                        3,830,673 um                 3,884,486 um
+slew / capacitance at the repair   402 / 19                     376 / 24
+setup WNS after repair_timing      -0.499 ns at ``scan_out[6]``  -0.224 ns at a recovery check
+                                                                of the output FIFO's read
+                                                                pointer synchronizer
+antenna nets left after the five   62                           62
+rounds
+================================== ============================ ============================
+
+The overflow tripled on a netlist 176 cells larger; the placement of a
+changed netlist moves as a whole, as between runs 057 and 063 (580 to
+1,555 in the base), and was not examined further in this run.

@@ -5,7 +5,7 @@ planes over a 64-bit AXI4 read port under the control of per-line display
 lists, decodes five pixel formats into SRAM line buffers, blends both planes
 with their CLUTs and alpha over a background color, and drives 24-bit YCbCr
 with syncs at 720p60. Registers are on APB3. The block is built flat on
-sky130hd at 80 MHz with OpenROAD-flow-scripts, with 46,105 synthesized cells
+sky130hd at 80 MHz with OpenROAD-flow-scripts, with 46,281 synthesized cells
 and eight SRAMs, in a base outline and in revision B, which is 84.64 um
 narrower on the east side.
 
@@ -29,6 +29,21 @@ route go on to GDS with the overflow left in it; the whole sign-off of those
 layouts gives SIGNOFF OPEN on both revisions, 22 checks passed on each, with
 routing, DRC, LVS, antenna, timing, clock and electrical misses. Every miss
 stands in `signoff/pending` with its figure.
+
+**Run 069 lays out the repaired RTL.** Four RTL faults are mended, each with
+a test of the project's own that fails before the mend
+(`runs/069_rtl_repairs_layout.rst`): the decoder now decodes every fetched
+pixel of a cut-off line and takes a word in the cycle in which its word
+register empties (`make bench-widths`, `DECODE_WIDTH` 2 to 4), the bridge
+ends a timing-register access during which it sees `rst_pix_n` with PSLVERR
+(the `reset_pix` run), and every link reset now asserts from a register of
+its own clock, so that a reset of one domain changes the registers of
+another only at their clock edge (`make reset-domains`). Run 069 is `make
+signoff ROUTE_WITH_OVERFLOW=1` of that RTL from an empty build folder. Its global routes
+end with 1,799 (base) and 2,393 (revision B) overflow, against 580 and 652
+in runs 066 and 060, and its detailed routes had not ended at this commit.
+The figures below, in the targets table and in `signoff/pending` are runs
+066's and 060's, on the RTL before the repairs, unless a row names run 069.
 
 Run 066 is the current build of both revisions: `make signoff
 ROUTE_WITH_OVERFLOW=1` at commit 94db75c on the project's build folder
@@ -75,7 +90,10 @@ overflow to 732 (run 062); moving only the input ports' cells there took
 revision B to 551 but the base from 580 to 687 (run 065). None of these is
 kept.
 
-The ECO round against sign-off's extraction (`make flow-eco ECO=1`) keeps
+The ECO round's scripts (`flow/scripts/eco.tcl` with its flow targets) stay
+in the tree outside the default build and CI; they last ran at commit
+bc37190, on run 060's revision B (runs 067 and 068). The ECO round against
+sign-off's extraction (`make flow-eco ECO=1`) keeps
 every wire that its repair did not touch and legalizes its cells near where
 its repair put them (runs 054 and 056). On run 053's layouts buffers of its
 own, sized for shorter nets than they were routed, made worst setup paths of
@@ -144,7 +162,7 @@ and run 066 gave their figures again. Sign-off's figures are in
 | Standard-cell idle power | 15% of full load | 41.3% (12.97 of 31.42 mW) | 40.8% (13.05 of 31.95 mW) | hand-off |
 | Static IR drop | 3% per rail | 1.68% (30.2 mV) | 1.97% (35.5 mV) | sign-off `ir` |
 | Scan flush, 8 chains | every chain | pass | pass | own check |
-| Synthesized cells | about 37,000 planned, sign-off allows 1.5 times (55,500) | 46,105 at `DECODE_WIDTH` 1 | same netlist | run 028 |
+| Synthesized cells | about 37,000 planned, sign-off allows 1.5 times (55,500) | 46,281 at `DECODE_WIDTH` 1, sign-off `size` passes on both revisions | same netlist | run 069 |
 
 Clock figures marked placed use the placement's parasitics; sign-off's and
 the own checks' other figures use sign-off's extraction. The SRAMs have
@@ -162,7 +180,13 @@ Closed:
   clock gates (run 028), frozen at 972df87;
 - the testbench: all twelve runs pass on the RTL, with mutants (both bars met,
   survivors explained in `doc/verification.rst`) and coverage (99.44% of
-  lines and 98.43% of branches);
+  lines and 98.43% of branches, run 028's RTL); `make bench-widths` builds the
+  bench at `DECODE_WIDTH` 2, 3 and 4 and runs the cut-off and RLE8-rate cases
+  with `formats` and `cutoff` there; the `reset_pix` run sweeps the pixel
+  reset over timing-register accesses;
+- the reset-domain check (`make reset-domains`), which fails on every
+  register that takes data from a register another reset clears without an
+  edge of its clock, and on its three bad inputs (`make reset-domains-bad`);
 - the SDCs for `func` and `shift`, with the clock-path slew limit of 0.24 ns,
   and the flow's own SDC, which leaves `scan_en` and `scan_mode` free so that
   the repair buffers them;
@@ -272,6 +296,14 @@ Open, each with its figure in `signoff/pending`:
   base (run 066). Func hold misses by 0.18 ns (base) and 0.11 ns (revision B) at the slow corner from a scan
   input to a pixel-buffer word.
 
+- **Reset weaknesses of the repaired RTL** (`runs/069_rtl_repairs_layout.rst`,
+  not mended). `rst_core_n` clears a CLUT's SRAM write enable at once, so a
+  core reset can cut a CLUT write in mid-cycle, and the reset-domain check
+  does not judge SRAM macros. The output FIFO's Gray pointers cross through
+  two flip-flops, so a reset of one side can show one or two stale pixels or
+  a wrong full level for a cycle. An access whose PREADY rises within three
+  `clk_apb` cycles after `rst_core_n` or `rst_pix_n` falls can end OKAY.
+
 On both revisions, sign-off passes for the bench, coverage, mutants,
 gatesim, size, equivalence, `rtl`, structure, crossings, placement, macros,
 grid, power, IR drop, corners, parasitics, SDC, constraints, exceptions and
@@ -289,7 +321,9 @@ the bench's `workload` run at it.
 The RTL is frozen at commit 972df87 (run 028), which moved every bank with
 its own clock gate, the SRAM clock pins and the capture registers to the
 ungated core clock. Since then an RTL change needs a reason from a report, a
-review or a failing test, and CI runs the coverage check.
+review or a failing test, and CI runs the coverage check. The four repairs
+of run 069 (commits 62bbb4d and 2ca6bf3) each have a failing test as their
+reason.
 
 ## Using it
 
@@ -300,7 +334,7 @@ Icarus Verilog, Python 3, ImageMagick for the picture, `bc` and GNU make.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: the model's self-check, the reset X-check, the bench with mutants, coverage, the flow through global placement of both revisions with scan, `signoff --early` and the floorplan check with its bad case |
+| `bash .ci/run` | the test command: the model's self-check, the reset X-check, the reset-domain check with its bad inputs, the bench at `DECODE_WIDTH` 2 to 4, the bench with mutants, coverage, the flow through global placement of both revisions with scan, `signoff --early` on each revision's global placement, and the floorplan check with its bad case |
 | `make model` | regenerates the bench cases in `tests/cases/` from `model/` |
 | `make bench` | `signoff run signoff/misty_dc.toml --only lock,design,bench` |
 | `make flow-cts REVISION=b` | synthesis through the clock tree (`REVISION=base` for the base) |
@@ -313,11 +347,12 @@ Icarus Verilog, Python 3, ImageMagick for the picture, `bc` and GNU make.
 | `make door-cut` | the nets that cross the CLUT column's west edge, by kind and by driving and reading unit, and each unit's cell area on the two sides (a report) |
 | `make handoff REVISION=b` | the hand-off views of one revision in `build/handoff/`, from its final database and sign-off's parasitics |
 | `make pin-check` | north and west pins kept between revisions, east pins in order |
-| `make signoff ROUTE_WITH_OVERFLOW=1` | both revisions to GDS side by side (twelve threads), the whole sign-off of each with its record, the hand-off views and then the own checks (without the setting it stops at global routing while overflow remains; with `ECO=1` through the ECO round) |
+| `make signoff ROUTE_WITH_OVERFLOW=1` | both revisions to GDS side by side (fourteen threads), the whole sign-off of each with its record, the hand-off views and then the own checks (without the setting it stops at global routing while overflow remains; with `ECO=1` through the ECO round) |
 | `make xcheck`, `make idle-power` | the reset X-check and the idle-power figure |
+| `make reset-domains`, `make bench-widths` | the reset-domain check of the RTL, and the bench at `DECODE_WIDTH` 2, 3 and 4 |
 
-The base runs at eight threads and revision B at four; the results repeat at
-those counts (run 053 gave run 052's databases again up to global routing;
+The base runs at eight threads and revision B at six (four before run 069);
+the results repeat at a fixed count (run 053 gave run 052's databases again up to global routing;
 the base's global-route database differed in its bytes, not in its log).
 `make signoff ROUTE_WITH_OVERFLOW=1` takes about 3 h 35 min with the
 twenty-pass route (run 053); run 066's base route alone took 2 h 35 min. Revision B has its own configuration:
