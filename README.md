@@ -45,8 +45,8 @@ in runs 066 and 060, and its detailed routes had not ended at this commit.
 The figures below, in the targets table and in `signoff/pending` are runs
 066's and 060's, on the RTL before the repairs, unless a row names run 069.
 
-Run 066 is the current build of both revisions: `make signoff
-ROUTE_WITH_OVERFLOW=1` at commit 94db75c on the project's build folder
+Run 066 was the last build of both revisions on the RTL before the repairs:
+`make signoff ROUTE_WITH_OVERFLOW=1` at commit 94db75c on the project's build folder
 (`runs/066_base_detailed_route_signoff.rst`). Only the base's detailed route
 and later stages ran; revision B's stages were up to date with run 060's
 databases, and its sign-off, hand-off and own checks gave run 060's figures
