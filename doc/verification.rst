@@ -354,8 +354,13 @@ One now fails the bench: bit 6 of plane 1's RLE beat count stuck at 1, which
 fetches 64 more beats for an RLE line. Each of plane 1's RLE lines in
 ``formats`` ends its words with the code that passes its width, so the
 decoder dropped the extra words, and the fabric now fails a pixel beat from a
-word that the case does not place. With that check the draw catches 29 of 30
-mutants and 16 of 20 control mutants.
+word that the case does not place.
+
+On the RTL with the link reset synchronizers the draw catches 28 of 30
+mutants (one more proved equivalent, one set aside) and 17 of 20 control
+mutants (one more proved equivalent). Its survivors are the five below; the
+APB link synchronizer's bypass, a survivor of earlier draws, is no longer
+drawn.
 
 Five remain, and no test at the ports can show them:
 
@@ -374,10 +379,14 @@ Survivor                         Reason
                                  processor waits at a WAIT it leaves one more
                                  word in the buffer, which shifts a list burst
                                  only when one beat of budget is left.
-APB link synchronizer bypassed   Not decided by the specification. The first
-                                 access after ``rst_apb_n`` is sent one cycle
-                                 earlier, or sent twice when it repeats the
-                                 same idempotent access.
+``u_regs.timing_waiting`` stuck  Equivalent at the ports. ``tg_done`` pulses
+at 1 in ``timing_finish``        only after a timing request that the core
+                                 sent, so the access state is still waiting
+                                 for it unless ``rst_apb_n`` has cleared the
+                                 access. The pulse then writes the acknowledge
+                                 fields while no acknowledge is pending, and
+                                 the next answer writes them again before its
+                                 toggle.
 ``u_plane0_gate`` GATE at 1      Equivalent at the ports. Plane 0's clock then
                                  runs while the plane is off, which costs only
                                  power: the plane's units do nothing while it is
