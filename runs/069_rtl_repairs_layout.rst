@@ -127,3 +127,31 @@ rounds
 The overflow tripled on a netlist 176 cells larger; the placement of a
 changed netlist moves as a whole, as between runs 057 and 063 (580 to
 1,555 in the base), and was not examined further in this run.
+
+Detailed route
+--------------
+
+The base's detailed route started at 00:05 and revision B's at 00:58. At
+02:19, when this record was last written, the router's own counts were:
+
+============= ============================================ ===========================================
+Passes        Base (eight threads)                         Revision B (six threads)
+============= ============================================ ===========================================
+1 to 5        53,067 / 26,265 / 25,565 / 11,666 / 6,530    56,777 / 29,674 / 28,601
+6 to 10       4,308 / 3,454 / 2,969 / 2,453
+run 066 / 060 45,497 / 21,913 / 21,143 / 8,387 / 4,279;    run 060: 45,163 / 20,641 / 20,215 / 6,906
+              2,800 / 1,909 / 1,591 / 1,520                / 2,728 / 1,585 / 1,108 / 948 / 897
+============= ============================================ ===========================================
+
+The base stood about twice run 066's count after nine passes, and revision
+B's passes ran about three times as long as run 060's (its first took
+50 minutes, part of it beside a CI run at low priority). Neither route could
+end, and be signed off, within the working session, so this run has no
+sign-off, hand-off or own-check figures yet. The global-route databases and
+their stamps are saved in the build folder, so the next ``make signoff
+ROUTE_WITH_OVERFLOW=1`` at this flow starts from the detailed route. The
+overflow of both revisions should be read by region before that route runs,
+since it rose threefold on a small change of the netlist.
+
+Not run: sign-off of either revision on the repaired RTL, the hand-off
+views, the own layout checks, the picture.

@@ -95,5 +95,5 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 066,2026-12-28,b,sign-off hand-off and own checks again,-0.951,,-0.432,652,7,549153,"same run: revision B's flow up to date (run 060's databases); sign-off, hand-off and own checks gave run 060's figures again"
 067,2026-12-28,b,ECO round detailed route (trial stopped),-1.022,-1.473,-0.179,,,,"timing ECO round on run 060's revision B (seven threads), no buf_1/clkbuf_1/buf_2/clkbuf_2: TNS -11.478 -> -1.473 ns, slew violations 2294 -> 804, capacitance 158 -> 14 (round's own timing); 330 cells added, 167 resized, 2724 nets touched; route 24161 ... 737 after pass 11 from 74 before the round; stopped, not kept"
 068,2026-12-28,b,ECO round antenna repair after detailed routing (trial stopped),,,,,,,"ECO_REPAIR=antenna on run 060's revision B (seven threads): route of the kept wires 74 -> 51 in twenty passes; one antenna round found 219 violations, inserted 522 diodes, and the route after it went 26544 / 11257 / ... / 516 after pass 15; stopped, not kept as the flow's route"
-069,2026-12-30,base,global route after the tree,-0.499,-5.4,,1799,,,"make signoff ROUTE_WITH_OVERFLOW=1 from an empty build folder on the repaired RTL (46281 synthesized cells), eight threads: first global route 1799 overflow (580 in run 066), 402 slew / 19 capacitance at the repair, setup WNS after repair_timing -0.499 at scan_out[6], 62 antenna nets after five rounds; detailed route running"
-069,2026-12-30,b,global route after the tree,-0.224,-0.8,,2393,,,"same run at six threads, detailed placement without improve_placement (DPL-0033 on two tie cells at five and four threads): HPWL 1773949 um (1722473 with the improver), first global route 2393 overflow (652 in run 060), setup WNS after repair -0.224 (recovery at the output FIFO's read pointer synchronizer), 62 antenna nets; detailed route running"
+069,2026-12-30,base,global route after the tree,-0.499,-5.4,,1799,,,"make signoff ROUTE_WITH_OVERFLOW=1 from an empty build folder on the repaired RTL (46281 synthesized cells), eight threads: first global route 1799 overflow (580 in run 066), 402 slew / 19 capacitance at the repair, setup WNS after repair_timing -0.499 at scan_out[6], 62 antenna nets after five rounds; detailed route 53067 ... 2453 after nine passes in 2 h 14 min, not ended within the session"
+069,2026-12-30,b,global route after the tree,-0.224,-0.8,,2393,,,"same run at six threads, detailed placement without improve_placement (DPL-0033 on two tie cells at five and four threads): HPWL 1773949 um (1722473 with the improver), first global route 2393 overflow (652 in run 060), setup WNS after repair -0.224 (recovery at the output FIFO's read pointer synchronizer), 62 antenna nets; detailed route 56777 / 29674 / 28601 after three passes in 1 h 21 min, not ended within the session"

@@ -42,8 +42,13 @@ another only at their clock edge (`make reset-domains`). Run 069 is `make
 signoff ROUTE_WITH_OVERFLOW=1` of that RTL from an empty build folder. Its global routes
 end with 1,799 (base) and 2,393 (revision B) overflow, against 580 and 652
 in runs 066 and 060, and its detailed routes had not ended at this commit.
-The figures below, in the targets table and in `signoff/pending` are runs
-066's and 060's, on the RTL before the repairs, unless a row names run 069.
+Neither detailed route could end and be signed off within the working
+session that started it; the global-route databases are kept, so the next
+`make signoff ROUTE_WITH_OVERFLOW=1` starts from the detailed route. The
+figures below, in the targets table and in `signoff/pending` are runs 066's
+and 060's, on the RTL before the repairs, unless a row names run 069. CI
+(`bash .ci/run` in a fresh clone with an empty HOME) passed at a6359d1, the
+repaired RTL with its new checks and `signoff --early` on both revisions.
 
 Run 066 was the last build of both revisions on the RTL before the repairs:
 `make signoff ROUTE_WITH_OVERFLOW=1` at commit 94db75c on the project's build folder
@@ -147,7 +152,7 @@ and run 066 gave their figures again. Sign-off's figures are in
 | Lost pixels at full load | 0 | 0 | 0 | sign-off `bench` |
 | Starting utilization | 42% base, 47% B | 41.86% | 46.97% | floorplan check |
 | Die area | 3,316,000 and 3,190,000 um2 | 3,302,780 um2 | 3,179,612 um2 | sign-off `goals` |
-| Global-route overflow | none | 580 | 652 | flow |
+| Global-route overflow | none | 580; 1,799 on the repaired RTL (run 069) | 652; 2,393 on the repaired RTL (run 069) | flow |
 | Band density after tree and repair | 62% base, 66% B | 69.8% | 73.9% | `make density` |
 | Router violations | none | 127 (20 shorts) | 73 (7 shorts) | sign-off `routing` |
 | DRC violations | none | 18 | 7 | sign-off `drc` |
