@@ -124,9 +124,32 @@ antenna nets left after the five   62                           62
 rounds
 ================================== ============================ ============================
 
-The overflow tripled on a netlist 176 cells larger; the placement of a
-changed netlist moves as a whole, as between runs 057 and 063 (580 to
-1,555 in the base), and was not examined further in this run.
+The overflow tripled on a netlist 176 cells larger. The global router's
+congestion reports (``congestion.rpt`` of each revision, read by a short
+script outside the repository) show where: most of it lies in tiles with no
+capacity at all, which a net can enter only across a blockage or a macro.
+
+================================== ======================= =======================
+Figure, first global route         Base                    Revision B
+================================== ======================= =======================
+congested tiles (overflow)         1,625 (1,879)           1,930 (2,265)
+of them with capacity 0 (overflow) 1,118 (1,203)           1,413 (1,481)
+nets in the capacity-0 tiles       87                      100
+largest of those nets (tiles)      ``net8065`` (69),       ``net6529`` (71),
+                                   ``clut0_read_address    ``u_mixer/u_plane1/
+                                   [7]`` (58)              dyuv_color_c3[19]`` (67),
+                                                           ``clut0_read_address``
+                                                           bits 6, 4, 1 (about 60)
+200 um squares with most capacity- (1200, 800), (600,      (1200, 800), (1000,
+0 overflow (x, y of the corner)    1200), (1400, 1200),    800), (1200, 600),
+                                   (1000, 800)             (1400, 1200)
+================================== ======================= =======================
+
+So about a hundred nets, CLUT 0's read address among them, are routed over
+blocked tiles, and they, more than crowding in the band, make the rise. Why
+these nets leave the band was not read in this run; the capacity-0 nets of
+runs 063 and 060 were not counted the same way, so no before figure is
+given.
 
 Detailed route
 --------------
