@@ -146,10 +146,29 @@ largest of those nets (tiles)      ``net8065`` (69),       ``net6529`` (71),
 ================================== ======================= =======================
 
 So about a hundred nets, CLUT 0's read address among them, are routed over
-blocked tiles, and they, more than crowding in the band, make the rise. Why
-these nets leave the band was not read in this run; the capacity-0 nets of
-runs 063 and 060 were not counted the same way, so no before figure is
-given.
+blocked tiles, and they, more than crowding in the band, make the rise. The
+capacity-0 nets of runs 063 and 060 were not counted the same way, so no
+before figure is given. Two of the largest, read from the base's
+``5_1_grt.odb``:
+
+- ``net8065`` runs from ``place5260`` (x = 932, y = 498 um, in the band west
+  of CLUT 0) to the long-wire buffer ``wire8066``, which legalization put in
+  the south edge channel at y = 29.9 um, below the south macro row, and back
+  to a register of the mixer's plane 1 at y = 908.5 um above CLUT 0. The
+  repair after global routing buffers a long wire at points along its
+  straight route, which here crosses the south row and CLUT 0, and the
+  nearest free row was beyond the macros. 7 such ``wire`` buffers sit in the
+  south edge channel in the base and 12 in revision B.
+- ``net5246`` runs from ``place5247`` west of CLUT 0 (x = 1,048, y = 680 um)
+  to plane 1's ``visible_c3`` registers above CLUT 0 (x = 1,482 to 1,524,
+  y = 908 to 914 um), and its route crosses CLUT 0 (a congested tile at
+  x = 1,332, y = 835 um). About 1,215 cells of the mixer's plane 1 and 520 of
+  plane 0 lie in the strip above the CLUTs in both revisions.
+
+Next step: keep the long-wire buffers of the repair in the band (legalize
+them there, or let the repair buffer such wires along a route around the
+macros), then read the remaining capacity-0 nets, before the next detailed
+route.
 
 Detailed route
 --------------
