@@ -42,6 +42,10 @@ another only at their clock edge (`make reset-domains`). Run 069 is `make
 signoff ROUTE_WITH_OVERFLOW=1` of that RTL from an empty build folder. Its global routes
 end with 1,799 (base) and 2,393 (revision B) overflow, against 580 and 652
 in runs 066 and 060, and its detailed routes had not ended at this commit.
+Two thirds of that overflow lies in tiles with no capacity, on about a
+hundred nets that cross a macro, among them nets of long-wire buffers that
+the repair after global routing placed along a route over the macros and
+legalization put beyond the south macro row.
 Neither detailed route could end and be signed off within the working
 session that started it; the global-route databases are kept, so the next
 `make signoff ROUTE_WITH_OVERFLOW=1` starts from the detailed route. The
