@@ -174,7 +174,9 @@ Detailed route
 --------------
 
 The base's detailed route started at 00:05 and revision B's at 00:58. At
-02:19, when this record was last written, the router's own counts were:
+02:19 the router's own counts were as below; at 02:50 the base stood at
+1,969 and 1,401 after passes 10 and 11 and revision B at 14,997 after pass
+4.
 
 ============= ============================================ ===========================================
 Passes        Base (eight threads)                         Revision B (six threads)
