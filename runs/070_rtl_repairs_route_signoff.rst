@@ -50,3 +50,29 @@ they drive, on one side of CLUT 0. Not tried in this run.
 Revision B's largest capacity-0 net is a load-slew buffer's net with 38
 pins from x = 777 to 1,455 um, and a clock leaf net runs from the strip
 above CLUT 0 (x = 1,385 um) to the capture row at its south-west corner.
+
+Detailed route
+--------------
+
+The router's own counts after each pass, with each pass's time (the
+first passes repeat run 069's counts exactly, at the same thread counts):
+
+=========== ====================================== ======================================
+Passes      Base (eight threads)                   Revision B (six threads)
+=========== ====================================== ======================================
+1 to 5      53,067 / 26,265 / 25,565 / 11,666 /    56,777 / 29,674 / 28,601 / 14,997 /
+            6,530 (16, 17, 16, 21, 11 min)         8,988 (21, 21, 23, 29, 16 min)
+6 to 10     4,308 / 3,454 / 2,969 / 2,453 / 1,969  6,240 / 4,842 / 4,207 / 3,547 / 3,191
+            (8, 7, 6, 9, 14 min)                   (14, 8, 8, 11, 17 min)
+11 to 14    1,401 / 1,137 / 1,007 / ...            2,524 (31 min)
+            (21, 15, 17, 24 min)
+=========== ====================================== ======================================
+
+From the eleventh pass each pass took 15 to 31 minutes, spent on the last
+violations where the capacity-0 nets cross the macros. At 07:15, after
+eleven passes and 3 h 17 min, revision B stood at 2,524 (run 060: 948
+after nine passes, ended at 74 after twenty in 2 h 45 min), and its nine
+remaining passes would have ended after this working session, so its route
+was stopped (the router's process ended by its id) to leave the session's
+time to the base's route, sign-off and own checks. Revision B has no
+detailed route, sign-off, hand-off or own checks on the repaired RTL.
