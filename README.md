@@ -30,29 +30,37 @@ layouts gives SIGNOFF OPEN on both revisions, 22 checks passed on each, with
 routing, DRC, LVS, antenna, timing, clock and electrical misses. Every miss
 stands in `signoff/pending` with its figure.
 
-**Run 069 lays out the repaired RTL.** Four RTL faults are mended, each with
-a test of the project's own that fails before the mend
-(`runs/069_rtl_repairs_layout.rst`): the decoder now decodes every fetched
+**Runs 069 and 070 lay out the repaired RTL.** Four RTL faults are mended,
+each with a test of the project's own that fails before the mend
+(`runs/069_rtl_repairs_layout.rst`): the decoder decodes every fetched
 pixel of a cut-off line and takes a word in the cycle in which its word
 register empties (`make bench-widths`, `DECODE_WIDTH` 2 to 4), the bridge
 ends a timing-register access during which it sees `rst_pix_n` with PSLVERR
-(the `reset_pix` run), and every link reset now asserts from a register of
-its own clock, so that a reset of one domain changes the registers of
-another only at their clock edge (`make reset-domains`). Run 069 is `make
-signoff ROUTE_WITH_OVERFLOW=1` of that RTL from an empty build folder. Its global routes
-end with 1,799 (base) and 2,393 (revision B) overflow, against 580 and 652
-in runs 066 and 060, and its detailed routes had not ended at this commit.
-Two thirds of that overflow lies in tiles with no capacity, on about a
-hundred nets that cross a macro, among them nets of long-wire buffers that
-the repair after global routing placed along a route over the macros and
-legalization put beyond the south macro row.
-Neither detailed route could end and be signed off within the working
-session that started it; the global-route databases are kept, so the next
-`make signoff ROUTE_WITH_OVERFLOW=1` starts from the detailed route. The
-figures below, in the targets table and in `signoff/pending` are runs 066's
-and 060's, on the RTL before the repairs, unless a row names run 069. CI
-(`bash .ci/run` in a fresh clone with an empty HOME) passed at a6359d1, the
-repaired RTL with its new checks and `signoff --early` on both revisions.
+(the `reset_pix` run), and every link reset asserts from a register of its
+own clock, so that a reset of one domain changes the registers of another
+only at their clock edge (`make reset-domains`). Run 069 is `make signoff
+ROUTE_WITH_OVERFLOW=1` of that RTL from an empty build folder; its global
+routes end with 1,799 (base) and 2,393 (revision B) overflow, against 580
+and 652 in runs 066 and 060. Run 070 (`runs/070_rtl_repairs_route_signoff.rst`)
+carried on from run 069's global-route databases: the base's twenty-pass
+detailed route, and its sign-off, hand-off views and own checks, were still
+running at this commit; revision B's route stood at 2,524 router violations
+after eleven passes (3 h 17 min) and was stopped, because it could not end
+and be signed off within the working session. So revision B has no detailed
+route, sign-off or hand-off views on the repaired RTL.
+About two thirds of the first global route's overflow lies in tiles with
+no capacity, on 72 (base) and 88 (revision B) nets that cross CLUT 0: four
+fifths of it on nets of buffers that timing-driven global placement keeps,
+which sit in the band west of CLUT 0 and drive plane 1's mixer registers in
+the strip above CLUT 0 or CLUT 1's capture row under it (run 070). Reverting
+those buffers (run 071, not kept) took revision B's first global route to
+1,837, but the repair after placement then buffers the same nets across
+CLUT 0, so the cause is the placement of connected logic on both sides of
+CLUT 0, not the buffers. The figures below, in the targets table and in
+`signoff/pending` are runs 066's and 060's, on the RTL before the repairs,
+unless a row names run 069 or 070. CI (`bash .ci/run` in a fresh clone with
+an empty HOME) passed at a6359d1, the repaired RTL with its new checks and
+`signoff --early` on both revisions.
 
 Run 066 was the last build of both revisions on the RTL before the repairs:
 `make signoff ROUTE_WITH_OVERFLOW=1` at commit 94db75c on the project's build folder
