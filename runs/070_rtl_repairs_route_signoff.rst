@@ -64,8 +64,9 @@ Passes      Base (eight threads)                   Revision B (six threads)
             6,530 (16, 17, 16, 21, 11 min)         8,988 (21, 21, 23, 29, 16 min)
 6 to 10     4,308 / 3,454 / 2,969 / 2,453 / 1,969  6,240 / 4,842 / 4,207 / 3,547 / 3,191
             (8, 7, 6, 9, 14 min)                   (14, 8, 8, 11, 17 min)
-11 to 14    1,401 / 1,137 / 1,007 / ...            2,524 (31 min)
-            (21, 15, 17, 24 min)
+11 to 15    1,401 / 1,137 / 1,007 / 795 / 775      2,524 (31 min, eleventh pass)
+            (21, 15, 17, 24, 51 min)
+16 to 20    656 / 629 / 915 / 678 / 626            (stopped)
 =========== ====================================== ======================================
 
 From the eleventh pass each pass took 15 to 31 minutes, spent on the last
@@ -76,3 +77,69 @@ remaining passes would have ended after this working session, so its route
 was stopped (the router's process ended by its id) to leave the session's
 time to the base's route, sign-off and own checks. Revision B has no
 detailed route, sign-off, hand-off or own checks on the repaired RTL.
+
+The base's detailed route ended at 10:29 after twenty passes with 626 of
+the router's own violations (run 066: 133), in 6 h 43 min of the router's
+log at 339% of the CPU on eight threads: the last passes worked on a few
+regions at a time.
+
+Base: sign-off and own checks
+-----------------------------
+
+Sign-off (``--record``, so ``runs/signoff.csv`` holds these base figures)
+ended at 10:52 with SIGNOFF FAIL, 21 passed. Its exit status stopped the
+target before the hand-off, so the base has no hand-off of run 070. Each
+group, against run 066's base on the RTL before the repairs:
+
+=================== ================================== ==========================
+Group               Run 070 (repaired RTL)             Run 066
+=================== ================================== ==========================
+crossings           FAIL: ``u_regs.u_tg_ack_sync``'s   pass
+                    stage 2 of 3 feeds a scan lockup
+                    latch as well as stage 3
+routing             608 router violations, shorts      127, 20 shorts
+                    on met1 to met5 (35 between
+                    signal nets), 57 met1 spacing
+antenna             224 nets                           218
+drc                 155 (m1.2 42, m2.2 63, m3.2 16,    18
+                    m4.2 1, m5.2 33)
+lvs                 14 shorts, 271 wires at SRAM       9, 1
+                    edges (204 at line buffer 0's
+                    macros, 67 at CLUT macros)
+func setup, ss      -1.80 ns, 306 of 22,914            -1.64 ns, 119
+                    endpoints, 109.3 ns in all
+                    (``u_timing_gen/run`` to the
+                    output FIFO's read pointer)
+outputs, ss         -2.53 ns at ``axi_araddr[31]``     -1.15 ns at scan_out[7]
+                    (7 of 107)
+func hold, ss       -0.05 ns (2, from ``scan_in[6]``)  -0.18 ns (3)
+shift removal, ss   -0.20 ns (13, ``rst_apb_n`` to    -0.20 ns (1)
+                    its synchronizer)
+clock-pin slew, tt  1,986 of 10,868 pins, worst 1.14   1,660, 1.88 ns
+                    ns
+port registers, ss  clk_core 0.88 ns (6 of 126),       0.63 ns, 0.64 ns
+                    clk_pix 1.02 ns (27 of 27)
+IR drop             30.4 mV, 1.69% (pass)              pass
+=================== ================================== ==========================
+
+The crossing fault comes from the repair itself: the handshake toggles
+now cross through three flip-flops, and the scan stitch kept only a
+synchronizer's first two stages together, so a chain could leave a
+three-stage synchronizer after its second stage through a lockup latch.
+The stitch and the reorder now keep ``extra.stage3`` behind its second
+stage (run 072).
+
+Own checks on the base's databases (the watcher script ran them after the
+sign-off, at 10:53 to 11:09): floorplan pass; density 71.6% of the band's
+free area after the tree (75 of 102 squares over 62%) and 73.8% on the
+final layout (80 of 102); clock insertion 5.40 ns and skew 1.49 ns at
+ss_100C_1v60 with the late derate, latest at the fetch arbiter's beat
+registers; clock-tree slew at ss 2,365 of 14,989 pins over 0.24 ns, worst
+1.79 ns at ``u_timing_gen/pix_data[21]``; scan flush pass (10,852
+flip-flops in eight chains); idle power 41.2% (13.55 of 32.89 mW) against
+15%. Everything but the scan flush and the floorplan fails, as on run 066,
+and the route, DRC, LVS and timing are worse: the route of the repaired
+RTL's placement starts from 1,799 global-route overflow against 580.
+
+Run 070's base is not the layout of record: the CLUT write-pin mend of run
+072 changes the RTL, so both revisions are laid out again.

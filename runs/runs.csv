@@ -97,6 +97,6 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 068,2026-12-28,b,ECO round antenna repair after detailed routing (trial stopped),,,,,,,"ECO_REPAIR=antenna on run 060's revision B (seven threads): route of the kept wires 74 -> 51 in twenty passes; one antenna round found 219 violations, inserted 522 diodes, and the route after it went 26544 / 11257 / ... / 516 after pass 15; stopped, not kept as the flow's route"
 069,2026-12-30,base,global route after the tree,-0.499,-5.4,,1799,,,"make signoff ROUTE_WITH_OVERFLOW=1 from an empty build folder on the repaired RTL (46281 synthesized cells), eight threads: first global route 1799 overflow (580 in run 066), 402 slew / 19 capacitance at the repair, setup WNS after repair_timing -0.499 at scan_out[6], 62 antenna nets after five rounds; detailed route 53067 ... 2453 after nine passes in 2 h 14 min, not ended within the session"
 069,2026-12-30,b,global route after the tree,-0.224,-0.8,,2393,,,"same run at six threads, detailed placement without improve_placement (DPL-0033 on two tie cells at five and four threads): HPWL 1773949 um (1722473 with the improver), first global route 2393 overflow (652 in run 060), setup WNS after repair -0.224 (recovery at the output FIFO's read pointer synchronizer), 62 antenna nets; detailed route 56777 / 29674 / 28601 after three passes in 1 h 21 min, not ended within the session"
-070,2026-12-30,base,detailed route (twenty passes),,,,1799,,,make signoff ROUTE_WITH_OVERFLOW=1 at 4ebadb9 from run 069's kept global-route databases; detailed route at eight threads (figures added when it ends)
+070,2026-12-30,base,GDS and whole sign-off (no hand-off),-2.528,-109.3,-0.201,1799,155,553147,"make signoff ROUTE_WITH_OVERFLOW=1 at 4ebadb9 from run 069's kept global-route databases: detailed route 20 passes at eight threads, router own count 626 (6 h 43 min); sign-off router 608, DRC 155, LVS 14 shorts and 271 SRAM-edge wires, antenna 224, func setup -1.80 (306 endpoints), outputs -2.53 at axi_araddr[31], shift removal -0.20; crossings FAIL (three-stage synchronizer left by the scan chain after its second stage); clock 5.40/1.49 ns, clock-tree slew 2365 pins, density 71.6%/73.8%, idle 41.2%; SIGNOFF FAIL with 21 passed"
 070,2026-12-30,b,detailed route (stopped),,,,2393,,,"same run at six threads: 56777 / 29674 / 28601 / 14997 / 8988 / 6240 / 4842 / 4207 / 3547 / 3191 / 2524 after eleven passes in 3 h 17 min; stopped, nine passes short of its end within the session"
 071,2026-12-30,b,global route after the tree (trial),,,,1837,,,"GPL_KEEP_OVERFLOW=0 (timing-driven global placement reverts its buffers): 1382 buffers of the repair after placement in their place, capacity-0 overflow 1397 -> 1030 of 2200 -> 1644 in the last extra iteration, now on the repair's wire buffers; not kept"
