@@ -63,7 +63,7 @@ RESET_DOMAINS_BAD = build/reset_domains_bad
 reset-domains-bad:
 	tclsh tests/cases/reset_domains_bad.tcl rtl $(RESET_DOMAINS_BAD)
 	@for case in async_link:u_clut0.queue_read async_link:u_timing_gen.v_active event_receiver:slot_table \
-	        unreadable:'yosys stopped'; do \
+	        clut_write_reset:u_clut0.u_ram.u_macro.addr0 unreadable:'yosys stopped'; do \
 	    name=$${case%%:*}; expected=$${case#*:}; log=$(RESET_DOMAINS_BAD)/$$name.log; \
 	    if RTL_DIR=$(RESET_DOMAINS_BAD)/$$name BUILD=$(RESET_DOMAINS_BAD)/$$name.out scripts/reset_domains.sh > $$log 2>&1; then \
 	        echo "reset-domains-bad: the check passed the $$name case"; exit 1; fi; \

@@ -57,8 +57,10 @@ The AXI fields that never change are not ports. The fabric must take
 ARSIZE as 3 (8 bytes), ARBURST as INCR, ARLEN[7:4] as 0, ARADDR[2:0] as 0,
 ARCACHE as 0 and ARPROT as 0.
 
-The CLUTs and line buffers are not reset, so their content after a reset is
-what was last written, or unknown after power-up.
+The CLUTs are not reset, so their content after a reset is what was last
+written, or unknown after power-up. A core reset that cuts a CLUT load short
+leaves each entry with its old or its new value. The line buffers are not
+reset either, and their content after a core reset is not defined.
 
 The three clocks are mutually asynchronous. ``scan_mode`` and ``scan_en``
 must be 0 in functional use, and ``scan_in`` is then ignored.

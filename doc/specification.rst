@@ -197,8 +197,8 @@ Sinks           Clock   Gate in front      Flip-flops Content
 plane stages    plane   plane gate         1,068      return buffers' pointers, flags and
                                                       read registers, list processor and
                                                       decoder control, CLUT queue
-                                                      pointers and table write register,
-                                                      line-buffer read select, mixer
+                                                      pointers, line-buffer read
+                                                      select, mixer
                                                       per-plane pipeline
 banks           core    its own inferred   9,091      in the planes (7,352): return
                         gate                          buffers' words, CLUT queue words,
@@ -211,7 +211,8 @@ banks           core    its own inferred   9,091      in the planes (7,352): ret
                                                       arbiter, registers, mixer line
                                                       control
 core registers  core    none               151        registers that load in every cycle,
-                                                      reset synchronizers
+                                                      reset synchronizers, CLUT table
+                                                      write registers
 read path       core    none               256        capture registers, and the 16 SRAM
                                                       clock pins
 =============== ======= ================== ========== ==================================
@@ -233,12 +234,17 @@ select of every SRAM port. The design keeps it in two ways:
   only while that plane was on at the last line event.
 - A bank whose enable comes from its plane's own state (list processor,
   decoder, mixer per-plane stages, CLUT queue words) loads only when that
-  enable and the gate enable are both high. The CLUT's table write register
-  stays on the plane clock, and its chip select is taken with the gate enable,
-  so that a write held when the gate closes is applied when it opens again.
-  Such a bank changes in exactly the cycles in which it would change behind the
-  plane gate, because the gate passes an edge only when its enable was high in
-  the cycle before, and ``plane_clock_enable`` is a register on the same clock.
+  enable and the gate enable are both high. Such a bank changes in exactly
+  the cycles in which it would change behind the plane gate, because the gate
+  passes an edge only when its enable was high in the cycle before, and
+  ``plane_clock_enable`` is a register on the same clock.
+- The CLUT's table write registers are core registers with no gate: the
+  address and data load the queue head in every cycle, and the write enable
+  is set for the one cycle after a dequeue at an edge of the running plane
+  clock. A table write therefore follows its dequeue by one cycle, and the
+  last one before the gate closes falls in the first cycle after it; while
+  the gate stays closed the table is not written. A core reset thus changes
+  the table's write pins only at an edge of ``clk_core`` (see Resets).
 
 While a switched-off plane is drained, its gate enable stays high, so its
 units run as before and the arbiter drops the arriving beats. In ``scan_mode``
@@ -435,6 +441,7 @@ Synchronized     Clock          Cleared by
 core             clk_core       rst_core_n
 core APB link    clk_core       rst_core_n, or rst_apb_n after two edges
 core pixel link  clk_core       rst_core_n, or rst_pix_n after two edges
+core CLUT        clk_core       rst_core_n after two edges
 APB              clk_apb        rst_apb_n
 APB core link    clk_apb        rst_apb_n, or rst_core_n after two edges
 APB pixel flag   clk_apb        rst_apb_n, or rst_pix_n after two edges
@@ -453,7 +460,17 @@ arrives no earlier than the far side's link reset, which clears the receiver
 at that edge. The data fields of those handshakes have no reset, so no reset
 changes them while the far side takes them. The CLUT write queue is held
 while the core pixel link is in reset, because the mixer's cleared slot state
-reads as idle. ``make reset-domains`` checks the first property on the RTL
+reads as idle.
+
+The CLUTs keep their content through every reset, so a core reset must not
+change a CLUT SRAM's write pins in mid-cycle. The queue pointers and the
+table write enable are cleared by the core reset taken as data through two
+flip-flops of ``clk_core`` (``u_core_clut_reset``, an ``mdc_link_reset``
+with no local reset), and the table's address and data registers have no
+reset. The core pixel link in the dequeue condition, which ``rst_core_n``
+clears at once, stops dequeues from the second edge after the reset falls,
+and the queue takes no write until its pointers are released. After any
+core reset each entry holds its old or its new value. ``make reset-domains`` checks the first property on the RTL
 (see the verification guide).
 
 A reset must be held for 4 periods of the slowest clock (80 ns in ``func``,

@@ -273,7 +273,9 @@ Assertion (P is the plane)      Module              Enable that must be low whil
 ``line_bufferP_read_gated``     ``misty_dc``        the mixer's read enable, which
                                                     selects their read ports
 ``queue_write_gated``           ``mdc_clut``        the write of a CLUT queue word
-``table_write_gated``           ``mdc_clut``        the CLUT SRAM's write chip select
+``table_write_gated``           ``mdc_clut``        the CLUT SRAM's write chip select,
+                                                    against the gate enable of the
+                                                    cycle before
 ``table_read_gated``            ``mdc_clut``        the CLUT SRAM's read chip select
 ``list_state_gated``            ``mdc_dlp``         the loads of the list processor's
                                                     banks on the ungated clock
@@ -311,8 +313,11 @@ Assertion                       Fault in the copy                       Run     
 ``line_buffer1_read_gated``     plane 1's, the same                     idle    19,601 ns
 ``queue_write_gated``           queue word write also set by the line   idle    19,601 ns
                                 event (``u_clut1``)
-``table_write_gated``           table write chip select also set by     idle    19,601 ns
-                                the line event (``u_clut1``)
+``table_write_gated``           table write enable also set by the      idle    20,142 ns
+                                line event (both CLUTs; its form
+                                against the gate enable of the cycle
+                                before, run again without and with
+                                the fault)
 ``table_read_gated``            CLUT 0's read chip select also set by   idle    19,601 ns
                                 the line event
 ``plane_state_gated``           gate enable left out of the line        idle    19,601 ns
@@ -413,11 +418,23 @@ The check lists each such destination, grouped by clock and reset, and
 fails. It also fails when Yosys stops, on a latch or a cell without pin
 directions, and when it finds no register with a reset.
 
-It does not judge flip-flops without a reset, the 26 memories that Yosys
-infers and the SRAM macros, which hold data whose validity a register with a
-reset carries, nor crossings between clocks, which sign-off's crossings
-check covers. A core reset can therefore still cut a CLUT SRAM write in
-mid-cycle without this check seeing it.
+The CLUTs keep their content through every reset, so the check also judges
+the write pins of the two CLUT SRAM macros (``csb0``, ``web0``, ``addr0``,
+``wmask0``, ``din0``): no flip-flop in a pin's combinational cone may be
+cleared by a reset port without an edge, and no reset port may reach a pin
+without a flip-flop. For the address, mask and data pins it also takes the
+flip-flops whose outputs reach those registers' inputs, through the
+asynchronous read ports of inferred memories, and fails on any that a reset
+port clears without an edge: the registers then hold a whole entry after the
+edge at which a reset falls. The enable is one bit, and it either writes
+that entry or nothing. A core reset therefore changes a CLUT's write pins
+only at an edge of ``clk_core``. The check fails when a listed macro or pin
+is missing and on a clocked memory read in a traced cone.
+
+It does not judge other flip-flops without a reset, the 26 memories that
+Yosys infers, the line buffers' SRAM macros, whose content is not kept
+through a core reset, nor crossings between clocks, which sign-off's
+crossings check covers.
 
 ================================ ===========================================================
 RTL                              Result
@@ -430,10 +447,17 @@ synchronizers                    under 132 core registers (1,335 bits: the CLUT 
                                  registers and ``pix_data`` (107 bits) and under the
                                  bridge's response (4), ``rst_apb_n`` under the core
                                  registers (7) and the timing request (5)
-Now                              PASS: 2,144 bits with a reset checked
+Before the CLUT write-pin mend   FAIL: 12 write-pin sources in both CLUTs. ``csb0`` from
+                                 ``ram_write_enable`` and ``plane_clock_enable``,
+                                 ``addr0`` and ``din0`` from ``ram_write_address`` and
+                                 ``ram_write_data``, all cleared at once by
+                                 ``rst_core_n``, and those registers fed from
+                                 ``queue_read``, which the same reset cleared
+Now                              PASS: 2,044 bits with a reset checked, both CLUT
+                                 macros' write pins judged
 ================================ ===========================================================
 
-``make reset-domains-bad`` makes three bad copies of the RTL with
+``make reset-domains-bad`` makes four bad copies of the RTL with
 ``tests/cases/reset_domains_bad.tcl`` and fails unless the check fails on
 each and names the registers that the fault reaches:
 
@@ -444,6 +468,8 @@ async_link       every link reset asserts at once on either    ``u_clut0.queue_r
                  reset, as ``mdc_reset_sync`` does             ``u_timing_gen.v_active``
 event_receiver   ``rst_pix_n`` also clears the core's event    ``slot_table``
                  receiver and timing link at once
+clut_write_reset ``rst_core_n`` clears CLUT 0's write          ``u_clut0.u_ram.u_macro``
+                 address register at once again                ``.addr0``
 unreadable       a statement of ``mdc_clut`` cut short         the Yosys stop
 ================ ============================================= ==========================
 

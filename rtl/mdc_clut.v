@@ -4,6 +4,7 @@ module mdc_clut (
     input             clk_core,
     input             gate_enable,
     input             rst_n,
+    input             queue_rst_n,
     input             link_rst_n,
 
     // list processor writes
@@ -33,7 +34,7 @@ module mdc_clut (
     wire queue_empty = (queue_write == queue_read);
     wire queue_full = (queue_write == {~queue_read[4], queue_read[3:0]});
 
-    assign clut_write_ready = !queue_full;
+    assign clut_write_ready = queue_rst_n && !queue_full;
 
     // tag each entry with the slot of its command
     // A write in the cycle of a line event belongs to the new slot.
@@ -60,8 +61,11 @@ module mdc_clut (
     // That reset comes from rst_pix_n, which does not reset the queue, and the cleared state reads as idle.
     wire dequeue = link_rst_n && !queue_empty && mixer_idle && (!previous_done || mixer_line_done);
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // queue pointers
+    // queue_rst_n is the core reset taken through two registers of clk_core, so the pointers, and with them the
+    // head entry that the write registers take, change at a core reset only at an edge of clk_core.
+    always @(posedge clk or negedge queue_rst_n) begin
+        if (!queue_rst_n) begin
             queue_write <= 5'd0;
             queue_read <= 5'd0;
         end else begin
@@ -71,26 +75,31 @@ module mdc_clut (
     end
 
     // SRAM write registers
+    // A core reset changes the table's write pins only at an edge of clk_core, so that every entry keeps its old
+    // or its new value. The registers run on the ungated core clock, with no clock gate whose enable a reset could
+    // cut in mid-cycle, and the address and data load the queue head in every cycle, with no reset. The enable is
+    // set for the one cycle after a dequeue at an edge of the running plane clock, and is cleared by queue_rst_n.
+    // link_rst_n in dequeue, which a core reset clears at once, keeps it low from the second edge after the reset
+    // falls.
     reg        ram_write_enable;
     reg [7:0]  ram_write_address;
     reg [31:0] ram_write_data;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk_core) begin
+        ram_write_address <= head[39:32];
+        ram_write_data <= head[31:0];
+    end
+
+    always @(posedge clk_core or negedge queue_rst_n) begin
+        if (!queue_rst_n)
             ram_write_enable <= 1'b0;
-            ram_write_address <= 8'd0;
-            ram_write_data <= 32'd0;
-        end else begin
-            ram_write_enable <= dequeue;
-            ram_write_address <= head[39:32];
-            ram_write_data <= head[31:0];
-        end
+        else
+            ram_write_enable <= gate_enable && dequeue;
     end
 
     // table SRAM
-    // The write registers stop with the plane clock, so a write that they hold is applied when it runs again.
     wire [31:0] ram_read_data;
-    wire        ram_write_select = gate_enable && ram_write_enable;
+    wire        ram_write_select = ram_write_enable;
 
     mdc_sram_256x32 u_ram (
         .clk           (clk_core),
@@ -109,11 +118,19 @@ module mdc_clut (
         read_data <= ram_read_data;
     end
 
-    // no queue write and no table access while the plane clock is stopped
+    // no queue write and no table read while the plane clock is stopped, and a table write only in the cycle
+    // after an edge of the running plane clock
+    // gate_enable_before serves the assertion alone, and synthesis removes it with the assertions.
+    reg gate_enable_before;
+
+    always @(posedge clk_core) begin
+        gate_enable_before <= gate_enable;
+    end
+
     always @(posedge clk_core) begin
         if (rst_n) begin
             queue_write_gated: assert (gate_enable || !queue_load);
-            table_write_gated: assert (gate_enable || !ram_write_select);
+            table_write_gated: assert (gate_enable_before || !ram_write_select);
             table_read_gated: assert (gate_enable || !read_enable);
         end
     end

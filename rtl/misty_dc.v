@@ -72,6 +72,17 @@ module misty_dc #(
     .rst_link_n   (core_link_apb_rst_n)
   );
 
+  // the core reset for the CLUT queues and write registers, asserted only at an edge of clk_core
+  wire core_clut_rst_n;
+
+  mdc_link_reset u_core_clut_reset (
+    .clk          (clk_core),
+    .rst_local_n  (1'b1),
+    .rst_remote_n (rst_core_n),
+    .scan_mode    (scan_mode),
+    .rst_link_n   (core_clut_rst_n)
+  );
+
   mdc_link_reset u_core_link_pix_reset (
     .clk          (clk_core),
     .rst_local_n  (rst_core_n),
@@ -625,6 +636,7 @@ module misty_dc #(
     .clk_core         (clk_core),
     .gate_enable      (plane_clock_enable[0]),
     .rst_n            (core_rst_n),
+    .queue_rst_n      (core_clut_rst_n),
     .link_rst_n       (core_link_pix_rst_n),
     .clut_write_valid (clut_write_valid0),
     .clut_write_ready (clut_write_ready0),
@@ -645,6 +657,7 @@ module misty_dc #(
     .clk_core         (clk_core),
     .gate_enable      (plane_clock_enable[1]),
     .rst_n            (core_rst_n),
+    .queue_rst_n      (core_clut_rst_n),
     .link_rst_n       (core_link_pix_rst_n),
     .clut_write_valid (clut_write_valid1),
     .clut_write_ready (clut_write_ready1),

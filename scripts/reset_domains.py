@@ -10,6 +10,11 @@ RESET_PINS = {"$adff": ["ARST"], "$adffe": ["ARST"], "$aldff": ["AD", "ALOAD"], 
 DATA_PINS = ["D", "EN", "SRST", "CE"]
 MEMORY_WRITE_PINS = ["WR_ADDR", "WR_DATA", "WR_EN"]
 GATE_CELLS = {"sky130_fd_sc_hd__sdlclkp_4": ("GCLK", "CLK")}
+# SRAM macros whose content must survive a reset (Interface specification, Ports: the CLUTs are not reset and keep
+# what was last written), with their write pins: the enables, and the address, mask and data that they write
+KEPT_MEMORIES = ["u_clut0.u_ram.u_macro", "u_clut1.u_ram.u_macro"]
+MEMORY_ENABLE_PINS = ["csb0", "web0"]
+MEMORY_VALUE_PINS = ["addr0", "wmask0", "din0"]
 
 
 def fail(message):
@@ -86,6 +91,28 @@ def main():
             return f"{source[1]}.{source[2]}"
         fail(f"clock loop at {bit_name.get(bit, bit)}")
 
+    # reset ports that change the enable of a clock gate on a clock's path at once
+    # A gate whose enable falls in mid-cycle can cut a clock pulse short.
+    def clock_gate_resets(bit):
+        found = set()
+        seen = 0
+        while seen < 16:
+            seen += 1
+            source = driver.get(bit)
+            if source is None or source[0] == "port":
+                return found
+            cell = cells[source[1]]
+            if cell["type"] in GATE_CELLS and source[2] == GATE_CELLS[cell["type"]][0]:
+                for enable_bit in cell["connections"].get("GATE", []):
+                    found |= reset_roots(enable_bit)
+                bit = cell["connections"][GATE_CELLS[cell["type"]][1]][0]
+                continue
+            if cell["type"] in ("$buf", "$pos"):
+                bit = cell["connections"]["A"][0]
+                continue
+            return found
+        fail(f"clock loop at {bit_name.get(bit, bit)}")
+
     # reset ports whose fall changes a bit at once
     roots_cache = {}
 
@@ -128,7 +155,7 @@ def main():
         return roots
 
     # registers in the combinational cone of some bits
-    def cone_sources(bits):
+    def cone_sources(bits, through_memories=False):
         found = set()
         seen = set()
         stack = [bit for bit in bits if isinstance(bit, int)]
@@ -143,6 +170,19 @@ def main():
             cell = cells[source[1]]
             if cell["type"] in FLOPS:
                 found.add(source[1])
+            elif cell["type"].startswith("$mem") and through_memories:
+                # an inferred memory's words are registers without a reset; an asynchronous read also passes
+                # its address on
+                if cell["type"] in ("$memrd", "$memrd_v2"):
+                    clock_parameter, address_pin = "CLK_ENABLE", "ADDR"
+                elif cell["type"] in ("$mem", "$mem_v2"):
+                    clock_parameter, address_pin = "RD_CLK_ENABLE", "RD_ADDR"
+                else:
+                    fail(f"memory cell {source[1]} of type {cell['type']} is not handled")
+                clocked = str(cell["parameters"].get(clock_parameter, "1"))
+                if set(clocked) - {"0"}:
+                    fail(f"memory read {source[1]} is clocked, which this check does not trace")
+                stack.extend(b for b in cell["connections"].get(address_pin, []) if isinstance(b, int))
             elif cell["type"].startswith("$mem") or not cell["type"].startswith("$"):
                 continue
             else:
@@ -150,6 +190,14 @@ def main():
                     if cell["port_directions"].get(pin) == "input":
                         stack.extend(b for b in input_bits if isinstance(b, int))
         return found
+
+    # name a register cell by its output, without the bit index of a wider register
+    def register_name(name):
+        q_bits = cells[name]["connections"]["Q"]
+        text = bit_name.get(q_bits[0], name)
+        if len(q_bits) > 1 and text.endswith("]"):
+            text = text[:text.rfind("[")]
+        return text
 
     # judge every register with a reset against the registers that feed it on its clock
     flop_clock = {name: clock_root(cell["connections"]["CLK"][0]) for name, cell in flops.items()}
@@ -175,9 +223,57 @@ def main():
 
     # unreset registers and memories fed from registers that a reset clears at once
     print(f"reset_domains: {len(flops)} register cells, {checked} bits with a reset checked, "
-          f"{unreset} bits without a reset and {len(memories)} memories not judged")
+          f"{unreset} bits without a reset and {len(memories)} inferred memories not judged")
     if checked == 0:
         fail("no register with a reset to check")
+
+    # write pins of the SRAM macros that keep their content through a reset
+    # A reset may change such a pin only at an edge of the macro's clock: no register in the pin's cone may be
+    # cleared without an edge. The address, mask and data registers must moreover take their inputs from no
+    # register that a reset clears without an edge, so that they hold a whole value after the edge at which a reset
+    # falls; the enable is one bit, and either writes that whole value or nothing.
+    reset_ports = frozenset().union(*flop_roots.values())
+    memory_faults = []
+    for memory in KEPT_MEMORIES:
+        cell = cells.get(memory)
+        if cell is None:
+            fail(f"no SRAM macro {memory} to judge")
+        connections = cell["connections"]
+        for pin in MEMORY_ENABLE_PINS + MEMORY_VALUE_PINS:
+            if pin not in connections:
+                fail(f"SRAM macro {memory} has no pin {pin}")
+            bits = [bit for bit in connections[pin] if isinstance(bit, int)]
+            ports = set()
+            for bit in bits:
+                ports |= reset_roots(bit) & reset_ports
+            sources = cone_sources(bits, through_memories=True)
+            for source in sorted(sources):
+                gates = clock_gate_resets(cells[source]["connections"]["CLK"][0])
+                if gates:
+                    memory_faults.append(f"{memory}.{pin} <- {register_name(source)}, clocked through a gate whose "
+                                         f"enable {','.join(sorted(gates))} clears without an edge")
+                if flop_roots[source]:
+                    memory_faults.append(f"{memory}.{pin} <- {register_name(source)}, "
+                                         f"cleared by {','.join(sorted(flop_roots[source]))} without an edge")
+            if ports and not any(flop_roots[source] for source in sources):
+                memory_faults.append(f"{memory}.{pin} <- reset port {','.join(sorted(ports))} without a register")
+            if pin in MEMORY_VALUE_PINS:
+                for source in sorted(sources):
+                    source_cell = cells[source]
+                    inputs = []
+                    for data_pin in DATA_PINS:
+                        inputs.extend(source_cell["connections"].get(data_pin, []))
+                    for feeder in sorted(cone_sources(inputs, through_memories=True)):
+                        if flop_roots[feeder]:
+                            memory_faults.append(
+                                f"{memory}.{pin} <- {register_name(source)} <- {register_name(feeder)}, cleared by "
+                                f"{','.join(sorted(flop_roots[feeder]))} without an edge")
+    print(f"reset_domains: {len(KEPT_MEMORIES)} SRAM macros that keep their content judged at their write pins; "
+          f"the line buffers' macros are not judged, since their content is not kept through a core reset")
+    for fault in memory_faults[:40]:
+        print(f"  {fault}")
+    if len(memory_faults) > 40:
+        print(f"  and {len(memory_faults) - 40} more")
 
     total = 0
     for (clock, own, extra), destinations in sorted(crossings.items()):
@@ -190,11 +286,16 @@ def main():
             width = len(cells[destination]["connections"]["Q"])
             print(f"  {bit_name.get(cells[destination]['connections']['Q'][0], destination)} ({width} bits) <- "
                   + ", ".join(sources[:6]) + (f" and {len(sources) - 6} more" if len(sources) > 6 else ""))
+    if memory_faults:
+        print(f"reset_domains: FAIL: {len(memory_faults)} SRAM write-pin sources change without an edge of the "
+              f"macro's clock")
     if total:
         print(f"reset_domains: FAIL: {total} register bits in {sum(len(d) for d in crossings.values())} registers "
               f"cross reset domains without a synchronous assertion")
+    if memory_faults or total:
         sys.exit(1)
-    print("reset_domains: PASS: no register takes data that another reset clears asynchronously")
+    print("reset_domains: PASS: no register takes data that another reset clears asynchronously, and no kept "
+          "SRAM's write pin changes without an edge of its clock")
 
 
 if __name__ == "__main__":

@@ -2,7 +2,8 @@
 # Usage: tclsh tests/cases/reset_domains_bad.tcl RTL_DIR OUT_DIR
 # Each case writes a copy of the RTL to OUT_DIR/CASE: async_link (every link reset asserts at once on the other
 # domain's reset, as a plain reset synchronizer does), event_receiver (rst_pix_n clears the core's event receiver
-# and timing link at once while the core keeps running) and unreadable (a statement cut short in mdc_clut).
+# and timing link at once while the core keeps running), clut_write_reset (the core reset clears a CLUT SRAM's write
+# address register at once) and unreadable (a statement cut short in mdc_clut).
 lassign $argv rtl_dir out
 
 proc read_file {path} {
@@ -58,7 +59,24 @@ make_case $rtl_dir $out event_receiver misty_dc.v \
     "    .link_pix_rst_n      (core_link_pix_rst_n)," \
     "    .link_pix_rst_n      (core_link_pix_rst_n & rst_pix_n),"
 
+# give the CLUT's write address register back its clear by the core reset, which changes an SRAM write pin at once
+make_case $rtl_dir $out clut_write_reset mdc_clut.v \
+    "    always @(posedge clk_core) begin
+        ram_write_address <= head\[39:32\];
+        ram_write_data <= head\[31:0\];
+    end" \
+    "    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n)
+            ram_write_address <= 8'd0;
+        else
+            ram_write_address <= head\[39:32\];
+    end
+
+    always @(posedge clk_core) begin
+        ram_write_data <= head\[31:0\];
+    end"
+
 # cut a statement short
 make_case $rtl_dir $out unreadable mdc_clut.v \
-    "    assign clut_write_ready = !queue_full;" \
-    "    assign clut_write_ready = !queue_full"
+    "    assign clut_write_ready = queue_rst_n && !queue_full;" \
+    "    assign clut_write_ready = queue_rst_n && !queue_full"

@@ -314,9 +314,7 @@ Open, each with its figure in `signoff/pending`:
   input to a pixel-buffer word.
 
 - **Reset weaknesses of the repaired RTL** (`runs/069_rtl_repairs_layout.rst`,
-  not mended). `rst_core_n` clears a CLUT's SRAM write enable at once, so a
-  core reset can cut a CLUT write in mid-cycle, and the reset-domain check
-  does not judge SRAM macros. The output FIFO's Gray pointers cross through
+  not mended). The output FIFO's Gray pointers cross through
   two flip-flops, so a reset of one side can show one or two stale pixels or
   a wrong full level for a cycle. An access whose PREADY rises within three
   `clk_apb` cycles after `rst_core_n` or `rst_pix_n` falls can end OKAY.
