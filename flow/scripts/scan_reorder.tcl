@@ -117,14 +117,22 @@ proc clock_arrival {inst} {
 }
 
 # order a block: its first unit, then the rest by falling arrival bin and, within a bin, nearest first
-# A synchronizer's two stages stay together as one unit.
+# A synchronizer's two or three stages stay together as one unit.
 proc order_segment {flops bin} {
     set units {}
     for {set k 0} {$k < [llength $flops]} {incr k} {
         set inst [lindex $flops $k]
         if {[string match */stage1* [$inst getName]] && $k + 1 < [llength $flops]} {
+            set name [$inst getName]
+            set prefix [string range $name 0 [expr {[string last stage1 $name] - 1}]]
             incr k
-            lappend units [list $inst [lindex $flops $k]]
+            set unit [list $inst [lindex $flops $k]]
+            # a three-stage synchronizer keeps its third stage too
+            if {$k + 1 < [llength $flops] && [string match "${prefix}extra.stage3*" [[lindex $flops [expr {$k + 1}]] getName]]} {
+                incr k
+                lappend unit [lindex $flops $k]
+            }
+            lappend units $unit
         } else {
             lappend units [list $inst]
         }

@@ -118,8 +118,8 @@ foreach inst [$block getInsts] {
     set domain_of([$inst getName]) [clock_domain [[$inst findITerm CLK] getNet]]
 }
 
-# pair each synchronizer's first stage with its second, which must follow it in the chain
-# The first stages of mdc_sync and mdc_reset_sync are the registers named stage1.
+# pair each synchronizer's first stage with its second, and a third stage if it has one, which must follow it in the
+# chain. The first stages of mdc_sync, mdc_reset_sync and mdc_link_reset are the registers named stage1.
 set units {}
 set second_stages {}
 dict for {name inst} $flops {
@@ -136,7 +136,25 @@ dict for {name inst} $flops {
         error "scan_stitch: synchronizer stage $name does not feed exactly one second stage in its domain"
     }
     dict set second_stages [[lindex $next 0] getName] 1
-    lappend units [list {*}[center [$inst getBBox]] $domain_of($name) 1 [list $inst [lindex $next 0]]]
+    set stages [list $inst [lindex $next 0]]
+    # a three-stage synchronizer (mdc_sync with STAGES 3) keeps its third stage, extra.stage3, behind its second
+    set prefix [string range $name 0 [expr {[string last stage1 $name] - 1}]]
+    set third {}
+    foreach iterm [[[[lindex $next 0] findITerm Q] getNet] getITerms] {
+        set other [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "D" && [string match "${prefix}extra.stage3*" [$other getName]] \
+                && [dict exists $flops [$other getName]]} {
+            lappend third $other
+        }
+    }
+    if {[llength $third] > 1 || ([llength $third] == 1 && $domain_of([[lindex $third 0] getName]) ne $domain_of($name))} {
+        error "scan_stitch: synchronizer stage [[lindex $next 0] getName] does not feed one third stage in its domain"
+    }
+    if {[llength $third] == 1} {
+        dict set second_stages [[lindex $third 0] getName] 1
+        lappend stages [lindex $third 0]
+    }
+    lappend units [list {*}[center [$inst getBBox]] $domain_of($name) 1 $stages]
 }
 dict for {name inst} $flops {
     if {![string match */stage1* $name] && ![dict exists $second_stages $name]} {
@@ -144,7 +162,7 @@ dict for {name inst} $flops {
     }
 }
 set total [dict size $flops]
-puts "scan_stitch: $total scan flip-flops, [llength $units] chain units, [dict size $second_stages] synchronizer pairs"
+puts "scan_stitch: $total scan flip-flops, [llength $units] chain units, [llength [lsearch -all -index 3 $units 1]] synchronizers"
 
 # cut the die into one strip of equal count per chain, from south to north
 set count 0
