@@ -1,0 +1,66 @@
+Run 072: both revisions laid out again after the CLUT write-pin mend
+====================================================================
+
+The RTL of commit 6721d92 adds one mend to run 069's four repairs: a core
+reset changes a CLUT SRAM's write pins only at an edge of ``clk_core``
+(the write registers on the ungated core clock, the queue pointers and the
+write enable cleared by the core reset taken through two flip-flops of
+``clk_core``, the address and data without a reset). Commit 895c491 keeps a
+three-stage synchronizer whole in the scan chains, whose split failed run
+070's crossings check, and runs the detailed route with overflow in two
+stages (see below). The floorplan, the constraints and the rest of the
+flow are run 069's.
+
+Synthesis to global routing
+---------------------------
+
+``flow-synth`` (base), then ``flow-grt`` of both revisions side by side with
+``ROUTE_WITH_OVERFLOW=1``, at the flow's thread counts (eight and six),
+17:10 to 17:58 on the project's build folder. Synthesis found 1_2_yosys.v
+without the assertion's register ``gate_enable_before``. The scan stitch
+reports 10,854 scan flip-flops in 10,822 chain units, 27 of them
+synchronizers (five of three stages), in both revisions.
+
+================================= ================= =================
+Figure                            Base              Revision B
+================================= ================= =================
+floorplan / GP / tree / global    6.6 / 3.9 / 4.7 / 6.7 / 3.6 / 5.0 /
+route (min)                       25.3              29.6
+timing-driven GP buffers (first   1,156             1,172
+iteration, deleted)
+first global route overflow (run  2,546 (1,799)     2,191 (2,393)
+069)
+last extra iteration: overflow,   2,345, 1,252 on   2,002, 1,203 on
+of it in capacity-0 tiles         93 nets           82 nets
+setup WNS after the repair at the -0.809 ns at      -0.952 ns at
+global route's estimate           scan_out[5]       scan_out[5]
+hold WNS after the repair         -0.245 ns (scan   -0.232 ns (scan
+                                  input to a pixel  input to a pixel
+                                  buffer word)      buffer word)
+antenna violations after five     110               123
+rounds of diodes and jumpers
+================================= ================= =================
+
+The capacity-0 overflow lies where run 070 found it, over and around CLUT 0
+(200 um squares at x 1,000 to 1,400 um, y 800 to 1,000 um) and over the
+north macros, on the nets of line buffer 0, CLUT 0's read address and plane
+1's mixer. The overflow moves by several hundred with a small change of the
+netlist (base up by 747, revision B down by 202), as it did between runs
+066 and 069.
+
+Detailed route in two stages
+----------------------------
+
+Run 070's base took 6 h 43 min for its twenty passes, so a layout started
+in one working session could not reach sign-off in it. With
+``ROUTE_WITH_OVERFLOW=1`` the route now runs as stage ``drt1`` (passes 0
+to 9 from the global route, saved as ``5_2_route_part1.odb`` with its
+stamp) and stage ``route`` (the router started again on that database in
+the variant ``REVISION_part2``: passes 0 to 2 route only nets without
+wires, then ten repair passes with the settings of passes 3 to 12). A
+session that ends in the second stage keeps the first. The second stage's
+settings are not those of a single twenty-pass route's passes 10 to 19, so
+the route's end can differ from one that ran without the split.
+
+``make signoff ROUTE_WITH_OVERFLOW=1`` at commit 895c491 started the
+detailed routes at 18:49, both revisions side by side.

@@ -30,7 +30,7 @@ layouts gives SIGNOFF OPEN on both revisions, 22 checks passed on each, with
 routing, DRC, LVS, antenna, timing, clock and electrical misses. Every miss
 stands in `signoff/pending` with its figure.
 
-**Runs 069 and 070 lay out the repaired RTL.** Four RTL faults are mended,
+**Runs 069 to 072 lay out the repaired RTL.** Four RTL faults are mended,
 each with a test of the project's own that fails before the mend
 (`runs/069_rtl_repairs_layout.rst`): the decoder decodes every fetched
 pixel of a cut-off line and takes a word in the cycle in which its word
@@ -38,29 +38,30 @@ register empties (`make bench-widths`, `DECODE_WIDTH` 2 to 4), the bridge
 ends a timing-register access during which it sees `rst_pix_n` with PSLVERR
 (the `reset_pix` run), and every link reset asserts from a register of its
 own clock, so that a reset of one domain changes the registers of another
-only at their clock edge (`make reset-domains`). Run 069 is `make signoff
-ROUTE_WITH_OVERFLOW=1` of that RTL from an empty build folder; its global
-routes end with 1,799 (base) and 2,393 (revision B) overflow, against 580
-and 652 in runs 066 and 060. Run 070 (`runs/070_rtl_repairs_route_signoff.rst`)
-carried on from run 069's global-route databases: the base's twenty-pass
-detailed route, and its sign-off, hand-off views and own checks, were still
-running at this commit; revision B's route stood at 2,524 router violations
-after eleven passes (3 h 17 min) and was stopped, because it could not end
-and be signed off within the working session. So revision B has no detailed
-route, sign-off or hand-off views on the repaired RTL.
-About two thirds of the first global route's overflow lies in tiles with
-no capacity, on 72 (base) and 88 (revision B) nets that cross CLUT 0: four
-fifths of it on nets of buffers that timing-driven global placement keeps,
-which sit in the band west of CLUT 0 and drive plane 1's mixer registers in
-the strip above CLUT 0 or CLUT 1's capture row under it (run 070). Reverting
-those buffers (run 071, not kept) took revision B's first global route to
-1,837, but the repair after placement then buffers the same nets across
-CLUT 0, so the cause is the placement of connected logic on both sides of
-CLUT 0, not the buffers. The figures below, in the targets table and in
-`signoff/pending` are runs 066's and 060's, on the RTL before the repairs,
-unless a row names run 069 or 070. CI (`bash .ci/run` in a fresh clone with
-an empty HOME) passed at a6359d1, the repaired RTL with its new checks and
-`signoff --early` on both revisions.
+only at their clock edge (`make reset-domains`). A fifth mend (commit
+6721d92) keeps a core reset from changing a CLUT SRAM's write pins in
+mid-cycle: `make reset-domains` now judges both CLUT macros' write pins and
+fails with 18 faults on the RTL before it. Run 070's base
+(`runs/070_rtl_repairs_route_signoff.rst`), the first layout of the
+repaired RTL through sign-off, gave SIGNOFF FAIL with 21 passed: its scan
+chains left a three-stage synchronizer after its second stage (crossings),
+which commit 895c491 mends in the scan stitch, and its route, DRC, LVS and
+timing were worse than run 066's (608 router violations, 155 DRC, setup
+-1.80 ns). Revision B had no route on the repaired RTL. Run 072
+(`runs/072_clut_write_pins_layout.rst`) lays out both revisions again on
+the RTL with all five mends: its global routes end with 2,546 (base) and
+2,191 (revision B) overflow, about half of it in tiles without capacity
+over and around CLUT 0, on nets of buffers and logic placed on both sides
+of it (run 070's reading; run 071 reverted timing-driven placement's
+buffers without curing it). Its detailed route runs in two saved stages of
+ten passes each, because the base's twenty passes took 6 h 43 min in run
+070; at this commit the first stage is running, and neither revision of
+run 072 has been routed or signed off yet. The figures below, in the
+targets table and in `signoff/pending` are runs 066's and 060's, on the
+RTL before the repairs, unless a row names run 069, 070 or 072. CI (`bash
+.ci/run` in a fresh clone with an empty HOME) passed at a6359d1, the
+repaired RTL with its first checks and `signoff --early` on both
+revisions.
 
 Run 066 was the last build of both revisions on the RTL before the repairs:
 `make signoff ROUTE_WITH_OVERFLOW=1` at commit 94db75c on the project's build folder
