@@ -4,6 +4,11 @@
 # and revision B's width so that it fills 47% of B's core at that height. Both widths are kept in the database,
 # where the floorplan scripts of every later stage read them.
 set block [ord::get_db_block]
+
+# remove the logic that drives nothing now, as ORFS's floorplan does right after this hook, so that it is not counted
+# (run 072: 43 instances, 20 of them flip-flops; counted, they left revision B 2 sites too wide for 47%)
+eliminate_dead_logic
+
 set synth_area 0.0
 set cell_area 0.0
 set macro_area 0.0
@@ -33,6 +38,22 @@ foreach inst [$block getInsts] {
         if {$gate_ties_only} {
             continue
         }
+        # ORFS's floorplan gives each load of a tie cell a tie cell of its own (repair_tie_fanout), and scan
+        # replacement then removes those of the clock gates' test enables: count one tie cell per other load
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal] && !([string match *sdlclkp* [[[$load getInst] getMaster] getName]]
+                        && [[$load getMTerm] getName] eq "SCE")} {
+                    incr loads
+                }
+            }
+        }
+        set cell_area [expr {$cell_area + $loads * $area}]
+        continue
     }
 
     # count a flip-flop at its scan twin's area
