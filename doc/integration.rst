@@ -407,21 +407,22 @@ modes, ``func`` and ``shift``, each with its own constraints.
 Outline and pins
 ----------------
 
-The outline and the pins below are those of the second floorplan, read from
-run 030's databases after the clock tree. They are fixed from the floorplan
-stage on, so the routed databases keep them. The final databases of both
-revisions (run 037) have the same outlines in sign-off's figures and the same
-pins in the pin order that ``make handoff`` wrote from them.
+The outline below is that of run 072's floorplan (commit b0f8d6a). The
+outline script sets the core height in whole rows so that the netlist
+entering placement fills 42% of the base's core less the macros, and
+revision B's width in whole sites so that it fills 47% of B's, so both
+follow the netlist. The outline is fixed from the floorplan stage on, so the
+routed databases keep it. No hand-off of run 072 has been written yet.
 
 ============= =================== ==================== ==============
 Revision      Die (um)            Core (um)            Die area
 ============= =================== ==================== ==============
-base          2,269.64 x 1,455.20 2,240.20 x 1,428.00  3.303 mm2
-B             2,185.00 x 1,455.20 2,155.56 x 1,428.00  3.180 mm2
+base          2,269.64 x 1,452.48 2,240.20 x 1,425.28  3.297 mm2
+B             2,186.84 x 1,452.48 2,157.40 x 1,425.28  3.176 mm2
 ============= =================== ==================== ==============
 
 The core starts at (14.72, 13.60) um in both revisions, and the supply rings
-lie in the margin around it. Revision B gives up a strip of 84.64 um along
+lie in the margin around it. Revision B gives up a strip of 82.80 um along
 the east edge, 3.7% of the base's width. Both die areas are within the
 specification's limits of 3.316 mm2 for the base and 3.190 mm2 for
 revision B. Place the block unrotated: the AXI pins face north toward the
@@ -440,8 +441,9 @@ edge, layers and span along the edge (x on the north edge, y on the east and
 west edges) in the base revision, as ``make pin-table`` printed it from the
 pin order of run 057's base database. Revision B has every north and west
 pin at the same place, and its east pins at the same y on its own east edge
-at x = 2,185.00 um. The north pins end at x = 781.77 um, far from the
-eastmost 5% of revision B's north edge, which starts at x = 2,075.75 um. From
+at x = 2,186.84 um in run 072's outline. The north pins end at x = 781.77
+um, far from the eastmost 5% of revision B's north edge, which starts at
+x = 2,077.50 um. From
 run 048 the north pins keep met4 slots away from the power grid's met4
 straps and from the clock hole under ``clk_core``, so most of them, and
 ``clk_core``, are on met2.

@@ -360,6 +360,18 @@ corner, about 0.7 ns, is longer than the path from its port, so without it
 removal failed by 0.7 to 0.9 ns however well the trees were balanced (run
 034). In run 035 it added 97 delay cells in the base and 77 in revision B.
 
+Detailed route with overflow
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With ``ROUTE_WITH_OVERFLOW=1`` detailed routing runs twenty passes in two
+saved stages. Stage ``drt1`` runs passes 0 to 9 from the global route and
+keeps ``5_2_route_part1.odb``; stage ``route`` starts the router again on
+that database in the ORFS variant ``base_part2`` or ``b_part2``, where its
+passes 0 to 2 route only nets without wires and passes 3 to 12 repair, and
+then fills the rows in the revision's own folder. A working session that
+ends during the second stage keeps the first; the second stage's passes use
+the settings of a single route's passes 3 to 12, not 10 to 19.
+
 ECO on the routed database
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 

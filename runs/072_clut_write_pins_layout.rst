@@ -63,4 +63,29 @@ settings are not those of a single twenty-pass route's passes 10 to 19, so
 the route's end can differ from one that ran without the split.
 
 ``make signoff ROUTE_WITH_OVERFLOW=1`` at commit 895c491 started the
-detailed routes at 18:49, both revisions side by side.
+detailed routes at 18:49, both revisions side by side. A second start of the
+second stage's mechanism, on run 070's routed base database in a scratch
+folder at two threads (``do-5_2_route`` in a ``base_part2`` variant with
+``DETAILED_ROUTE_END_ITERATION=3``), kept the wires: passes 0 to 2 ended
+at 625, 626 and 626 of the router's own violations (626 before), pass 3 at
+612, in 44 min, most of it pin access.
+
+Outline fixed, layout started again
+-----------------------------------
+
+CI at commit 895c491 (``bash .ci/run`` in a fresh clone with an empty HOME,
+58 min) failed in ``make early REVISION=b``: the floorplan check found
+revision B's starting utilization at 46.95% against 47% within one site
+(0.03%). The outline script counted the synthesized netlist before ORFS's
+floorplan removes dead logic (43 instances, 20 of them flip-flops) and
+gives each tie load a tie cell of its own, so it counted 464,058 um2 against
+the 463,653 um2 that enter placement, and made revision B two sites too
+wide (4,692). Commit b0f8d6a runs ``eliminate_dead_logic`` in the outline
+hook before counting and counts one tie cell per load: 463,630 um2,
+revision B 4,690 sites (2,157.40 um, 82.80 um narrower than the base), the
+base's 524 rows unchanged. The base's floorplan database changes too (it
+keeps revision B's width, which its global placement uses for the band
+kept free east of B's edge), so both revisions' detailed routes were
+stopped at 19:58 (revision B's by its router's id at 19:52, the base's with
+the make's process group), and ``make signoff ROUTE_WITH_OVERFLOW=1``
+started again at 20:00 from the new floorplans.

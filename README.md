@@ -6,8 +6,8 @@ lists, decodes five pixel formats into SRAM line buffers, blends both planes
 with their CLUTs and alpha over a background color, and drives 24-bit YCbCr
 with syncs at 720p60. Registers are on APB3. The block is built flat on
 sky130hd at 80 MHz with OpenROAD-flow-scripts, with 46,281 synthesized cells
-and eight SRAMs, in a base outline and in revision B, which is 84.64 um
-narrower on the east side.
+and eight SRAMs, in a base outline and in revision B, which is 82.80 um
+narrower on the east side in run 072's outline.
 
 ![Base revision of run 066 after detailed routing](doc/images/layout_base.png)
 
