@@ -11,8 +11,8 @@ three-stage synchronizer whole in the scan chains, whose split failed run
 stages (see below). The floorplan, the constraints and the rest of the
 flow are run 069's.
 
-Synthesis to global routing
----------------------------
+Synthesis to global routing (first start)
+-----------------------------------------
 
 ``flow-synth`` (base), then ``flow-grt`` of both revisions side by side with
 ``ROUTE_WITH_OVERFLOW=1``, at the flow's thread counts (eight and six),
@@ -89,3 +89,28 @@ kept free east of B's edge), so both revisions' detailed routes were
 stopped at 19:58 (revision B's by its router's id at 19:52, the base's with
 the make's process group), and ``make signoff ROUTE_WITH_OVERFLOW=1``
 started again at 20:00 from the new floorplans.
+
+Second start: placement to global routing
+-----------------------------------------
+
+Synthesis and the floorplans came from the check of commit b0f8d6a in a
+scratch worktree (the same stage keys), so the run began at placement and
+reached the detailed route at 20:32 (base) and 20:38 (revision B).
+
+================================= ================= =================
+Figure                            Base              Revision B
+================================= ================= =================
+first global route overflow       2,171             2,739
+(first start)                     (2,546)           (2,191)
+last extra iteration: overflow,   1,966, 1,130      2,578, 1,547
+of it in capacity-0 tiles
+setup WNS after the repair at the -0.937 ns at      -0.087 ns at
+global route's estimate           scan_out[6]       scan_out[3]
+hold WNS after the repair         -0.234 ns         -0.102 ns
+antenna violations left           92                139
+================================= ================= =================
+
+A change of 0.92 um in revision B's width (and in the base's band kept
+free east of it) moved the first global route's overflow by -375 and +548:
+the overflow is a property of the placement's chance arrangement around
+CLUT 0 more than of the netlist, and the route's length follows it.

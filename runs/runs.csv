@@ -100,5 +100,7 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 070,2026-12-30,base,GDS and whole sign-off (no hand-off),-2.528,-109.3,-0.201,1799,155,553147,"make signoff ROUTE_WITH_OVERFLOW=1 at 4ebadb9 from run 069's kept global-route databases: detailed route 20 passes at eight threads, router own count 626 (6 h 43 min); sign-off router 608, DRC 155, LVS 14 shorts and 271 SRAM-edge wires, antenna 224, func setup -1.80 (306 endpoints), outputs -2.53 at axi_araddr[31], shift removal -0.20; crossings FAIL (three-stage synchronizer left by the scan chain after its second stage); clock 5.40/1.49 ns, clock-tree slew 2365 pins, density 71.6%/73.8%, idle 41.2%; SIGNOFF FAIL with 21 passed"
 070,2026-12-30,b,detailed route (stopped),,,,2393,,,"same run at six threads: 56777 / 29674 / 28601 / 14997 / 8988 / 6240 / 4842 / 4207 / 3547 / 3191 / 2524 after eleven passes in 3 h 17 min; stopped, nine passes short of its end within the session"
 071,2026-12-30,b,global route after the tree (trial),,,,1837,,,"GPL_KEEP_OVERFLOW=0 (timing-driven global placement reverts its buffers): 1382 buffers of the repair after placement in their place, capacity-0 overflow 1397 -> 1030 of 2200 -> 1644 in the last extra iteration, now on the repair's wire buffers; not kept"
-072,2026-12-30,base,global route after the tree,-0.809,-1.9,-0.245,2546,,,"flow-synth then flow-grt ROUTE_WITH_OVERFLOW=1 at 6721d92/895c491 (CLUT write-pin mend, three-stage synchronizers kept whole in the scan chains), eight threads: 1156 timing-driven GP buffers, first global route 2546 overflow (1799 in run 069), 1252 of 2345 in capacity-0 tiles in the last extra iteration on 93 nets, setup WNS after the repair -0.809 at scan_out[5], 110 antenna violations left after five rounds; detailed route in two stages started 18:49"
-072,2026-12-30,b,global route after the tree,-0.952,-1.0,-0.232,2191,,,"same run at six threads: first global route 2191 overflow (2393 in run 069), 1203 of 2002 in capacity-0 tiles on 82 nets, setup WNS after the repair -0.952 at scan_out[5], 123 antenna violations left; detailed route in two stages started 18:49"
+072,2026-12-30,base,global route after the tree (first start; stopped at the outline fix),-0.809,-1.9,-0.245,2546,,,"flow-synth then flow-grt ROUTE_WITH_OVERFLOW=1 at 6721d92/895c491 (CLUT write-pin mend, three-stage synchronizers kept whole in the scan chains), eight threads: 1156 timing-driven GP buffers, first global route 2546 overflow (1799 in run 069), 1252 of 2345 in capacity-0 tiles in the last extra iteration on 93 nets, setup WNS after the repair -0.809 at scan_out[5], 110 antenna violations left after five rounds; detailed route in two stages started 18:49"
+072,2026-12-30,b,global route after the tree (first start; stopped at the outline fix),-0.952,-1.0,-0.232,2191,,,"same run at six threads: first global route 2191 overflow (2393 in run 069), 1203 of 2002 in capacity-0 tiles on 82 nets, setup WNS after the repair -0.952 at scan_out[5], 123 antenna violations left; detailed route in two stages started 18:49"
+072,2026-12-30,base,global route after the tree (second start),-0.937,-2.0,-0.234,2171,,,"make signoff ROUTE_WITH_OVERFLOW=1 at 79d8f72 from run 072's new floorplans (commit b0f8d6a: outline counts the netlist entering placement), eight threads: first global route 2171, 1130 of 1966 in capacity-0 tiles in the last extra iteration, setup WNS after the repair -0.937 at scan_out[6], 92 antenna violations left; drt1 started 20:32"
+072,2026-12-30,b,global route after the tree (second start),-0.087,-0.1,-0.102,2739,,,"same run at six threads, revision B 4690 sites (82.80 um narrower than the base): first global route 2739, 1547 of 2578 in capacity-0 tiles, setup WNS after the repair -0.087 at scan_out[3], 139 antenna violations left; drt1 started 20:38"
