@@ -49,8 +49,10 @@ which commit 895c491 mends in the scan stitch, and its route, DRC, LVS and
 timing were worse than run 066's (608 router violations, 155 DRC, setup
 -1.80 ns). Revision B had no route on the repaired RTL. Run 072
 (`runs/072_clut_write_pins_layout.rst`) lays out both revisions again on
-the RTL with all five mends: its global routes end with 2,546 (base) and
-2,191 (revision B) overflow, about half of it in tiles without capacity
+the RTL with all five mends and an outline that counts the netlist
+entering placement (commit b0f8d6a, after CI found revision B 0.05% under
+its 47% starting utilization): its global routes end with 2,171 (base) and
+2,739 (revision B) overflow, about half of it in tiles without capacity
 over and around CLUT 0, on nets of buffers and logic placed on both sides
 of it (run 070's reading; run 071 reverted timing-driven placement's
 buffers without curing it). Its detailed route runs in two saved stages of
