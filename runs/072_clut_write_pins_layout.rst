@@ -114,3 +114,7 @@ A change of 0.92 um in revision B's width (and in the base's band kept
 free east of it) moved the first global route's overflow by -375 and +548:
 the overflow is a property of the placement's chance arrangement around
 CLUT 0 more than of the netlist, and the route's length follows it.
+
+CI at commit 79d8f72 (fresh clone, empty HOME, at low priority beside the
+route) passed in 3,340 s; its floorplan checks give 41.99% (base, within
+0.23%) and 47.01% (revision B, within 0.03%) starting utilization.

@@ -61,9 +61,12 @@ ten passes each, because the base's twenty passes took 6 h 43 min in run
 run 072 has been routed or signed off yet. The figures below, in the
 targets table and in `signoff/pending` are runs 066's and 060's, on the
 RTL before the repairs, unless a row names run 069, 070 or 072. CI (`bash
-.ci/run` in a fresh clone with an empty HOME) passed at a6359d1, the
-repaired RTL with its first checks and `signoff --early` on both
-revisions.
+.ci/run` in a fresh clone with an empty HOME) passed at 79d8f72 (56 min):
+the RTL with all five mends, the reset-domain check with its four bad
+cases, the bench at widths 2 to 4, mutants, coverage and `signoff --early`
+on both revisions, whose floorplan checks give 41.99% and 47.01% starting
+utilization; later commits change records and documents only. At 895c491
+the same CI failed on revision B's 46.95%, which commit b0f8d6a mends.
 
 Run 066 was the last build of both revisions on the RTL before the repairs:
 `make signoff ROUTE_WITH_OVERFLOW=1` at commit 94db75c on the project's build folder
