@@ -118,3 +118,24 @@ CLUT 0 more than of the netlist, and the route's length follows it.
 CI at commit 79d8f72 (fresh clone, empty HOME, at low priority beside the
 route) passed in 3,340 s; its floorplan checks give 41.99% (base, within
 0.23%) and 47.01% (revision B, within 0.03%) starting utilization.
+
+State at the last commit (22:52)
+--------------------------------
+
+The router's own counts after each pass of stage drt1:
+
+=========== ======================================================
+Revision    Passes 0 to 8 (base) and 0 to 2 (revision B)
+=========== ======================================================
+base        49,580 / 24,301 / 23,235 / 9,127 / 4,633 / 3,206 /
+            2,370 / 2,120 / 1,981 (2 h 20 min)
+revision B  64,739 / 36,779 / 35,479 (2 h 14 min)
+=========== ======================================================
+
+Revision B's route starts from more overflow (2,739) and runs at six
+threads; its first passes take 45 min each (run 070: 21 to 23 min), so its
+first stage may not end within the working session. The base's first stage
+was one pass from its end. Nothing of run 072 has been through the second
+route stage, sign-off, hand-off or the own checks yet. A stage that has
+ended keeps its database and stamp in the build folder, and ``make signoff
+ROUTE_WITH_OVERFLOW=1`` goes on from it.

@@ -57,8 +57,9 @@ over and around CLUT 0, on nets of buffers and logic placed on both sides
 of it (run 070's reading; run 071 reverted timing-driven placement's
 buffers without curing it). Its detailed route runs in two saved stages of
 ten passes each, because the base's twenty passes took 6 h 43 min in run
-070; at this commit the first stage is running, and neither revision of
-run 072 has been routed or signed off yet. The figures below, in the
+070; at this commit the first stage is running (base 1,981 of the router's
+own violations after nine passes, revision B 35,479 after three), and
+neither revision of run 072 has been routed or signed off yet. The figures below, in the
 targets table and in `signoff/pending` are runs 066's and 060's, on the
 RTL before the repairs, unless a row names run 069, 070 or 072. CI (`bash
 .ci/run` in a fresh clone with an empty HOME) passed at 79d8f72 (56 min):
