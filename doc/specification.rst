@@ -363,14 +363,25 @@ removal failed by 0.7 to 0.9 ns however well the trees were balanced (run
 Detailed route with overflow
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-With ``ROUTE_WITH_OVERFLOW=1`` detailed routing runs twenty passes in two
+With ``ROUTE_WITH_OVERFLOW=1`` detailed routing runs twenty passes in
 saved stages. Stage ``drt1`` runs passes 0 to 9 from the global route and
-keeps ``5_2_route_part1.odb``; stage ``route`` starts the router again on
-that database in the ORFS variant ``base_part2`` or ``b_part2``, where its
-passes 0 to 2 route only nets without wires and passes 3 to 12 repair, and
-then fills the rows in the revision's own folder. A working session that
-ends during the second stage keeps the first; the second stage's passes use
-the settings of a single route's passes 3 to 12, not 10 to 19.
+keeps ``5_2_route_part1.odb``. In the base, stage ``route`` starts the router
+again on that database in the ORFS variant ``base_part2``, where its passes 0
+to 2 route only nets without wires and passes 3 to 12 repair, and then fills
+the rows in the revision's own folder. Revision B's repair passes took 21 to
+50 min each at six threads (run 072), so there stage ``drt2`` restarts the
+router in ``b_part2`` for passes 3 to 7 and keeps ``5_2_route_part2.odb``, and
+stage ``route`` restarts it on that in ``b_part3`` for passes 3 to 7 again. A
+working session that ends during a stage keeps the stages before it. The
+restarted passes use the settings of a single route's passes 3 to 12 (3 to 7
+twice in revision B), not 10 to 19.
+
+A restarted router can stop in its first pass on a pin that has no access
+point next to the kept wires (``DRT-1231``; run 072's base, on the ``SCE``
+pin of ``u_regs/slot_table_register[12]``). The stage then removes the kept
+wires of every signal net of that instance, keeping their global-route
+guides, and starts the router again, at most twelve times, as the ECO round
+below does.
 
 ECO on the routed database
 ^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -119,23 +119,44 @@ CI at commit 79d8f72 (fresh clone, empty HOME, at low priority beside the
 route) passed in 3,340 s; its floorplan checks give 41.99% (base, within
 0.23%) and 47.01% (revision B, within 0.03%) starting utilization.
 
-State at the last commit (22:52)
---------------------------------
+Stage drt1
+----------
 
 The router's own counts after each pass of stage drt1:
 
 =========== ======================================================
-Revision    Passes 0 to 8 (base) and 0 to 2 (revision B)
+Revision    Passes 0 to 9
 =========== ======================================================
 base        49,580 / 24,301 / 23,235 / 9,127 / 4,633 / 3,206 /
-            2,370 / 2,120 / 1,981 (2 h 20 min)
-revision B  64,739 / 36,779 / 35,479 (2 h 14 min)
+            2,370 / 2,120 / 1,981 / 1,874 (2 h 40 min, ended 23:09)
+revision B  64,739 / 36,779 / 35,479 / 19,517 / 13,923 / 11,509 /
+            10,057 / 9,018 / 8,428 / 8,027 (5 h 25 min, ended 02:02)
 =========== ======================================================
 
-Revision B's route starts from more overflow (2,739) and runs at six
-threads; its first passes take 45 min each (run 070: 21 to 23 min), so its
-first stage may not end within the working session. The base's first stage
-was one pass from its end. Nothing of run 072 has been through the second
-route stage, sign-off, hand-off or the own checks yet. A stage that has
-ended keeps its database and stamp in the build folder, and ``make signoff
-ROUTE_WITH_OVERFLOW=1`` goes on from it.
+Revision B's passes took 21 to 50 min each at six threads (412% of CPU) and
+its count after ten passes is four times the base's (run 070's base: 626
+after twenty). Both drt1 stages saved their databases and stamps.
+
+Second stage: a pin without access point
+----------------------------------------
+
+The base's second stage (``base_part2``, started 23:09) stopped after 10 min
+in its first pass with ``[ERROR DRT-1231] Pin
+u_regs/slot_table_register[12]$_DFFE_PN1P_/SCE does not have access
+point``, the failure that the ECO round met on run 053 (a register that the
+route's kept wires close in). The make that ran run 072 ended with the
+working session during revision B's second stage.
+
+Commit 7d6e133 gives the second stage the ECO round's remedy
+(flow/scripts/eco_unroute.tcl removes the kept wires of the instance's
+nets, keeping their guides, and the router starts again, at most twelve
+times). Commit ede1928 splits revision B's remaining passes into two saved
+stages, drt2 (passes 3 to 7 in ``b_part2``) and route (passes 3 to 7 in
+``b_part3``), so that a session that ends in the route keeps the first
+five repair passes. ``make signoff ROUTE_WITH_OVERFLOW=1`` started at 04:04
+on 2026-12-31 from the saved drt1 stages; revision B's second stage was
+stopped by its make's id at 04:11 and ``make signoff-b
+ROUTE_WITH_OVERFLOW=1`` started at 04:12 at commit ede1928. In the base the
+stage removed the wires of six nets of ``u_regs/slot_table_register[12]``
+(among them its clock leaf and its scan enable) and started the router
+again.
