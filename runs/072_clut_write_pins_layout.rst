@@ -137,6 +137,24 @@ Revision B's passes took 21 to 50 min each at six threads (412% of CPU) and
 its count after ten passes is four times the base's (run 070's base: 626
 after twenty). Both drt1 stages saved their databases and stamps.
 
+Where the violations lie after drt1 (the router's report ``5_route_drc.rpt``
+of each revision, counted by 200 um squares of the die; a scratch reading,
+not a flow step):
+
+- revision B: 4,827 of 8,027 (6,414 shorts, 1,606 spacing in all; 2,869 on
+  met1 and 1,564 on met2 in that square) lie at x 600 to 800 um, y 800 to
+  1,000 um, most of them at x 640 to 800 um, y 940 to 1,000 um: under the
+  south edge of line buffer 0's first SRAM and the mouth of the AXI channel
+  between it and the second (x 728 to 786 um), on nets of plane 0's pixel
+  buffer, scan enables, a clock-gate leaf, line buffer 0's write data and
+  ``axi_rdata[3]``. The global route's last extra iteration had only 52 of
+  its overflow in that square (476 around CLUT 0), and the cell density
+  there after the tree is that of the base (40 um windows 0.46 to 0.91 in
+  both), so the knot is a detailed-route one, at the channel's mouth;
+- base: 954 of 1,874 lie at x 1,200 to 1,400 um, y 800 to 1,000 um, around
+  CLUT 0, where the global route's capacity-0 overflow is, and 367 in the
+  same square as revision B's.
+
 Second stage: a pin without access point
 ----------------------------------------
 
