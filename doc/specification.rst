@@ -373,9 +373,9 @@ the rows in the revision's own folder. Revision B's repair passes took 21 to
 router in ``b_part2`` for passes 3 to 7 and keeps ``5_2_route_part2.odb``.
 With ``ROUTE_PART3_END_ITERATION`` set, stage ``route`` restarts it on that
 in ``b_part3`` for passes 3 to that pass; by default it takes drt2's wires as
-they are, because run 072's revision B went only from 8,027 to about 7,400
-of the router's own violations in drt2's passes, at the AXI channel's
-mouth, so that revision B's route of run 072 is fifteen passes, unfinished.
+they are, because run 072's revision B went only from 8,027 to 7,120 of
+the router's own violations in drt2's passes, most of them at the AXI
+channel's mouth, so that revision B's route of run 072 is fifteen passes, unfinished.
 A working session that ends during a stage keeps the stages before it. The
 restarted passes use the settings of a single route's passes 3 to 12 (3 to
 7 in revision B), not 10 to 19.

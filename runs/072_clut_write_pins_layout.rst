@@ -178,3 +178,22 @@ ROUTE_WITH_OVERFLOW=1`` started at 04:12 at commit ede1928. In the base the
 stage removed the wires of six nets of ``u_regs/slot_table_register[12]``
 (among them its clock leaf and its scan enable) and started the router
 again.
+
+Revision B: stage drt2 and the end of its route
+-----------------------------------------------
+
+Stage drt2 (``b_part2``, started 04:12, ended 05:51, 1 h 40 min, 304% of
+the CPU on six threads) gave, after passes 0 to 7 of the restarted router:
+8,041 / 8,042 / 8,046 / 7,729 / 7,443 / 7,382 / 7,364 / 7,120 (the repair
+passes 3 to 7 took 13 to 22 min each). The restart's three incremental
+passes added 14 violations; the five repair passes took off 926 (11.5%),
+about what drt1's last three passes took off (991). At that rate the five
+passes of a third stage would have left about 6,300, far from an end, so
+the route of the AXI channel's mouth does not converge with more passes of
+these settings. Commit 49a0ab5 makes revision B's route stage take drt2's
+wires as they are unless ``ROUTE_PART3_END_ITERATION`` is set; the make
+started at 04:12 was stopped by its process group's id at 05:52, seconds
+after drt2's stamp was written and before the third stage's router began,
+and ``make signoff-b ROUTE_WITH_OVERFLOW=1`` started again at 05:52 at that
+commit, so revision B's sign-off of run 072 reads a fifteen-pass route
+that the router left with 7,120 of its own violations.
