@@ -187,7 +187,7 @@ the CPU on six threads) gave, after passes 0 to 7 of the restarted router:
 8,041 / 8,042 / 8,046 / 7,729 / 7,443 / 7,382 / 7,364 / 7,120 (the repair
 passes 3 to 7 took 13 to 22 min each). The restart's three incremental
 passes added 14 violations; the five repair passes took off 926 (11.5%),
-about what drt1's last three passes took off (991). At that rate the five
+less than drt1's last two passes took off (991, from 9,018). At that rate the five
 passes of a third stage would have left about 6,300, far from an end, so
 the route of the AXI channel's mouth does not converge with more passes of
 these settings. Commit 49a0ab5 makes revision B's route stage take drt2's
