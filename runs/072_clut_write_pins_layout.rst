@@ -197,3 +197,67 @@ after drt2's stamp was written and before the third stage's router began,
 and ``make signoff-b ROUTE_WITH_OVERFLOW=1`` started again at 05:52 at that
 commit, so revision B's sign-off of run 072 reads a fifteen-pass route
 that the router left with 7,120 of its own violations.
+
+Base: the second stage
+----------------------
+
+After the wires of ``u_regs/slot_table_register[12]``'s six nets were
+removed, the restarted router (``base_part2``, 04:14 to 06:19, 2 h 6 min,
+240% of the CPU on eight threads) gave after passes 0 to 12: 1,916 / 1,873
+/ 1,882 / 1,732 / 1,712 / 1,610 / 1,536 / 1,517 / 1,499 / 1,418 / 1,069 /
+1,034 / 984. The base's route is twenty passes (ten and ten repair passes
+after the restart) with 984 of the router's own violations left (run 070:
+626 after twenty passes of one route on run 069's placement). Fill, the
+route's views and the final stage followed by 06:22.
+
+Sign-off
+--------
+
+The first sign-off of each revision (``make signoff-b``, ended 06:22;
+the base's within ``make signoff``, ended 06:50) gave SIGNOFF FAIL with 21
+passed on both, the failed check being crossings with "nothing fails under
+the pending row misty_dc*:crossings: remove the row": the scan stitch of
+commit 895c491 keeps every three-stage synchronizer whole, and the
+crossings check passes on both layouts. The row was removed (commit
+3e9b31d) and sign-off ran again on the same databases with ``--record``
+(revision B 06:44 to 07:19, base from 06:51), which gives the figures
+below and ``runs/signoff.csv``.
+
+=================== ================================ ================================
+Group               Base (twenty passes, 984 left)   Revision B (fifteen, 7,120 left)
+=================== ================================ ================================
+verdict             SIGNOFF OPEN, 22 passed          SIGNOFF OPEN, 22 passed
+crossings           pass                             pass
+routing             943 router violations (met1-5    6,791 (2,097 met1 shorts, 1,623
+                    shorts 787, spacing 156), 101    met2, 1,048 met3; 1,395 shorts
+                    shorts between signal nets; no   between signal nets); no open
+                    open net                         net
+antenna             168 nets                         248 nets
+drc                 320 (m1.2 62, m2.2 143, m3.2     1,538 (m1.2 469, m2.2 628, m3.2
+                    40, m5.2 65)                     149, m5.2 185)
+lvs                 24 shorts, 523 wires at SRAM     58 shorts, 1,658 wires at SRAM
+                    edges (486 at CLUT macros)       edges (1,007 at CLUT macros)
+func setup, ss      -2.96 ns, 32 endpoints (17.2 ns  -3.95 ns, 299 endpoints (172.7
+                    in all), plane 0's buffer read   ns), u_decoder0 to plane 0's
+                    word to line buffer 0's ``csb1`` pixel buffer read data
+outputs, ss         -1.81 ns at scan_out[6]          -0.54 ns at scan_out[4]
+func hold ss / ff   -0.31 / -0.15 ns (scan inputs)   -0.13 / -0.10 ns (scan inputs)
+shift hold, ss      -0.89 ns, 8 endpoints (output    -1.06 ns, 23 (output FIFO to
+                    FIFO's write pointer sync)       the timing generator's lock)
+shift removal, ss   -0.055 ns, 6 (rst_apb_n's link   pass
+                    reset synchronizer)
+clocks              clk_pix port skew 1.95 ns; 1,805 clk_pix port skew 1.10 ns; 2,211
+                    of 10,870 clock pins over 150 ps of 10,872 pins over 150 ps at tt
+                    at tt (worst 2.16 ns)            (worst 2.11 ns)
+electrical, ss      1,691 pins over slew, 148 over   2,525 over slew, 200 over
+                    capacitance                      capacitance
+IR drop             1.70% (30.6 mV)                  1.96% (35.3 mV)
+power (workload)    104.4 mW                         104.4 mW
+=================== ================================ ================================
+
+Revision B's figures are those of a route that the router left with 7,120
+of its own violations: its shorts and detours, most of them at the AXI
+channel's mouth under line buffer 0's first SRAM and in plane 0's pixel
+buffer beside it, also make its worst setup paths (u_decoder0 to the pixel
+buffer's read data there). The base's worst setup path runs from plane 0's
+buffer read word to line buffer 0's third SRAM's read enable.
