@@ -5,71 +5,73 @@ planes over a 64-bit AXI4 read port under the control of per-line display
 lists, decodes five pixel formats into SRAM line buffers, blends both planes
 with their CLUTs and alpha over a background color, and drives 24-bit YCbCr
 with syncs at 720p60. Registers are on APB3. The block is built flat on
-sky130hd at 80 MHz with OpenROAD-flow-scripts, with 46,281 synthesized cells
+sky130hd at 80 MHz with OpenROAD-flow-scripts, with 46,282 synthesized cells
 and eight SRAMs, in a base outline and in revision B, which is 82.80 um
 narrower on the east side in run 072's outline.
 
-![Base revision of run 066 after detailed routing](doc/images/layout_base.png)
+![Base revision of run 072 after detailed routing](doc/images/layout_base.png)
 
-The base revision of run 066 after twenty passes of detailed routing with the
+The base revision of run 072 after twenty passes of detailed routing with the
 global route's overflow left in it, drawn by `make picture`: plane 0's line
 buffers in the north row, mirrored so that their read ports face the band,
 with the AXI channel between the first two; plane 1's in the south row; the
 two CLUTs on the band's south edge with the capture rows under them; the
 routing channels without rows; and the logic in the band, with the band
 east of revision B's edge (right of the CLUTs) kept for repair and routing.
-Few wires now cross the macros. Revision B's layout of run 060 is in
+Wires still cross CLUT 0 and the first north macro, where the router's
+violations are left. Revision B's layout of run 072, a fifteen-pass route
+with many more wires over line buffer 0's first SRAM, is in
 `doc/images/layout_b.png`.
 
-**The design is not signed off.** The second floorplan (runs 029 to 059)
+**The design is not signed off.** The second floorplan (runs 029 to 072)
 takes both revisions through placement and the drawn clock tree, but global
 routing still ends with overflow, so the default flow stops there. To get
 sign-off's figures and the hand-off views, `ROUTE_WITH_OVERFLOW=1` lets the
-route go on to GDS with the overflow left in it; the whole sign-off of those
-layouts gives SIGNOFF OPEN on both revisions, 22 checks passed on each, with
-routing, DRC, LVS, antenna, timing, clock and electrical misses. Every miss
-stands in `signoff/pending` with its figure.
+route go on to GDS with the overflow left in it; the whole sign-off of run
+072's layouts gives SIGNOFF OPEN on both revisions, 22 checks passed on
+each, with routing, antenna, DRC, LVS, timing, clock and electrical misses.
+Every miss stands in `signoff/pending` with its figure.
 
-**Runs 069 to 072 lay out the repaired RTL.** Four RTL faults are mended,
-each with a test of the project's own that fails before the mend
-(`runs/069_rtl_repairs_layout.rst`): the decoder decodes every fetched
-pixel of a cut-off line and takes a word in the cycle in which its word
-register empties (`make bench-widths`, `DECODE_WIDTH` 2 to 4), the bridge
-ends a timing-register access during which it sees `rst_pix_n` with PSLVERR
-(the `reset_pix` run), and every link reset asserts from a register of its
-own clock, so that a reset of one domain changes the registers of another
-only at their clock edge (`make reset-domains`). A fifth mend (commit
-6721d92) keeps a core reset from changing a CLUT SRAM's write pins in
-mid-cycle: `make reset-domains` now judges both CLUT macros' write pins and
-fails with 18 faults on the RTL before it. Run 070's base
-(`runs/070_rtl_repairs_route_signoff.rst`), the first layout of the
-repaired RTL through sign-off, gave SIGNOFF FAIL with 21 passed: its scan
-chains left a three-stage synchronizer after its second stage (crossings),
-which commit 895c491 mends in the scan stitch, and its route, DRC, LVS and
-timing were worse than run 066's (608 router violations, 155 DRC, setup
--1.80 ns). Revision B had no route on the repaired RTL. Run 072
-(`runs/072_clut_write_pins_layout.rst`) lays out both revisions again on
-the RTL with all five mends and an outline that counts the netlist
-entering placement (commit b0f8d6a, after CI found revision B 0.05% under
-its 47% starting utilization): its global routes end with 2,171 (base) and
+**Run 072 is the current layout, of the RTL with every repair.** Four RTL
+faults are mended, each with a test of the project's own that fails before
+the mend (`runs/069_rtl_repairs_layout.rst`): the decoder decodes every
+fetched pixel of a cut-off line and takes a word in the cycle in which its
+word register empties (`make bench-widths`, `DECODE_WIDTH` 2 to 4), the
+bridge ends a timing-register access during which it sees `rst_pix_n` with
+PSLVERR (the `reset_pix` run), and every link reset asserts from a register
+of its own clock, so that a reset of one domain changes the registers of
+another only at their clock edge (`make reset-domains`). A fifth mend
+(commit 6721d92) keeps a core reset from changing a CLUT SRAM's write pins
+in mid-cycle: `make reset-domains` judges both CLUT macros' write pins and
+fails with 18 faults on the RTL before it. Run 070's base, on the RTL
+before the fifth mend, failed sign-off's crossings check because its scan
+chain left a three-stage synchronizer after its second stage; commit
+895c491 keeps such a synchronizer whole, and crossings passes on both
+revisions of run 072.
+
+Run 072 (`runs/072_clut_write_pins_layout.rst`) is `make signoff
+ROUTE_WITH_OVERFLOW=1` from placement at commit 79d8f72, resumed after its
+first detailed-route stage at 7d6e133 (base) and ede1928 / 49a0ab5
+(revision B), with sign-off run again with `--record` at 3e9b31d after the
+crossings row left `signoff/pending`. First global route: 2,171 (base) and
 2,739 (revision B) overflow, about half of it in tiles without capacity
-over and around CLUT 0, on nets of buffers and logic placed on both sides
-of it (run 070's reading; run 071 reverted timing-driven placement's
-buffers without curing it). Its detailed route runs in two saved stages of
-ten passes each, because the base's twenty passes took 6 h 43 min in run
-070; at this commit the first stage is running (base 1,981 of the router's
-own violations after nine passes, revision B 35,479 after three), and
-neither revision of run 072 has been routed or signed off yet. The figures below, in the
-targets table and in `signoff/pending` are runs 066's and 060's, on the
-RTL before the repairs, unless a row names run 069, 070 or 072. CI (`bash
-.ci/run` in a fresh clone with an empty HOME) passed at 79d8f72 (56 min):
-the RTL with all five mends, the reset-domain check with its four bad
-cases, the bench at widths 2 to 4, mutants, coverage and `signoff --early`
-on both revisions, whose floorplan checks give 41.99% and 47.01% starting
-utilization; later commits change records and documents only. At 895c491
-the same CI failed on revision B's 46.95%, which commit b0f8d6a mends.
+over and around CLUT 0. The detailed route runs in saved stages, because
+run 070's base took 6 h 43 min for twenty passes: the base's twenty passes
+(ten, then ten after a restart) left 984 of the router's own violations;
+revision B's first ten passes left 8,027, five more after a restart 7,120,
+most of them at the AXI channel's mouth under line buffer 0's first SRAM,
+and its route was taken to sign-off there, unfinished, because more passes
+of the same settings were not bringing it down (commit 49a0ab5). Sign-off
+(SIGNOFF OPEN, 22 passed on each): base 943 router violations, 320 DRC,
+24 LVS shorts, 168 antenna nets, func setup -2.96 ns; revision B 6,791,
+1,538, 58, 248 and -3.95 ns. The targets table below gives run 072's
+figures for both revisions. CI (`bash .ci/run` in a fresh clone with an
+empty HOME) passed at 7fefaa8 (48 min), which has run 072's flow apart
+from commit 49a0ab5 (revision B's route stage with `ROUTE_WITH_OVERFLOW=1`,
+which CI does not run); later commits change that, the pending list,
+records and documents only.
 
-Run 066 was the last build of both revisions on the RTL before the repairs:
+Earlier layouts, on the RTL before the repairs. Run 066 was the last build of both revisions on that RTL:
 `make signoff ROUTE_WITH_OVERFLOW=1` at commit 94db75c on the project's build folder
 (`runs/066_base_detailed_route_signoff.rst`). Only the base's detailed route
 and later stages ran; revision B's stages were up to date with run 060's
