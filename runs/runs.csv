@@ -104,3 +104,5 @@ run,date,revision,stage reached,WNS ns,TNS ns,hold WNS ns,GR overflow,DRC count,
 072,2026-12-30,b,global route after the tree (first start; stopped at the outline fix),-0.952,-1.0,-0.232,2191,,,"same run at six threads: first global route 2191 overflow (2393 in run 069), 1203 of 2002 in capacity-0 tiles on 82 nets, setup WNS after the repair -0.952 at scan_out[5], 123 antenna violations left; detailed route in two stages started 18:49"
 072,2026-12-30,base,global route after the tree (second start),-0.937,-2.0,-0.234,2171,,,"make signoff ROUTE_WITH_OVERFLOW=1 at 79d8f72 from run 072's new floorplans (commit b0f8d6a: outline counts the netlist entering placement), eight threads: first global route 2171, 1130 of 1966 in capacity-0 tiles in the last extra iteration, setup WNS after the repair -0.937 at scan_out[6], 92 antenna violations left; drt1 started 20:32"
 072,2026-12-30,b,global route after the tree (second start),-0.087,-0.1,-0.102,2739,,,"same run at six threads, revision B 4690 sites (82.80 um narrower than the base): first global route 2739, 1547 of 2578 in capacity-0 tiles, setup WNS after the repair -0.087 at scan_out[3], 139 antenna violations left; drt1 started 20:38"
+072,2026-12-31,base,"GDS, whole sign-off, hand-off and own checks",-2.961,-17.2,-0.892,2171,320,550818,"drt1 ended at 1874 after ten passes (23:09); second stage restarted at 7d6e133 after DRT-1231 on u_regs/slot_table_register[12]/SCE (wires of six nets removed), ten repair passes to 984 (2 h 6 min); sign-off again with --record at 3e9b31d: SIGNOFF OPEN 22 passed (crossings passes), router 943, DRC 320, LVS 24 shorts and 523 SRAM-edge wires, antenna 168, outputs -1.81 ns, shift hold -0.89, shift removal -0.055"
+072,2026-12-31,b,"GDS (fifteen-pass route), whole sign-off, hand-off and own checks",-3.949,-172.7,-1.056,2739,1538,554833,"drt1 ended at 8027 after ten passes (5 h 25 min); drt2 (ede1928) five repair passes to 7120 (1 h 40 min), most at the AXI channel's mouth under line buffer 0's first SRAM; route taken as it is (49a0ab5); sign-off again with --record at 3e9b31d: SIGNOFF OPEN 22 passed, router 6791, DRC 1538, LVS 58 shorts and 1658 SRAM-edge wires, antenna 248, outputs -0.54 ns, shift hold -1.06; idle 43.7%"

@@ -158,37 +158,34 @@ revisions (`doc/release.rst`).
 
 ## Targets
 
-The base column is from run 066 and the revision B column from run 060,
-unless a row names another run. Run 066 is `make signoff
-ROUTE_WITH_OVERFLOW=1` at commit 94db75c (`runs/066_base_detailed_route_signoff.rst`),
-which routed the base and ran sign-off, hand-off and own checks on both
-revisions; revision B's stages were run 060's databases (`make signoff
-ROUTE_WITH_OVERFLOW=1` at commit 7b854e4, `runs/060_met2_derate_signoff.rst`),
-and run 066 gave their figures again. Sign-off's figures are in
-`runs/signoff.csv` (run 066, both revisions). The hand-off views in
-`build/handoff` are run 066's.
+Both columns are run 072's (`runs/072_clut_write_pins_layout.rst`): `make
+signoff ROUTE_WITH_OVERFLOW=1` on the RTL with every repair, the base's
+route twenty passes, revision B's fifteen (unfinished), and sign-off run
+again with `--record` at commit 3e9b31d. Sign-off's figures are in
+`runs/signoff.csv` (run 072, both revisions). The hand-off views in
+`build/handoff` and the own checks are run 072's.
 
 | Target | Limit | Base | Revision B | Source |
 |---|---|---|---|---|
 | Lost pixels at full load | 0 | 0 | 0 | sign-off `bench` |
-| Starting utilization | 42% base, 47% B | 41.86% | 46.97% | floorplan check |
-| Die area | 3,316,000 and 3,190,000 um2 | 3,302,780 um2 | 3,179,612 um2 | sign-off `goals` |
-| Global-route overflow | none | 580; 1,799 on the repaired RTL (run 069) | 652; 2,393 on the repaired RTL (run 069) | flow |
-| Band density after tree and repair | 62% base, 66% B | 69.8% | 73.9% | `make density` |
-| Router violations | none | 127 (20 shorts) | 73 (7 shorts) | sign-off `routing` |
-| DRC violations | none | 18 | 7 | sign-off `drc` |
-| LVS | clean | 9 shorts, 1 wire touching an SRAM's inner layer | 3 shorts, 1 wire | sign-off `lvs` |
-| Antenna | none | 218 nets | 219 nets | sign-off `antenna` |
-| Setup, func, ss_100C_1v60 | no negative slack | -1.64 ns, 119 endpoints; outputs -1.15 ns, 5 | -0.72 ns, 70 endpoints; outputs -0.95 ns, 3 | sign-off `slack` |
-| Hold, func, ss / ff | no negative slack | -0.18 / -0.11 ns | -0.11 / -0.09 ns | sign-off `slack` |
-| Recovery, removal and pulse width, func | no negative slack | removal -0.39 ns at ss (1 endpoint); recovery and pulse width pass | pass | sign-off `slack` |
-| Hold and removal, shift | no negative slack | hold -0.66 ns at ss (6 endpoints); removal -0.20 ns at ss (1) | hold -0.43 ns at ss (7); removal passes | sign-off `slack` |
-| Core clock insertion, skew, ss_100C_1v60 | 3.5 ns, 0.6 ns | 4.61, 1.12 ns; 3.93, 0.89 ns placed | 4.59, 1.15 ns; 3.90, 0.99 ns placed (run 052) | own check |
-| Clock-tree slew, ss_100C_1v60 | 0.24 ns | 2,075 of 14,857 pins over, worst 2.72 ns | 1,960 of 14,897 pins over, worst 1.97 ns | own check |
-| Standard-cell idle power | 15% of full load | 41.3% (12.97 of 31.42 mW) | 40.8% (13.05 of 31.95 mW) | hand-off |
-| Static IR drop | 3% per rail | 1.68% (30.2 mV) | 1.97% (35.5 mV) | sign-off `ir` |
+| Starting utilization | 42% base, 47% B | 41.99% | 47.01% | floorplan check |
+| Die area | 3,316,000 and 3,190,000 um2 | 3,296,607 um2 | 3,176,341 um2 | sign-off `goals` |
+| Global-route overflow | none | 2,171 | 2,739 | flow |
+| Band density after tree and repair | 62% base, 66% B | 71.4% (73.5% final) | 75.8% (78.5% final) | `make density` |
+| Router violations | none | 943 (101 shorts between signal nets) | 6,791 (1,395) | sign-off `routing` |
+| DRC violations | none | 320 | 1,538 | sign-off `drc` |
+| LVS | clean | 24 shorts, 523 wires touching an SRAM's inner layer | 58 shorts, 1,658 wires | sign-off `lvs` |
+| Antenna | none | 168 nets | 248 nets | sign-off `antenna` |
+| Setup, func, ss_100C_1v60 | no negative slack | -2.96 ns, 32 endpoints; outputs -1.81 ns, 4 | -3.95 ns, 299 endpoints; outputs -0.54 ns, 4 | sign-off `slack` |
+| Hold, func, ss / ff | no negative slack | -0.31 / -0.15 ns | -0.13 / -0.10 ns | sign-off `slack` |
+| Recovery, removal and pulse width, func | no negative slack | pass | pass | sign-off `slack` |
+| Hold and removal, shift | no negative slack | hold -0.89 ns at ss (8 endpoints); removal -0.055 ns at ss (6) | hold -1.06 ns at ss (23); removal passes | sign-off `slack` |
+| Core clock insertion, skew, ss_100C_1v60 | 3.5 ns, 0.6 ns | 5.26, 1.48 ns | 5.13, 1.29 ns | own check |
+| Clock-tree slew, ss_100C_1v60 | 0.24 ns | 2,258 of 14,781 pins over, worst 3.17 ns | 2,509 of 14,713 pins over, worst 3.12 ns | own check |
+| Standard-cell idle power | 15% of full load | 43.3% (13.92 of 32.12 mW) | 43.7% (14.12 of 32.33 mW) | hand-off |
+| Static IR drop | 3% per rail | 1.70% (30.6 mV) | 1.96% (35.3 mV) | sign-off `ir` |
 | Scan flush, 8 chains | every chain | pass | pass | own check |
-| Synthesized cells | about 37,000 planned, sign-off allows 1.5 times (55,500) | 46,281 at `DECODE_WIDTH` 1, sign-off `size` passes on both revisions | same netlist | run 069 |
+| Synthesized cells | about 37,000 planned, sign-off allows 1.5 times (55,500) | 46,282 at `DECODE_WIDTH` 1, sign-off `size` passes on both revisions | same netlist | sign-off |
 
 Clock figures marked placed use the placement's parasitics; sign-off's and
 the own checks' other figures use sign-off's extraction. The SRAMs have
@@ -256,71 +253,72 @@ Closed:
 Open, each with its figure in `signoff/pending`:
 
 - **Routing.** The eight SRAMs cover two thirds of the core and block met1 to
-  met4, so the logic's wires must fit in the band and its channels. Global
-  route ends with 652 overflow in revision B (run 060) and 580 in the base
-  (run 066), in the band west of the CLUTs at the AXI channel's mouth, in
-  the north edge channel, over the first north macro and CLUT 0, and in the
-  channel under the CLUTs. After twenty passes of detailed routing sign-off
-  finds 73 router violations, 7 DRC violations and 3 LVS shorts in revision
-  B (run 060), on 13 nets at the first north macro beside the AXI channel
-  and at CLUT 0's north edge, and 127 router violations, 18 DRC violations
-  and 9 LVS shorts in the base (run 066), at the AXI channel's mouth and the
-  band's top edge and on AXI input nets across the first north macro. 219
-  (revision B) and 218 (base) nets break an antenna rule; the flow repairs
-  antennas only after global routing, and one round of repair after the
-  detailed route set revision B's route back to a first route (run 068).
-- **Timing and electrical.** Setup at the slow corner misses by 0.72 ns at
-  70 endpoints in revision B (run 060), all from the mixer's plane-on
-  register, which drives a large fan-out, to the blend registers, and by
-  1.64 ns at 119 in the base (run 066), worst in the pixel clock's domain
-  from the timing generator to the output FIFO's read pointer across the
-  band; outputs at the tester's budget miss by 0.95 and 1.15 ns, and 2,034
-  and 2,044 pins are over the 1.5 ns slew limit. The long nets that remain
-  were sized with the global route's parasitics, not the routed wires'. The
-  ECO round against sign-off's extraction sees them, but its route of the
-  nets that it touches does not converge on these layouts (runs 056 and
-  067), so it stays opt-in.
-- **Cell density.** After the tree and repair the band holds 69.8% (base,
-  run 066) and 73.9% (revision B, run 060) of its free area in cells on
-  average, over the caps of 62% and 66%, because the CLUT channel and the
-  halos are not placement area, and run 033's gate clones add about 17,000
-  um2 (71.8% and 76.1% on the final layouts, with the antenna diodes).
-- **Clock tree.** 3.93 and 0.89 ns (base, run 066) and 3.90 and 0.99 ns
-  (revision B, run 052, the same tree as run 060) of insertion and skew
-  placed, 4.61 and 1.12 ns (base, run 066) and 4.59 and 1.15 ns (revision B,
-  run 060) with sign-off's extraction, against 3.5 and 0.6 ns; best placed
-  3.81 and 0.80 ns (revision B, run 033). The trunk takes about 1.6 ns to
-  its half buffers and the four leaf levels about 2.2 ns, placed, and the
-  rest comes from the extraction of the wires as routed, which the tree
-  stage does not see. About one in seven clock-tree pins is over the
-  0.24 ns slew limit, the worst at the ends of the tree builder's `clk_pix`
-  leaves (a clkbuf_8 driving up to 610 fF); the SRAM clock pins are not.
-- **Idle power.** 41.3% (base, run 066) and 40.8% (revision B, run 060) of full load (22.0% on
-  the first floorplan, run 027). Every inferred gate hangs on the ungated
-  tree (DR-16), so that tree, about 13.8 pF switched at 80 MHz, and the
-  clock pins of its roughly 800 to 900 gate clones run in idle. The cells
-  that the architecture keeps clocked in idle (the trunk, the ungated
-  registers with their L2 and leaf buffers and the SRAM clock leaves, the
-  `clk_apb` and `clk_pix` trees, the clocked flip-flops and the logic) take
-  6.98 mW, 20.2% of full load, before any gate clone (run 039's base,
-  `make idle-power` lists the parts of the tree), so by this estimate no
-  gate tree that keeps those sinks clocked reaches 15%.
-- **Reset and pixel-clock pins.** In `shift`, removal misses by 0.20 ns at
-  one endpoint in the base (run 066, `rst_core_n` to the timing generator's
-  lock register) and passes in revision B (run 060), and shift hold from the
-  output FIFO to the timing generator and its write pointer's synchronizer
-  misses by 0.66 and 0.43 ns. In `func` the base's lock register misses
-  removal by 0.39 ns from the pixel link's reset synchronizer (run 066). The
-  `clk_pix` port registers spread by 0.64 ns (base) and 0.85 ns (revision
-  B) in `func` against 0.5 ns. The timing generator lies mostly in the west
-  part of the band, near the registers that program it, far from the pixel
-  pins on the east edge.
+  met4, so the logic's wires must fit in the band and its channels. On the
+  RTL with every repair (run 072) global route ends with 2,171 (base) and
+  2,739 (revision B) overflow, about half of it in tiles without capacity
+  over and around CLUT 0. After twenty passes of detailed routing sign-off
+  finds 943 router violations, 320 DRC violations and 24 LVS shorts in the
+  base, 684 of the router's around CLUT 0 and 90 at the AXI channel's
+  mouth; revision B's route was stopped after fifteen passes with 7,120 of
+  the router's own violations, most of them at the AXI channel's mouth under
+  line buffer 0's first SRAM, where its wires cross that SRAM (sign-off:
+  6,791 router violations, 1,538 DRC, 58 LVS shorts). 168 (base) and 248
+  (revision B) nets break an antenna rule; the flow repairs antennas only
+  after global routing, and one round of repair after the detailed route
+  set revision B's route of run 060 back to a first route (run 068). On the
+  RTL before the repairs the routes were much closer: run 066's base 127
+  router violations and run 060's revision B 73, from 580 and 652 overflow.
+- **Timing and electrical.** Setup at the slow corner misses by 2.96 ns at
+  32 endpoints in the base, worst from plane 0's buffer read word to line
+  buffer 0's third SRAM, and by 3.95 ns at 299 in revision B, through its
+  unfinished route at the AXI channel's mouth; outputs at the tester's
+  budget miss by 1.81 and 0.54 ns at scan outputs, and 1,691 and 2,525 pins
+  are over the 1.5 ns slew limit (run 072). The long nets that remain were
+  sized with the global route's parasitics, not the routed wires'. The ECO
+  round against sign-off's extraction sees them, but its route of the nets
+  that it touches did not converge on earlier layouts (runs 056 and 067), so
+  it stays opt-in.
+- **Cell density.** After the tree and repair the band holds 71.4% (base)
+  and 75.8% (revision B) of its free area in cells on average (run 072),
+  over the caps of 62% and 66%, because the CLUT channel and the halos are
+  not placement area, and run 033's gate clones add about 17,000 um2 (73.5%
+  and 78.5% on the final layouts, with the antenna diodes).
+- **Clock tree.** 5.26 and 1.48 ns (base) and 5.13 and 1.29 ns (revision B)
+  of insertion and skew with sign-off's extraction and the late derate at
+  ss_100C_1v60 (run 072), against 3.5 and 0.6 ns; run 066's base had 4.61
+  and 1.12 ns, and the best placed figures were 3.81 and 0.80 ns (revision
+  B, run 033). The trunk takes about 1.6 ns to its half buffers and the four
+  leaf levels about 2.2 ns, placed, and the rest comes from the extraction
+  of the wires as routed, which the tree stage does not see. About 15% of
+  the clock-tree pins are over the 0.24 ns slew limit (2,258 and 2,509), the
+  worst at the ends of the tree builder's `clk_pix` leaves; the SRAM clock
+  pins are not.
+- **Idle power.** 43.3% (base) and 43.7% (revision B) of full load (run
+  072; 22.0% on the first floorplan, run 027). Every inferred gate hangs on
+  the ungated tree (DR-16), so that tree and the clock pins of its gate
+  clones run in idle. The cells that the architecture keeps clocked in idle
+  (the trunk, the ungated registers with their L2 and leaf buffers and the
+  SRAM clock leaves, the `clk_apb` and `clk_pix` trees, the clocked
+  flip-flops and the logic) took 6.98 mW, 20.2% of full load, before any
+  gate clone (run 039's base, `make idle-power` lists the parts of the
+  tree), so by this estimate no gate tree that keeps those sinks clocked
+  reaches 15%.
+- **Reset and pixel-clock pins.** In `shift`, removal misses by 0.055 ns at
+  six endpoints in the base (run 072, `rst_apb_n` to its link reset
+  synchronizer) and passes in revision B, and shift hold misses by 0.89 ns
+  (base, the output FIFO's write pointer to its synchronizer) and 1.06 ns
+  (revision B, the output FIFO to the timing generator's lock register).
+  Func recovery, removal and pulse width pass on both. The `clk_pix` port
+  registers spread by 1.95 ns (base) and 1.10 ns (revision B) in `func`
+  against 0.5 ns: the tree builder's `clk_pix` leaves span the band, since
+  the pixel domain's registers lie across it, far from the pixel pins on
+  the east edge.
 - **Scan outputs and hold at scan inputs.** A chain ends where the scan
-  order's last arrival bin leaves it, often east of the CLUTs, far from the
-  `scan_out` pins on the west edge; on the routed wires `scan_out[7]` misses
-  the tester's budget by 0.95 ns in revision B (run 060) and 1.15 ns in the
-  base (run 066). Func hold misses by 0.18 ns (base) and 0.11 ns (revision B) at the slow corner from a scan
-  input to a pixel-buffer word.
+  order's last arrival bin leaves it, often far from the `scan_out` pins on
+  the west edge; on the routed wires `scan_out[6]` misses the tester's
+  budget by 1.81 ns in the base and `scan_out[4]` by 0.54 ns in revision B
+  (run 072). Func hold misses by 0.31 ns (base) and 0.13 ns (revision B)
+  at the slow corner from a scan input to a pixel-buffer word.
 
 - **Reset weaknesses of the repaired RTL** (`runs/069_rtl_repairs_layout.rst`,
   not mended). The output FIFO's Gray pointers cross through
@@ -331,7 +329,7 @@ Open, each with its figure in `signoff/pending`:
 On both revisions, sign-off passes for the bench, coverage, mutants,
 gatesim, size, equivalence, `rtl`, structure, crossings, placement, macros,
 grid, power, IR drop, corners, parasitics, SDC, constraints, exceptions and
-goals (run 066), and the scan flush passes through all eight chains.
+goals (run 072), and the scan flush passes through all eight chains of both revisions.
 Sign-off with `--release` gives SIGNOFF FAIL on both revisions (run 037, 23
 checks passed on each). Release 1.0 is declared from commit 4c95ebf without
 sign-off, on run 037's databases, with every miss listed
