@@ -36,10 +36,17 @@ before sign-off. Run 066 (commit 94db75c) routed the base from a placement
 that keeps the band east of revision B's edge free during global placement
 (580 overflow, 127 router violations, 18 DRC violations) and wrote both
 revisions' views in ``build/handoff``, revision B's from run 060's
-databases. The tables below give run 066's clock, idle-power and IR-drop
-figures for the base and run 060's for revision B, beside the earlier
-runs', and the pin table is run 057's, which run 066's pin order repeats
-byte for byte. The Liberty figures and the
+databases. Run 072 laid out both revisions of the RTL with every repair
+(the decoder, the pixel reset's APB answer, the reset-domain crossings and
+the CLUT write pins): the base's
+route of twenty passes left 943 router violations in sign-off, revision
+B's route was taken to sign-off after fifteen passes with 6,791, and
+``make handoff`` wrote both revisions' views in ``build/handoff`` from
+those layouts (SIGNOFF OPEN, 22 checks passed on each). The tables below
+give run 072's clock, idle-power and IR-drop figures for both revisions,
+beside the earlier runs', and the pin table is run 057's, which the pin
+order of runs 066 and 072 repeats (``make pin-table`` on run 072's base
+writes the same table)byte for byte. The Liberty figures and the
 scan chains described below are run 037's layouts', and all of them will
 change once the route is finished. The outline and the pins are the second
 floorplan's for both revisions (specification, Floorplan, and Clock gating
@@ -134,7 +141,7 @@ insertion and 0.6 ns of skew at ss_100C_1v60. With sign-off's extracted
 parasitics and the late derate, the project's clock check (``make
 flow-clock``) measured the following over every core-clock sink, the SRAM
 clock pins included, on both revisions of runs 037, 042, 048, 050, 052, 053
-057 and, for revision B, 060.
+057, 072 and, for revision B, 060.
 
 =========== ===== ================ ============= ============= ==========
 Revision    Run   Corner           Earliest sink Insertion     Skew
@@ -187,6 +194,12 @@ B           060   ff_n40C_1v95     1.27 ns       1.68 ns       0.41 ns
 base        066   ss_100C_1v60     3.49 ns       4.61 ns       1.12 ns
 base        066   tt_025C_1v80     1.97 ns       2.61 ns       0.64 ns
 base        066   ff_n40C_1v95     1.28 ns       1.69 ns       0.41 ns
+base        072   ss_100C_1v60     3.78 ns       5.26 ns       1.48 ns
+base        072   tt_025C_1v80     2.11 ns       3.01 ns       0.89 ns
+base        072   ff_n40C_1v95     1.35 ns       1.93 ns       0.58 ns
+B           072   ss_100C_1v60     3.84 ns       5.13 ns       1.29 ns
+B           072   tt_025C_1v80     2.18 ns       2.85 ns       0.67 ns
+B           072   ff_n40C_1v95     1.42 ns       1.84 ns       0.42 ns
 =========== ===== ================ ============= ============= ==========
 
 Both revisions miss the limits, so do not balance the fabric to the
@@ -200,7 +213,10 @@ route gave run 053's figures again, so its trees are taken to be run 053's.
 Its extracted insertion, after the repair at global routing, is 0.23 ns lower
 in the base and 0.21 ns higher in revision B than run 053's. Run 066's base,
 with a new placement and tree, reaches 3.93 and 0.89 ns placed and 4.61 and
-1.12 ns extracted. Sign-off's clock check puts the
+1.12 ns extracted. Run 072, on the RTL with every repair and a new
+placement and tree, reaches 5.26 and 1.48 ns (base) and 5.13 and 1.29 ns
+(revision B) extracted; its placed figures were not measured. Sign-off's
+clock check puts the
 mean clock arrival at the registers behind the core clock's ports at the
 following times.
 
@@ -223,6 +239,8 @@ base (057)  126       4.18 ns      2.30 ns      1.49 ns      1, farthest 0.58 ns
 B (057)     126       3.99 ns      2.19 ns      1.43 ns      2, farthest 0.65 ns
 B (060)     126       3.96 ns      2.19 ns      1.43 ns      2, farthest 0.69 ns
 base (066)  126       4.00 ns      2.20 ns      1.44 ns      3, farthest 0.63 ns
+base (072)  126       4.16 ns      2.31 ns      1.49 ns      1, farthest 0.56 ns
+B (072)     125       4.25 ns      2.34 ns      1.52 ns      1, farthest 0.59 ns
 =========== ========= ============ ============ ============ =====================
 
 The last column counts the registers more than 0.5 ns from that mean at
@@ -336,7 +354,10 @@ and 1.68% (30.3 mV) on ``VSS`` in the base, and 1.84% (33.2 mV) and 1.97%
 (35.5 mV) in revision B, worst at the SRAM of CLUT 0, and revision B's
 layout of run 060 gives the same figures. On run 066's base sign-off
 measured 1.59% (28.7 mV) on ``VDD``, worst at CLUT 0's SRAM, and 1.68%
-(30.2 mV) on ``VSS``. The
+(30.2 mV) on ``VSS``. On run 072's layouts sign-off measured 1.59% (28.6
+mV) on ``VDD``, worst at CLUT 0's SRAM, and 1.70% (30.6 mV) on ``VSS`` in
+the base, and 1.82% (32.7 mV) and 1.96% (35.3 mV) in revision B, worst at
+CLUT 0's SRAM. The
 SRAMs' power is taken as the 6 mW each, not from a model of the macro, so
 these figures are estimates.
 
@@ -366,6 +387,8 @@ base        057   13.15 mW     32.21 mW      40.8%
 B           057   13.03 mW     31.90 mW      40.8%
 B           060   13.05 mW     31.95 mW      40.8%
 base        066   12.97 mW     31.42 mW      41.3%
+base        072   13.92 mW     32.12 mW      43.3%
+B           072   14.12 mW     32.33 mW      43.7%
 =========== ===== ============ ============= ==========
 
 Both miss the limit, and by more than run 031's 31.6% and 32.3%. The plane
@@ -378,7 +401,7 @@ toggles in idle: in run 034's base the clock group took 11.7 of the 14.5 idle
 milliwatts. The netlist simulations behind both revisions' figures report
 four ``pix_hsync`` errors at h 1390 to 1393 of line 0, as in run 027, while
 sign-off's gate-level simulation of each revision's final netlist passes
-every run (runs 057 and 066, as in run 037).
+every run (runs 057, 066 and 072, as in run 037).
 
 Test
 ----
