@@ -294,6 +294,12 @@ DR-7     Open. Global route of the base with the tree (run 027) ends with
          route to 133 of the router's own violations; sign-off finds
          127 router violations, 18 DRC violations and 9 LVS shorts at the
          AXI channel's mouth and across the first north macro (run 066).
+         On the RTL with every repair (run 072) the first global route
+         ends with 2,171 (base) and 2,739 (revision B) overflow; sign-off
+         finds 943 router violations, 320 DRC and 24 LVS shorts in the
+         base after twenty passes, and 6,791, 1,538 and 58 in revision B,
+         whose route was taken to sign-off after fifteen passes with
+         7,120 of the router's own violations at the AXI channel's mouth.
 DR-8     Open. After the clock tree and repair the band west of the CLUTs
          holds 71.1% in the base and 81.7% in revision B (run 027), against
          about 68% that routes on sky130hd. On the second floorplan the
@@ -349,6 +355,10 @@ DR-11    Open. The stock tree with root buffers at the clock pins gives
          Run 060 (revision B, the same tree): 4.59 and 1.15 ns with
          extraction, port registers 0.69 ns on the core clock and
          0.85 ns on clk_pix.
+         Run 072 (RTL with every repair, new placement and tree): 5.26 and
+         1.48 ns (base) and 5.13 and 1.29 ns (revision B) with extraction,
+         port registers 0.56 and 0.59 ns on the core clock and 1.95 and
+         1.10 ns on clk_pix.
 DR-12    The floorplan check prints both definitions: 41.86% (base) and
          46.97% (revision B) by the specification's, counted on the
          scan-replaced netlist, and sign-off's utilisation_pct (82.7% on run
@@ -370,6 +380,9 @@ DR-13    Open. After the tree and repair the band holds 67.1% (base) and
          base's placement of run 063, with its band east of revision
          B's edge kept free during global placement, 69.8% after the
          tree and 71.8% on its final layout (run 066).
+         Run 072 (RTL with every repair): 71.4% (base) and 75.8%
+         (revision B) after the tree, 73.5% and 78.5% on the final
+         layouts.
 DR-14    Open. The CLUTs stand unrotated on the band's south edge with a
          45.56 um channel under them and a strip above them (87.16 um once
          the edge channels carry driver rows). Global route leaves overflow
@@ -425,5 +438,8 @@ DR-17    Both SDCs hold clock paths to 0.24 ns, every SRAM clock pin has a
          with 1,660 pins over 150 ps, and 2,075 clock-tree pins over
          0.24 ns at the slow corner, worst 2.72 ns, at the ends of the
          tree builder's ``clk_pix`` leaves.
+         Run 072: 2.16 ns (base) and 2.11 ns (revision B) at typical with
+         1,805 and 2,211 pins over 150 ps, and 2,258 and 2,509 clock-tree
+         pins over 0.24 ns at the slow corner, worst 3.17 and 3.12 ns.
 R2-1..4  ``cutoff``, ``ramp``, ``workload`` and ``reset_pix`` pass.
 ======== =====================================================================
