@@ -376,9 +376,16 @@ Icarus Verilog, Python 3, ImageMagick for the picture, `bc` and GNU make.
 The base runs at eight threads and revision B at six (four before run 069);
 the results repeat at a fixed count (run 053 gave run 052's databases again up to global routing;
 the base's global-route database differed in its bytes, not in its log).
-`make signoff ROUTE_WITH_OVERFLOW=1` takes about 3 h 35 min with the
-twenty-pass route (run 053); run 066's base route alone took 2 h 35 min. Revision B has its own configuration:
-`signoff run signoff/misty_dc_b.toml`.
+`make signoff ROUTE_WITH_OVERFLOW=1` took about 3 h 35 min with the
+twenty-pass route in run 053; on run 072's placements the base's detailed
+route took 4 h 46 min (2 h 40 min and 2 h 6 min) and revision B's fifteen
+passes 7 h 5 min (5 h 25 min and 1 h 40 min), so a build from an empty
+folder spans more than one working session, and each saved route stage
+(drt1, drt2) is kept for the next `make`. Sign-off's exit status is not
+zero unless a revision is signed off, so `make signoff` stops before that
+revision's hand-off and the own checks; in run 072 `make handoff
+REVISION=...` and `make own-checks` ran after it by hand. Revision B has
+its own configuration: `signoff run signoff/misty_dc_b.toml`.
 
 The documents are in `doc/`. `runs/` records each run that decided
 something, and `runs/runs.csv` lists them.
