@@ -261,3 +261,47 @@ channel's mouth under line buffer 0's first SRAM and in plane 0's pixel
 buffer beside it, also make its worst setup paths (u_decoder0 to the pixel
 buffer's read data there). The base's worst setup path runs from plane 0's
 buffer read word to line buffer 0's third SRAM's read enable.
+
+Hand-off and own checks
+-----------------------
+
+``make handoff REVISION=b`` (06:28 to 06:40, on the first sign-off's
+parasitics, which the second extraction repeats apart from the date line)
+and ``make handoff REVISION=base`` (07:26 to 07:38) wrote both revisions'
+views; ``make own-checks`` then ran (07:38 to 08:17) and failed where
+below:
+
+=============================== ========================= =========================
+Own check                       Base                      Revision B
+=============================== ========================= =========================
+reset X-check, reset domains    pass                      (same RTL)
+floorplan check                 pass, 41.99%              pass, 47.01%
+band density after tree / final FAIL 71.4% / 73.5% (76    FAIL 75.8% / 78.5% (76
+                                and 77 of 102 squares     and 79 of 96 squares
+                                over 62%)                 over 66%)
+core clock, late derate, ss     FAIL 5.26 ns, skew 1.48   FAIL 5.13 ns, skew 1.29
+clock-tree slew, ss             FAIL 2,258 of 14,781      FAIL 2,509 of 14,713
+                                pins, worst 3.17 ns       pins, worst 3.12 ns
+scan flush, 8 chains            pass (1,613 shifts)       pass
+idle power                      FAIL 43.3% (13.92 of      FAIL 43.7% (14.12 of
+                                32.12 mW)                 32.33 mW)
+pin check                       pass (210 north and west pins kept, 29 east
+                                pins in order)
+=============================== ========================= =========================
+
+``make pin-table`` on run 072's base pin order writes the committed pin
+table unchanged. The netlist simulations behind the idle figures report
+the four ``pix_hsync`` errors at h 1390 to 1393 of line 0 seen since run
+027; sign-off's gatesim passes on both final netlists.
+
+Open after run 072
+------------------
+
+Neither revision is signed off (SIGNOFF OPEN, 22 passed each). The base's
+route stops with 984 of the router's own violations, most of them around
+CLUT 0, where the global route's capacity-0 overflow lies. Revision B's
+route does not converge at the AXI channel's mouth: its wires cross line
+buffer 0's first SRAM there (``doc/images/layout_b.png``), although the
+global route's last iteration had only 52 of its overflow in that square;
+that knot, not the pass count, limits revision B, and it is the next place
+to work, from placement, with the route judged after drt1.
