@@ -209,7 +209,7 @@ Closed:
   reset over timing-register accesses;
 - the reset-domain check (`make reset-domains`), which fails on every
   register that takes data from a register another reset clears without an
-  edge of its clock, and on its three bad inputs (`make reset-domains-bad`);
+  edge of its clock, and on its four bad inputs (`make reset-domains-bad`);
 - the SDCs for `func` and `shift`, with the clock-path slew limit of 0.24 ns,
   and the flow's own SDC, which leaves `scan_en` and `scan_mode` free so that
   the repair buffers them;
