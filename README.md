@@ -65,11 +65,10 @@ of the same settings were not bringing it down (commit 49a0ab5). Sign-off
 (SIGNOFF OPEN, 22 passed on each): base 943 router violations, 320 DRC,
 24 LVS shorts, 168 antenna nets, func setup -2.96 ns; revision B 6,791,
 1,538, 58, 248 and -3.95 ns. The targets table below gives run 072's
-figures for both revisions. CI (`bash .ci/run` in a fresh clone with an
-empty HOME) passed at 7fefaa8 (48 min), which has run 072's flow apart
-from commit 49a0ab5 (revision B's route stage with `ROUTE_WITH_OVERFLOW=1`,
-which CI does not run); later commits change that, the pending list,
-records and documents only.
+figures for both revisions, with its hand-off and own checks. CI (`bash
+.ci/run` in a fresh clone with an empty HOME) passed at e32742c (49 min),
+which has run 072's flow and pending list; later commits change records
+and documents only.
 
 Earlier layouts, on the RTL before the repairs. Run 066 was the last build of both revisions on that RTL:
 `make signoff ROUTE_WITH_OVERFLOW=1` at commit 94db75c on the project's build folder
