@@ -305,3 +305,14 @@ buffer 0's first SRAM there (``doc/images/layout_b.png``), although the
 global route's last iteration had only 52 of its overflow in that square;
 that knot, not the pass count, limits revision B, and it is the next place
 to work, from placement, with the route judged after drt1.
+
+A scratch reading of the global-route guides (``5_1_grt.odb`` of each
+revision; guides lying more than 5 um inside line buffer 0's first SRAM,
+x 45.08 to 728.18 um, y 991.86 to 1,408.40 um) finds 43 nets with 323 guide
+boxes over that SRAM in revision B (202 on met1, 95 on met2, 18 on met3, 8
+on met4) against 19 nets and 138 boxes in the base: in revision B more of
+the AXI read-data input nets (``axi_rdata[20]``, ``[22]``, ``[44]`` and
+the port buffers' nets), line buffer 0's write and read nets and plane 0's
+decoder and pixel buffer nets are guided across the SRAM, which blocks met1
+to met3 there, and the detailed router's detours and shorts around them
+form the knot at the channel's mouth. This was read, not tried.
