@@ -39,7 +39,7 @@ early: flow-ci
 	$(SIGNOFF) run $(EARLY_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff-early-$(REVISION)
 
 # what CI runs on every landing
-ci: model-check xcheck reset-domains reset-domains-bad bench-widths mutants coverage
+ci: model-check xcheck xcheck-bad reset-domains reset-domains-bad bench-widths mutants coverage
 	$(MAKE) early REVISION=base
 	$(MAKE) early REVISION=b
 	$(MAKE) flow-check-bad REVISION=b
@@ -48,11 +48,27 @@ clean:
 	rm -rf build/*
 
 # own checks
-.PHONY: xcheck reset-domains reset-domains-bad idle-power
+.PHONY: xcheck xcheck-bad reset-domains reset-domains-bad idle-power
 
 # four-state reset simulation of the RTL
 xcheck:
 	scripts/reset_xcheck.sh
+
+# the X-check must fail on a copy of the RTL whose output FIFO keeps its binary read pointer through the read reset
+# (the reset assignment of read_binary left out): the pointer stays unknown, so no frame is shown after any reset
+RESET_XCHECK_BAD = build/reset_xcheck_bad
+xcheck-bad:
+	rm -rf $(RESET_XCHECK_BAD) && mkdir -p $(RESET_XCHECK_BAD)/read_pointer_reset && cp rtl/*.v $(RESET_XCHECK_BAD)/read_pointer_reset/
+	sed -i "s/^\( *\)read_binary <= 6'd0;$$/\1;/" $(RESET_XCHECK_BAD)/read_pointer_reset/mdc_async_fifo.v
+	@changed=$$(diff rtl/mdc_async_fifo.v $(RESET_XCHECK_BAD)/read_pointer_reset/mdc_async_fifo.v | grep -c '^>'); \
+	if [ "$$changed" != 1 ]; then echo "xcheck-bad: $$changed lines changed in the read_pointer_reset copy, not 1"; exit 1; fi
+	@log=$(RESET_XCHECK_BAD)/read_pointer_reset.log; \
+	if RTL_DIR=$(RESET_XCHECK_BAD)/read_pointer_reset BUILD=$(RESET_XCHECK_BAD)/read_pointer_reset.out \
+	        scripts/reset_xcheck.sh > $$log 2>&1; then \
+	    echo "xcheck-bad: the X-check passed the read_pointer_reset case"; exit 1; fi; \
+	if ! grep -q 'fewer than the 1280 of one line' $$log; then \
+	    echo "xcheck-bad: the X-check failed on the read_pointer_reset case without naming the missing line"; exit 1; fi; \
+	echo "xcheck-bad: the X-check failed on the read_pointer_reset case and named the missing line, as it must"
 
 # registers of the RTL that take data from registers which another reset clears without an edge of their clock
 reset-domains:

@@ -343,6 +343,47 @@ unknown state for its first 200 ns, before any reset, and Icarus prints these
 assertions as failed on the unknown enables there. The X-check judges its five
 steps, which start with the first reset, and passes.
 
+Reset X-check
+-------------
+
+``make xcheck`` (``scripts/reset_xcheck.sh`` with the bench
+``tests/reset_xcheck_tb.v``) simulates the RTL in Icarus Verilog, where every
+register and SRAM word starts unknown. It runs five steps: all three resets
+from power-up, ``rst_core_n``, ``rst_apb_n`` and ``rst_pix_n`` alone, and all
+three together, each pulsed for 80 ns. After each release it waits eight
+``clk_apb`` cycles, then configures a frame of four lines with two active
+(TG_HTOTAL 1,650), both planes on with lists that hold only NOP commands, and
+BACKGROUND 0x2A5F3C, and watches the ports until 120 us after the release. A
+step fails on an unknown ``axi_arvalid``, ``axi_rready``, ``apb_pready``,
+``apb_pslverr``, ``irq``, ``pix_hsync``, ``pix_vsync`` or ``pix_de``, on
+unknown AR fields while ``axi_arvalid`` is high, on ``pix_data`` other than
+BLANK while ``pix_de`` is low, on an active pixel that is neither the
+background nor BLANK, on an APB access without PREADY, and when fewer than
+1,280 active pixels, one whole line, show the background. The timing
+generator locks at the second frame start after the configuration, so a step
+shows the first line of that frame and part of its second before the next
+reset; on the current RTL the five steps show 1,805 to 1,818 background
+pixels each.
+
+The line is required because an unknown value inside the design need not
+reach the ports as an unknown: the timing generator's ``if`` on an unknown
+FIFO head takes its ``else`` branch, so the generator never locks and drives
+BLANK with ``pix_de`` running, all known values. ``make xcheck-bad`` (in CI)
+copies the RTL with one fault, the reset of the output FIFO's binary read
+pointer (``read_binary``) left out, so the pointer stays unknown, and
+requires the X-check to fail on it and to name the missing line: there every
+step shows no background pixel.
+
+The same fault passes the bench (``make bench``, 17 of 17 items, run on a
+copy of the RTL with the fault). Verilator starts every register at a random
+known value, and after a reset the read pointer keeps a stale known value.
+By the RTL, the read side then takes entries from the stale position until
+its pointer meets the write pointer, at most 64 reads, after which the FIFO
+runs as it should. In every bench case this ends before the first frame that
+the bench compares after the reset (the run passes); no case holds a reset
+after which a frame is shown before it ends. The X-check is the test that
+shows this fault.
+
 Mutant survivors
 ----------------
 

@@ -1,11 +1,11 @@
 #!/bin/bash
 # Reset X-propagation check
-# Usage: scripts/reset_xcheck.sh   (RTL_DIR=FOLDER takes the RTL files from another folder)
+# Usage: scripts/reset_xcheck.sh   (RTL_DIR=FOLDER takes the RTL files from another folder, BUILD=FOLDER the outputs)
 set -u -o pipefail
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 cd "$ROOT"
-BUILD=$ROOT/build/xcheck
+BUILD=${BUILD:-$ROOT/build/xcheck}
 IVERILOG=${IVERILOG:-/usr/local/bin/iverilog}
 VVP=${VVP:-/usr/local/bin/vvp}
 RTL_DIR=${RTL_DIR:-$ROOT/rtl}

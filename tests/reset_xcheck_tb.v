@@ -16,6 +16,15 @@ module reset_xcheck_tb;
   localparam real OBSERVE_NS = 120000.0;
 
   localparam [23:0] BLANK = 24'h108080;
+
+  // background colour written by configure, unlike BLANK (the reset value); the lists hold only NOP commands, so
+  // every active pixel of a shown frame is the background
+  localparam [23:0] BACKGROUND = 24'h2A5F3C;
+
+  // active pixels of one line; a step sees the frame that configure starts (not shown, the timing generator locks at
+  // the next frame start), then the first line of the next frame and part of its second before the next reset
+  localparam integer LINE_PIXELS = 1280;
+
   localparam integer REPORT_LIMIT = 5;
   localparam integer APB_TIMEOUT_CYCLES = 200;
   localparam integer STEPS = 5;
@@ -201,6 +210,7 @@ module reset_xcheck_tb;
       apb_write(12'h054, 32'h0000_0002);
       apb_write(12'h040, 32'h0000_0007);
       apb_write(12'h010, 32'h0000_00FF);
+      apb_write(12'h014, {8'd0, BACKGROUND});
       apb_write(12'h020, 32'h0000_2000);
       apb_write(12'h024, 32'h0000_3000);
       apb_write(12'h004, 32'h0000_0003);
@@ -212,6 +222,7 @@ module reset_xcheck_tb;
   integer step = 0;
   integer samples [0:STEPS];
   integer unknowns [0:STEPS];
+  integer shown [0:STEPS];
 
   task report_unknown(input [8*16-1:0] name, input [63:0] value);
     begin
@@ -257,6 +268,11 @@ module reset_xcheck_tb;
         report_unknown("pix_de", pix_de);
       if (pix_de === 1'b0 && pix_data !== BLANK)
         report_unknown("pix_data blank", pix_data);
+      // active pixels: unknown data or a colour that is neither the background nor BLANK (not yet shown) is a fault
+      if (pix_de === 1'b1 && pix_data === BACKGROUND)
+        shown[step] = shown[step] + 1;
+      else if (pix_de === 1'b1 && pix_data !== BLANK)
+        report_unknown("pix_data active", pix_data);
     end
   end
 
@@ -301,6 +317,7 @@ module reset_xcheck_tb;
       step = step + 1;
       samples[step] = 0;
       unknowns[step] = 0;
+      shown[step] = 0;
       before_arvalid = arvalid_rises;
       before_hsync = hsync_rises;
       before_vsync = vsync_rises;
@@ -316,11 +333,15 @@ module reset_xcheck_tb;
       configure;
       #(OBSERVE_NS - ($realtime - released_ns));
       checking = 1'b0;
-      $display("%0.1f ns: step %0d, %0d samples from %0.1f ns, %0d unknown; arvalid %0d, hsync %0d, vsync %0d, de %0d rises",
+      $display("%0.1f ns: step %0d, %0d samples from %0.1f ns, %0d unknown; arvalid %0d, hsync %0d, vsync %0d, de %0d rises; %0d active pixels showed the background",
                $realtime, step, samples[step], released_ns + SETTLE_CYCLES * APB_PERIOD_NS, unknowns[step],
                arvalid_rises - before_arvalid, hsync_rises - before_hsync, vsync_rises - before_vsync,
-               de_rises - before_de);
-      if (unknowns[step] == 0 && apb_errors == 0) begin
+               de_rises - before_de, shown[step]);
+      // the display must come back after the reset: at least one whole line shows the background
+      if (shown[step] < LINE_PIXELS)
+        $display("step %0d: %0d active pixels showed the background, fewer than the %0d of one line", step,
+                 shown[step], LINE_PIXELS);
+      if (unknowns[step] == 0 && apb_errors == 0 && shown[step] >= LINE_PIXELS) begin
         passed = passed + 1;
         $display("step %0d PASS: %0s", step, name);
       end else begin

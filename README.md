@@ -355,7 +355,7 @@ Icarus Verilog, Python 3, ImageMagick for the picture, `bc` and GNU make.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: the model's self-check, the reset X-check, the reset-domain check with its bad inputs, the bench at `DECODE_WIDTH` 2 to 4, the bench with mutants, coverage, the flow through global placement of both revisions with scan, `signoff --early` on each revision's global placement, and the floorplan check with its bad case |
+| `bash .ci/run` | the test command: the model's self-check, the reset X-check with its bad input, the reset-domain check with its bad inputs, the bench at `DECODE_WIDTH` 2 to 4, the bench with mutants, coverage, the flow through global placement of both revisions with scan, `signoff --early` on each revision's global placement, and the floorplan check with its bad case |
 | `make model` | regenerates the bench cases in `tests/cases/` from `model/` |
 | `make bench` | `signoff run signoff/misty_dc.toml --only lock,design,bench` |
 | `make flow-cts REVISION=b` | synthesis through the clock tree (`REVISION=base` for the base) |
@@ -369,7 +369,7 @@ Icarus Verilog, Python 3, ImageMagick for the picture, `bc` and GNU make.
 | `make handoff REVISION=b` | the hand-off views of one revision in `build/handoff/`, from its final database and sign-off's parasitics |
 | `make pin-check` | north and west pins kept between revisions, east pins in order |
 | `make signoff ROUTE_WITH_OVERFLOW=1` | both revisions to GDS side by side (fourteen threads), the whole sign-off of each with its record, the hand-off views and then the own checks (without the setting it stops at global routing while overflow remains; with `ECO=1` through the ECO round) |
-| `make xcheck`, `make idle-power` | the reset X-check and the idle-power figure |
+| `make xcheck`, `make xcheck-bad`, `make idle-power` | the reset X-check (ports known, and a line of the programmed background shown after each reset), the X-check on a copy of the RTL whose output FIFO read pointer is not reset (must fail), and the idle-power figure |
 | `make reset-domains`, `make bench-widths` | the reset-domain check of the RTL, and the bench at `DECODE_WIDTH` 2, 3 and 4 |
 
 The base runs at eight threads and revision B at six (four before run 069);
