@@ -67,8 +67,10 @@ of the same settings were not bringing it down (commit 49a0ab5). Sign-off
 1,538, 58, 248 and -3.95 ns. The targets table below gives run 072's
 figures for both revisions, with its hand-off and own checks. CI (`bash
 .ci/run` in a fresh clone with an empty HOME) passed at e32742c (49 min),
-which has run 072's flow and pending list; later commits change records
-and documents only.
+which has run 072's flow and pending list, and at d298d9a (42 min), which
+adds the reset X-check's shown-line requirement and its bad input
+(`make xcheck-bad`); the RTL and flow are run 072's, and later commits
+change records and documents only.
 
 Earlier layouts, on the RTL before the repairs. Run 066 was the last build of both revisions on that RTL:
 `make signoff ROUTE_WITH_OVERFLOW=1` at commit 94db75c on the project's build folder
